@@ -1,0 +1,179 @@
+Design review
+=============
+
+Before any design work the first version of this specification was
+reviewed by reviewers who had no part in it and were given only the
+requirements and that version. They worked concrete
+cases through it and recomputed its budgets from the kit's SRAM and cell
+data, and no flow was run. Rows 1 to 14 are their findings and rows 15 to 17
+come from a second reading of the same version, also without a run. Each fix
+is in the specification. None of the tests or runs below has been run yet, because
+the RTL and the testbench are still being written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 1
+     - With two samples packed a word, a gap of g cycles after the first of a
+       pair delays its write to edge 4 + g, past the four-cycle limit.
+     - high
+     - Each sample is written alone into its half-word through the bit mask,
+       three edges after the port whatever the gaps.
+     - capture assertion on write latency, testbench run with random
+       adc_valid gaps
+     - not yet run
+   * - 2
+     - A reset of one side breaks the pclk crossings. After rst_n alone a
+       start level left high reads as a new start, presetn alone fires
+       commands and irq, a diagnostic read holds pready low through rst_n,
+       and a configuration write right after START is accepted.
+     - high
+     - Four-phase handshakes that either reset returns to idle, each side
+       seeing the other's reset, configuration carried with each command,
+       busy set by the START write, a read in flight ended with pslverr,
+       pready reset low.
+     - testbench runs of each reset alone in mid-traffic and in each cycle
+       of a crossing, an access in the first cycle after each reset, START
+       followed by a configuration write
+     - not yet run
+   * - 3
+     - One shared shift with damping on the diagonal overflows 24 bits at
+       λ = 1 (0x600000 becomes 12,582,912), leaves a dead tap's row zero for
+       any λ, and truncates a tap 2¹² weaker than the strongest to zero.
+     - high
+     - A power-of-two scale for each tap, λI added to the scaled matrix with
+       guard bits for 1 + λ_max, taps below a threshold masked with a status
+       bit.
+     - reference model against double precision, testbench runs with a dead
+       tap, a weak tap and λ at λ_max
+     - not yet run
+   * - 4
+     - Stepping the attenuator after a clipped baseline takes the dithered
+       blocks at another gain, and stepping it at the next iteration compares
+       energies 6 dB apart, so a worse step is accepted.
+     - medium
+     - A clipped block abandons its iteration, the step rises only between
+       iterations and saturates at 7, the next baseline is accepted
+       unjudged, and the record holds the step.
+     - testbench run with clipping leakage at the start
+     - not yet run
+   * - 5
+     - At 17 lanes each accumulator mux takes 17 inputs, so going from 16 to
+       17 lanes adds about 15,000 cells instead of 4,000.
+     - medium
+     - LANES is 8, 10, 11, 12, 16 or 20 only.
+     - elaboration check seen to fail once, run record of the first
+       synthesis
+     - not yet run
+   * - 6
+     - A diagnostic read of a capture macro one cycle after a pass read
+       changes DOUT before the two-cycle read flop samples it, and the
+       history macros conflict with the solver in the same way.
+     - medium
+     - Diagnostic reads only while the loop is stopped, otherwise pslverr.
+     - testbench reads during capture, pass and solve expecting pslverr and
+       unchanged results
+     - not yet run
+   * - 7
+     - Facing pairs mirrored as MX over R0 turn both pin rows away from the
+       shared channel.
+     - medium
+     - R0 over MX.
+     - floorplan check in CI on each macro's pin edge
+     - not yet run
+   * - 8
+     - A 60 um channel needs about 19,600 um² of read, write, hold and tie
+       cells and has 22,550 um².
+     - medium
+     - 90 um channels with a 10 um pin-side halo, one write register set a
+       pair, about 2,000 hold cells budgeted.
+     - floorplan check, global route without channel overflow
+     - not yet run
+   * - 9
+     - With clk_core on the west edge the farthest clk_div4 sink is 3.34 mm
+       away and the tree reaches 2.93 ns before branching or trim, against
+       3.0 ns.
+     - medium
+     - Clock pins at the middle of the south edge, root just north of them,
+       doubled trunks on Metal4 and Metal5, sequencer no further east than
+       needed.
+     - latency report of each clock at both corners after the tree
+     - not yet run
+   * - 10
+     - Phase flags decoded from divider flops clocked about 2 ns early fail
+       hold by about 1.2 ns at the slow corner in each crossing.
+     - medium
+     - Divider flops drive only the clock muxes, and the flags come from a
+       leaf counter checked to stay in phase.
+     - in-phase assertion in all testbench runs, skew report
+     - not yet run
+   * - 11
+     - A pass count taken from the first read includes about 9 cycles of
+       fill and cannot equal 1,408.
+     - low
+     - The figure is the block's count from first read to last accumulate,
+       and the throughput goal allows the fill.
+     - FIGURE lines of the sustained workload run
+     - not yet run
+   * - 12
+     - Taps numbered 1 to 8 do not fit tap_word[20k+19:20k].
+     - low
+     - Taps 0 to 7, block 1 + k dithers tap k.
+     - testbench tap checks
+     - not yet run
+   * - 13
+     - Where a task group straddles two words the lanes need both.
+     - low
+     - The sample stage holds two words of each block.
+     - testbench at each LANES that synthesis may choose
+     - not yet run
+   * - 14
+     - The cells' fast Liberty is at -40 C and the SRAMs' at -55 C.
+     - low
+     - The flow pairs the views by role.
+     - sign-off corners check
+     - not yet run
+   * - 15
+     - A retune to taps so bad that the baseline clips raises the
+       attenuator, and the next baseline at the same taps is accepted
+       unjudged, so the good taps are lost and λ is not raised.
+     - high
+     - A clipped baseline right after a retune rejects the step (taps
+       restored, λ raised, re-solve), and the attenuator rises only when the
+       accepted taps or their dithers clip.
+     - testbench run in which one step clips and one rollback follows
+     - not yet run
+   * - 16
+     - With a residual of 1,024 against a dither effect of 32, the scaled
+       Jᴴr reaches 2²⁵ after the tap's scale and overflows 24 bits, which
+       gives a wrong step early in tuning.
+     - high
+     - All eight scaled Jᴴr entries share one exponent from the largest,
+       kept in the record and undone at unscaling.
+     - reference model against double precision with a large residual,
+       matching testbench run
+     - not yet run
+   * - 17
+     - Blocks start wherever the slew and settle leave them, so with a
+       noise-like residual the differences are dominated by the signal's
+       change between blocks, and an adc_valid gap shifts the samples too.
+     - high
+     - The transmit signal repeats each TX_PERIOD cycles, each block
+       starts at a period boundary, and a block with a gap is captured again
+       from the next boundary.
+     - testbench run with a repeating signal, slews of varied length and
+       adc_valid gaps, checking block starts against the period
+     - not yet run
+
+The reviewers also recomputed and found sound the macro area and outline, the
+word widths of the pass, its schedule and read spacing at all LANES values, the
+two-cycle capture read and the history read, the lane and solver multiply
+budgets, the read bus, the port budgets, the reset release order and the
+static IR drop with the supply fed at the TopMetal2 crossings.

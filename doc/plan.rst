@@ -1,0 +1,603 @@
+lct_tuner specification
+=======================
+
+The tuner sets the eight analog vector-modulator taps of the transmit-leakage
+canceller in the SiGe front end. It captures the residual from the
+observation ADC, forms the Jacobian of the residual against the taps by
+dithering one tap at a time, solves a damped Gauss-Newton step and moves the
+taps by that step under a slew limit. One iteration is a baseline block,
+eight dithered blocks, one correlation pass, one solve and one retune. There
+is one tuner on the chip, in IHP SG13G2.
+
+The design is one flat level, ``lct_tuner``, of about 110,000 cells and twelve
+SRAMs. It closes clk_core at 160 MHz together with the 2:1 and 4:1
+clocks divided on the block. What is seen at the ports and registers is given in Ports and
+registers, and the solver's arithmetic in the solver chapter.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Unit
+     - Clock
+     - Contents
+   * - lct_clocks
+     - clk_core
+     - divide-by-2 and divide-by-4 flops, the four scan clock muxes, the
+       forwarded tap clock, the phase counter and flags
+   * - lct_resets
+     - all
+     - one reset synchronizer for each domain, the cross-reset
+       synchronizers, scan bypass
+   * - lct_capture
+     - clk_core
+     - ADC port registers, transmit period counter, the nine capture SRAMs
+       and their writes, baseline energy, clip detection
+   * - lct_corr
+     - clk_core
+     - read schedule, read flops, difference stage, LANES lanes
+       (lct_corr_lane), 44 accumulators
+   * - lct_solver
+     - clk_div2
+     - scaling, damping, complex Cholesky factorization, forward and back
+       substitution, reciprocal square root (lct_rsqrt)
+   * - lct_history
+     - clk_div2
+     - three 512x64 SRAMs used as one 512x192 store of 32 records
+   * - lct_seq
+     - clk_div4
+     - loop control, tap words and port registers, dither, slew, settling
+   * - lct_regs
+     - pclk, clk_core
+     - APB bank, interrupt, the core side of the crossings with pclk
+
+Library cells are used only inside wrappers: lct_sram_256x48 and
+lct_sram_512x64 (RM_IHPSG13_1P_256x48_c2_bm_bist and
+RM_IHPSG13_1P_512x64_c2_bm_bist, BIST pins tied off, A_DLY tied high),
+lct_clock_gate (sg13g2_slgcp_1), lct_clock_mux (sg13g2_mux2_2), lct_sync
+(two flops) and lct_reset_sync. Each module is in a file of its name, and all are named
+with the prefix ``lct_``.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+LANES is the number of complex multiply-accumulate lanes. It is 16, and the
+first synthesis sets it to the allowed value that comes nearest to 110,000
+placed cells. A lane with its operand muxes is about 4,000 cells (estimate).
+
+Each accumulator takes its addend through a fixed mux over the
+LANES / gcd(44, LANES) lanes that can carry its entry. Keeping that mux at
+five inputs or fewer leaves 8, 10, 11, 12, 16 and 20 in the range from 8 to
+20 (2, 5, 1, 3, 4 and 5 inputs). The other values need 7 to 19 inputs, and
+at 17 lanes the 44 accumulators' muxes alone add about 15,000 cells. lct_corr
+stops elaboration for any other value.
+
+
+Data flow and pipeline
+----------------------
+
+Capture
+~~~~~~~
+
+The ADC port registers are placed at the west pins. Block 0 is the baseline
+and block 1 + k has tap k dithered (k = 0 to 7), each in a separate 256x48
+macro. A block is 512 samples packed two to a word. Sample n is written into
+word n/2, in bits [23:0] when n is even and [47:24] when odd, alone through
+the macro's bit mask. A sample therefore reaches its write on the third
+clk_core edge after the port (input register, write register in the macro's
+channel, SRAM write), against the requirement of four. The macro has no
+minimum cycle, so a write in each cycle is allowed.
+
+While the baseline is written, Σ(I² + Q²) is summed into 33 bits for
+damping control (512 x 2 x 2048² = 2³²). A sample with I or Q at -2048 or
++2047 sets the block's clip flag.
+
+Repeating transmit signal
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+J_k[n] = d_k[n] - b[n] isolates tap k only when sample n sees the same
+transmit signal in block 0 and in block 1 + k. The transmit signal must
+repeat with the period set in TX_PERIOD (at least 512 clk_core cycles), and
+a free-running counter in lct_capture counts that period from the core's
+reset release. Each block starts at a period boundary, so all nine blocks
+see the signal at the same phase however long the taps take to slew and
+settle. A block in which adc_valid is low in any of its 512 cycles is
+abandoned and captured again from the next period boundary, because a gap
+would shift n against the signal. A capture can thus wait up to one period,
+and an iteration takes at least nine periods of capture.
+
+Correlation pass
+~~~~~~~~~~~~~~~~
+
+The 44 entries are the 36 upper entries of JᴴJ and the 8 of Jᴴr, with
+r[n] = b[n]. Differences are 13-bit complex, products 27 bits and the
+accumulators 36 bits, which cannot overflow over 512 samples. The eight
+diagonal entries are real and keep only a real accumulator.
+
+Task t = 44n + e (sample n, entry e) is issued in cycle ⌊t / LANES⌋ on lane
+t mod LANES. A pass thus issues for ⌈22,528 / LANES⌉ cycles, and each lane
+does one complex multiply each cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 10 10 10
+
+   * - LANES
+     - 8
+     - 10
+     - 11
+     - 12
+     - 16
+     - 20
+   * - issue cycles of a pass
+     - 2,816
+     - 2,253
+     - 2,048
+     - 1,878
+     - 1,408
+     - 1,127
+   * - inputs of an accumulator mux
+     - 2
+     - 5
+     - 1
+     - 3
+     - 4
+     - 5
+
+Consecutive tasks of one entry are 44 apart, so an accumulator takes at most
+one addend a cycle, and each accumulate is a one-cycle loop. In the cycles
+where a task group straddles two words the lanes need both, so the sample
+stage holds two words of each block. The lane pipeline is operand select,
+two multiply stages, product sum and accumulate. With the read, the bus and
+the difference stage this adds about 9 cycles of fill to a pass. The count
+in PASS_CYCLES runs from the first SRAM read to the last accumulator update,
+which is 1,408 plus the fill at 16 lanes.
+
+Read path
+~~~~~~~~~
+
+A word holds 88 tasks, so each capture macro is read at most once every
+four cycles at any allowed LANES (every 5.5 cycles at 16 lanes, 4.4 at 20).
+DOUT is sampled by read flops in the macro's pin channel on the second
+clk_core edge after the read. This two-cycle path is the design's one
+multicycle. The reason is the macro's clock-to-output of 5.26 ns at the slow
+corner, 84% of the 6.25 ns period, which leaves no time for the channel
+route. The path is safe because the schedule never reads a macro again
+within three cycles and DOUT holds until the next access. A testbench
+assertion checks the spacing, and nothing else reads a capture macro during
+a pass. The 432-bit read bus then takes one pipeline stage to the
+difference stage at the centre of the lane array.
+
+Solver
+~~~~~~
+
+At the end of a pass the 44 results stay in the accumulators. The solver
+loads them one entry a clk_div2 cycle through a registered mux on the
+clk_core side. Each tap k gets a power-of-two scale 2^-s_k from its
+diagonal. Entry (i, j) is shifted by s_i + s_j and Jᴴr_i by s_i, which puts
+the scaled diagonals within a factor of four of each other with guard bits
+above them for 1 + λ_max.
+
+The scaled Jᴴr can still exceed 24 bits when the residual is large against
+the dither. For a residual of amplitude 1,024 and a dither effect of 32 the
+diagonal is 2¹⁹ and Jᴴr 2²⁴, and after s = -1 Jᴴr is 2²⁵, past the 2²³
+limit of a signed 24-bit word. All eight scaled Jᴴr entries are therefore
+shifted by one common exponent taken from the largest, with headroom for
+the substitutions. The exponent is stored in the record and undone when the
+step is unscaled.
+
+A tap whose diagonal is below MASK_THRESHOLD is masked. Its row and column
+become those of the identity and its step is 0. The solver forms
+A = S(JᴴJ)S + λI, factors A = LLᴴ column by column with one pipelined 24x24
+complex multiply-accumulate and a reciprocal square root (table seed and
+Newton steps), solves Ly = SJᴴr and Lᴴx = y and unscales x. The step is -x
+in units of the dither, multiplied by DITHER and saturated to ±1023 tap LSBs.
+A pivot that is not positive ends the solve with a flag and no retune.
+Working storage is in flops. The word widths, the seed table and the record
+layout are given in the solver chapter.
+
+History, damping and rollback
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record is 16 rows of 192 bits across the three 512x64 macros, read and
+written in parallel at address slot x 16 + row, with the slot counting
+records modulo 32. It holds the scaled JᴴJ and Jᴴr with their scales and
+common exponent, the step, the tap words, the attenuator step, the baseline
+energy, λ and the iteration number.
+
+The baseline after a retune judges the step. If its energy is above the
+accepted energy at the same attenuator step, the step is rejected. The
+sequencer restores the accepted tap words, λ is raised and the solver solves
+again from the accepted record without a new measurement. An accepted
+baseline lowers λ. λ is raised to min(max(4λ, λ_min), λ_max) and lowered to
+max(λ/2, λ_min). When more rejections follow in a row than RETRY_LIMIT
+allows, the loop stops at the accepted taps. The first baseline of a run has
+nothing to be judged against and is accepted.
+
+Clipping and the attenuator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Energies are comparable only at one attenuator step, and blocks taken at
+different steps do not form a valid Jacobian. A clipped block therefore
+abandons its iteration: no pass, no record and no retune. The attenuator
+step (adc_atten) rises by one only between iterations and saturates at 7, a
+clip at 7 stops the loop, and the next baseline at the new step becomes the
+accepted energy without being judged.
+
+A clipped baseline right after a retune is the exception. Such a baseline
+is the result of a bad step, and raising the attenuator there would let the
+next baseline accept the bad taps unjudged. It is treated as a rejected step
+(accepted taps restored, λ raised, re-solve from the record) and the
+attenuator is left alone. The attenuator is raised only when the accepted
+taps, or the dithers around them, clip.
+
+Retune
+~~~~~~
+
+The sequencer moves each tap word toward its target by at most the slew
+limit per clk_div4 cycle, waits the settling count and then asks for the
+next capture. tap_load is high in each clk_div4 cycle whose tap_word the
+taps must latch. Targets and dithered words are saturated to the 10-bit
+range.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 15 10
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - clk_core
+     - port clk_core, through its scan mux
+     - 6.25 ns
+     - func
+   * - clk_div2
+     - divide-by-2 flop on clk_core, through its scan mux
+     - 12.5 ns
+     - func
+   * - clk_div4
+     - divide-by-4 flop on clk_core, through its scan mux
+     - 25 ns
+     - func
+   * - tap_clk
+     - clk_div4 forwarded to port tap_clk
+     - 25 ns
+     - func
+   * - pclk
+     - port pclk, through its scan mux, asynchronous
+     - 20 ns
+     - func
+   * - scan_clk
+     - port scan_clk
+     - 40 ns
+     - shift
+
+The solver and the history run on clk_div2 because the 512x64 macros cannot
+reach 160 MHz (6.42 ns read at the slow corner). The sequencer runs on
+clk_div4, the fastest rate at which the tap DACs latch. Paths among clk_core,
+clk_div2 and clk_div4 are timed as synchronous, with no clock groups, false
+paths or multicycles between them. Each transfer between them is a
+register-to-register hop placed next to one of its ends, and the long haul
+between the east and west sides stays inside one clock and is pipelined.
+
+Phase rule
+~~~~~~~~~~
+
+The divider flops are reset with clk_core's reset and toggle as
+div2 <= ~div2 and div4 <= div4 ^ ~div2, so clk_div4 rises only with
+clk_div2. A two-bit counter of ordinary clk_core flops, released by the same
+reset, gives the phase. The flag div2_last is high in the last clk_core cycle
+of each clk_div2 period and div4_last in the last of each clk_div4 period.
+An assertion checks in each cycle that the counter stays in phase with the
+divided clocks.
+
+A clk_core register that is read by clk_div2 or clk_div4 logic loads a new
+value only in a cycle where div2_last is low. Its output then changes on a
+clk_core edge that is not a divided rising edge and holds through the last
+clk_core cycle of the divided period. This is needed because the divided
+clocks come from flops on clk_core, so in a zero-delay simulation they rise
+after clk_core's flops have updated, and a value changed on a divided edge
+would be taken one clk_core cycle early. In silicon it is the ordinary
+6.25 ns path with a hold check at the shared edge. Registers in the divided
+domains that clk_core reads, and paths between clk_div2 and clk_div4, need no
+rule. Events between the domains are four-phase level handshakes, with the
+request held until acknowledged, so no pulse is lost or repeated. Each unit
+checks its transfers against the rule with assertions.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The clock pins enter at the middle of the south edge. The divider flops and
+the four scan clock muxes are placed together at the clock root just north of
+the pins, and clk_core gets a root delay matching the divider's
+clock-to-output, so the three synchronous trees start level. The divider
+flops are clocked about 2 ns ahead of the leaves. Flags decoded from them
+would carry that skew into each crossing and fail hold by about 1.2 ns, so
+they drive only the clock muxes and their toggle logic, and the phase
+flags come from the leaf counter.
+
+Clock gates (lct_clock_gate) are placed on the lane array, each lane group,
+the solver, the history store, the sequencer's tap registers and the APB
+bank, with scan_en as their test enable. Trunks and the upper tree levels
+route on Metal4 and Metal5 at double width and spacing. After the tree is
+built a script measures each tree's latency at both corners and trims the
+root delays until the arrival difference at exchanging flops is within
+0.6 ns. The latency budget is derived under Floorplan.
+
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - func
+     - scan_mode = 0, scan_en = 0
+     - clk_core, clk_div2, clk_div4, tap_clk, pclk
+   * - shift
+     - scan_mode = 1, scan_en = 1
+     - scan_clk drives every domain through the muxes
+
+scan_mode is static and is changed only with all clocks stopped, so the clock
+muxes are plain muxes. The glitch-free clock switch of the reference
+(Glitch-Free Clock Multiplexer with Handshake Feedback) is not used, because
+it needs the outgoing clock running to release and adds unscannable flops to
+the clock path. All flops are scan flops in one of 16 chains, each inside
+one clock domain, balanced by flop count, and none ending on a
+synchronizer's first stage. In scan_mode the reset synchronizers pass the
+reset pins through. Shift runs at 25 MHz.
+
+
+Resets
+------
+
+rst_n resets the three core domains and the dividers, and presetn the APB
+domain. Assertion is asynchronous and release is synchronized in each
+domain. clk_div2 and clk_div4 leave reset only after the dividers run. Each
+side sees the other's reset through a two-flop synchronizer, and either reset
+returns each handshake to idle, so a reset of one side makes no event on the
+other. With rst_n alone the APB bank keeps its configuration and
+refuses commands and diagnostic reads. With presetn alone the loop finishes
+its iteration and stops with the taps held. What each reset does at the
+ports and each reset's minimum length, derived from the synchronizer depths
+and the slowest clocks involved, are given in Ports and registers, section
+Resets.
+
+
+Crossings with pclk
+-------------------
+
+Configuration is held in pclk registers. Each START or SINGLE command
+carries a copy of it to clk_core shadows in the same request and acknowledge
+handshake, so the core cannot run on a copy older than its command, even
+after a reset of either side. Commands and status cross as four-phase
+handshakes. The APB side marks the loop busy on the START or SINGLE write
+itself, so a configuration write in the next access is already refused.
+After presetn it refuses commands and diagnostic reads until the core's first
+status report shows whether the loop is still running.
+
+Diagnostic reads of the capture and history memories are a handshake with
+pready low until the data is held. They are allowed only while the loop is
+stopped, because a read one cycle after a pass read would change DOUT before
+the two-cycle read flop samples it. An rst_n assertion ends a read in flight
+with pslverr. pready resets low and all APB outputs come from flops,
+because 20 - 9 - 9 ns leaves no time for a path from an input.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle about 1.4:1, longer east to west, at 62% starting
+utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - nine capture macros, 596.48 x 118.78 um
+     - 0.638 mm²
+   * - three history macros, 784.48 x 191.34 um
+     - 0.450 mm²
+   * - 110,000 cells at about 14.5 um² (estimate)
+     - 1.595 mm²
+   * - total
+     - 2.683 mm²
+   * - core at 62%
+     - 4.33 mm²
+
+At 1.4:1 the core is about 2,470 x 1,750 um. A margin of 20 um on each side
+for the pins and the edge of the grid gives an outline near 2,510 x 1,790 um
+(4.49 mm²). These figures rest on the estimated cell count and area. The
+outline is set from the first synthesis's measured cell area and frozen at
+RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Width x height
+     - Source
+   * - estimate
+     - 2,510 x 1,790 um
+     - cell count estimate
+   * - frozen
+     - not yet frozen
+     - first synthesis's measured cell area
+
+Placement from west to east
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. A standard-cell strip along the west edge holds the ADC pins, the port
+   registers and the capture control.
+2. The nine capture macros stand in one column east of the strip.
+3. The lane array fills the centre, with the difference stage at mid-height
+   and the clock root south of it.
+4. The solver is in the south-east, with the three history macros in a
+   column against the north edge above it.
+5. The sequencer is east of the solver and no further east than it must be.
+   The tap port registers stay with it, and tap_word crosses to the east pins
+   as plain data with a buffer at each port.
+6. The APB bank, the scan pins and the clock pins are on the south edge
+   below the lane array.
+
+Capture macro column
+~~~~~~~~~~~~~~~~~~~~
+
+The macros are placed in facing pairs, an unmirrored macro (R0, pins down)
+above a mirrored one (MX, pins up), so that both face one pin channel. The
+channel is 90 um wide with a 10 um halo on the pin side of each macro. It
+holds both macros' read flops and one write register set shared by the pair,
+because only one block is written at a time. Its cells are 96 read flops,
+about 118 write flops, about 200 hold delay cells and tie cells, about
+19,600 um², against 70 x 596 = 41,800 um² between the halos. The hold cells
+are needed because the macros' data and mask hold time is about 1.08 ns at
+the slow corner (0.42 ns fast), and about 2,000 of them are budgeted for the
+capture and history macros together (estimate).
+
+Pairs stand back to back, and the ninth macro has a separate channel. The
+column height is 4 x (2 x 118.78 + 90) + (118.78 + 90) + 4 x 10 um of
+spacing between backs, which is about 1,560 um of the 1,750 um core. Macros
+are R0 or MX only, because their supply pins run upright on Metal4.
+
+History column
+~~~~~~~~~~~~~~
+
+The three history macros are placed in a column against the north edge,
+above the solver, in R0 with their pins facing south and a channel below
+each. Their read is 6.42 ns at the slow corner against the 12.5 ns clk_div2
+period, which leaves the channel route and the solver's input register room
+in the same cycle.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 60 25
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - adc_data, adc_valid, adc_capture, adc_atten
+     - 29
+   * - east
+     - tap_word, tap_load, tap_clk
+     - 162
+   * - south
+     - clk_core, rst_n, APB with pclk, presetn and irq, scan ports
+     - 121
+
+The clock pins are at the middle of the south edge, the point of any edge
+nearest to all sinks. The far corners are about 3.05 mm away, against
+3.4 mm from the middle of the west edge.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails under the cells, TopMetal1 straps running upright
+and joined down to the rails, and Metal5 straps running flat that cross the
+macros' Metal4 supply pins. Signals route on Metal1 to Metal5. The block's
+supply pins are on TopMetal1, where the chip's TopMetal2 straps cross them,
+and TopMetal2 belongs to the chip. The static IR drop limit is 2% per rail.
+The drops of the chip's TopMetal2 grid and of the block's grid add, so the
+limit is shared between the levels. The block's share is measured with the
+supply fed at the TopMetal2 crossings, not along whole straps.
+
+Clock latency budget
+~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay limit is 3.0 ns on each synchronous clock. The longest
+chain at the slow corner is about 1.3 ns of cells in series (divider, mux,
+gate and last buffer) and 1.0 ns of trunk wire over about 3.05 mm on the
+doubled Metal4 and Metal5 trunks, which leaves about 0.7 ns for branching and
+trim (estimate). From the west edge the same chain needed 2.93 ns before any
+branching, which is why the pins are on the south edge.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Interface
+     - Budget
+     - Consequence
+   * - ADC input
+     - 6.25 - 4.1 = 2.15 ns, less 0.19 ns uncertainty and derate
+     - input register at the pin, clock at the mean arrival
+   * - ADC outputs
+     - 6.25 - 4.1 = 2.15 ns, same deductions
+     - output registers at the pins
+   * - tap bus
+     - 25 - 10 = 15 ns, less 0.75 ns uncertainty and derate
+     - plain data from the sequencer, about 13 ns for the route
+   * - APB
+     - 20 - 9 - 9 = 2 ns input to output
+     - all outputs from flops, 11 ns each way
+
+The port budgets count from the clock at the port registers' mean arrival,
+and the ADC's flops see a tree that matches the block's insertion delay.
+
+
+Size and timing budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Path or size
+     - Figure
+     - Limit
+   * - cells as placed
+     - about 110,000 at LANES = 16 (estimate)
+     - 8 to 20 lanes
+   * - capture SRAM read
+     - 5.26 ns clock-to-output
+     - 12.5 ns (two cycles)
+   * - capture SRAM write
+     - third edge after the port
+     - four cycles
+   * - history SRAM read
+     - 6.42 ns
+     - 12.5 ns
+   * - 432-bit read bus
+     - about 2 ns (estimate)
+     - 6.25 ns
+   * - transfers between synchronous clocks
+     - register to register
+     - 6.25 ns, 0.6 ns arrival difference at both corners
+   * - insertion delay
+     - about 2.3 ns (estimate)
+     - 3.0 ns
+   * - skew within a domain
+     -
+     - 0.6 ns
+   * - pass
+     - 1,408 cycles plus about 9 of fill at 16 lanes
+     - 22,528 / LANES plus fill
+
+The SRAM figures come from the kit's slow-corner models. The testbench prints
+the pass count as ``FIGURE pass_cycles N``, read from PASS_CYCLES, and LANES
+as ``FIGURE lanes N``, read from CAPABILITY.
