@@ -1,0 +1,513 @@
+`timescale 1ns / 1ps
+
+module lct_regs_tb;
+
+  logic clk_core = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic [11:0] paddr = '0;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic irq;
+
+  logic core_clk;
+  logic div2_clk;
+  logic div4_clk;
+  logic apb_clk;
+  logic tap_clk;
+  logic div2_last;
+  logic div4_last;
+  logic rst_core_n;
+  logic rst_div2_n;
+  logic rst_div4_n;
+  logic rst_apb_n;
+  logic core_reset_apb;
+  logic apb_reset_core;
+
+  logic [15:0] tx_period;
+  logic [8:0] dither;
+  logic [9:0] slew;
+  logic [15:0] settle;
+  logic [15:0] lambda_init;
+  logic [15:0] lambda_min;
+  logic [15:0] lambda_max;
+  logic [3:0] retry_limit;
+  logic [15:0] iteration_limit;
+  logic [31:0] mask_threshold;
+  logic [2:0] atten_init;
+  logic [159:0] tap_init;
+  logic command_req;
+  logic [1:0] command_code;
+  logic command_load_taps;
+  logic command_ack = 1'b0;
+  logic busy = 1'b0;
+  logic [2:0] loop_phase = '0;
+  logic [15:0] iteration = '0;
+  logic [4:0] accepted_slot = '0;
+  logic accepted_valid = 1'b0;
+  logic [32:0] accepted_energy = '0;
+  logic [15:0] lambda_now = '0;
+  logic [3:0] stop_reason = '0;
+  logic [7:0] masked_now = '0;
+  logic [159:0] accepted_taps = '0;
+  logic iteration_event = 1'b0;
+  logic [2:0] atten_step = '0;
+  logic [15:0] pass_cycles = '0;
+  logic diag_req;
+  logic [3:0] diag_memory;
+  logic [8:0] diag_addr;
+  logic diag_ack_capture = 1'b0;
+  logic [47:0] diag_data_capture = '0;
+  logic diag_ack_history = 1'b0;
+  logic [191:0] diag_data_history = '0;
+
+  int errors = 0;
+  int commands_seen = 0;
+  int starts_seen = 0;
+  int run_length = 0;
+  realtime last_start_time = 0;
+  realtime reset_time = 0;
+  logic [15:0] seen_tx_period;
+  logic [159:0] seen_tap_init;
+  logic seen_load_taps;
+  bit stop_now = 1'b0;
+
+  always #3.125 clk_core = ~clk_core;
+  always #10 pclk = ~pclk;
+
+  lct_clocks u_clocks (
+    .clk_core(clk_core),
+    .pclk(pclk),
+    .scan_clk(1'b0),
+    .scan_mode(1'b0),
+    .rst_core_n(rst_core_n),
+    .core_clk(core_clk),
+    .div2_clk(div2_clk),
+    .div4_clk(div4_clk),
+    .apb_clk(apb_clk),
+    .tap_clk(tap_clk),
+    .div2_last(div2_last),
+    .div4_last(div4_last)
+  );
+
+  lct_resets u_resets (
+    .core_clk(core_clk),
+    .div2_clk(div2_clk),
+    .div4_clk(div4_clk),
+    .apb_clk(apb_clk),
+    .rst_n(rst_n),
+    .presetn(presetn),
+    .scan_mode(1'b0),
+    .div2_last(div2_last),
+    .rst_core_n(rst_core_n),
+    .rst_div2_n(rst_div2_n),
+    .rst_div4_n(rst_div4_n),
+    .rst_apb_n(rst_apb_n),
+    .core_reset_apb(core_reset_apb),
+    .apb_reset_core(apb_reset_core)
+  );
+
+  lct_regs #(.LANES(16)) dut (.*, .scan_en(1'b0));
+
+  initial begin
+    #3ms;
+    $display("BENCH FAIL watchdog");
+    $fatal(1, "watchdog");
+  end
+
+  task automatic check(bit condition, string message);
+    if (!condition) begin
+      errors++;
+      $error("%s", message);
+    end
+  endtask
+
+  // sequencer stand-in on clk_div4
+  always @(posedge div4_clk or negedge rst_div4_n) begin
+    if (!rst_div4_n) begin
+      command_ack <= 1'b0;
+      busy <= 1'b0;
+      run_length = 0;
+      stop_now = 1'b0;
+    end else begin
+      if (command_req && !command_ack) begin
+        command_ack <= 1'b1;
+        commands_seen++;
+        if (command_code == 2'd3) begin
+          stop_now = 1'b1;
+        end else if (!busy) begin
+          starts_seen++;
+          last_start_time = $realtime;
+          busy <= 1'b1;
+          run_length = (command_code == 2'd2) ? 40 : 400;
+          stop_now = 1'b0;
+          seen_tx_period = tx_period;
+          seen_tap_init = tap_init;
+          seen_load_taps = command_load_taps;
+        end
+      end else if (!command_req) begin
+        command_ack <= 1'b0;
+      end
+      if (busy) begin
+        run_length--;
+        if (run_length % 30 == 0) begin
+          iteration_event <= ~iteration_event;
+          iteration <= iteration + 16'd1;
+        end
+        if (apb_reset_core && run_length > 12) begin
+          run_length = 12;
+        end
+        if (run_length <= 0 || stop_now) begin
+          busy <= 1'b0;
+          stop_now = 1'b0;
+        end
+      end
+    end
+  end
+
+  // memory responders
+  function automatic logic [47:0] capture_word(logic [3:0] memory, logic [8:0] address);
+    return {4'hC, memory, 7'd0, address[7:0], 1'b1, 24'(32'hA50000 + address * 3)};
+  endfunction
+
+  function automatic logic [191:0] history_word(logic [8:0] address);
+    logic [191:0] value;
+    for (int s = 0; s < 6; s++) begin
+      value[32*s +: 32] = 32'h9000_0000 + 32'(address) * 16 + 32'(s);
+    end
+    return value;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (diag_req && diag_memory <= 4'd8 && !diag_ack_capture) begin
+      repeat (5) @(posedge core_clk);
+      diag_data_capture <= capture_word(diag_memory, diag_addr);
+      diag_ack_capture <= 1'b1;
+      wait (!diag_req || !rst_core_n);
+      @(posedge core_clk);
+      diag_ack_capture <= 1'b0;
+      diag_data_capture <= 'x;
+    end
+  end
+
+  always @(posedge div2_clk) begin
+    if (diag_req && diag_memory == 4'd9 && !diag_ack_history) begin
+      repeat (3) @(posedge div2_clk);
+      diag_data_history <= history_word(diag_addr);
+      diag_ack_history <= 1'b1;
+      wait (!diag_req || !rst_core_n);
+      @(posedge div2_clk);
+      diag_ack_history <= 1'b0;
+      diag_data_history <= 'x;
+    end
+  end
+
+  // APB master
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error, output int waits);
+    @(posedge pclk);
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= write;
+    paddr <= address;
+    pwdata <= data;
+    @(posedge pclk);
+    penable <= 1'b1;
+    waits = 0;
+    @(posedge pclk);
+    while (!pready) begin
+      waits++;
+      @(posedge pclk);
+    end
+    read_data = prdata;
+    error = pslverr;
+    psel <= 1'b0;
+    penable <= 1'b0;
+    pwrite <= 1'b0;
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data, bit expect_error);
+    logic [31:0] unused;
+    logic error;
+    int waits;
+    apb_access(1'b1, address, data, unused, error, waits);
+    check(error == expect_error, $sformatf("write %h = %h: pslverr %0b, expected %0b", address, data, error, expect_error));
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data, input bit expect_error);
+    logic error;
+    int waits;
+    apb_access(1'b0, address, 32'd0, data, error, waits);
+    check(error == expect_error, $sformatf("read %h: pslverr %0b, expected %0b", address, error, expect_error));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected);
+    logic [31:0] data;
+    read_register(address, data, 1'b0);
+    check(data == expected, $sformatf("read %h = %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic wait_not_busy();
+    logic [31:0] data;
+    int polls = 0;
+    do begin
+      read_register(12'h008, data, 1'b0);
+      polls++;
+    end while (data[1:0] != 2'b00 && polls < 2000);
+    check(data[1:0] == 2'b00, "loop stayed busy");
+  endtask
+
+  task automatic diag_read(logic [3:0] memory, logic [8:0] address, logic [2:0] slice, logic [31:0] expected);
+    logic [31:0] data;
+    logic error;
+    int waits;
+    write_register(12'h100, {9'd0, slice, 3'd0, address, 4'd0, memory}, 1'b0);
+    apb_access(1'b0, 12'h104, 32'd0, data, error, waits);
+    check(!error && data == expected, $sformatf("diag %0d/%h/%0d = %h err %0b, expected %h", memory, address, slice, data, error, expected));
+    check(waits > 2, $sformatf("diag read with only %0d wait states", waits));
+  endtask
+
+  task automatic reset_both(realtime length);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (8) @(posedge pclk);
+  endtask
+
+  // minimum reset length of either reset, alone or together
+  localparam realtime RESET_MIN = 20.0;
+
+  logic [31:0] value;
+  logic error;
+  int waits;
+  int commands_before;
+
+  initial begin
+    #1;
+    reset_both(RESET_MIN);
+    wait_not_busy();
+
+    // identity and reset values
+    expect_register(12'h000, 32'h011F_0910);
+    expect_register(12'h040, 32'd512);
+    expect_register(12'h044, 32'd32);
+    expect_register(12'h048, 32'd16);
+    expect_register(12'h04C, 32'd8);
+    expect_register(12'h050, 32'h100);
+    expect_register(12'h054, 32'h10);
+    expect_register(12'h058, 32'h4000);
+    expect_register(12'h05C, 32'd4);
+    expect_register(12'h060, 32'd0);
+    expect_register(12'h064, 32'h400);
+    expect_register(12'h068, 32'd0);
+    expect_register(12'h004, 32'd0);
+    expect_register(12'h008, 32'd0);
+
+    $display("%t %s", $realtime, "configuration and refusals");
+    // configuration and refusals
+    write_register(12'h040, 32'd700, 1'b0);
+    write_register(12'h040, 32'd511, 1'b1);
+    expect_register(12'h040, 32'd700);
+    write_register(12'h044, 32'd0, 1'b1);
+    write_register(12'h044, 32'd20, 1'b0);
+    write_register(12'h048, 32'd0, 1'b1);
+    write_register(12'h048, 32'h3FF, 1'b0);
+    write_register(12'h04C, 32'hFFFF_1234, 1'b0);
+    expect_register(12'h04C, 32'h1234);
+    write_register(12'h064, 32'hDEAD_BEEF, 1'b0);
+    expect_register(12'h064, 32'hDEAD_BEEF);
+    for (int k = 0; k < 8; k++) begin
+      write_register(12'h080 + 12'(4 * k), 32'h0155_0200 + 32'(k * 17), 1'b0);
+    end
+    expect_register(12'h08C, 32'h0155_0200 + 32'd51);
+    write_register(12'h042, 32'd600, 1'b1);
+    write_register(12'h200, 32'd1, 1'b1);
+    read_register(12'h0FC, value, 1'b1);
+    write_register(12'h008, 32'd1, 1'b1);
+    write_register(12'h004, 32'd3, 1'b1);
+    write_register(12'h004, 32'd0, 1'b1);
+    write_register(12'h100, 32'h0000_000A, 1'b1);
+    write_register(12'h100, 32'h0020_0003, 1'b1);
+    write_register(12'h100, 32'h0001_0003, 1'b1);
+    write_register(12'h100, 32'h0060_0009, 1'b1);
+
+    $display("%t %s", $realtime, "diagnostic reads while stopped");
+    // diagnostic reads while stopped
+    diag_read(4'd3, 9'h045, 3'd0, capture_word(4'd3, 9'h045)[31:0]);
+    diag_read(4'd3, 9'h045, 3'd1, {16'd0, capture_word(4'd3, 9'h045)[47:32]});
+    diag_read(4'd9, 9'h1F3, 3'd5, history_word(9'h1F3)[191:160]);
+    diag_read(4'd0, 9'h000, 3'd0, capture_word(4'd0, 9'h000)[31:0]);
+
+    $display("%t %s", $realtime, "start carries the configuration");
+    // start carries the configuration, busy refuses the next configuration write
+    write_register(12'h010, 32'd3, 1'b0);
+    commands_before = commands_seen;
+    write_register(12'h004, 32'h11, 1'b0);
+    write_register(12'h040, 32'd900, 1'b1);
+    write_register(12'h004, 32'h1, 1'b1);
+    read_register(12'h104, value, 1'b1);
+    for (int poll = 0; poll < 40; poll++) begin
+      read_register(12'h008, value, 1'b0);
+      check(value[0], "BUSY not held from the start write until the loop reports");
+    end
+    wait_not_busy();
+    check(commands_seen == commands_before + 1, "start not delivered exactly once");
+    check(seen_tx_period == 16'd700 && seen_load_taps, "configuration copy with the start");
+    check(seen_tap_init[20*3 +: 10] == 10'h200 + 10'd51 && seen_tap_init[20*3+10 +: 10] == 10'h155, "tap_init copy");
+    read_register(12'h00C, value, 1'b0);
+    check(value[1:0] == 2'b11, $sformatf("IRQ_STATUS %b after a run", value[1:0]));
+    repeat (3) @(posedge pclk);
+    check(irq, "irq not raised");
+    write_register(12'h00C, 32'd1, 1'b0);
+    expect_register(12'h00C, 32'd2);
+    write_register(12'h00C, 32'd2, 1'b0);
+    repeat (3) @(posedge pclk);
+    check(!irq, "irq not cleared");
+    write_register(12'h010, 32'd0, 1'b0);
+
+    $display("%t %s", $realtime, "status registers");
+    // status registers
+    @(posedge div4_clk);
+    iteration <= 16'h1234;
+    accepted_slot <= 5'd17;
+    accepted_valid <= 1'b1;
+    accepted_energy <= 33'h1_0000_0001;
+    lambda_now <= 16'h0ABC;
+    stop_reason <= 4'b1010;
+    masked_now <= 8'h5A;
+    atten_step <= 3'd5;
+    pass_cycles <= 16'd1417;
+    accepted_taps[20*6 +: 20] <= 20'hABCDE;
+    repeat (40) @(posedge pclk);
+    expect_register(12'h008, 32'h005A_0A00);
+    expect_register(12'h014, 32'h0111_1234);
+    expect_register(12'h018, 32'd1417);
+    expect_register(12'h01C, 32'hFFFF_FFFF);
+    expect_register(12'h020, 32'h0ABC);
+    expect_register(12'h024, 32'd5);
+    expect_register(12'h0B8, 32'h02AF_00DE);
+
+    $display("%t %s", $realtime, "STOP ends a run");
+    // STOP ends a run; single iteration
+    write_register(12'h004, 32'h1, 1'b0);
+    repeat (20) @(posedge pclk);
+    write_register(12'h004, 32'h4, 1'b0);
+    wait_not_busy();
+    write_register(12'h004, 32'h2, 1'b0);
+    wait_not_busy();
+    check(starts_seen == 3, $sformatf("%0d starts seen", starts_seen));
+
+    $display("%t %s", $realtime, "rst_n alone");
+    // rst_n alone: the bank keeps its configuration and refuses commands
+    rst_n = 1'b0;
+    #(RESET_MIN);
+    fork
+      begin
+        #300;
+        rst_n = 1'b1;
+      end
+    join_none
+    repeat (4) @(posedge pclk);
+    read_register(12'h008, value, 1'b0);
+    check(value[1], "CORE_RESET not reported");
+    write_register(12'h004, 32'h1, 1'b1);
+    write_register(12'h004, 32'h4, 1'b1);
+    read_register(12'h104, value, 1'b1);
+    write_register(12'h040, 32'd800, 1'b0);
+    wait (rst_n);
+    wait_not_busy();
+    expect_register(12'h040, 32'd800);
+    commands_before = commands_seen;
+    write_register(12'h004, 32'h2, 1'b0);
+    wait_not_busy();
+    check(seen_tx_period == 16'd800 && commands_seen == commands_before + 1, "start after rst_n");
+
+    $display("%t %s", $realtime, "rst_n during a diagnostic");
+    // rst_n during a diagnostic read aborts it
+    write_register(12'h100, 32'h0000_0009, 1'b0);
+    fork
+      begin
+        apb_access(1'b0, 12'h104, 32'd0, value, error, waits);
+        check(error, "diag read not aborted by rst_n");
+      end
+      begin
+        #50;
+        rst_n = 1'b0;
+        #(RESET_MIN);
+        rst_n = 1'b1;
+      end
+    join
+    wait_not_busy();
+    diag_read(4'd9, 9'h000, 3'd2, history_word(9'h000)[95:64]);
+
+    $display("%t %s", $realtime, "presetn alone");
+    // presetn alone in mid-run: registers return to reset values and the run ends
+    write_register(12'h004, 32'h1, 1'b0);
+    repeat (20) @(posedge pclk);
+    commands_before = commands_seen;
+    presetn = 1'b0;
+    #(RESET_MIN);
+    presetn = 1'b1;
+    while (busy) begin
+      read_register(12'h104, value, 1'b1);
+    end
+    expect_register(12'h040, 32'd512);
+    wait_not_busy();
+    check(commands_seen == commands_before, "presetn made a command");
+    check(!busy, "run did not stop after presetn");
+    expect_register(12'h010, 32'd0);
+    check(!irq, "irq after presetn");
+    write_register(12'h00C, 32'd3, 1'b0);
+
+    $display("%t %s", $realtime, "each reset alone");
+    // each reset alone and both together, at every offset of a start and of a diagnostic read
+    for (int which = 0; which < 3; which++) begin
+      for (int offset = 0; offset < 40; offset++) begin
+        int starts_before;
+        write_register(12'h100, 32'h0000_0009, 1'b0);
+        starts_before = starts_seen;
+        fork
+          begin
+            apb_access(1'b1, 12'h004, 32'h2, value, error, waits);
+            apb_access(1'b0, 12'h104, 32'd0, value, error, waits);
+          end
+          begin
+            repeat (offset) @(posedge clk_core);
+            #(1.3 + 0.7 * (offset % 9));
+            reset_time = $realtime;
+            if (which != 1) rst_n = 1'b0;
+            if (which != 0) presetn = 1'b0;
+            #(RESET_MIN);
+            rst_n = 1'b1;
+            presetn = 1'b1;
+          end
+        join
+        repeat (2) @(posedge pclk);
+        wait_not_busy();
+        check(starts_seen <= starts_before + 1, "start delivered twice");
+        check(which == 1 || last_start_time <= reset_time, $sformatf("start delivered after rst_n, offset %0d", offset));
+        check(!busy, $sformatf("loop still running, reset %0d offset %0d", which, offset));
+        diag_read(4'd9, 9'h011, 3'd0, history_word(9'h011)[31:0]);
+        commands_before = commands_seen;
+        repeat (60) @(posedge pclk);
+        check(commands_seen == commands_before, "command appeared without an access");
+      end
+    end
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
