@@ -1,0 +1,98 @@
+source /opt/signoff/sdc.tcl
+
+# clk_core
+create_clock -name clk_core -period 6.25 [get_ports clk_core]
+set_clock_uncertainty -setup 0.19 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# divided clocks
+# Both are defined on their scan mux outputs and not on the divider flops, because a
+# generated clock on a divider's own output stops the clock tree builder.
+create_generated_clock -name clk_div2 -source [get_ports clk_core] -divide_by 2 [get_pins u_clocks.u_mux_div2.u_cell/X]
+create_generated_clock -name clk_div4 -source [get_ports clk_core] -divide_by 4 [get_pins u_clocks.u_mux_div4.u_cell/X]
+set_clock_uncertainty -setup 0.375 [get_clocks clk_div2]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_div2]
+set_clock_uncertainty -setup 0.75 [get_clocks clk_div4]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_div4]
+
+# forwarded tap clock
+create_generated_clock -name tap_clk -source [get_pins u_clocks.u_mux_div4.u_cell/X] -master_clock clk_div4 -divide_by 1 [get_ports tap_clk]
+set_clock_uncertainty -setup 0.75 [get_clocks tap_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks tap_clk]
+
+# pclk
+create_clock -name pclk -period 20 [get_ports pclk]
+set_clock_uncertainty -setup 0.6 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# functional mode
+# The scan muxes select the functional clocks and every scan flop takes its D input.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+# scan_in is held static outside shift and only reaches scan data pins that scan_en
+# deselects, so it is set constant here and timed in shift mode instead.
+set_case_analysis 0 [get_ports scan_in*]
+
+# boundary
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# adc link
+set adc_inputs [get_ports {adc_data* adc_valid}]
+set adc_outputs [get_ports {adc_capture adc_atten*}]
+set core_edge [at_mean_arrival clk_core]
+set_input_delay {*}$core_edge -max 4.1 $adc_inputs
+set_input_delay {*}$core_edge -min 0.0 $adc_inputs
+set_output_delay {*}$core_edge -max 4.1 $adc_outputs
+set_output_delay {*}$core_edge -min 0.0 $adc_outputs
+
+# tap bus
+# The taps latch tap_word on the forwarded clock, so the budget counts from tap_clk as it
+# leaves the block and covers the skew between the clock and the data at the east pins.
+set tap_outputs [get_ports {tap_word* tap_load}]
+set_output_delay -clock tap_clk -max 10.0 $tap_outputs
+set_output_delay -clock tap_clk -min 0.0 $tap_outputs
+
+# apb
+set apb_inputs [get_ports {paddr* psel penable pwrite pwdata*}]
+set apb_outputs [get_ports {prdata* pready pslverr irq}]
+set apb_edge [at_mean_arrival pclk]
+set_input_delay {*}$apb_edge -max 9.0 $apb_inputs
+set_input_delay {*}$apb_edge -min 0.0 $apb_inputs
+set_output_delay {*}$apb_edge -max 9.0 $apb_outputs
+set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
+
+# scan outputs
+# scan_out follows the last flop of each chain, which is read only in shift mode.
+set_output_delay {*}$core_edge -max 0.0 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
+set_false_path -to [get_ports scan_out*] ;# read only in shift mode, where it is timed
+
+# capture sram read
+# The read flops take DOUT on the second clk_core edge after the read. The 256x48 macro's
+# clock-to-output is about 5.26 ns at the slow corner (84% of the period), DOUT holds until
+# the next access, and the read schedule never reads a macro again within four cycles,
+# which an assertion in lct_corr checks.
+set capture_macros [get_pins u_capture.u_block_*.u_macro/A_CLK]
+set read_flops [get_pins u_corr.g_block*.read_word_held*/D]
+set_multicycle_path -setup 2 -from $capture_macros -to $read_flops
+set_multicycle_path -hold 1 -from $capture_macros -to $read_flops
+
+# pclk crossings
+# Handshake requests and their held data cross through two-flop synchronizers, so each
+# path is bounded to one clk_core period instead of being timed between unrelated clocks.
+set_max_delay 6.25 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+
+# asynchronous resets
+# rst_n and presetn reach only the reset synchronizers in this mode. Assertion is
+# asynchronous and release is synchronized, so each is bounded to its domain's period.
+set_max_delay 6.25 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports {rst_n presetn}]
