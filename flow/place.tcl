@@ -1,0 +1,55 @@
+source flow/load.tcl
+read_db $results/4_scan.odb
+read_sdc $::env(SDC_FILE)
+source $::env(SETRC_TCL)
+set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
+
+# placement
+if {$::env(GPL_TIMING_DRIVEN)} {
+  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+} else {
+  global_placement -density $::env(PLACE_DENSITY)
+}
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# supply connection of the cells that repair added
+global_connect
+check_power_grid -net VDD -error_file $reports/place_vdd.rpt
+check_power_grid -net VSS -error_file $reports/place_vss.rpt
+
+write_db $results/5_place.odb
+write_def $results/5_place.def
+
+# slow-corner timing with ideal clocks
+estimate_parasitics -placement
+set summary [open $reports/place_slack.rpt w]
+puts $summary [format "%-10s %10s %10s" clock setup_ns hold_ns]
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  set row [list $name]
+  foreach delay {max min} {
+    set ends [find_timing_paths -path_group $name -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $ends]} {
+      lappend row [format %.3f [get_property [lindex $ends 0] slack]]
+    } else {
+      lappend row none
+    }
+  }
+  puts $summary [format "%-10s %10s %10s" {*}$row]
+}
+close $summary
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {fanout capacitance slew} > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 1 -sort_by_slack > $reports/place_hold.rpt
+report_wns > $reports/place_wns.rpt
+report_tns >> $reports/place_wns.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area > $reports/place_area.rpt
+
+# congestion estimate, after the database is saved so that its guides stay out of it
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt

@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+import os
+import sys
+from collections import defaultdict
+
+from netlist import Design
+
+BAND = 20.0
+CONE_LIMIT = 200
+
+
+def cone_has_flop_of(design, inst, domain, domains):
+    """True if the D pin's fan-in reaches a flop of the same domain within the limit."""
+    pending = [design.net_of.get((inst, "D"))]
+    visited = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net in visited:
+            continue
+        visited.add(net)
+        if len(visited) > CONE_LIMIT:
+            return True
+        source = design.driver(net)
+        if source is None or source[0] == "PIN":
+            continue
+        name = source[0]
+        if name in domains:
+            if domains[name] == domain:
+                return True
+            continue
+        for pin, direction in design.directions[design.components[name]["master"]].items():
+            if direction == "INPUT":
+                pending.append(design.net_of.get((name, pin)))
+    return False
+
+
+def first_stages(design, domains, loads_of=None):
+    """Synchronizer first stages: besides scan data, the only load of Q is the D pin of one flop
+    of the same domain, and no flop of that domain feeds D."""
+    pairs = {}
+    for name, domain in domains.items():
+        net = design.net_of.get((name, "Q"))
+        loads = [load for load in (loads_of or design.loads)(net) if load[1] != "SCD"] if net else []
+        if len(loads) != 1 or loads[0][1] != "D" or domains.get(loads[0][0]) != domain:
+            continue
+        if not cone_has_flop_of(design, name, domain, domains):
+            pairs[name] = loads[0][0]
+    return pairs
+
+
+def share_chains(counts, total):
+    chains = {domain: 1 for domain in counts}
+    for _ in range(total - len(counts)):
+        busiest = max(chains, key=lambda d: counts[d] / chains[d])
+        chains[busiest] += 1
+    return chains
+
+
+def split(units, parts, design):
+    if parts == 1:
+        return [units]
+    xs = [design.components[u[-1]]["x"] for u in units]
+    ys = [design.components[u[-1]]["y"] for u in units]
+    axis = "x" if max(xs) - min(xs) >= max(ys) - min(ys) else "y"
+    units = sorted(units, key=lambda u: design.components[u[-1]][axis])
+    left = parts // 2
+    cut = round(len(units) * left / parts)
+    return split(units[:cut], left, design) + split(units[cut:], parts - left, design)
+
+
+def serpentine(units, design):
+    def key(unit):
+        comp = design.components[unit[-1]]
+        band = int(comp["y"] // BAND)
+        return band, comp["x"] if band % 2 == 0 else -comp["x"]
+    return [flop for unit in sorted(units, key=key) for flop in unit]
+
+
+def main():
+    def_path, out_path = sys.argv[1:3]
+    lefs = [os.environ["SC_LEF"]] + os.environ["ADDITIONAL_LEFS"].split()
+    total = int(os.environ["SCAN_CHAINS"])
+    design = Design(def_path, lefs)
+
+    domains = {}
+    for flop in design.flops():
+        root = design.clock_root(flop)
+        if root is None:
+            sys.exit(f"no clock root for {flop}")
+        domains[flop] = root
+    pairs = first_stages(design, domains)
+    followers = set(pairs.values())
+
+    # A first stage goes just ahead of its second, so its Q reaches no other flop.
+    units = defaultdict(list)
+    for flop, domain in domains.items():
+        if flop in followers:
+            continue
+        if flop in pairs:
+            units[domain].append((flop, pairs[flop]))
+        else:
+            units[domain].append((flop,))
+    counts = {domain: sum(len(u) for u in group) for domain, group in units.items()}
+    chains_per_domain = share_chains(counts, total)
+
+    chains = []
+    for domain in sorted(units):
+        for group in split(units[domain], chains_per_domain[domain], design):
+            chains.append((domain, serpentine(group, design)))
+
+    with open(out_path, "w") as out:
+        for index, (domain, flops) in enumerate(chains):
+            out.write(f"scan_head {{scan_in[{index}]}} {{{flops[0]}}}\n")
+            for before, after in zip(flops, flops[1:]):
+                out.write(f"scan_link {{{before}}} {{{after}}}\n")
+            out.write(f"scan_tail {{{flops[-1]}}} {{scan_out[{index}]}}\n")
+
+    print(f"{'chain':>5} {'flops':>6}  clock root")
+    for index, (domain, flops) in enumerate(chains):
+        print(f"{index:5d} {len(flops):6d}  {domain}")
+    print(f"flops {len(domains)}, synchronizer first stages {len(pairs)}")
+    for first, second in sorted(pairs.items()):
+        print(f"  {first} -> {second}")
+
+
+if __name__ == "__main__":
+    main()
