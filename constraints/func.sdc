@@ -76,9 +76,10 @@ set_false_path -to [get_ports scan_out*] ;# read only in shift mode, where it is
 # The read flops take DOUT on the second clk_core edge after the read. The 256x48 macro's
 # clock-to-output is about 5.26 ns at the slow corner (84% of the period), DOUT holds until
 # the next access, and the read schedule never reads a macro again within four cycles,
-# which an assertion in lct_corr checks.
+# which an assertion in lct_corr checks. The diagnostic word in lct_capture is taken on
+# the same second edge, and an assertion there checks that no read comes between.
 set capture_macros [get_pins u_capture.u_block_*.u_macro/A_CLK]
-set read_flops [get_pins u_corr.g_block*.read_word_held*/D]
+set read_flops [get_pins {u_corr.g_block*.read_word_held*/D u_capture.diag_data_capture*/D}]
 set_multicycle_path -setup 2 -from $capture_macros -to $read_flops
 set_multicycle_path -hold 1 -from $capture_macros -to $read_flops
 
