@@ -258,8 +258,7 @@ which tap_word has changed and low otherwise.
 When the loop moves the taps to a new target, each I and Q word moves toward
 its target by at most SLEW per clk_div4 cycle, all words at once, until all
 words have reached their targets. The loop then waits SETTLE clk_div4 cycles with
-tap_word constant before it asks for the next capture. Tap words are
-saturated to -512 and +511, both for retune targets and for dithered words.
+tap_word constant before it asks for the next capture.
 
 tap_word resets to 0 and tap_load to low. The taps keep the words they last
 latched through a reset, and the block does not know them. After rst_n the
@@ -294,13 +293,19 @@ Iteration
    the next history slot. Slots are taken in order from 0 at the start of a
    run and wrap after 31. A re-solve after a rejection works from the
    accepted slot and takes no new one.
-6. Retune. The new base taps are W = sat(W_acc + step), per I and Q word.
-   The iteration count rises by one, ITERATION in IRQ_STATUS is set and the
-   loop goes back to step 1.
+6. Retune. The new base taps are W = sat(W_acc + step), per I and Q word,
+   saturated to -512 and +511. The iteration count rises by one, ITERATION
+   in IRQ_STATUS is set and the loop goes back to step 1.
 
 Steps are in tap LSBs. The solver's result is in units of the dither and is
 multiplied by DITHER before the retune. A tap whose JᴴJ diagonal is below
 MASK_THRESHOLD is masked: its step is 0 and its bit in STATUS.MASKED is set.
+
+A tap whose W_acc.I + DITHER would exceed +511 is dithered downward instead,
+to W_acc.I - DITHER, and both components of its solved step are negated
+before the retune. The direction depends only on W_acc and DITHER, so a
+re-solve from the accepted record uses the same one, and a dithered word never
+leaves the 10-bit range.
 
 Accepting and rejecting a step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -552,7 +557,9 @@ APB behaviour
 
 The bank is an APB slave with zero wait states on all addresses except
 DIAG_DATA. prdata, pready, pslverr and irq come from flops, and pready is low
-in reset. A refused access ends with pslverr high and changes nothing.
+in reset. The access is decoded in the setup phase and a write takes effect
+at the end of the access phase (psel, penable and pready high). A refused
+access ends with pslverr high and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -567,9 +574,10 @@ in reset. A refused access ends with pslverr high and changes nothing.
    * - CONTROL
      - not exactly one of bits 0 to 2 is set
    * - CONTROL with START or SINGLE
-     - BUSY or CORE_RESET is set
+     - BUSY or CORE_RESET is set, or a command is waiting in the queue
    * - CONTROL with STOP
-     - CORE_RESET is set
+     - CORE_RESET is set, a command is waiting in the queue, or the loop has
+       not yet stopped after presetn
    * - configuration register
      - BUSY is set, or the value is below its limit (TX_PERIOD below 512,
        DITHER or SLEW 0)
@@ -584,18 +592,18 @@ Busy and the configuration copy
 BUSY is set by the accepted START or SINGLE write itself, so the next access
 already sees it. It is cleared when the core has taken the command and then
 reports the loop idle. It is also cleared when the bank sees the core enter
-reset. After presetn the bank treats the loop as busy until the core's first
-status report shows whether it is running (see First access after a
-reset).
+reset. After presetn BUSY is set until the core reports the loop idle (see
+First access after a reset).
 
 Each START or SINGLE carries a copy of all configuration registers to the
 core. The core uses the copy until the next command, so a configuration write
 made while the loop is idle takes effect at the next start, and the core
 never runs on a copy older than its command.
 
-STOP while BUSY is clear is accepted and has no effect. STOP while BUSY is set
-is passed to the core, after the START or SINGLE ahead of it if that has not
-yet been taken. Commands reach the core in the order written.
+Commands reach the core in the order written. The bank passes one command at
+a time to the core and holds one more in a queue until the core has taken the
+one ahead of it. A command written while the queue is full is refused. STOP
+while BUSY is clear is accepted and has no effect.
 
 Diagnostic reads
 ~~~~~~~~~~~~~~~~
@@ -655,7 +663,12 @@ until it completes, so no other access can meet it on the APB side.
    * - STOP right after START or SINGLE
      - accepted. The loop starts and then stops at its first block boundary
        after the STOP reaches it.
-   * - START while a STOP is still in flight to an idle loop
+   * - a third command while two are ahead of it (for example START, STOP,
+       STOP, or STOP, STOP, START to an idle loop)
+     - refused while the second is still in the queue. The first two reach
+       the core in the order written.
+   * - START while a STOP is still in flight to an idle loop and the queue
+       is empty
      - accepted. The STOP has no effect and the loop starts.
    * - STOP while the loop is idle
      - accepted, no effect, no interrupt
@@ -707,7 +720,8 @@ pass the reset pins through.
    * - presetn alone
      - the loop, if running, finishes its current iteration through the
        retune and settle, then stops with the taps held
-     - registers return to reset values, pready low, irq low, accesses wait
+     - registers return to reset values, pready low, irq low, accesses wait.
+       After the release BUSY reads 1 until the loop has stopped.
    * - both
      - as for rst_n
      - as for presetn
@@ -726,17 +740,17 @@ completes on the first one is treated as during rst_n (a START is refused).
 Software waits for CORE_RESET to read 0.
 
 After presetn rises the bank leaves reset on the second pclk edge. An access
-that was waiting then completes as the first access. CORE_RESET resets to 1
-and reads 1 until the bank has sampled the core's reset state, two pclk edges
-after the bank leaves reset. An access completing on those two edges is
-treated as during rst_n (a configuration write is accepted, commands and
-DIAG_DATA reads are refused). From then until the core's first status report,
-which needs at least three pclk edges, BUSY reads 1 and commands,
-configuration writes and DIAG_DATA reads are refused. The configuration
-written in the early window is used only by the next START or SINGLE. Once
-the report shows the loop idle, BUSY falls without an interrupt. If the loop
-was still finishing its iteration, BUSY stays set until it stops, and STOPPED
-is then set.
+that was waiting then completes as the first access. BUSY reads 1 from then
+until a status report from the core shows the loop idle, and commands (STOP
+included), configuration writes and DIAG_DATA reads are refused. The first
+report needs at least three pclk edges. If the loop was still finishing its
+iteration, that can take as long as the iteration. When the report shows the
+loop idle BUSY falls, and STOPPED is set if the loop was seen running.
+CORE_RESET resets to 1 and reads 1 until the bank has sampled the core's
+reset state, two pclk edges after the bank leaves reset. If the core is then
+in reset, BUSY falls and the bank behaves as under rst_n alone. The next START
+or SINGLE carries the configuration registers as software reads them, so the
+core never runs on settings written before presetn.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

@@ -373,7 +373,7 @@ module lct_capture (
   result_held: assert property (@(posedge core_clk) disable iff (!rst_core_n) capture_ack |=> $stable(capture_clip) && $stable(capture_energy))
     else $error("capture: result changed while acknowledged");
 
-  diag_read_held: assert property (@(posedge core_clk) disable iff (!rst_core_n) diag_issue |=> sram_read == 9'd0 [*2])
+  diag_read_held: assert property (@(posedge core_clk) disable iff (!rst_core_n) ($past(diag_issue) || $past(diag_issue, 2)) |-> sram_read == 9'd0)
     else $error("capture: a macro was read again before the diagnostic word was taken");
 
 endmodule

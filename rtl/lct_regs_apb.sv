@@ -68,10 +68,14 @@ module lct_regs_apb #(
 
   logic command_busy;
   logic [1:0] fresh_count;
-  logic start_pending;
-  logic [1:0] start_code;
-  logic start_load_taps;
-  logic stop_pending;
+  logic queue_valid;
+  logic [1:0] queue_code;
+  logic queue_load_taps;
+  logic command_launch;
+  logic queue_free;
+  logic draining;
+  logic [1:0] reset_settled;
+  logic core_in_reset;
   logic busy;
   logic diag_wait;
   logic [1:0] irq_status;
@@ -79,7 +83,8 @@ module lct_regs_apb #(
   logic stopped_event;
   logic iteration_irq_event;
 
-  logic setup;
+  logic decode;
+  logic write_done;
   logic aligned;
   logic [9:0] word;
   logic config_hit;
@@ -98,11 +103,13 @@ module lct_regs_apb #(
   assign snap_busy = status_data[0];
   assign snap_iteration_event = status_data[265];
 
-  assign busy = command_busy || status_busy || (!snapshot_seen && !core_reset_apb);
+  assign busy = command_busy || status_busy || draining || (!snapshot_seen && !core_reset_apb);
 
   // decode in the setup phase, so that every output comes from a flop. An access whose setup
   // phase fell in the last cycles of reset is decoded in its access phase and gets a wait state.
-  assign setup = psel && !pready && !diag_wait;
+  // A write takes effect only at the end of its access phase, and only if it was not refused.
+  assign decode = psel && !pready && !diag_wait;
+  assign write_done = psel && penable && pready && pwrite && !pslverr;
   assign aligned = (paddr[1:0] == 2'b00);
   assign word = paddr[11:2];
 
@@ -179,8 +186,8 @@ module lct_regs_apb #(
     endcase
   end
 
-  assign control_ok = (pwdata[2:0] == 3'b001 || pwdata[2:0] == 3'b010) ? !busy && !core_reset_apb
-                    : (pwdata[2:0] == 3'b100) && !core_reset_apb;
+  assign control_ok = queue_free && !core_reset_apb && !draining
+                      && ((pwdata[2:0] == 3'b001 || pwdata[2:0] == 3'b010) ? !busy : pwdata[2:0] == 3'b100);
 
   assign diag_allowed = !busy && !core_reset_apb;
 
@@ -201,9 +208,9 @@ module lct_regs_apb #(
     end
   end
 
-  assign config_write = setup && pwrite && !access_error && config_hit;
-  assign control_write = setup && pwrite && !access_error && word == 10'h001;
-  assign diag_read = setup && !pwrite && !access_error && word == 10'h041;
+  assign config_write = write_done && config_hit;
+  assign control_write = write_done && word == 10'h001;
+  assign diag_read = decode && !pwrite && !access_error && word == 10'h041;
 
   // the configuration gate also opens during reset, because a simulation from a random start sees the
   // asynchronous reset only on its falling edge and would otherwise leave these registers unset.
@@ -284,7 +291,7 @@ module lct_regs_apb #(
         pready <= 1'b1;
         prdata <= diag_data;
       end
-    end else if (setup) begin
+    end else if (decode) begin
       if (diag_read) begin
         diag_wait <= 1'b1;
       end else begin
@@ -295,55 +302,71 @@ module lct_regs_apb #(
     end
   end
 
-  // command handshake
+  // command queue
+  // one command waits here while the one ahead of it is in the handshake, so commands reach
+  // the core in the order written. A command that finds the queue full is refused.
+  assign command_launch = queue_valid && !command_req && !command_ack_sync;
+  assign queue_free = !queue_valid || command_launch;
+
   always_ff @(posedge apb_clk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
       command_req <= 1'b0;
       command_code <= '0;
       command_load_taps <= 1'b0;
-      start_pending <= 1'b0;
-      start_code <= '0;
-      start_load_taps <= 1'b0;
-      stop_pending <= 1'b0;
+      queue_valid <= 1'b0;
+      queue_code <= '0;
+      queue_load_taps <= 1'b0;
       command_busy <= 1'b0;
       fresh_count <= '0;
     end else if (core_reset_apb) begin
       command_req <= 1'b0;
-      start_pending <= 1'b0;
-      stop_pending <= 1'b0;
+      queue_valid <= 1'b0;
       command_busy <= 1'b0;
       fresh_count <= '0;
     end else begin
-      if (control_write && pwdata[2:0] != 3'b100) begin
-        start_pending <= 1'b1;
-        start_code <= pwdata[0] ? CODE_START : CODE_SINGLE;
-        start_load_taps <= pwdata[4];
-        command_busy <= 1'b1;
-      end else if (control_write) begin
-        stop_pending <= 1'b1;
-      end
-
       if (command_req && command_ack_sync) begin
         command_req <= 1'b0;
         fresh_count <= 2'd2;
-      end else if (!command_req && !command_ack_sync && start_pending) begin
+      end else if (command_launch) begin
         command_req <= 1'b1;
-        command_code <= start_code;
-        command_load_taps <= start_load_taps;
-        start_pending <= 1'b0;
-      end else if (!command_req && !command_ack_sync && stop_pending) begin
-        command_req <= 1'b1;
-        command_code <= CODE_STOP;
-        command_load_taps <= 1'b0;
-        stop_pending <= 1'b0;
+        command_code <= queue_code;
+        command_load_taps <= queue_load_taps;
+        queue_valid <= 1'b0;
       end else if (status_capture && fresh_count != 2'd0) begin
         fresh_count <= fresh_count - 2'd1;
       end
 
       // the first snapshot after an acknowledge may have been taken before it, so the
       // command stays busy until the second one.
-      if (status_capture && fresh_count == 2'd1 && !command_req && !start_pending && !stop_pending) begin
+      if (status_capture && fresh_count == 2'd1 && !command_req && !queue_valid) begin
         command_busy <= 1'b0;
+      end
+
+      // a start written in the cycle that ends the previous command's wait must still set busy
+      if (control_write) begin
+        queue_valid <= 1'b1;
+        queue_code <= pwdata[0] ? CODE_START : pwdata[1] ? CODE_SINGLE : CODE_STOP;
+        queue_load_taps <= pwdata[4] && !pwdata[2];
+        if (!pwdata[2]) begin
+          command_busy <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // busy after presetn
+  // the loop may still be finishing an iteration, so the bank stays busy until the core reports it
+  // stopped. core_reset_apb shows its reset value for two edges after presetn and is not trusted then.
+  assign core_in_reset = reset_settled[1] && core_reset_apb;
+
+  always_ff @(posedge apb_clk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      reset_settled <= '0;
+      draining <= 1'b1;
+    end else begin
+      reset_settled <= {reset_settled[0], 1'b1};
+      if (core_in_reset || (status_capture && !snap_busy)) begin
+        draining <= 1'b0;
       end
     end
   end
@@ -409,7 +432,7 @@ module lct_regs_apb #(
   // interrupts
   assign stopped_event = status_capture && !snap_busy
                          && (status_busy || (command_busy && fresh_count == 2'd1 && !command_req
-                                             && !start_pending && !stop_pending));
+                                             && !queue_valid));
   assign iteration_irq_event = status_capture && snapshot_seen && snap_iteration_event != status_iteration_event;
 
   always_ff @(posedge apb_clk or negedge rst_apb_n) begin
@@ -418,12 +441,12 @@ module lct_regs_apb #(
       irq_enable <= '0;
       irq <= 1'b0;
     end else begin
-      if (setup && pwrite && aligned && word == 10'h003) begin
+      if (write_done && word == 10'h003) begin
         irq_status <= (irq_status & ~pwdata[1:0]) | {iteration_irq_event, stopped_event};
       end else begin
         irq_status <= irq_status | {iteration_irq_event, stopped_event};
       end
-      if (setup && pwrite && aligned && word == 10'h004) begin
+      if (write_done && word == 10'h004) begin
         irq_enable <= pwdata[1:0];
       end
       irq <= |(irq_status & irq_enable);

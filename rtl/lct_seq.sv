@@ -106,6 +106,34 @@ module lct_seq (
   logic start_command;
   logic limit_reached;
 
+  // configuration held in this domain
+  // The shadows are clk_core registers, so every use here starts from a local copy to keep
+  // the clk_core to clk_div4 hop register to register.
+  logic [8:0] dither_held;
+  logic [9:0] slew_held;
+  logic [15:0] lambda_min_held;
+  logic [15:0] lambda_max_held;
+  logic [3:0] retry_limit_held;
+  logic [15:0] iteration_limit_held;
+
+  always_ff @(posedge div4_clk or negedge rst_div4_n) begin
+    if (!rst_div4_n) begin
+      dither_held <= '0;
+      slew_held <= '0;
+      lambda_min_held <= '0;
+      lambda_max_held <= '0;
+      retry_limit_held <= '0;
+      iteration_limit_held <= '0;
+    end else begin
+      dither_held <= dither;
+      slew_held <= slew;
+      lambda_min_held <= lambda_min;
+      lambda_max_held <= lambda_max;
+      retry_limit_held <= retry_limit;
+      iteration_limit_held <= iteration_limit;
+    end
+  end
+
   function automatic logic [9:0] saturate(input logic signed [11:0] value);
     if (value > 12'(TAP_MAX)) begin
       return 10'(TAP_MAX);
@@ -133,7 +161,7 @@ module lct_seq (
   // direction depends only on the accepted taps and the dither, so a re-solve from the record gets it right.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      dither_down[k] = ($signed({{2{accepted_taps[20*k+9]}}, accepted_taps[20*k +: 10]}) + $signed({3'b000, dither}))
+      dither_down[k] = ($signed({{2{accepted_taps[20*k+9]}}, accepted_taps[20*k +: 10]}) + $signed({3'b000, dither_held}))
                        > 12'sd511;
     end
   end
@@ -143,12 +171,13 @@ module lct_seq (
     target = base;
     for (int k = 0; k < 8; k++) begin
       if (dither_on && block == 4'(k + 1)) begin
-        target[20*k +: 10] = dither_down[k] ? accepted_taps[20*k +: 10] - {1'b0, dither}
-                                            : accepted_taps[20*k +: 10] + {1'b0, dither};
+        target[20*k +: 10] = dither_down[k] ? accepted_taps[20*k +: 10] - {1'b0, dither_held}
+                                            : accepted_taps[20*k +: 10] + {1'b0, dither_held};
       end
     end
   end
 
+  // retune targets
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       step_i[k] = {solve_step[22*k+10], solve_step[22*k +: 11]};
@@ -166,7 +195,7 @@ module lct_seq (
   // slew limit
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      tap_next[10*c +: 10] = slew_step(tap_word[10*c +: 10], target[10*c +: 10], slew);
+      tap_next[10*c +: 10] = slew_step(tap_word[10*c +: 10], target[10*c +: 10], slew_held);
     end
   end
 
@@ -203,20 +232,20 @@ module lct_seq (
   assign lambda_times_four = {lambda_now, 2'b00};
 
   always_comb begin
-    lambda_raised = lambda_max;
-    if (lambda_times_four < {2'b00, lambda_min}) begin
-      lambda_raised = lambda_min;
-    end else if (lambda_times_four < {2'b00, lambda_max}) begin
+    lambda_raised = lambda_max_held;
+    if (lambda_times_four < {2'b00, lambda_min_held}) begin
+      lambda_raised = lambda_min_held;
+    end else if (lambda_times_four < {2'b00, lambda_max_held}) begin
       lambda_raised = lambda_times_four[15:0];
     end
-    if (lambda_raised > lambda_max) begin
-      lambda_raised = lambda_max;
+    if (lambda_raised > lambda_max_held) begin
+      lambda_raised = lambda_max_held;
     end
   end
 
-  assign lambda_lowered = ((lambda_now >> 1) < lambda_min) ? lambda_min : (lambda_now >> 1);
+  assign lambda_lowered = ((lambda_now >> 1) < lambda_min_held) ? lambda_min_held : (lambda_now >> 1);
   assign retries_next = retries + 5'd1;
-  assign limit_reached = single || (iteration_limit != 16'd0 && iteration >= iteration_limit);
+  assign limit_reached = single || (iteration_limit_held != 16'd0 && iteration >= iteration_limit_held);
 
   // commands
   assign command_new = command_req && !command_ack;
@@ -341,7 +370,7 @@ module lct_seq (
               base <= accepted_taps;
               lambda_now <= lambda_raised;
               retries <= retries_next;
-              if (retries_next > {1'b0, retry_limit}) begin
+              if (retries_next > {1'b0, retry_limit_held}) begin
                 stop_reason[1] <= 1'b1;
                 state <= PARK;
               end else begin
@@ -365,7 +394,7 @@ module lct_seq (
               base <= accepted_taps;
               lambda_now <= lambda_raised;
               retries <= retries_next;
-              if (retries_next > {1'b0, retry_limit}) begin
+              if (retries_next > {1'b0, retry_limit_held}) begin
                 stop_reason[1] <= 1'b1;
                 state <= PARK;
               end else begin

@@ -74,6 +74,10 @@ module lct_regs_tb;
   realtime last_start_time = 0;
   realtime reset_time = 0;
   logic [15:0] seen_tx_period;
+  logic [8:0] seen_dither;
+  int drain_cycles = 12;
+  int command_log[$];
+  bit diag_seen = 1'b0;
   logic [159:0] seen_tap_init;
   logic seen_load_taps;
   bit stop_now = 1'b0;
@@ -139,6 +143,7 @@ module lct_regs_tb;
       if (command_req && !command_ack) begin
         command_ack <= 1'b1;
         commands_seen++;
+        command_log.push_back(int'(command_code));
         if (command_code == 2'd3) begin
           stop_now = 1'b1;
         end else if (!busy) begin
@@ -148,6 +153,7 @@ module lct_regs_tb;
           run_length = (command_code == 2'd2) ? 40 : 400;
           stop_now = 1'b0;
           seen_tx_period = tx_period;
+          seen_dither = dither;
           seen_tap_init = tap_init;
           seen_load_taps = command_load_taps;
         end
@@ -160,8 +166,8 @@ module lct_regs_tb;
           iteration_event <= ~iteration_event;
           iteration <= iteration + 16'd1;
         end
-        if (apb_reset_core && run_length > 12) begin
-          run_length = 12;
+        if (apb_reset_core && run_length > drain_cycles) begin
+          run_length = drain_cycles;
         end
         if (run_length <= 0 || stop_now) begin
           busy <= 1'b0;
@@ -183,6 +189,12 @@ module lct_regs_tb;
     end
     return value;
   endfunction
+
+  always @(posedge core_clk) begin
+    if (diag_req) begin
+      diag_seen = 1'b1;
+    end
+  end
 
   always @(posedge core_clk) begin
     if (diag_req && diag_memory <= 4'd8 && !diag_ack_capture) begin
@@ -209,27 +221,60 @@ module lct_regs_tb;
   end
 
   // APB master
+  // the bus is driven 1 ns after the edge because pclk reaches the bank through the scan clock mux,
+  // a delta later, and a bank flop could otherwise see a value driven at its own edge.
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error, output int waits);
     @(posedge pclk);
-    psel <= 1'b1;
-    penable <= 1'b0;
-    pwrite <= write;
-    paddr <= address;
-    pwdata <= data;
+    #1;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
     @(posedge pclk);
-    penable <= 1'b1;
+    #1;
+    penable = 1'b1;
     waits = 0;
-    @(posedge pclk);
     while (!pready) begin
       waits++;
       @(posedge pclk);
+      #1;
     end
     read_data = prdata;
     error = pslverr;
-    psel <= 1'b0;
-    penable <= 1'b0;
-    pwrite <= 1'b0;
+    @(posedge pclk);
+    #1;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+  endtask
+
+  // writes on consecutive accesses, each setup phase right after the previous access phase
+  task automatic write_burst(input logic [11:0] address, input logic [31:0] data[], output bit errors_seen[]);
+    errors_seen = new[data.size()];
+    @(posedge pclk);
+    #1;
+    foreach (data[i]) begin
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = 1'b1;
+      paddr = address;
+      pwdata = data[i];
+      @(posedge pclk);
+      #1;
+      penable = 1'b1;
+      while (!pready) begin
+        @(posedge pclk);
+        #1;
+      end
+      errors_seen[i] = pslverr;
+      @(posedge pclk);
+      #1;
+    end
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
   endtask
 
   task automatic write_register(logic [11:0] address, logic [31:0] data, bit expect_error);
@@ -289,6 +334,8 @@ module lct_regs_tb;
   logic error;
   int waits;
   int commands_before;
+  bit burst_errors[];
+  int expect_log[$];
 
   initial begin
     #1;
@@ -338,6 +385,22 @@ module lct_regs_tb;
     write_register(12'h100, 32'h0020_0003, 1'b1);
     write_register(12'h100, 32'h0001_0003, 1'b1);
     write_register(12'h100, 32'h0060_0009, 1'b1);
+
+    $display("%t %s", $realtime, "setup phase without an access phase");
+    // a setup phase that is not followed by an access phase writes nothing
+    @(posedge pclk);
+    #1;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b1;
+    paddr = 12'h04C;
+    pwdata = 32'h0000_0055;
+    repeat (2) @(posedge pclk);
+    #1;
+    psel = 1'b0;
+    pwrite = 1'b0;
+    repeat (2) @(posedge pclk);
+    expect_register(12'h04C, 32'h1234);
 
     $display("%t %s", $realtime, "diagnostic reads while stopped");
     // diagnostic reads while stopped
@@ -402,6 +465,8 @@ module lct_regs_tb;
     write_register(12'h004, 32'h4, 1'b0);
     wait_not_busy();
     write_register(12'h004, 32'h2, 1'b0);
+    read_register(12'h008, value, 1'b0);
+    check(value[0], "BUSY not set by the SINGLE written after a STOP");
     wait_not_busy();
     check(starts_seen == 3, $sformatf("%0d starts seen", starts_seen));
 
@@ -411,7 +476,7 @@ module lct_regs_tb;
     #(RESET_MIN);
     fork
       begin
-        #300;
+        #600;
         rst_n = 1'b1;
       end
     join_none
@@ -466,6 +531,94 @@ module lct_regs_tb;
     expect_register(12'h010, 32'd0);
     check(!irq, "irq after presetn");
     write_register(12'h00C, 32'd3, 1'b0);
+
+    $display("%t %s", $realtime, "commands in write order");
+    // STOP, STOP, START to an idle loop: the START waits behind both STOPs or is refused
+    command_log.delete();
+    write_burst(12'h004, '{32'h4, 32'h4, 32'h1}, burst_errors);
+    check(!burst_errors[0] && !burst_errors[1], "STOP to an idle loop refused");
+    check(burst_errors[2], "START accepted with a STOP still queued");
+    expect_log = '{3, 3};
+    for (int attempt = 0; attempt < 100 && burst_errors[2]; attempt++) begin
+      apb_access(1'b1, 12'h004, 32'h1, value, error, waits);
+      burst_errors[2] = error;
+    end
+    check(!burst_errors[2], "START never accepted after the STOPs");
+    expect_log.push_back(1);
+    repeat (100) @(posedge pclk);
+    check(busy, "loop not running after STOP, STOP, START");
+    check(command_log == expect_log, $sformatf("commands reached the core as %p", command_log));
+    write_register(12'h004, 32'h4, 1'b0);
+    wait_not_busy();
+
+    // START, STOP, STOP: the second STOP finds the queue full
+    command_log.delete();
+    write_burst(12'h004, '{32'h1, 32'h4, 32'h4}, burst_errors);
+    check(!burst_errors[0] && !burst_errors[1], "START or first STOP refused");
+    check(burst_errors[2], "second STOP accepted with the first still queued");
+    wait_not_busy();
+    expect_log = '{1, 3};
+    check(command_log == expect_log, $sformatf("commands reached the core as %p", command_log));
+    read_register(12'h00C, value, 1'b0);
+    check(value[0], "STOPPED not set after START, STOP");
+    write_register(12'h00C, 32'd3, 1'b0);
+
+    $display("%t %s", $realtime, "presetn in mid-iteration");
+    // presetn in mid-iteration: everything is refused until the loop stops
+    drain_cycles = 200;
+    write_register(12'h044, 32'd40, 1'b0);
+    write_register(12'h004, 32'h11, 1'b0);
+    repeat (20) @(posedge pclk);
+    check(busy && seen_dither == 9'd40, "run with DITHER 40 not started");
+    commands_before = commands_seen;
+    presetn = 1'b0;
+    #1us;
+    presetn = 1'b1;
+    diag_seen = 1'b0;
+    write_register(12'h040, 32'd1000, 1'b1);
+    read_register(12'h104, value, 1'b1);
+    check(busy, "loop stopped before the first accesses after presetn");
+    write_register(12'h004, 32'h4, 1'b1);
+    write_register(12'h004, 32'h1, 1'b1);
+    read_register(12'h008, value, 1'b0);
+    check(value[1:0] == 2'b01, $sformatf("STATUS %h after presetn in mid-iteration", value));
+    expect_register(12'h044, 32'd32);
+    while (busy) begin
+      write_register(12'h044, 32'd50, 1'b1);
+      read_register(12'h104, value, 1'b1);
+      read_register(12'h008, value, 1'b0);
+      check(value[0], "BUSY fell while the loop was still running");
+    end
+    wait_not_busy();
+    check(!diag_seen, "a diagnostic read reached the core while the loop ran");
+    check(commands_seen == commands_before, "a command reached the core while the loop ran");
+    read_register(12'h00C, value, 1'b0);
+    check(value[1:0] == 2'b01 || value[1:0] == 2'b11, $sformatf("IRQ_STATUS %b after the loop stopped", value[1:0]));
+    write_register(12'h040, 32'd1000, 1'b0);
+    diag_read(4'd9, 9'h022, 3'd1, history_word(9'h022)[63:32]);
+    expect_register(12'h044, 32'd32);
+    write_register(12'h004, 32'h2, 1'b0);
+    wait_not_busy();
+    check(commands_seen == commands_before + 1, "SINGLE after presetn not delivered");
+    check(seen_tx_period == 16'd1000 && seen_dither == 9'd32, "SINGLE after presetn ran on a stale configuration");
+    write_register(12'h00C, 32'd3, 1'b0);
+    drain_cycles = 12;
+
+    $display("%t %s", $realtime, "presetn released while rst_n is held");
+    // presetn released while rst_n is held: the bank behaves as under rst_n alone
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #100;
+    presetn = 1'b1;
+    repeat (6) @(posedge pclk);
+    read_register(12'h008, value, 1'b0);
+    check(value[1:0] == 2'b10, $sformatf("STATUS %h with rst_n held after presetn", value));
+    write_register(12'h040, 32'd640, 1'b0);
+    write_register(12'h004, 32'h1, 1'b1);
+    read_register(12'h104, value, 1'b1);
+    rst_n = 1'b1;
+    wait_not_busy();
+    expect_register(12'h040, 32'd640);
 
     $display("%t %s", $realtime, "each reset alone");
     // each reset alone and both together, at every offset of a start and of a diagnostic read
