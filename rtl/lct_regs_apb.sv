@@ -180,8 +180,6 @@ module lct_regs_apb #(
       10'h010: value_ok = (pwdata[15:0] >= 16'd512);
       10'h011: value_ok = (pwdata[8:0] != 9'd0);
       10'h012: value_ok = (pwdata[9:0] != 10'd0);
-      10'h040: value_ok = (pwdata[3:0] <= 4'd8 && !pwdata[16] && pwdata[22:20] <= 3'd1)
-                          || (pwdata[3:0] == 4'd9 && pwdata[22:20] <= 3'd5);
       default: value_ok = 1'b1;
     endcase
   end
@@ -189,7 +187,8 @@ module lct_regs_apb #(
   assign control_ok = queue_free && !core_reset_apb && !draining
                       && ((pwdata[2:0] == 3'b001 || pwdata[2:0] == 3'b010) ? !busy : pwdata[2:0] == 3'b100);
 
-  assign diag_allowed = !busy && !core_reset_apb;
+  assign diag_allowed = !busy && !core_reset_apb
+                        && ((diag_memory <= 4'd8 && diag_slice <= 3'd1) || (diag_memory == 4'd9 && diag_slice <= 3'd5));
 
   always_comb begin
     access_error = 1'b0;

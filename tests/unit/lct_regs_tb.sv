@@ -381,10 +381,13 @@ module lct_regs_tb;
     write_register(12'h008, 32'd1, 1'b1);
     write_register(12'h004, 32'd3, 1'b1);
     write_register(12'h004, 32'd0, 1'b1);
-    write_register(12'h100, 32'h0000_000A, 1'b1);
-    write_register(12'h100, 32'h0020_0003, 1'b1);
-    write_register(12'h100, 32'h0001_0003, 1'b1);
-    write_register(12'h100, 32'h0060_0009, 1'b1);
+    write_register(12'h100, 32'h0000_000A, 1'b0);
+    read_register(12'h104, value, 1'b1);
+    write_register(12'h100, 32'h0020_0003, 1'b0);
+    read_register(12'h104, value, 1'b1);
+    write_register(12'h100, 32'h0060_0009, 1'b0);
+    read_register(12'h104, value, 1'b1);
+    write_register(12'h100, 32'h0000_0000, 1'b0);
 
     $display("%t %s", $realtime, "setup phase without an access phase");
     // a setup phase that is not followed by an access phase writes nothing
