@@ -36,7 +36,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 40,
+      "period_ns": null,
       "target_ns": 40
     }
   ],
@@ -59,8 +59,18 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": null,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=gaps +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=apb_reset +seed=4",
+      "+test=random_start +seed=5 +verilator+rand+reset+2",
+      "+test=clipping +seed=6",
+      "+test=retune_clip +seed=7",
+      "+test=masking +seed=8"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/loop.py",

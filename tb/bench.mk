@@ -1,0 +1,47 @@
+# Testbench runs in Verilator, from the project's root: make -f tb/bench.mk bench
+
+BENCH_BUILD := build/bench
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_THREADS := 2
+CLK_CORE_NS := 6.25
+
+BENCH_SOURCES := tb/lct_tuner_tb.sv tb/kit_cells.sv $(sort $(wildcard rtl/*.sv)) \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# one line a run, plusargs joined by commas
+BENCH_RUNS := \
+  test=workload,seed=1 \
+  test=gaps,seed=2 \
+  test=core_reset,seed=3 \
+  test=apb_reset,seed=4 \
+  test=random_start,seed=5,verilator+rand+reset+2 \
+  test=clipping,seed=6 \
+  test=retune_clip,seed=7 \
+  test=masking,seed=8
+
+BENCH_BINARY := $(BENCH_BUILD)/obj/Vlct_tuner_tb
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_SOURCES)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  +define+FUNCTIONAL --top-module lct_tuner_tb -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) \
+	  -Mdir $(BENCH_BUILD)/obj $(BENCH_SOURCES)
+
+# A run passes when its last line before the simulator's report is BENCH PASS.
+bench: $(BENCH_BINARY)
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_BUILD)/$$run.log; \
+	  start=$$(date +%s%N); \
+	  ./$(BENCH_BINARY) $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(CLK_CORE_NS) > $$log 2>&1; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  verdict=$$(grep -v '^- \|^FIGURE ' $$log | grep -v '^\s*$$' | tail -1); \
+	  printf '%-48s %6d ms  %s\n' $$run $$milliseconds "$$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,1717 @@
+`timescale 1ns/1ps
+
+module lct_tuner_tb;
+
+  // shortest resets: 13 clk_core cycles and 3 pclk cycles
+  localparam real CORE_RESET_NS = 81.25;
+  localparam real APB_RESET_NS = 60.0;
+
+  localparam int TAPS = 8;
+  localparam int BLOCK = 512;
+  localparam int BLOCKS = 9;
+  localparam int MAX_PERIOD = 1024;
+  localparam int TAP_LIMIT = 511;
+  localparam int APB_TIMEOUT = 400;
+  localparam int ERROR_LIMIT = 20;
+
+  // convergence criteria
+  localparam int TAP_TOLERANCE = 6;
+  localparam int WEAK_TOLERANCE = 16;
+  localparam longint ENERGY_FACTOR = 100;
+
+  // tap kinds in the leakage model
+  localparam int STRONG = 0;
+  localparam int DEAD = 1;
+  localparam int WEAK = 2;
+  localparam int MODERATE = 3;
+
+  localparam logic [11:0] CAPABILITY = 12'h000;
+  localparam logic [11:0] CONTROL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] ITERATION = 12'h014;
+  localparam logic [11:0] PASS_CYCLES = 12'h018;
+  localparam logic [11:0] ENERGY = 12'h01C;
+  localparam logic [11:0] LAMBDA_NOW = 12'h020;
+  localparam logic [11:0] ATTEN_NOW = 12'h024;
+  localparam logic [11:0] TX_PERIOD = 12'h040;
+  localparam logic [11:0] DITHER = 12'h044;
+  localparam logic [11:0] SLEW = 12'h048;
+  localparam logic [11:0] SETTLE = 12'h04C;
+  localparam logic [11:0] LAMBDA_INIT = 12'h050;
+  localparam logic [11:0] LAMBDA_MIN = 12'h054;
+  localparam logic [11:0] LAMBDA_MAX = 12'h058;
+  localparam logic [11:0] RETRY_LIMIT = 12'h05C;
+  localparam logic [11:0] ITER_LIMIT = 12'h060;
+  localparam logic [11:0] MASK_THRESHOLD = 12'h064;
+  localparam logic [11:0] ATTEN_INIT = 12'h068;
+  localparam logic [11:0] TAP_INIT = 12'h080;
+  localparam logic [11:0] TAP_NOW = 12'h0A0;
+  localparam logic [11:0] DIAG_ADDR = 12'h100;
+  localparam logic [11:0] DIAG_DATA = 12'h104;
+
+  localparam logic [31:0] COMMAND_START = 32'h1;
+  localparam logic [31:0] COMMAND_SINGLE = 32'h2;
+  localparam logic [31:0] COMMAND_STOP = 32'h4;
+  localparam logic [31:0] COMMAND_LOAD_TAPS = 32'h10;
+
+  localparam int STOP_LIMIT = 1;
+  localparam int STOP_RETRIES = 2;
+  localparam int STOP_CLIP = 4;
+  localparam int STOP_PIVOT = 8;
+
+  logic clk_core = 1'b0;
+  logic rst_n = 1'b1;
+  logic [23:0] adc_data = '0;
+  logic adc_valid = 1'b0;
+  wire adc_capture;
+  wire [2:0] adc_atten;
+  wire [159:0] tap_word;
+  wire tap_load;
+  wire tap_clk;
+  logic pclk = 1'b0;
+  logic presetn = 1'b1;
+  logic [11:0] paddr = '0;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  wire [31:0] prdata;
+  wire pready;
+  wire pslverr;
+  wire irq;
+  logic scan_clk = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  lct_tuner dut (
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .adc_data(adc_data),
+    .adc_valid(adc_valid),
+    .adc_capture(adc_capture),
+    .adc_atten(adc_atten),
+    .tap_word(tap_word),
+    .tap_load(tap_load),
+    .tap_clk(tap_clk),
+    .pclk(pclk),
+    .presetn(presetn),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .irq(irq),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  real period_ns = 6.25;
+  real pclk_half_ns = 10.007;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // pclk runs 0.07% slow so that its phase drifts across clk_core
+  initial begin
+    #3.3;
+    forever #(pclk_half_ns) pclk = ~pclk;
+  end
+
+  // error reporting
+  int errors = 0;
+  string test_name = "workload";
+
+  task automatic finish_bench();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish(0);
+  endtask
+
+  task automatic fail(input string text);
+    errors++;
+    $display("ERROR at %0t ps: %s", $time, text);
+    if (errors >= ERROR_LIMIT) begin
+      $display("too many errors, %0d", errors);
+      finish_bench();
+    end
+  endtask
+
+  // expected register contents
+  logic [31:0] expected [logic [11:0]];
+
+  function automatic logic [31:0] write_mask(input logic [11:0] address);
+    if (address >= TAP_INIT && address < TAP_INIT + 12'h020 && address[1:0] == 2'b00) return 32'h03FF_03FF;
+    case (address)
+      TX_PERIOD, SETTLE, LAMBDA_INIT, LAMBDA_MIN, LAMBDA_MAX, ITER_LIMIT: return 32'h0000_FFFF;
+      DITHER: return 32'h0000_01FF;
+      SLEW: return 32'h0000_03FF;
+      RETRY_LIMIT: return 32'h0000_000F;
+      MASK_THRESHOLD: return 32'hFFFF_FFFF;
+      ATTEN_INIT: return 32'h0000_0007;
+      DIAG_ADDR: return 32'h0071_FF0F;
+      IRQ_ENABLE: return 32'h0000_0003;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit is_config(input logic [11:0] address);
+    return (address >= TX_PERIOD && address <= 12'h09C && write_mask(address) != 0) || address == DIAG_ADDR;
+  endfunction
+
+  task automatic reset_expected();
+    expected.delete();
+    expected[TX_PERIOD] = 512;
+    expected[DITHER] = 32;
+    expected[SLEW] = 16;
+    expected[SETTLE] = 8;
+    expected[LAMBDA_INIT] = 32'h0100;
+    expected[LAMBDA_MIN] = 32'h0010;
+    expected[LAMBDA_MAX] = 32'h4000;
+    expected[RETRY_LIMIT] = 4;
+    expected[ITER_LIMIT] = 0;
+    expected[MASK_THRESHOLD] = 32'h400;
+    expected[ATTEN_INIT] = 0;
+    for (int k = 0; k < TAPS; k++) expected[TAP_INIT + 12'(4 * k)] = 0;
+    expected[DIAG_ADDR] = 0;
+    expected[IRQ_ENABLE] = 0;
+  endtask
+
+  // APB master
+  int apb_settle_count = 0;
+  bit last_aborted = 0;
+  int reset_count = 0;
+  real last_end_time = 0.0;
+  real core_reset_time = 0.0;
+  int last_waits = 0;
+
+  always @(posedge pclk or negedge presetn) begin
+    if (!presetn) apb_settle_count <= 0;
+    else if (apb_settle_count < 1000) apb_settle_count <= apb_settle_count + 1;
+  end
+
+  // Inputs change 1 ns after a pclk edge and outputs are sampled at the falling edge, so that
+  // neither depends on the order in which the simulator wakes processes at the edge.
+  // An access made during presetn waits, as the bank holds pready low until it leaves reset.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] rdata, output bit error);
+    int waits = 0;
+    int resets;
+    resets = reset_count;
+    last_aborted = 1;
+    rdata = '0;
+    error = 1'b1;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? data : $urandom;
+    @(posedge pclk);
+    #1.0;
+    penable = 1'b1;
+    forever begin
+      @(negedge pclk);
+      if (pready === 1'b1 && presetn === 1'b1) break;
+      if (pready !== 1'b0) fail($sformatf("pready is %b during an access to %03h", pready, address));
+      waits++;
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("no pready within %0d pclk cycles, address %03h", APB_TIMEOUT, address));
+        psel = 1'b0;
+        penable = 1'b0;
+        return;
+      end
+    end
+    if ($isunknown(pslverr)) fail($sformatf("pslverr is %b, address %03h", pslverr, address));
+    error = pslverr === 1'b1;
+    rdata = prdata;
+    if (!write && !error && $isunknown(prdata)) fail($sformatf("prdata is %h, address %03h", prdata, address));
+    @(posedge pclk);
+    last_end_time = $realtime;
+    #1.0;
+    psel = 1'b0;
+    penable = 1'b0;
+    last_aborted = 0;
+    last_waits = waits;
+    if (reset_count == resets && apb_settle_count > waits + 8) begin
+      if (address != DIAG_DATA && waits != 0) fail($sformatf("%0d wait states on address %03h", waits, address));
+      if (address == DIAG_DATA && !error && waits > 16) fail($sformatf("DIAG_DATA read took %0d wait states", waits));
+    end
+  endtask
+
+  bit last_error = 0;
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data, input bit expect_error, input string what);
+    logic [31:0] rdata;
+    bit error;
+    apb_transfer(1'b1, address, data, rdata, error);
+    last_error = error;
+    if (last_aborted) return;
+    if (error && !expect_error) fail($sformatf("%s: write %03h = %08h was refused", what, address, data));
+    if (!error && expect_error) fail($sformatf("%s: write %03h = %08h was accepted", what, address, data));
+    if (!error && (is_config(address) || address == IRQ_ENABLE)) expected[address] = data & write_mask(address);
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_transfer(1'b0, address, 32'h0, data, error);
+    if (!last_aborted && error) fail($sformatf("read of %03h refused", address));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: %03h reads %08h, expected %08h under mask %08h", what, address, data, value, mask));
+  endtask
+
+  task automatic expect_refused_read(input logic [11:0] address, input string what);
+    logic [31:0] data;
+    bit error;
+    apb_transfer(1'b0, address, 32'h0, data, error);
+    if (!last_aborted && !error) fail($sformatf("%s: read of %03h was not refused", what, address));
+  endtask
+
+  task automatic idle_pclk(input int cycles);
+    repeat (cycles) @(posedge pclk);
+    #1.0;
+  endtask
+
+  // leakage model
+  int period_model = 512;
+  real x_re [MAX_PERIOD];
+  real x_im [MAX_PERIOD];
+  real g_re [TAPS];
+  real g_im [TAPS];
+  real h_re [TAPS];
+  real h_im [TAPS];
+  real c_re [TAPS];
+  real c_im [TAPS];
+  int ideal_i [TAPS];
+  int ideal_q [TAPS];
+  int tap_kind [TAPS];
+  int noise_rate = 8;
+  bit gaps_on = 0;
+  int gap_rate = 1500;
+  int gap_left = 0;
+
+  // taps as latched by the DACs
+  int dac_i [TAPS];
+  int dac_q [TAPS];
+  logic [159:0] dac_word = '0;
+  int tap_loads = 0;
+
+  function automatic int field_i(input logic [159:0] word, input int k);
+    logic [9:0] value;
+    value = word[20 * k +: 10];
+    return int'($signed(value));
+  endfunction
+
+  function automatic int field_q(input logic [159:0] word, input int k);
+    logic [9:0] value;
+    value = word[20 * k + 10 +: 10];
+    return int'($signed(value));
+  endfunction
+
+  function automatic logic [31:0] tap_register(input int i, input int q);
+    logic [31:0] value;
+    value = '0;
+    value[9:0] = 10'(i);
+    value[25:16] = 10'(q);
+    return value;
+  endfunction
+
+  task automatic update_coefficients();
+    for (int m = 0; m < TAPS; m++) begin
+      c_re[m] = h_re[m] + g_re[m] * real'(dac_i[m]) - g_im[m] * real'(dac_q[m]);
+      c_im[m] = h_im[m] + g_re[m] * real'(dac_q[m]) + g_im[m] * real'(dac_i[m]);
+    end
+  endtask
+
+  function automatic int noise();
+    int draw;
+    draw = int'($urandom_range(noise_rate - 1));
+    if (draw == 0) return -1;
+    if (draw == 1) return 1;
+    return 0;
+  endfunction
+
+  function automatic int quantize(input real value);
+    int result;
+    result = $rtoi($floor(value + 0.5)) + noise();
+    if (result > 2047) result = 2047;
+    if (result < -2048) result = -2048;
+    return result;
+  endfunction
+
+  // The ideal taps are -h/g on each delay, and the transmit signal is scaled so that the
+  // residual at the initial taps peaks at target_fs of full scale.
+  task automatic make_leakage(input real target_fs, input int ideal_range, input int init_i [TAPS], input int init_q [TAPS]);
+    real peak;
+    real re;
+    real im;
+    real angle;
+    real gain;
+    int j;
+    for (int n = 0; n < period_model; n++) begin
+      x_re[n] = real'(int'($urandom_range(2000)) - 1000) / 1000.0;
+      x_im[n] = real'(int'($urandom_range(2000)) - 1000) / 1000.0;
+    end
+    for (int m = 0; m < TAPS; m++) begin
+      angle = 6.283185307 * real'($urandom_range(999)) / 1000.0;
+      g_re[m] = $cos(angle);
+      g_im[m] = $sin(angle);
+      if (tap_kind[m] == DEAD) begin
+        g_re[m] = 0.0;
+        g_im[m] = 0.0;
+      end
+      if (tap_kind[m] == WEAK) begin
+        g_re[m] = g_re[m] / 1024.0;
+        g_im[m] = g_im[m] / 1024.0;
+      end
+      if (tap_kind[m] == MODERATE) begin
+        g_re[m] = g_re[m] / 8.0;
+        g_im[m] = g_im[m] / 8.0;
+      end
+      if (tap_kind[m] == DEAD || tap_kind[m] == WEAK) begin
+        ideal_i[m] = init_i[m];
+        ideal_q[m] = init_q[m];
+      end else begin
+        ideal_i[m] = int'($urandom_range(2 * ideal_range)) - ideal_range;
+        ideal_q[m] = int'($urandom_range(2 * ideal_range)) - ideal_range;
+      end
+    end
+    peak = 0.0;
+    for (int n = 0; n < period_model; n++) begin
+      re = 0.0;
+      im = 0.0;
+      for (int m = 0; m < TAPS; m++) begin
+        j = (n - m + period_model) % period_model;
+        re += (g_re[m] * real'(init_i[m] - ideal_i[m]) - g_im[m] * real'(init_q[m] - ideal_q[m])) * x_re[j]
+            - (g_re[m] * real'(init_q[m] - ideal_q[m]) + g_im[m] * real'(init_i[m] - ideal_i[m])) * x_im[j];
+        im += (g_re[m] * real'(init_i[m] - ideal_i[m]) - g_im[m] * real'(init_q[m] - ideal_q[m])) * x_im[j]
+            + (g_re[m] * real'(init_q[m] - ideal_q[m]) + g_im[m] * real'(init_i[m] - ideal_i[m])) * x_re[j];
+      end
+      if (re > peak) peak = re;
+      if (-re > peak) peak = -re;
+      if (im > peak) peak = im;
+      if (-im > peak) peak = -im;
+    end
+    gain = target_fs * 2047.0 / peak;
+    for (int m = 0; m < TAPS; m++) begin
+      g_re[m] = g_re[m] * gain;
+      g_im[m] = g_im[m] * gain;
+      h_re[m] = -(g_re[m] * real'(ideal_i[m]) - g_im[m] * real'(ideal_q[m]));
+      h_im[m] = -(g_re[m] * real'(ideal_q[m]) + g_im[m] * real'(ideal_i[m]));
+    end
+    update_coefficients();
+    $display("leakage: peak %0.2f of full scale at the initial taps, tap gain %0.3f LSB", target_fs, gain);
+  endtask
+
+  // changes the sign of every tap gain, so that the Jacobian already measured points the wrong way
+  task automatic invert_tap_gains();
+    for (int m = 0; m < TAPS; m++) begin
+      g_re[m] = -g_re[m];
+      g_im[m] = -g_im[m];
+    end
+  endtask
+
+  // ADC drive and capture monitor
+  longint cycle = 0;
+
+  task automatic drive_adc();
+    int index;
+    int j;
+    int atten;
+    int i_value;
+    int q_value;
+    real re = 0.0;
+    real im = 0.0;
+    real scale;
+    bit valid = 1;
+    index = int'(cycle % longint'(period_model));
+    for (int m = 0; m < TAPS; m++) begin
+      j = index - m;
+      if (j < 0) j += period_model;
+      re += c_re[m] * x_re[j] - c_im[m] * x_im[j];
+      im += c_re[m] * x_im[j] + c_im[m] * x_re[j];
+    end
+    atten = $isunknown(adc_atten) ? 0 : int'(adc_atten);
+    scale = 1.0 / real'(1 << atten);
+    i_value = quantize(re * scale);
+    q_value = quantize(im * scale);
+    if (gap_left > 0) begin
+      gap_left--;
+      valid = 0;
+    end else if (gaps_on && $urandom_range(gap_rate - 1) == 0) begin
+      gap_left = int'($urandom_range(3));
+      valid = 0;
+    end
+    adc_valid = valid;
+    adc_data = valid ? {i_value[11:0], q_value[11:0]} : 24'($urandom);
+  endtask
+
+  bit attempt_active = 0;
+  int attempt_n = 0;
+  int attempt_block = 0;
+  bit attempt_gap = 0;
+  logic [2:0] attempt_atten = '0;
+  logic [23:0] attempt_samples [BLOCK];
+  logic [159:0] attempt_taps = '0;
+  bit phase_known = 0;
+  longint phase_reference = 0;
+  logic [23:0] shadow [BLOCKS][BLOCK];
+  bit known [BLOCKS][BLOCK];
+  bit reference_valid = 0;
+  logic [159:0] reference_taps = '0;
+  int attempts_started = 0;
+  int baselines_started = 0;
+  int attempts_completed = 0;
+  int restarts = 0;
+  int attempt_blocks_seen [BLOCKS];
+  longint last_baseline_cycle = 0;
+
+  // loop prediction from what the ports show
+  bit loop_armed = 0;
+  bit apb_reset_pending = 0;
+  bit stop_commanded = 0;
+  bit pred_valid = 0;
+  bit pred_record = 0;
+  bit last_solve_fresh = 0;
+  bit pred_first = 1;
+  bit pred_single = 0;
+  bit pred_stop = 0;
+  int pred_stop_reason = 0;
+  int pred_lambda = 0;
+  int pred_retries = 0;
+  int pred_atten = 0;
+  int pred_iteration = 0;
+  int expected_block = 0;
+  logic [159:0] pred_accepted = '0;
+  longint pred_energy = 0;
+  int pred_accepted_atten = 0;
+  bit pred_final_known = 0;
+  logic [159:0] pred_final = '0;
+  int rejections = 0;
+  int clip_rejections = 0;
+  int abandons = 0;
+  int accepts = 0;
+  longint first_energy = -1;
+  bit invert_pending = 0;
+  bit check_initial_taps = 0;
+
+  // configuration copied by the last START or SINGLE
+  int run_dither = 32;
+  int run_slew = 16;
+  int run_lambda_min = 16;
+  int run_lambda_max = 16384;
+  int run_retry_limit = 4;
+  int run_iteration_limit = 0;
+  int run_period = 512;
+  logic [159:0] run_tap_init = '0;
+
+  function automatic bit is_dither_of(input logic [159:0] taps, input logic [159:0] reference, input int k);
+    int raised;
+    for (int t = 0; t < TAPS; t++) begin
+      if (field_q(taps, t) != field_q(reference, t)) return 0;
+      if (t != k && field_i(taps, t) != field_i(reference, t)) return 0;
+    end
+    raised = field_i(reference, k) + run_dither;
+    if (raised > TAP_LIMIT) raised = TAP_LIMIT;
+    return field_i(taps, k) == raised && raised != field_i(reference, k);
+  endfunction
+
+  function automatic int classify(input logic [159:0] taps);
+    if (!reference_valid) return 0;
+    for (int k = 0; k < TAPS; k++)
+      if (is_dither_of(taps, reference_taps, k)) return k + 1;
+    return 0;
+  endfunction
+
+  task automatic stop_predicted(input int reason);
+    pred_stop = 1;
+    pred_stop_reason = reason;
+    expected_block = -1;
+  endtask
+
+  task automatic retune_predicted();
+    pred_iteration++;
+    if (pred_single || apb_reset_pending || (run_iteration_limit != 0 && pred_iteration >= run_iteration_limit))
+      stop_predicted(apb_reset_pending ? 0 : STOP_LIMIT);
+    else expected_block = 0;
+  endtask
+
+  task automatic abandon_predicted();
+    pred_valid = 0;
+    abandons++;
+    if (pred_atten == 7) begin
+      stop_predicted(STOP_CLIP);
+      pred_final_known = 1;
+      pred_final = attempt_taps;
+    end else begin
+      pred_atten++;
+      expected_block = 0;
+    end
+  endtask
+
+  task automatic predict(input int block, input bit clip, input longint energy);
+    bit retuned;
+    bit worse;
+    if (!loop_armed) return;
+    if (block == 0) begin
+      retuned = pred_valid && attempt_taps != pred_accepted;
+      worse = pred_valid && int'(attempt_atten) == pred_accepted_atten && energy > pred_energy;
+      if (clip && !retuned) begin
+        abandon_predicted();
+      end else if (clip || worse) begin
+        rejections++;
+        last_solve_fresh = 0;
+        if (clip) clip_rejections++;
+        pred_lambda = pred_lambda * 4;
+        if (pred_lambda < run_lambda_min) pred_lambda = run_lambda_min;
+        if (pred_lambda > run_lambda_max) pred_lambda = run_lambda_max;
+        pred_retries++;
+        if (pred_retries > run_retry_limit) begin
+          stop_predicted(STOP_RETRIES);
+          pred_final_known = 1;
+          pred_final = pred_accepted;
+        end else begin
+          retune_predicted();
+        end
+      end else begin
+        accepts++;
+        if (first_energy < 0) first_energy = energy;
+        pred_accepted = attempt_taps;
+        pred_energy = energy;
+        pred_accepted_atten = int'(attempt_atten);
+        pred_valid = 1;
+        pred_retries = 0;
+        if (!pred_first) begin
+          pred_lambda = pred_lambda / 2;
+          if (pred_lambda < run_lambda_min) pred_lambda = run_lambda_min;
+        end
+        pred_first = 0;
+        expected_block = 1;
+      end
+    end else if (clip) begin
+      abandon_predicted();
+    end else if (block == BLOCKS - 1) begin
+      if (invert_pending) begin
+        invert_tap_gains();
+        update_coefficients();
+        invert_pending = 0;
+        $display("leakage: tap gains inverted at %0t ps", $time);
+      end
+      pred_record = 1;
+      last_solve_fresh = 1;
+      retune_predicted();
+    end else begin
+      expected_block = block + 1;
+    end
+  endtask
+
+  task automatic begin_attempt();
+    attempt_active = 1;
+    attempt_n = 0;
+    attempt_gap = 0;
+    attempt_atten = adc_atten;
+    attempt_taps = dac_word;
+    if (phase_known) begin
+      if ((cycle - 1 - phase_reference) % longint'(run_period) != 0)
+        fail($sformatf("capture attempt starts %0d cycles after a period boundary",
+                       (cycle - 1 - phase_reference) % longint'(run_period)));
+    end else begin
+      phase_known = 1;
+      phase_reference = (cycle - 1) % longint'(run_period);
+    end
+    attempt_block = classify(dac_word);
+    if (attempt_block == 0) begin
+      reference_valid = 1;
+      reference_taps = dac_word;
+      baselines_started++;
+      last_baseline_cycle = cycle;
+    end
+    attempts_started++;
+    attempt_blocks_seen[attempt_block]++;
+    if (loop_armed) begin
+      if (pred_stop) fail($sformatf("capture of block %0d after the loop should have stopped", attempt_block));
+      else if (expected_block >= 0 && attempt_block != expected_block)
+        fail($sformatf("capture of block %0d where block %0d was due", attempt_block, expected_block));
+      if (int'(adc_atten) != pred_atten) fail($sformatf("adc_atten is %0d at a capture, expected %0d", adc_atten, pred_atten));
+      if (check_initial_taps) begin
+        if (dac_word != run_tap_init) fail("first baseline not taken at TAP_INIT");
+        check_initial_taps = 0;
+      end
+    end
+  endtask
+
+  task automatic end_attempt();
+    int i_value;
+    int q_value;
+    longint energy = 0;
+    bit clip = 0;
+    attempt_active = 0;
+    attempts_completed++;
+    for (int n = 0; n < BLOCK; n++) begin
+      i_value = int'($signed(attempt_samples[n][23:12]));
+      q_value = int'($signed(attempt_samples[n][11:0]));
+      energy += longint'(i_value * i_value + q_value * q_value);
+      if (i_value == 2047 || i_value == -2048 || q_value == 2047 || q_value == -2048) clip = 1;
+    end
+    predict(attempt_block, clip, energy);
+  endtask
+
+  // Called before the next sample is driven, so adc_data still holds the sample of the cycle
+  // before, which is the one that a high adc_capture marks.
+  task automatic observe_capture();
+    if (rst_n !== 1'b1) begin
+      attempt_active = 0;
+      phase_known = 0;
+      return;
+    end
+    if (adc_capture === 1'b1) begin
+      if (!attempt_active) begin_attempt();
+      if (adc_valid !== 1'b1) begin
+        restarts++;
+        attempt_active = 0;
+        attempt_gap = 1;
+      end else begin
+        shadow[attempt_block][attempt_n] = adc_data;
+        known[attempt_block][attempt_n] = 1;
+        attempt_samples[attempt_n] = adc_data;
+        if (adc_atten !== attempt_atten) fail("adc_atten changed during a capture attempt");
+        attempt_n++;
+        if (attempt_n == BLOCK) end_attempt();
+      end
+    end else begin
+      if (adc_capture !== 1'b0 && loop_armed) fail($sformatf("adc_capture is %b", adc_capture));
+      if (attempt_active) fail($sformatf("adc_capture fell after %0d samples of a capture attempt", attempt_n));
+      attempt_active = 0;
+    end
+  endtask
+
+
+  // tap bus monitor: values are sampled half a clk_core cycle before each edge
+  logic [159:0] word_before = '0;
+  logic [159:0] word_cycle = '0;
+  logic load_before = 1'b0;
+  logic tap_clk_before = 1'b0;
+  bit tap_armed = 0;
+
+  task automatic tap_edge();
+    int step;
+    bit changed;
+    if (tap_armed) begin
+      changed = word_before !== word_cycle;
+      if (load_before !== changed)
+        fail($sformatf("tap_load is %b in a clk_div4 cycle where tap_word %s", load_before, changed ? "changed" : "held"));
+      for (int k = 0; k < TAPS; k++) begin
+        step = field_i(word_before, k) - field_i(word_cycle, k);
+        if (step > run_slew || -step > run_slew) fail($sformatf("tap %0d I moved by %0d, slew limit %0d", k, step, run_slew));
+        step = field_q(word_before, k) - field_q(word_cycle, k);
+        if (step > run_slew || -step > run_slew) fail($sformatf("tap %0d Q moved by %0d, slew limit %0d", k, step, run_slew));
+      end
+    end
+    if (load_before === 1'b1 && !$isunknown(word_before)) begin
+      dac_word = word_before;
+      for (int k = 0; k < TAPS; k++) begin
+        dac_i[k] = field_i(word_before, k);
+        dac_q[k] = field_q(word_before, k);
+      end
+      tap_loads++;
+      update_coefficients();
+    end
+    word_cycle = word_before;
+    tap_armed = !$isunknown(word_before) && !$isunknown(load_before);
+  endtask
+
+  // Everything on the ADC and tap side is sampled and driven at the falling edge of clk_core,
+  // half a cycle away from the edges that the design uses.
+  always @(negedge clk_core) begin
+    if (rst_n !== 1'b1) begin
+      tap_armed = 0;
+    end else if (tap_clk === 1'b1 && tap_clk_before === 1'b0) begin
+      tap_edge();
+    end else if (tap_armed && tap_word !== word_before) begin
+      fail("tap_word changed between rising edges of tap_clk");
+    end
+    word_before = tap_word;
+    load_before = tap_load;
+    tap_clk_before = tap_clk;
+    observe_capture();
+    drive_adc();
+    cycle = cycle + 1;
+  end
+
+  // irq must stay low while IRQ_ENABLE is zero
+  bit irq_watch = 0;
+
+  always @(posedge pclk) begin
+    if (irq_watch && irq !== 1'b0) fail($sformatf("irq is %b while IRQ_ENABLE is 0", irq));
+  end
+
+  // loop control
+  task automatic command(input logic [31:0] value, input bit expect_error, input string what);
+    write_reg(CONTROL, value, expect_error, what);
+  endtask
+
+  task automatic arm_prediction(input bit single, input bit load_taps);
+    int period;
+    period = int'(expected[TX_PERIOD]);
+    if (period != run_period) phase_known = 0;
+    run_period = period;
+    run_dither = int'(expected[DITHER]);
+    run_slew = int'(expected[SLEW]);
+    run_lambda_min = int'(expected[LAMBDA_MIN]);
+    run_lambda_max = int'(expected[LAMBDA_MAX]);
+    run_retry_limit = int'(expected[RETRY_LIMIT]);
+    run_iteration_limit = int'(expected[ITER_LIMIT]);
+    for (int k = 0; k < TAPS; k++) begin
+      run_tap_init[20 * k +: 10] = expected[TAP_INIT + 12'(4 * k)][9:0];
+      run_tap_init[20 * k + 10 +: 10] = expected[TAP_INIT + 12'(4 * k)][25:16];
+    end
+    loop_armed = 1;
+    apb_reset_pending = 0;
+    stop_commanded = 0;
+    pred_valid = 0;
+    pred_record = 0;
+    pred_first = 1;
+    pred_single = single;
+    pred_stop = 0;
+    pred_stop_reason = 0;
+    pred_lambda = int'(expected[LAMBDA_INIT]);
+    pred_retries = 0;
+    pred_atten = int'(expected[ATTEN_INIT]);
+    pred_iteration = 0;
+    expected_block = 0;
+    pred_accepted = load_taps ? run_tap_init : tap_word;
+    pred_energy = 0;
+    pred_accepted_atten = pred_atten;
+    pred_final_known = 0;
+    rejections = 0;
+    clip_rejections = 0;
+    abandons = 0;
+    accepts = 0;
+    first_energy = -1;
+    reference_valid = 0;
+    check_initial_taps = load_taps;
+  endtask
+
+  task automatic start_loop(input bit single, input bit load_taps);
+    logic [31:0] value;
+    value = (single ? COMMAND_SINGLE : COMMAND_START) | (load_taps ? COMMAND_LOAD_TAPS : 32'h0);
+    command(value, 1'b0, single ? "SINGLE" : "START");
+    arm_prediction(single, load_taps);
+  endtask
+
+  task automatic read_status(output bit busy, output bit core_reset, output int phase);
+    logic [31:0] data;
+    read_reg(STATUS, data);
+    busy = data[0];
+    core_reset = data[1];
+    phase = int'(data[6:4]);
+  endtask
+
+  task automatic wait_core_ready(input real timeout_ns);
+    bit busy;
+    bit core_reset = 1;
+    int phase;
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (core_reset && $realtime < deadline) begin
+      read_status(busy, core_reset, phase);
+      if (core_reset) idle_pclk(4);
+    end
+    if (core_reset) fail("STATUS.CORE_RESET still set after reset release");
+  endtask
+
+  task automatic wait_idle(input real timeout_us);
+    bit busy = 1;
+    bit core_reset;
+    int phase = 1;
+    real deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    while ((busy || phase != 0) && $realtime < deadline) begin
+      idle_pclk(50);
+      read_status(busy, core_reset, phase);
+    end
+    if (busy || phase != 0) fail($sformatf("loop still busy (phase %0d) after %0.0f us", phase, timeout_us));
+  endtask
+
+  task automatic wait_attempt(input int block, input real timeout_us);
+    real deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    while (!(attempt_active && attempt_block >= block && attempt_n > 16) && $realtime < deadline) @(posedge clk_core);
+    if (!attempt_active) fail($sformatf("no capture of block %0d or later within %0.0f us", block, timeout_us));
+  endtask
+
+  // no capture and no tap load during a window
+  task automatic expect_quiet(input real window_us, input string what);
+    int attempts;
+    int loads;
+    attempts = attempts_started;
+    loads = tap_loads;
+    #(window_us * 1000.0);
+    if (attempts_started != attempts || tap_loads != loads || attempt_active)
+      fail($sformatf("%s: %0d captures and %0d tap loads in %0.1f us of an idle loop", what,
+                     attempts_started - attempts, tap_loads - loads, window_us));
+  endtask
+
+  function automatic logic [31:0] saturate32(input longint value);
+    if (value > 64'h0000_0000_FFFF_FFFF) return 32'hFFFF_FFFF;
+    return 32'(value);
+  endfunction
+
+  task automatic check_stopped_loop(input string what);
+    logic [31:0] data;
+    read_reg(STATUS, data);
+    if (data[0] || data[6:4] != 0) fail($sformatf("%s: STATUS %08h after the loop stopped", what, data));
+    if (pred_stop && pred_stop_reason >= 0 && data[11:8] != 4'(pred_stop_reason))
+      fail($sformatf("%s: STOP_REASON %0h, expected %0h", what, data[11:8], pred_stop_reason));
+    if (!pred_stop && stop_commanded && data[11:8] != 0) fail($sformatf("%s: STOP_REASON %0h after STOP", what, data[11:8]));
+    if (!pred_stop && !stop_commanded) fail($sformatf("%s: loop stopped without a cause the bench can see", what));
+    if (pred_stop_reason != STOP_PIVOT && data[11:8] == 4'(STOP_PIVOT)) fail($sformatf("%s: pivot failure", what));
+    expect_reg(ITERATION, 32'h0100_FFFF, {7'h0, pred_record, 8'h0, 16'(pred_iteration)}, {what, ": ITERATION"});
+    expect_reg(ENERGY, 32'hFFFF_FFFF, saturate32(pred_energy), {what, ": ENERGY"});
+    expect_reg(LAMBDA_NOW, 32'h0000_FFFF, 32'(pred_lambda), {what, ": LAMBDA_NOW"});
+    expect_reg(ATTEN_NOW, 32'h7, 32'(pred_atten), {what, ": ATTEN_NOW"});
+    if (adc_atten !== 3'(pred_atten)) fail($sformatf("%s: adc_atten %0d, expected %0d", what, adc_atten, pred_atten));
+    for (int k = 0; k < TAPS; k++)
+      expect_reg(TAP_NOW + 12'(4 * k), 32'h03FF_03FF, tap_register(field_i(pred_accepted, k), field_q(pred_accepted, k)),
+                 $sformatf("%s: TAP_NOW[%0d]", what, k));
+    if (tap_word !== dac_word) fail($sformatf("%s: tap_word differs from the taps last loaded", what));
+    if (pred_final_known && dac_word !== pred_final) fail($sformatf("%s: taps not returned to the accepted ones", what));
+    $display("%s: %0d accepted, %0d rejected (%0d clipped), %0d abandoned, %0d iterations, lambda %04h, atten %0d, energy %0d",
+             what, accepts, rejections, clip_rejections, abandons, pred_iteration, pred_lambda, pred_atten, pred_energy);
+    loop_armed = 0;
+  endtask
+
+  task automatic check_convergence(input string what);
+    int tolerance;
+    if (first_energy <= 0 || pred_energy * ENERGY_FACTOR > first_energy)
+      fail($sformatf("%s: accepted energy fell from %0d to %0d only", what, first_energy, pred_energy));
+    else $display("%s: accepted energy fell from %0d to %0d", what, first_energy, pred_energy);
+    for (int k = 0; k < TAPS; k++) begin
+      tolerance = tap_kind[k] == MODERATE ? WEAK_TOLERANCE : TAP_TOLERANCE;
+      if (tap_kind[k] == DEAD || tap_kind[k] == WEAK) begin
+        if (dac_i[k] != field_i(run_tap_init, k) || dac_q[k] != field_q(run_tap_init, k))
+          fail($sformatf("%s: masked tap %0d moved to (%0d, %0d)", what, k, dac_i[k], dac_q[k]));
+      end else if (dac_i[k] - ideal_i[k] > tolerance || ideal_i[k] - dac_i[k] > tolerance ||
+                   dac_q[k] - ideal_q[k] > tolerance || ideal_q[k] - dac_q[k] > tolerance) begin
+        fail($sformatf("%s: tap %0d at (%0d, %0d), ideal (%0d, %0d)", what, k, dac_i[k], dac_q[k], ideal_i[k], ideal_q[k]));
+      end
+    end
+  endtask
+
+  // diagnostic reads
+  task automatic diag_read(input int memory, input int word, input int slice, output logic [31:0] data, output bit error);
+    write_reg(DIAG_ADDR, 32'(memory) | (32'(word) << 8) | (32'(slice) << 20), 1'b0, "DIAG_ADDR");
+    apb_transfer(1'b0, DIAG_DATA, 32'h0, data, error);
+  endtask
+
+  int samples_checked = 0;
+
+  function automatic bit slice_matches(input int memory, input int word, input int slice, input logic [31:0] data);
+    logic [47:0] stored;
+    logic [47:0] mask;
+    stored = {shadow[memory][2 * word + 1], shadow[memory][2 * word]};
+    mask = {{24{known[memory][2 * word + 1]}}, {24{known[memory][2 * word]}}};
+    if (slice == 0) return (data & mask[31:0]) === (stored[31:0] & mask[31:0]);
+    return data[31:16] == 16'h0 && (data[15:0] & mask[47:32]) === (stored[47:32] & mask[47:32]);
+  endfunction
+
+  task automatic check_memory_word(input int memory, input int word);
+    logic [31:0] data;
+    bit error;
+    for (int slice = 0; slice < 2; slice++) begin
+      diag_read(memory, word, slice, data, error);
+      if (error) fail($sformatf("DIAG_DATA read of block %0d word %0d refused while idle", memory, word));
+      else if (!slice_matches(memory, word, slice, data))
+        fail($sformatf("block %0d word %0d slice %0d reads %08h, captured %06h %06h (known %0d%0d)", memory, word, slice,
+                       data, shadow[memory][2 * word + 1], shadow[memory][2 * word], known[memory][2 * word + 1],
+                       known[memory][2 * word]));
+    end
+    samples_checked += int'(known[memory][2 * word]) + int'(known[memory][2 * word + 1]);
+  endtask
+
+  task automatic check_memories(input int words_each, input int full_memory);
+    int checked_before;
+    checked_before = samples_checked;
+    for (int memory = 0; memory < BLOCKS; memory++) begin
+      if (memory == full_memory) begin
+        for (int word = 0; word < BLOCK / 2; word++) check_memory_word(memory, word);
+      end else begin
+        for (int j = 0; j < words_each; j++) check_memory_word(memory, int'($urandom_range(BLOCK / 2 - 1)));
+      end
+    end
+    if (samples_checked == checked_before) fail("no captured sample was known, so no memory word was compared");
+    else $display("capture memories: %0d samples compared", samples_checked - checked_before);
+  endtask
+
+  // raw diagonal of J^H J as the correlation pass forms it
+  function automatic longint diagonal(input int k);
+    longint sum = 0;
+    int di;
+    int dq;
+    for (int n = 0; n < BLOCK; n++) begin
+      di = int'($signed(shadow[k + 1][n][23:12])) - int'($signed(shadow[0][n][23:12]));
+      dq = int'($signed(shadow[k + 1][n][11:0])) - int'($signed(shadow[0][n][11:0]));
+      sum += longint'(di * di + dq * dq);
+    end
+    return sum;
+  endfunction
+
+  // history record of the last pass, from the blocks as captured
+  longint product_re [TAPS][TAPS];
+  longint product_im [TAPS][TAPS];
+
+  function automatic longint round_shift(input longint value, input int shift);
+    if (shift > 0) return (value + (longint'(1) <<< (shift - 1))) >>> shift;
+    return value <<< (-shift);
+  endfunction
+
+  function automatic logic [23:0] saturate24(input longint value);
+    if (value > 64'sd8388607) return 24'h7F_FFFF;
+    if (value < -64'sd8388608) return 24'h80_0000;
+    return 24'(value);
+  endfunction
+
+  task automatic history_row(input int slot, input int row, output logic [191:0] data);
+    logic [31:0] slice_data;
+    bit error;
+    for (int slice = 0; slice < 6; slice++) begin
+      diag_read(9, 16 * slot + row, slice, slice_data, error);
+      if (error) fail($sformatf("history slot %0d row %0d slice %0d refused", slot, row, slice));
+      data[32 * slice +: 32] = slice_data;
+    end
+  endtask
+
+  task automatic check_history(input int slot);
+    int scale [TAPS];
+    bit masked [TAPS];
+    int length;
+    int bi;
+    int bq;
+    int ci;
+    int cq;
+    int pair;
+    logic [191:0] row;
+    logic [47:0] entry;
+    for (int b = 0; b < BLOCKS; b++)
+      for (int n = 0; n < BLOCK; n++)
+        if (!known[b][n]) begin
+          fail("history check needs every sample of the last pass");
+          return;
+        end
+    for (int i = 0; i < TAPS; i++)
+      for (int j = 0; j < TAPS; j++) begin
+        product_re[i][j] = 0;
+        product_im[i][j] = 0;
+      end
+    for (int n = 0; n < BLOCK; n++) begin
+      int ji [TAPS];
+      int jq [TAPS];
+      for (int k = 0; k < TAPS; k++) begin
+        ji[k] = int'($signed(shadow[k + 1][n][23:12])) - int'($signed(shadow[0][n][23:12]));
+        jq[k] = int'($signed(shadow[k + 1][n][11:0])) - int'($signed(shadow[0][n][11:0]));
+      end
+      for (int i = 0; i < TAPS; i++)
+        for (int j = i; j < TAPS; j++) begin
+          product_re[i][j] += longint'(ji[i] * ji[j] + jq[i] * jq[j]);
+          product_im[i][j] += longint'(ji[i] * jq[j] - jq[i] * ji[j]);
+        end
+    end
+    for (int k = 0; k < TAPS; k++) begin
+      length = 0;
+      while ((product_re[k][k] >> length) != 0) length++;
+      scale[k] = length >= 17 ? (length - 17) / 2 : -((17 - length + 1) / 2);
+      if (scale[k] < -8) scale[k] = -8;
+      masked[k] = product_re[k][k] < longint'(expected[MASK_THRESHOLD]);
+    end
+
+    // scaled diagonals
+    history_row(slot, 0, row);
+    for (int k = 0; k < TAPS; k++)
+      if (row[24 * k +: 24] !== (masked[k] ? 24'h04_0000 : saturate24(round_shift(product_re[k][k], 2 * scale[k]))))
+        fail($sformatf("history row 0 tap %0d reads %06h, diagonal %0d at scale %0d", k, row[24 * k +: 24],
+                       product_re[k][k], scale[k]));
+
+    // scaled off-diagonals
+    pair = 0;
+    for (int i = 0; i < TAPS; i++)
+      for (int j = i + 1; j < TAPS; j++) begin
+        if (pair % 4 == 0) history_row(slot, 1 + pair / 4, row);
+        entry = row[48 * (pair % 4) +: 48];
+        if (!masked[i] && !masked[j] &&
+            entry !== {saturate24(round_shift(product_im[i][j], scale[i] + scale[j])),
+                       saturate24(round_shift(product_re[i][j], scale[i] + scale[j]))})
+          fail($sformatf("history entry (%0d, %0d) reads %012h from (%0d, %0d)", i, j, entry, product_re[i][j], product_im[i][j]));
+        pair++;
+      end
+
+    // scales, attenuator step, energy and taps
+    history_row(slot, 10, row);
+    for (int k = 0; k < TAPS; k++)
+      if (row[5 * k +: 5] !== 5'(scale[k])) fail($sformatf("history scale of tap %0d reads %0d, expected %0d", k, $signed(row[5 * k +: 5]), scale[k]));
+    if (row[56:54] !== 3'(pred_accepted_atten)) fail($sformatf("history attenuator step %0d", row[56:54]));
+    if (row[89:57] !== 33'(pred_energy)) fail($sformatf("history energy %0d, accepted %0d", row[89:57], pred_energy));
+    history_row(slot, 12, row);
+    if (row[159:0] !== pred_accepted) fail("history tap words differ from the accepted taps");
+    $display("history slot %0d: rows 0 to 7, 10 and 12 compared", slot);
+  endtask
+
+  // configuration
+  task automatic configure(input int period, input int settle, input int iteration_limit);
+    write_reg(TX_PERIOD, period, 1'b0, "TX_PERIOD");
+    period_model = period;
+    write_reg(SETTLE, settle, 1'b0, "SETTLE");
+    write_reg(ITER_LIMIT, iteration_limit, 1'b0, "ITER_LIMIT");
+  endtask
+
+  task automatic set_tap_init(input int init_i [TAPS], input int init_q [TAPS]);
+    for (int k = 0; k < TAPS; k++) write_reg(TAP_INIT + 12'(4 * k), tap_register(init_i[k], init_q[k]), 1'b0, "TAP_INIT");
+  endtask
+
+  task automatic check_capability();
+    logic [31:0] data;
+    read_reg(CAPABILITY, data);
+    if (!(data[7:0] inside {8'd8, 8'd10, 8'd11, 8'd12, 8'd16, 8'd20})) fail($sformatf("CAPABILITY lanes %0d", data[7:0]));
+    if (data[11:8] != 9 || data[20:16] != 31 || data[31:24] != 1) fail($sformatf("CAPABILITY reads %08h", data));
+  endtask
+
+  task automatic check_reset_values(input string what, input logic [31:0] irq_status);
+    logic [31:0] data;
+    reset_expected();
+    foreach (expected[address]) expect_reg(address, 32'hFFFF_FFFF, expected[address], {what, ": reset value"});
+    expect_reg(IRQ_STATUS, 32'hFFFF_FFFF, irq_status, {what, ": IRQ_STATUS"});
+    read_reg(STATUS, data);
+    if (data[0] || data[6:4] != 0) fail($sformatf("%s: STATUS %08h", what, data));
+  endtask
+
+  task automatic check_access_rules();
+    logic [31:0] value;
+    logic [31:0] data;
+    foreach (expected[address]) begin
+      if (address == IRQ_ENABLE) continue;
+      value = $urandom & write_mask(address);
+      if (address == TX_PERIOD) value = 512 + $urandom_range(1000);
+      if (address == DITHER || address == SLEW) value = 1 + $urandom_range(200);
+      write_reg(address, value, 1'b0, "configuration write");
+      expect_reg(address, 32'hFFFF_FFFF, value, "configuration readback");
+    end
+    write_reg(TX_PERIOD, 511, 1'b1, "TX_PERIOD below a block");
+    write_reg(TX_PERIOD, 0, 1'b1, "TX_PERIOD zero");
+    write_reg(DITHER, 0, 1'b1, "DITHER zero");
+    write_reg(SLEW, 0, 1'b1, "SLEW zero");
+    foreach (expected[address]) expect_reg(address, 32'hFFFF_FFFF, expected[address], "after refused writes");
+
+    write_reg(12'h041, 32'h1234, 1'b1, "misaligned write");
+    expect_refused_read(12'h046, "misaligned read");
+    expect_refused_read(12'h028, "unmapped read");
+    expect_refused_read(12'h0C0, "unmapped read");
+    expect_refused_read(12'h108, "unmapped read");
+    expect_refused_read(12'hFFC, "unmapped read");
+    write_reg(12'h200, 32'h1, 1'b1, "unmapped write");
+    write_reg(CAPABILITY, 32'h0, 1'b1, "write to CAPABILITY");
+    write_reg(STATUS, 32'h0, 1'b1, "write to STATUS");
+    write_reg(ITERATION, 32'h0, 1'b1, "write to ITERATION");
+    write_reg(ENERGY, 32'h0, 1'b1, "write to ENERGY");
+    write_reg(TAP_NOW + 12'h8, 32'h0, 1'b1, "write to TAP_NOW");
+    write_reg(DIAG_DATA, 32'h0, 1'b1, "write to DIAG_DATA");
+    write_reg(DIAG_ADDR, 32'h0000_000A, 1'b0, "DIAG_ADDR memory 10");
+    expect_refused_read(DIAG_DATA, "DIAG_DATA of memory 10");
+    write_reg(DIAG_ADDR, 32'h0020_0003, 1'b0, "DIAG_ADDR block slice 2");
+    expect_refused_read(DIAG_DATA, "DIAG_DATA of block slice 2");
+    write_reg(DIAG_ADDR, 32'h0060_0009, 1'b0, "DIAG_ADDR history slice 6");
+    expect_refused_read(DIAG_DATA, "DIAG_DATA of history slice 6");
+    command(32'h0, 1'b1, "CONTROL with no command");
+    command(COMMAND_START | COMMAND_SINGLE, 1'b1, "START and SINGLE");
+    command(COMMAND_START | COMMAND_STOP, 1'b1, "START and STOP");
+    command(COMMAND_SINGLE | COMMAND_STOP, 1'b1, "SINGLE and STOP");
+    command(COMMAND_LOAD_TAPS, 1'b1, "LOAD_TAPS alone");
+    expect_reg(CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL reads");
+    command(COMMAND_STOP, 1'b0, "STOP while idle");
+    expect_quiet(1.0, "STOP while idle");
+
+    write_reg(IRQ_ENABLE, 32'h3, 1'b0, "IRQ_ENABLE");
+    expect_reg(IRQ_ENABLE, 32'hFFFF_FFFF, 32'h3, "IRQ_ENABLE");
+    write_reg(IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE");
+    read_reg(STATUS, data);
+    if (data[0] || data[1]) fail($sformatf("STATUS %08h while idle", data));
+    reset_expected();
+    foreach (expected[address]) if (address != IRQ_ENABLE) write_reg(address, expected[address], 1'b0, "restore");
+  endtask
+
+  task automatic check_irq_after_loop();
+    logic [31:0] data;
+    repeat (4) @(posedge pclk);
+    read_reg(IRQ_STATUS, data);
+    if (data[1:0] != 2'b11) fail($sformatf("IRQ_STATUS %08h after an iteration and a stop", data));
+    if (irq !== 1'b1) fail("irq low with STOPPED and ITERATION pending and enabled");
+    write_reg(IRQ_STATUS, 32'h2, 1'b0, "clear ITERATION");
+    expect_reg(IRQ_STATUS, 32'h3, 32'h1, "IRQ_STATUS after clearing ITERATION");
+    repeat (3) @(posedge pclk);
+    if (irq !== 1'b1) fail("irq low with STOPPED pending");
+    write_reg(IRQ_STATUS, 32'h1, 1'b0, "clear STOPPED");
+    repeat (3) @(posedge pclk);
+    if (irq !== 1'b0) fail("irq high after IRQ_STATUS was cleared");
+    expect_reg(IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after clearing");
+  endtask
+
+  // accesses refused while the loop runs
+  task automatic refuse_while_busy(input int dither_value);
+    bit seen [5];
+    bit busy = 1;
+    bit core_reset;
+    int phase;
+    logic [31:0] data;
+    bit error;
+    int polls = 0;
+    foreach (seen[j]) seen[j] = 0;
+    while (busy && !(seen[2] && seen[3] && seen[4]) && polls < 40000) begin
+      read_status(busy, core_reset, phase);
+      polls++;
+      if (busy && phase >= 2 && phase <= 4 && !seen[phase]) begin
+        seen[phase] = 1;
+        write_reg(DITHER, dither_value, 1'b1, $sformatf("DITHER write in phase %0d", phase));
+        write_reg(DIAG_ADDR, 32'h0010_0105, 1'b1, $sformatf("DIAG_ADDR write in phase %0d", phase));
+        apb_transfer(1'b0, DIAG_DATA, 32'h0, data, error);
+        if (!error) fail($sformatf("DIAG_DATA read accepted in phase %0d", phase));
+        command(COMMAND_START, 1'b1, $sformatf("START in phase %0d", phase));
+        read_status(busy, core_reset, phase);
+        $display("accesses refused in phase %0d", phase);
+      end
+    end
+    for (int j = 2; j <= 4; j++) if (!seen[j]) fail($sformatf("loop phase %0d never seen in STATUS", j));
+    expect_reg(DITHER, 32'hFFFF_FFFF, expected[DITHER], "DITHER after refused writes");
+    expect_reg(DIAG_ADDR, 32'hFFFF_FFFF, expected[DIAG_ADDR], "DIAG_ADDR after refused writes");
+  endtask
+
+  // resets
+  // length 0 holds each reset for its own minimum
+  task automatic pulse_reset(input bit core, input bit apb, input real length_ns);
+    real core_length;
+    real apb_length;
+    core_length = length_ns > 0.0 ? length_ns : CORE_RESET_NS;
+    apb_length = length_ns > 0.0 ? length_ns : APB_RESET_NS;
+    reset_count++;
+    if (core) begin
+      rst_n = 1'b0;
+      core_reset_time = $realtime;
+      loop_armed = 0;
+    end
+    if (apb) begin
+      presetn = 1'b0;
+      if (loop_armed) apb_reset_pending = 1;
+      reset_expected();
+    end
+    if (core && apb) begin
+      #(apb_length < core_length ? apb_length : core_length);
+      if (apb_length < core_length) presetn = 1'b1;
+      else rst_n = 1'b1;
+      #(apb_length < core_length ? core_length - apb_length : apb_length - core_length);
+      rst_n = 1'b1;
+      presetn = 1'b1;
+    end else begin
+      #(core ? core_length : apb_length);
+      rst_n = 1'b1;
+      presetn = 1'b1;
+    end
+  endtask
+
+  function automatic logic [31:0] expected_slice(input int memory, input int word, input int slice);
+    logic [47:0] stored;
+    stored = {shadow[memory][2 * word + 1], shadow[memory][2 * word]};
+    return slice == 0 ? stored[31:0] : {16'h0, stored[47:32]};
+  endfunction
+
+  function automatic bit word_known(input int memory, input int word);
+    return known[memory][2 * word] && known[memory][2 * word + 1];
+  endfunction
+
+  // sweep of a reset across a command or a diagnostic read
+  task automatic sweep(input bit core, input bit apb, input bit diag, input int points, input real step_ns);
+    logic [31:0] data;
+    logic [31:0] first_data;
+    bit error;
+    bit first_error;
+    bit access_done;
+    bit access_error;
+    logic [31:0] access_data;
+    bit busy;
+    bit core_reset;
+    int phase;
+    int memory;
+    int word;
+    int attempts;
+    string what;
+    string access_name;
+    access_name = "START";
+    if (diag) access_name = "diagnostic read";
+    for (int k = 0; k < points; k++) begin
+      what = "APB";
+      if (core) what = apb ? "core and APB" : "core";
+      what = $sformatf("%s reset %0.1f ns into a %s", what, real'(k) * step_ns - 40.0, access_name);
+      memory = k % BLOCKS;
+      word = int'($urandom_range(BLOCK / 2 - 1));
+      if (diag) begin
+        while (!word_known(memory, word)) word = (word + 1) % (BLOCK / 2);
+        write_reg(DIAG_ADDR, 32'(memory) | (32'(word) << 8), 1'b0, "DIAG_ADDR");
+      end
+      access_done = 0;
+      attempts = attempts_started;
+      fork
+        begin
+          #40.0;
+          if (diag) apb_transfer(1'b0, DIAG_DATA, 32'h0, access_data, access_error);
+          else apb_transfer(1'b1, CONTROL, COMMAND_START | COMMAND_LOAD_TAPS, access_data, access_error);
+          access_done = 1;
+        end
+        begin
+          #(real'(k) * step_ns);
+          pulse_reset(core, apb, 0.0);
+          attempts = attempts_started;
+
+          // access in the first cycle after release, unless the swept one still waits
+          if (!access_done) wait (access_done);
+          if (diag) apb_transfer(1'b0, DIAG_DATA, 32'h0, first_data, first_error);
+          else apb_transfer(1'b0, CAPABILITY, 32'h0, first_data, first_error);
+        end
+      join
+      if (apb) irq_watch = 1;
+      if (!diag && (first_error || first_data[11:8] != 9)) fail($sformatf("%s: first access after release reads %08h", what, first_data));
+
+      // recovery, then the loop must be idle or stoppable
+      if (core) wait_core_ready(2000.0);
+      idle_pclk(12);
+      read_status(busy, core_reset, phase);
+      if (diag) begin
+        if (!access_error && access_data !== expected_slice(memory, word, 0))
+          fail($sformatf("%s: read returns %08h, expected %08h", what, access_data, expected_slice(memory, word, 0)));
+        if (!first_error && first_data !== expected_slice(apb ? 0 : memory, apb ? 0 : word, 0))
+          fail($sformatf("%s: first read after release returns %08h", what, first_data));
+        if (busy) fail($sformatf("%s: BUSY set after a diagnostic read", what));
+        apb_transfer(1'b0, DIAG_DATA, 32'h0, data, error);
+        if (error) fail($sformatf("%s: DIAG_DATA refused after recovery", what));
+        else if (data !== expected_slice(apb ? 0 : memory, apb ? 0 : word, 0))
+          fail($sformatf("%s: DIAG_DATA returns %08h after recovery", what, data));
+      end else begin
+        if (busy) begin
+          if (access_error) fail($sformatf("%s: loop busy after a refused START", what));
+          command(COMMAND_STOP, 1'b0, {what, ": STOP to a busy loop"});
+          wait_idle(last_aborted || !last_error ? 40.0 : 200.0);
+        end else if (attempts_started != attempts) begin
+          fail($sformatf("%s: capture while the bank reports the loop idle", what));
+        end
+        expect_quiet(4.0, what);
+        if (apb) expect_reg(TX_PERIOD, 32'hFFFF, 512, {what, ": TX_PERIOD"});
+      end
+      irq_watch = 0;
+      loop_armed = 0;
+    end
+    $display("sweep done: %s", what);
+  endtask
+
+  // test cases
+  int seed = 1;
+  int zero_taps [TAPS];
+  int init_i [TAPS];
+  int init_q [TAPS];
+  longint watchdog_ns = 3000000;
+
+  task automatic normal_leakage(input real target_fs);
+    for (int k = 0; k < TAPS; k++) begin
+      init_i[k] = 0;
+      init_q[k] = 0;
+    end
+    make_leakage(target_fs, 200, init_i, init_q);
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] data;
+    int lanes;
+    int pass_cycles;
+    normal_leakage(0.7);
+    configure(512, 4, 4);
+    write_reg(SLEW, 64, 1'b0, "SLEW");
+    start_loop(0, 1);
+    write_reg(SETTLE, 6, 1'b1, "configuration write right after START");
+    refuse_while_busy(48);
+    wait_idle(800.0);
+    check_stopped_loop("workload");
+    check_convergence("workload");
+    expect_reg(SETTLE, 32'hFFFF, 4, "SETTLE after the refused write");
+    check_memories(12, -1);
+    read_reg(ITERATION, data);
+    if (last_solve_fresh) check_history(int'(data[20:16]));
+    else $display("history not compared, because the last solve worked from a record");
+    read_reg(PASS_CYCLES, data);
+    pass_cycles = int'(data[15:0]);
+    read_reg(CAPABILITY, data);
+    lanes = int'(data[7:0]);
+    $display("FIGURE pass_cycles %0d", pass_cycles);
+    $display("FIGURE lanes %0d", lanes);
+    if (lanes == 0 || pass_cycles * lanes < 22528) fail($sformatf("PASS_CYCLES %0d is below 22528 / %0d lanes", pass_cycles, lanes));
+  endtask
+
+  task automatic test_gaps();
+    normal_leakage(0.7);
+    configure(544, 2, 2);
+    write_reg(SLEW, 64, 1'b0, "SLEW");
+    gaps_on = 1;
+    gap_rate = 1200;
+    start_loop(0, 1);
+    wait_idle(1500.0);
+    gaps_on = 0;
+    check_stopped_loop("gaps");
+    if (restarts == 0) fail("no capture attempt was restarted by a gap");
+    $display("gaps: %0d attempts, %0d complete, %0d cut by gaps", attempts_started, attempts_completed, restarts);
+    if (pred_energy * 10 > first_energy) fail($sformatf("gaps: accepted energy fell from %0d to %0d only", first_energy, pred_energy));
+    check_memories(24, 0);
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    bit error;
+    bit busy;
+    bit core_reset;
+    int phase;
+    int accepted_after;
+    normal_leakage(0.7);
+    configure(512, 2, 0);
+    write_reg(SLEW, 64, 1'b0, "SLEW");
+    for (int k = 0; k < TAPS; k++) begin
+      init_i[k] = 40 + 8 * k;
+      init_q[k] = -24;
+    end
+    set_tap_init(init_i, init_q);
+
+    // core reset during a dithered capture, with accesses while it is held
+    start_loop(0, 1);
+    wait_attempt(2, 60.0);
+    fork
+      pulse_reset(1, 0, 1000.0);
+      begin
+        idle_pclk(6);
+        read_status(busy, core_reset, phase);
+        if (!core_reset) fail("STATUS.CORE_RESET clear during rst_n");
+        command(COMMAND_START, 1'b1, "START during rst_n");
+        command(COMMAND_STOP, 1'b1, "STOP during rst_n");
+        expect_refused_read(DIAG_DATA, "DIAG_DATA during rst_n");
+        write_reg(SETTLE, 3, 1'b0, "configuration write during rst_n");
+        expect_reg(SETTLE, 32'hFFFF, 3, "SETTLE during rst_n");
+        expect_reg(TX_PERIOD, 32'hFFFF, 512, "TX_PERIOD kept during rst_n");
+        expect_reg(SLEW, 32'hFFFF, 64, "SLEW kept during rst_n");
+        expect_reg(TAP_INIT + 12'h4, 32'h03FF_03FF, tap_register(init_i[1], init_q[1]), "TAP_INIT kept during rst_n");
+      end
+    join
+
+    // the first access after release is a START, which is either refused or runs
+    accepted_after = 0;
+    for (int j = 0; j < 100 && !accepted_after; j++) begin
+      apb_transfer(1'b1, CONTROL, COMMAND_START | COMMAND_LOAD_TAPS, data, error);
+      if (!error) accepted_after = j + 1;
+    end
+    if (!accepted_after) fail("START refused for 100 accesses after rst_n");
+    else begin
+      $display("START after rst_n accepted at access %0d", accepted_after);
+      arm_prediction(0, 1);
+    end
+    read_reg(STATUS, data);
+    if (data[1]) fail("CORE_RESET set after an accepted START");
+    wait_attempt(0, 60.0);
+
+    // core reset during the pass or the solve
+    phase = 0;
+    for (int j = 0; j < 20000 && phase != 3 && phase != 4; j++) read_status(busy, core_reset, phase);
+    if (phase != 3 && phase != 4) fail("pass never seen after the restart");
+    pulse_reset(1, 0, 0.0);
+    read_status(busy, core_reset, phase);
+    wait_core_ready(2000.0);
+    wait_idle(4.0);
+    expect_quiet(5.0, "after rst_n during the pass");
+
+    // a diagnostic read in flight when rst_n is asserted
+    begin
+      int memory = 0;
+      int word = 0;
+      while (!word_known(memory, word) && word < BLOCK / 2 - 1) word++;
+      write_reg(DIAG_ADDR, 32'(memory) | (32'(word) << 8), 1'b0, "DIAG_ADDR");
+      fork
+        apb_transfer(1'b0, DIAG_DATA, 32'h0, data, error);
+        begin
+          @(posedge pclk);
+          @(posedge pclk);
+          #2.0;
+          pulse_reset(1, 0, 0.0);
+        end
+      join
+      if (!error) fail($sformatf("DIAG_DATA read in flight at rst_n ended without pslverr, data %08h", data));
+      if (last_end_time - core_reset_time > 4.0 * 2.0 * pclk_half_ns + 0.5)
+        fail($sformatf("DIAG_DATA read in flight ended %0.1f ns after rst_n", last_end_time - core_reset_time));
+      wait_core_ready(2000.0);
+    end
+
+    sweep(1, 0, 0, 36, 6.1);
+    sweep(1, 0, 1, 36, 6.1);
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    bit error;
+    int baselines;
+    logic [159:0] held;
+    normal_leakage(0.7);
+    configure(512, 2, 0);
+    write_reg(SLEW, 64, 1'b0, "SLEW");
+    write_reg(IRQ_ENABLE, 32'h3, 1'b0, "IRQ_ENABLE");
+
+    // APB reset alone during a dithered capture: the iteration finishes, then the loop stops
+    start_loop(0, 1);
+    wait_attempt(3, 60.0);
+    baselines = baselines_started;
+    pulse_reset(0, 1, 0.0);
+    irq_watch = 1;
+    apb_transfer(1'b0, DIAG_DATA, 32'h0, data, error);
+    if (!error) fail("DIAG_DATA read accepted while the loop finishes its iteration after presetn");
+    idle_pclk(8);
+    read_reg(STATUS, data);
+    if (!data[0]) fail("STATUS.BUSY clear while the loop finishes its iteration after presetn");
+    write_reg(SETTLE, 5, 1'b1, "configuration write while the loop finishes after presetn");
+    wait_idle(200.0);
+    if (baselines_started != baselines) fail("a new iteration started after presetn");
+    if (!pred_stop) fail("loop stopped before its iteration finished");
+    held = tap_word;
+    expect_quiet(5.0, "after presetn");
+    if (tap_word !== held) fail("taps not held after presetn");
+    check_stopped_loop("presetn during a run");
+
+    // the iteration and the stop after presetn set their bits, which irq does not show
+    check_reset_values("after presetn", 32'h3);
+    write_reg(IRQ_STATUS, 32'h3, 1'b0, "IRQ_STATUS clear");
+    irq_watch = 0;
+
+    // sweeps, presetn alone and both together
+    configure(512, 2, 0);
+    check_memories(2, -1);
+    sweep(0, 1, 0, 36, 6.1);
+    configure(512, 2, 0);
+    sweep(0, 1, 1, 36, 6.1);
+    configure(512, 2, 0);
+    sweep(1, 1, 0, 12, 18.3);
+  endtask
+
+  task automatic test_random_start();
+    logic [31:0] data;
+    bit error;
+    int accepted_after;
+    check_capability();
+    check_reset_values("power-on", 32'h0);
+    check_access_rules();
+
+    // one iteration with both interrupts enabled
+    normal_leakage(0.7);
+    configure(512, 2, 0);
+    write_reg(IRQ_ENABLE, 32'h3, 1'b0, "IRQ_ENABLE");
+    start_loop(1, 1);
+    wait_idle(300.0);
+    check_stopped_loop("single");
+    check_irq_after_loop();
+    check_memories(4, -1);
+    write_reg(IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE");
+
+    // commands that meet
+    start_loop(0, 1);
+    command(COMMAND_STOP, 1'b0, "STOP right after START");
+    stop_commanded = 1;
+    wait_idle(100.0);
+    check_stopped_loop("STOP right after START");
+    start_loop(0, 1);
+    command(COMMAND_SINGLE, 1'b1, "SINGLE right after START");
+    idle_pclk(40);
+    command(COMMAND_STOP, 1'b0, "STOP while running");
+    stop_commanded = 1;
+    wait_idle(100.0);
+    check_stopped_loop("STOP while running");
+
+    // both resets together at the minimum length during a capture
+    write_reg(ITER_LIMIT, 0, 1'b0, "ITER_LIMIT");
+    start_loop(0, 0);
+    wait_attempt(1, 60.0);
+    pulse_reset(1, 1, 0.0);
+    loop_armed = 0;
+    read_reg(CAPABILITY, data);
+    if (data[11:8] != 9) fail($sformatf("first access after both resets reads %08h", data));
+    wait_core_ready(2000.0);
+    check_reset_values("after both resets", 32'h0);
+    expect_quiet(4.0, "after both resets");
+
+    // core reset alone at the minimum length, SINGLE in the first cycle after it
+    configure(512, 2, 0);
+    for (int k = 0; k < TAPS; k++) begin
+      init_i[k] = 30 - 4 * k;
+      init_q[k] = 12;
+    end
+    set_tap_init(init_i, init_q);
+    make_leakage(0.7, 200, init_i, init_q);
+    pulse_reset(1, 0, 0.0);
+    accepted_after = 0;
+    for (int j = 0; j < 100 && !accepted_after; j++) begin
+      apb_transfer(1'b1, CONTROL, COMMAND_SINGLE | COMMAND_LOAD_TAPS, data, error);
+      if (!error) accepted_after = j + 1;
+    end
+    if (!accepted_after) fail("SINGLE refused for 100 accesses after rst_n");
+    arm_prediction(1, 1);
+    wait_idle(300.0);
+    check_stopped_loop("single after rst_n");
+
+    // APB reset alone at the minimum length, configuration write in the first cycle after it
+    pulse_reset(0, 1, 0.0);
+    write_reg(TX_PERIOD, 600, 1'b0, "TX_PERIOD in the first cycle after presetn");
+    idle_pclk(12);
+    expect_reg(TX_PERIOD, 32'hFFFF, 600, "TX_PERIOD after presetn");
+    expect_reg(ITER_LIMIT, 32'hFFFF, 0, "ITER_LIMIT after presetn");
+    expect_reg(SETTLE, 32'hFFFF, 8, "SETTLE after presetn");
+    expect_quiet(2.0, "after presetn while idle");
+  endtask
+
+  task automatic test_clipping();
+    logic [31:0] data;
+    int loads;
+
+    // clipping leakage: the attenuator steps up until the baseline fits
+    normal_leakage(2.5);
+    configure(512, 2, 3);
+    write_reg(SLEW, 64, 1'b0, "SLEW");
+    start_loop(0, 1);
+    wait_idle(800.0);
+    check_stopped_loop("clipping");
+    if (abandons < 2) fail($sformatf("clipping: only %0d clipped baselines", abandons));
+    check_convergence("clipping");
+
+    // leakage that clips at every step: the loop stops at step 7 with nothing recorded
+    normal_leakage(2.5 * 128.0);
+    write_reg(ATTEN_INIT, 5, 1'b0, "ATTEN_INIT");
+    write_reg(ITER_LIMIT, 0, 1'b0, "ITER_LIMIT");
+    start_loop(0, 1);
+    wait_attempt(0, 60.0);
+    loads = tap_loads;
+    wait_idle(100.0);
+    check_stopped_loop("attenuator saturation");
+    if (pred_stop_reason != STOP_CLIP) fail("attenuator saturation: bench did not predict the clip stop");
+    if (tap_loads != loads) fail("attenuator saturation: taps moved after the first baseline");
+    if (abandons != 3) fail($sformatf("attenuator saturation: %0d clipped baselines, expected 3", abandons));
+  endtask
+
+  task automatic test_retune_clip();
+    normal_leakage(0.7);
+    configure(512, 2, 0);
+    write_reg(SLEW, 64, 1'b0, "SLEW");
+    write_reg(LAMBDA_MAX, 32'h3000, 1'b0, "LAMBDA_MAX");
+    write_reg(RETRY_LIMIT, 4, 1'b0, "RETRY_LIMIT");
+    invert_pending = 1;
+    start_loop(0, 1);
+    wait_idle(1000.0);
+    check_stopped_loop("retune clip");
+    if (pred_stop_reason != STOP_RETRIES) fail("retune clip: retries were not exhausted");
+    if (clip_rejections == 0) fail("retune clip: no retuned baseline clipped");
+    if (pred_lambda != 32'h3000) fail($sformatf("retune clip: lambda %04h did not reach LAMBDA_MAX", pred_lambda));
+  endtask
+
+  task automatic test_masking();
+    logic [31:0] data;
+    longint diagonals [TAPS];
+    tap_kind[2] = DEAD;
+    tap_kind[5] = WEAK;
+    tap_kind[6] = MODERATE;
+    normal_leakage(0.7);
+    configure(512, 2, 4);
+    write_reg(DITHER, 64, 1'b0, "DITHER");
+    write_reg(SLEW, 64, 1'b0, "SLEW");
+    start_loop(0, 1);
+    wait_idle(800.0);
+    check_stopped_loop("masking");
+    check_convergence("masking");
+    read_reg(STATUS, data);
+    if (data[23:16] != 8'h24) fail($sformatf("MASKED reads %02h, expected 24 for the dead tap 2 and the weak tap 5", data[23:16]));
+    for (int k = 0; k < TAPS; k++) begin
+      diagonals[k] = diagonal(k);
+      $display("masking: tap %0d diagonal %0d", k, diagonals[k]);
+      if ((tap_kind[k] == DEAD || tap_kind[k] == WEAK) && diagonals[k] >= longint'(expected[MASK_THRESHOLD]))
+        fail($sformatf("masking: tap %0d diagonal %0d is not below the threshold", k, diagonals[k]));
+      if ((tap_kind[k] == STRONG || tap_kind[k] == MODERATE) && diagonals[k] < 4 * longint'(expected[MASK_THRESHOLD]))
+        fail($sformatf("masking: tap %0d diagonal %0d is near the threshold", k, diagonals[k]));
+    end
+    check_memories(4, -1);
+  endtask
+
+  initial begin
+    for (int b = 0; b < BLOCKS; b++) begin
+      attempt_blocks_seen[b] = 0;
+      for (int n = 0; n < BLOCK; n++) begin
+        shadow[b][n] = '0;
+        known[b][n] = 0;
+      end
+    end
+    for (int n = 0; n < BLOCK; n++) attempt_samples[n] = '0;
+    for (int k = 0; k < TAPS; k++) begin
+      dac_i[k] = 0;
+      dac_q[k] = 0;
+      tap_kind[k] = STRONG;
+      zero_taps[k] = 0;
+      g_re[k] = 0.0;
+      g_im[k] = 0.0;
+      h_re[k] = 0.0;
+      h_im[k] = 0.0;
+      c_re[k] = 0.0;
+      c_im[k] = 0.0;
+    end
+    for (int n = 0; n < MAX_PERIOD; n++) begin
+      x_re[n] = 0.0;
+      x_im[n] = 0.0;
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    void'($urandom(seed));
+    reset_expected();
+    $display("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, period_ns);
+
+    // power-on reset of both domains from whatever state the flops hold
+    #1.0;
+    pulse_reset(1, 1, 0.0);
+    idle_pclk(2);
+    wait_core_ready(2000.0);
+
+    case (test_name)
+      "workload": test_workload();
+      "gaps": test_gaps();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "random_start": test_random_start();
+      "clipping": test_clipping();
+      "retune_clip": test_retune_clip();
+      "masking": test_masking();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+  initial begin
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    #(real'(watchdog_ns));
+    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
+    finish_bench();
+  end
+
+endmodule
