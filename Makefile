@@ -8,15 +8,18 @@ LOG_DIR      = $(RESULTS_DIR)/logs
 
 VERILOG_FILES ?= $(if $(wildcard design.json),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 SDC_FILE      ?= constraints/func.sdc
+SHIFT_SDC_FILE ?= constraints/shift.sdc
 
-export DESIGN_NAME PDK_ROOT PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES SETRC_TCL
+export DESIGN_NAME PDK_ROOT PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES SETRC_TCL
 export CAPTURE_SRAM HISTORY_SRAM DONT_USE_CELLS
 export CORE_UTILIZATION CORE_WIDTH_TO_HEIGHT PLACE_SITE CORE_MARGIN
 export MACRO_CHANNEL MACRO_PIN_HALO MACRO_BACK_GAP MACRO_SIDE_HALO ADC_STRIP HISTORY_EAST_GAP
 export IO_PLACER_H IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export PDN_STRAP_LAYER PDN_MACRO_LAYER CHIP_GRID_LAYER CHIP_GRID_PITCH CHIP_GRID_OFFSET
 export SCAN_CHAINS PLACE_DENSITY GPL_TIMING_DRIVEN
-export RESULTS_DIR REPORTS_DIR VERILOG_FILES SDC_FILE
+export CTS_CLUSTER_SIZE CTS_MAX_SKEW CLOCK_TRIM_CELL CLOCK_TRIM_STEP CLOCK_SRAM_CELL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+export GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER ANTENNA_MARGIN RCX_RULES FILL_CELLS
+export RESULTS_DIR REPORTS_DIR VERILOG_FILES SDC_FILE SHIFT_SDC_FILE
 
 SYNTH_V   = $(RESULTS_DIR)/synth.v
 FLOORPLAN = $(RESULTS_DIR)/2_floorplan.odb
@@ -24,16 +27,30 @@ GRID      = $(RESULTS_DIR)/3_pdn.odb
 FIRST_GPL = $(RESULTS_DIR)/4_1_global_place.odb
 SCAN      = $(RESULTS_DIR)/4_scan.odb
 PLACED    = $(RESULTS_DIR)/5_place.odb
+TREE      = $(RESULTS_DIR)/6_cts.odb
+GLOBAL_ROUTED = $(RESULTS_DIR)/7_1_global_route.odb
+ROUTED    = $(RESULTS_DIR)/7_route.odb
+ECO       = $(RESULTS_DIR)/8_eco.odb
+FINAL     = $(RESULTS_DIR)/final.odb
+GDS       = $(RESULTS_DIR)/final.gds
 
-.PHONY: all synth floorplan pdn scan place image check_floorplan clean_layout clean
+.DELETE_ON_ERROR:
 
-all: place image check_floorplan
+.PHONY: all synth floorplan pdn scan place cts global_route route eco final gds image check_floorplan clean_layout clean
+
+all: gds image check_floorplan
 
 synth: $(SYNTH_V)
 floorplan: $(FLOORPLAN)
 pdn: $(GRID)
 scan: $(SCAN)
 place: $(PLACED)
+cts: $(TREE)
+global_route: $(GLOBAL_ROUTED)
+route: $(ROUTED)
+eco: $(ECO)
+final: $(FINAL)
+gds: $(GDS)
 
 $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR):
 	mkdir -p $@
@@ -76,20 +93,65 @@ $(SCAN): $(RESULTS_DIR)/scan_chains.tcl flow/scan_stitch.tcl
 
 # placement
 
-$(PLACED): $(SCAN) flow/place.tcl $(RESULTS_DIR)/power_sources.toml
+$(PLACED): $(SCAN) flow/place.tcl flow/clock_root.tcl $(RESULTS_DIR)/power_sources.toml
 	$(PNR_RUN) flow/place.tcl > $(LOG_DIR)/place.log 2>&1
 
-image: $(RESULTS_DIR)/5_place.png
+# clock tree, root trim and repair at both corners
+
+$(TREE): $(PLACED) flow/cts.tcl flow/shift_mode.tcl flow/clock_balance.tcl flow/report.tcl
+	$(PNR_RUN) flow/cts.tcl > $(LOG_DIR)/cts.log 2>&1
+
+# routing
+
+$(GLOBAL_ROUTED): $(TREE) flow/global_route.tcl flow/shift_mode.tcl flow/report.tcl
+	$(PNR_RUN) flow/global_route.tcl > $(LOG_DIR)/global_route.log 2>&1
+
+$(ROUTED): $(GLOBAL_ROUTED) flow/detail_route.tcl flow/shift_mode.tcl flow/report.tcl
+	$(PNR_RUN) flow/detail_route.tcl > $(LOG_DIR)/detail_route.log 2>&1
+
+# last setup and hold misses on the routed database, only where some remain
+
+$(ECO): $(ROUTED) flow/eco.tcl flow/shift_mode.tcl flow/report.tcl
+	$(PNR_RUN) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1
+
+# fill, final database and netlist
+
+$(FINAL): $(ECO) flow/final.tcl flow/shift_mode.tcl flow/report.tcl
+	$(PNR_RUN) flow/final.tcl > $(LOG_DIR)/final.log 2>&1
+
+# stream out with the kit's cell and SRAM layouts
+
+$(RESULTS_DIR)/klayout.lyt: $(KLAYOUT_TECH)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(abspath $(RESULTS_DIR)) \
+	  --map-files $(wildcard $(PLATFORM_DIR)/*.map)
+
+# The SRAM views name bit-cell parts whose layout lies inside the macro's own cell.
+$(GDS): $(FINAL) $(RESULTS_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' /usr/bin/time -f '%e s, %M kB peak' -o $(LOG_DIR)/gds.time klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS_DIR)/final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(RESULTS_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1
+
+# pictures
+
+image: $(RESULTS_DIR)/5_place.png $(RESULTS_DIR)/final.png
 
 $(RESULTS_DIR)/5_place.png: $(PLACED) flow/image.tcl
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(LOG_DIR)/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/5_place.def openroad -exit -no_init flow/image.tcl > $(LOG_DIR)/image.log 2>&1
+
+$(RESULTS_DIR)/final.png: $(FINAL) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/final.def openroad -exit -no_init flow/image.tcl > $(LOG_DIR)/final_image.log 2>&1
 
 check_floorplan: $(PLACED)
 	$(PYTHON) flow/check_floorplan.py $(RESULTS_DIR)/5_place.def
 
 clean_layout:
-	rm -f $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/*.def $(RESULTS_DIR)/*.tcl
+	rm -f $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/*.def $(RESULTS_DIR)/*.tcl $(RESULTS_DIR)/*.spef $(RESULTS_DIR)/final.*
 
 clean:
 	rm -rf $(RESULTS_DIR)
+
 -include ci.mk
+
+-include tools/equiv.mk

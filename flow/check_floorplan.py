@@ -19,6 +19,7 @@ ORIENTATIONS = {"N": "R0", "FS": "MX"}
 MANUFACTURING_GRID = 0.005
 UTILIZATION_RANGE = (-2.0, 8.0)
 TOLERANCE = 0.01
+CHAIN_SLACK = 2
 
 
 def settings():
@@ -261,8 +262,9 @@ def main():
     shares = share_chains(counts, int(config["SCAN_CHAINS"]))
     best = max(-(-counts[d] // shares[d]) for d in counts)
     longest = max((len(chain) for _, chain, _ in chains), default=0)
-    report.check("chain balance", longest <= best + 2,
-                 f"longest chain {longest} flops, best split gives {best}")
+    # A synchronizer pair stays whole in one chain, so the split can miss the best by a flop a pair.
+    report.check("chain balance", longest <= best + CHAIN_SLACK,
+                 f"longest chain {longest} flops, best split gives {best}, {CHAIN_SLACK} allowed over it")
 
     pairs = first_stages(design, domains, lambda net: follow_buffers(design, net))
     bad_ends = [index for index, chain, _ in chains if chain and chain[-1] in pairs]
@@ -276,7 +278,9 @@ def main():
     sys.exit(1 if report.failures else 0)
 
 
-REPEATERS = {"sg13g2_buf_": "X", "sg13g2_inv_": "Y"}
+REPEATERS = {"sg13g2_buf_": "X", "sg13g2_inv_": "Y", "sg13g2_dlygate": "X"}
+# Repair can string a few dozen buffers on scan_en, so the search goes deep.
+MAX_DEPTH = 128
 
 
 def repeater_output(design, inst):
@@ -294,7 +298,7 @@ def follow_buffers(design, net, depth=0):
     result = []
     for inst, pin in design.nets.get(net, []):
         output = repeater_output(design, inst)
-        if output and pin == "A" and depth < 32:
+        if output and pin == "A" and depth < MAX_DEPTH:
             result += follow_buffers(design, design.net_of.get((inst, output)), depth + 1)
         elif inst == "PIN" or design.direction(inst, pin) == "INPUT":
             result.append((inst, pin))
@@ -303,7 +307,7 @@ def follow_buffers(design, net, depth=0):
 
 def reaches_port(design, inst, pin, port):
     inversions = 0
-    for _ in range(32):
+    for _ in range(MAX_DEPTH):
         source = design.driver(design.net_of.get((inst, pin)))
         if source is None:
             return False

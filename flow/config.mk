@@ -2,8 +2,10 @@ DESIGN_NAME       = lct_tuner
 
 PDK_ROOT         ?= /opt/pdk
 KIT               = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLOW_HOME        ?= /opt/orfs/flow
 PLATFORM_DIR      = $(FLOW_HOME)/platforms/ihp-sg13g2
-TECH_LEF          = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+# the platform's technology LEF, whose via rules sign-off reads back
+TECH_LEF          = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF            = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 CAPTURE_SRAM      = RM_IHPSG13_1P_256x48_c2_bm_bist
 HISTORY_SRAM      = RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -11,6 +13,10 @@ ADDITIONAL_LEFS   = $(KIT)/sg13g2_sram/lef/$(CAPTURE_SRAM).lef $(KIT)/sg13g2_sra
 SLOW_LIB_FILES    = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $(KIT)/sg13g2_sram/lib/$(CAPTURE_SRAM)_slow_1p08V_125C.lib \
                     $(KIT)/sg13g2_sram/lib/$(HISTORY_SRAM)_slow_1p08V_125C.lib
+# The cells' fast corner is at -40 C and the SRAMs' at -55 C, so the views are paired by role.
+FAST_LIB_FILES    = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(KIT)/sg13g2_sram/lib/$(CAPTURE_SRAM)_fast_1p32V_m55C.lib \
+                    $(KIT)/sg13g2_sram/lib/$(HISTORY_SRAM)_fast_1p32V_m55C.lib
 SETRC_TCL         = $(PLATFORM_DIR)/setRC.tcl
 
 # synthesis
@@ -45,3 +51,30 @@ SCAN_CHAINS       = 16
 # placement
 PLACE_DENSITY     = 0.70
 GPL_TIMING_DRIVEN = 1
+
+# clock tree
+# IHP's Liberty allows a fanout of 8, on clock nets too.
+CTS_CLUSTER_SIZE  = 8
+CTS_MAX_SKEW      = 0.3
+CLOCK_TRIM_CELL   = sg13g2_buf_2
+CLOCK_TRIM_STEP   = 0.1
+CLOCK_SRAM_CELL   = sg13g2_buf_4
+# Hold into the SRAMs needs a margin to stand at sign-off, and setup a margin for the
+# extraction at the slow corner, which read 0.23 ns worse than the flow's own.
+HOLD_SLACK_MARGIN = 0.1
+SETUP_SLACK_MARGIN = 0.25
+
+# routing
+GRT_ADJUST_METAL2 = 0.65
+GRT_ADJUST_METAL3 = 0.5
+GRT_ADJUST_UPPER  = 0.15
+ANTENNA_MARGIN    = 30
+RCX_RULES         = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# finishing
+# Decap cells break rule M1.b, so the rows are filled with plain fill cells.
+FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+KLAYOUT_TECH      = $(PLATFORM_DIR)/sg13g2.lyt
+GDS_FILES         = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                    $(KIT)/sg13g2_sram/gds/$(CAPTURE_SRAM).gds $(KIT)/sg13g2_sram/gds/$(HISTORY_SRAM).gds
+GDS_ALLOW_EMPTY   = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

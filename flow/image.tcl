@@ -3,9 +3,13 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/5_place.def
+set layout $::env(IMAGE_DEF)
+read_def $layout
 
-# supply straps hide the cells
-save_image -resolution 2 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(RESULTS_DIR)/5_place.png
+# Supply straps, signal wires and fill hide the cells, and 800 pixels across suits a README.
+set block [ord::get_db_block]
+set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+save_image -resolution [expr {$width / 800.0}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  [file rootname $layout].png

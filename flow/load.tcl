@@ -5,8 +5,19 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
+# After placement every step times the slow and the fast corner together.
+if {[info exists two_corners]} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 set results $::env(RESULTS_DIR)

@@ -4,6 +4,18 @@ read_sdc $::env(SDC_FILE)
 source $::env(SETRC_TCL)
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 
+source flow/clock_root.tcl
+buffer_ports
+
+# The scan inputs are held by case analysis in func, so the port buffering passes them by.
+# Their buffers are kept under dont_touch, because setup repair removes them otherwise.
+foreach port [get_ports scan_in*] {
+  set name [get_name $port]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_name [get_nets -of_objects $port]] \
+    -buffer_name "${name}_buffer" -net_name "${name}_buffered"]
+  set_dont_touch $buffer
+}
+
 # placement
 if {$::env(GPL_TIMING_DRIVEN)} {
   global_placement -timing_driven -density $::env(PLACE_DENSITY)

@@ -64,7 +64,11 @@ def split(units, parts, design):
     axis = "x" if max(xs) - min(xs) >= max(ys) - min(ys) else "y"
     units = sorted(units, key=lambda u: design.components[u[-1]][axis])
     left = parts // 2
-    cut = round(len(units) * left / parts)
+    share = sum(len(u) for u in units) * left / parts
+    cut, taken = 0, 0
+    while cut < len(units) and taken + len(units[cut]) / 2 <= share:
+        taken += len(units[cut])
+        cut += 1
     return split(units[:cut], left, design) + split(units[cut:], parts - left, design)
 
 
@@ -91,34 +95,48 @@ def main():
     pairs = first_stages(design, domains)
     followers = set(pairs.values())
 
+    # Divider flops are clocked at the root, far ahead of the leaves. They go next to the end
+    # of a chain, so that neither is a port register, and the flop after them takes its scan
+    # input through a buffer that hold repair can pad, since their Q nets belong to the clock.
+    roots = set(domains.values())
+    dividers = defaultdict(list)
+    for flop, domain in domains.items():
+        net = design.net_of.get((flop, "Q"))
+        if net and any(load[0] in roots for load in design.loads(net)):
+            dividers[domain].append(flop)
+
     # A first stage goes just ahead of its second, so its Q reaches no other flop.
     units = defaultdict(list)
     for flop, domain in domains.items():
-        if flop in followers:
+        if flop in followers or flop in dividers[domain]:
             continue
         if flop in pairs:
             units[domain].append((flop, pairs[flop]))
         else:
             units[domain].append((flop,))
-    counts = {domain: sum(len(u) for u in group) for domain, group in units.items()}
+    counts = {domain: sum(len(u) for u in group) + len(dividers[domain]) for domain, group in units.items()}
     chains_per_domain = share_chains(counts, total)
 
     chains = []
     for domain in sorted(units):
-        for group in split(units[domain], chains_per_domain[domain], design):
-            chains.append((domain, serpentine(group, design)))
+        groups = [serpentine(group, design) for group in split(units[domain], chains_per_domain[domain], design)]
+        shortest = min(groups, key=len)
+        shortest[-1:-1] = sorted(dividers[domain])
+        chains += [(domain, group) for group in groups]
 
     with open(out_path, "w") as out:
         for index, (domain, flops) in enumerate(chains):
             out.write(f"scan_head {{scan_in[{index}]}} {{{flops[0]}}}\n")
             for before, after in zip(flops, flops[1:]):
-                out.write(f"scan_link {{{before}}} {{{after}}}\n")
+                buffered = " buffered" if before in dividers[domain] and after not in dividers[domain] else ""
+                out.write(f"scan_link {{{before}}} {{{after}}}{buffered}\n")
             out.write(f"scan_tail {{{flops[-1]}}} {{scan_out[{index}]}}\n")
 
     print(f"{'chain':>5} {'flops':>6}  clock root")
     for index, (domain, flops) in enumerate(chains):
         print(f"{index:5d} {len(flops):6d}  {domain}")
     print(f"flops {len(domains)}, synchronizer first stages {len(pairs)}")
+    print(f"divider flops at chain ends: {', '.join(sorted(f for group in dividers.values() for f in group))}")
     for first, second in sorted(pairs.items()):
         print(f"  {first} -> {second}")
 

@@ -35,3 +35,84 @@ Overflow is the number of global-route gcell edges over capacity.
      - 2,040 edges (estimate)
      - not routed
      - 1,666,936 with scan
+   * - 003
+     - uncommitted
+     - placement
+     - -1.30
+     - not kept
+     - -0.601 (ideal clocks)
+     - not kept
+     - not routed
+     - 1,820,593 placed
+   * - 004
+     - uncommitted (trial script)
+     - clock tree, no repair
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not kept
+   * - 005
+     - uncommitted
+     - clock tree
+     - +0.285
+     - 0
+     - -0.917 (fast)
+     - not routed
+     - not routed
+     - 1,861,466 placed
+   * - 006
+     - uncommitted
+     - clock tree
+     - +0.146
+     - 0
+     - +0.100 (fast)
+     - not routed
+     - not routed
+     - 1,892,737 placed
+   * - 007
+     - uncommitted
+     - GDS
+     - +0.061 (sign-off -0.172)
+     - 0 (sign-off -0.33)
+     - +0.067 func fast (sign-off -1.373 shift slow)
+     - 4,331 edges over adjusted capacity, all with free tracks
+     - 0
+     - 1,893,953 placed
+   * - 008
+     - uncommitted
+     - GDS, ECO ran
+     - +0.257 (-0.367 before the ECO)
+     - 0
+     - -0.769 fast, -1.673 slow (one end)
+     - 4,191 edges over adjusted capacity, all with free tracks
+     - 0
+     - 1,963,372 placed
+   * - 009
+     - uncommitted
+     - GDS, ECO ran
+     - +0.038 (sign-off +0.053)
+     - 0
+     - +0.137 fast (sign-off -0.308 shift slow)
+     - 3,630 edges over adjusted capacity, all with free tracks
+     - 0
+     - 1,921,238 placed
+   * - 010
+     - uncommitted
+     - GDS, ECO ran
+     - +0.067 (sign-off +0.059)
+     - 0
+     - +0.129 fast (sign-off -0.174 shift slow)
+     - 3,586 edges over adjusted capacity, all with free tracks
+     - 0
+     - 1,936,952 placed
+   * - 011
+     - uncommitted
+     - GDS, ECO ran
+     - +0.035 (sign-off +0.086)
+     - 0
+     - +0.112 fast (sign-off -0.142 shift slow)
+     - 2,933 edges over adjusted capacity, all with free tracks
+     - 0
+     - 1,971,422 placed

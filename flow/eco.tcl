@@ -1,0 +1,57 @@
+set two_corners 1
+source flow/load.tcl
+read_db $results/7_route.odb
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+source flow/shift_mode.tcl
+source $::env(SETRC_TCL)
+set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
+source flow/report.tcl
+
+time_extracted 7_route
+set setup_misses [llength [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
+set hold_misses [llength [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
+puts "eco: $setup_misses setup and $hold_misses hold endpoints miss"
+
+if {$setup_misses || $hold_misses} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement
+
+  # nets of new, resized or moved cells lose their wires and are routed again
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+}
+
+write_db $results/8_eco.odb
+write_def $results/8_eco.def
+
+time_extracted 8_eco
+report_stage eco
