@@ -22,7 +22,8 @@ link_design $env(DESIGN_NAME)
 
 read_sdc -read_dir $env(SDC_DIR) $env(SDC_FILE)
 
-synthesize
+# the inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $out_dir/synth_stages
 
 write_netlist -flat $out_dir/synth.v
 report_design_area > $report_dir/synth_area.rpt
