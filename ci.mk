@@ -2,7 +2,8 @@
 
 SIGNOFF       ?= signoff
 SIGNOFF_CFG    = signoff/lct_tuner.toml
-CI_STEPS       = ci-model ci-signoff-rtl ci-flow ci-floorplan ci-early
+LAYOUT_CHECKS  = placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics
+CI_STEPS       = ci-model ci-signoff-rtl ci-four-state ci-flow ci-floorplan ci-early ci-layout ci-equiv ci-scan ci-path-groups
 
 .PHONY: ci $(CI_STEPS)
 
@@ -22,6 +23,10 @@ ci-model:
 ci-signoff-rtl:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench --out build/signoff_rtl -j 4
 
+ci-four-state:
+	$(MAKE) --no-print-directory -f tests/four_state/four_state.mk four-state
+
+# the layout through GDS, at full size
 ci-flow:
 	$(MAKE) --no-print-directory all THREADS=8
 
@@ -30,3 +35,17 @@ ci-floorplan:
 
 ci-early:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(RESULTS_DIR)/5_place.def --out build/signoff_early -j 4
+
+# unconstrained ends, unmatched constraints, illegal macros, unconnected supplies, unrouted
+# nets, router violations and negative slack, each open only where signoff/pending lists it
+ci-layout:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only $(LAYOUT_CHECKS) --out build/signoff_layout -j 6
+
+ci-equiv:
+	$(MAKE) --no-print-directory equiv
+
+ci-scan:
+	$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-shift
+
+ci-path-groups:
+	$(MAKE) --no-print-directory -f tests/timing/timing.mk path-groups

@@ -1,0 +1,45 @@
+# Path groups among the synchronous clocks and their latencies on the routed layout, from the
+# project's root:
+#   make -f tests/timing/timing.mk path-groups
+# path-groups-fault runs the check twice on altered copies of the constraints, once with a false
+# path from clk_core to clk_div2 and once without the multicycle's reason, and passes only if
+# both runs fail for that cause.
+
+include flow/config.mk
+
+PYTHON ?= python3
+
+TIMING_DIR     ?= build/timing
+TIMING_DEF     ?= build/$(DESIGN_NAME)/final.def
+TIMING_SPEF    ?= build/$(DESIGN_NAME)/final.spef
+TIMING_SDC     ?= constraints/func.sdc
+TIMING_LATENCY ?= build/$(DESIGN_NAME)/reports/final_latency.rpt
+TIMING_THREADS ?= 2
+
+export TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES
+export TIMING_DEF TIMING_SPEF TIMING_THREADS
+
+# $(call timing_run,FOLDER,SDC): both corners side by side, then the check over their results
+define timing_run
+	mkdir -p $(1)
+	rm -f $(1)/slow.txt $(1)/fast.txt
+	TIMING_CORNER=slow TIMING_SDC=$(2) TIMING_OUT=$(1) openroad -exit -no_init tests/timing/corner.tcl > $(1)/slow.log 2>&1 & slow=$$!; \
+	TIMING_CORNER=fast TIMING_SDC=$(2) TIMING_OUT=$(1) openroad -exit -no_init tests/timing/corner.tcl > $(1)/fast.log 2>&1 & fast=$$!; \
+	wait $$slow; wait $$fast; true
+	$(PYTHON) tests/timing/path_groups.py $(1) $(2) $(TIMING_LATENCY) $(1)/path_groups.rpt $(TIMING_DEF) $(TIMING_SPEF)
+endef
+
+.PHONY: path-groups path-groups-fault
+
+path-groups:
+	$(call timing_run,$(TIMING_DIR),$(TIMING_SDC))
+
+path-groups-fault:
+	mkdir -p $(TIMING_DIR)/false_path $(TIMING_DIR)/no_reason
+	cp $(TIMING_SDC) $(TIMING_DIR)/false_path/func.sdc
+	echo 'set_false_path -from [get_clocks clk_core] -to [get_clocks clk_div2]' >> $(TIMING_DIR)/false_path/func.sdc
+	sed '/^# The read flops take DOUT/,/^set capture_macros/{/^#/d}' $(TIMING_SDC) > $(TIMING_DIR)/no_reason/func.sdc
+	! $(MAKE) -f tests/timing/timing.mk path-groups TIMING_DIR=$(TIMING_DIR)/false_path TIMING_SDC=$(TIMING_DIR)/false_path/func.sdc
+	grep -q "FAIL clk_core to clk_div2: no setup paths" $(TIMING_DIR)/false_path/path_groups.rpt
+	! $(MAKE) -f tests/timing/timing.mk path-groups TIMING_DIR=$(TIMING_DIR)/no_reason TIMING_SDC=$(TIMING_DIR)/no_reason/func.sdc
+	grep -q "multicycle without a written reason" $(TIMING_DIR)/no_reason/path_groups.rpt
