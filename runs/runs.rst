@@ -99,7 +99,7 @@ Overflow is the number of global-route gcell edges over capacity.
      - 0
      - 1,921,238 placed
    * - 010
-     - uncommitted
+     - 9f62b6a
      - GDS, ECO ran
      - +0.067 (sign-off +0.059)
      - 0
