@@ -9,8 +9,10 @@ buffer_ports
 
 # The scan inputs are held by case analysis in func, so the port buffering passes them by.
 # Their buffers are kept under dont_touch, because setup repair removes them otherwise.
+# Their names leave out the brackets, because an escaped instance name is not matched when
+# sign-off reads its parasitics back, and the nets around the buffer were then left unannotated.
 foreach port [get_ports scan_in*] {
-  set name [get_name $port]
+  set name [string map {[ _ ] {}} [get_name $port]]
   set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_name [get_nets -of_objects $port]] \
     -buffer_name "${name}_buffer" -net_name "${name}_buffered"]
   set_dont_touch $buffer
