@@ -69,7 +69,8 @@
       "+test=random_start +seed=5 +verilator+rand+reset+2",
       "+test=clipping +seed=6",
       "+test=retune_clip +seed=7",
-      "+test=masking +seed=8"
+      "+test=masking +seed=8",
+      "+test=range_end +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

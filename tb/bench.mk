@@ -1,4 +1,8 @@
 # Testbench runs in Verilator, from the project's root: make -f tb/bench.mk bench
+# bench-four-state repeats them in the four-state simulator of the tools include, with the kit's
+# own cell models in place of tb/kit_cells.sv.
+
+include tools/simulator.mk
 
 BENCH_BUILD := build/bench
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -19,11 +23,12 @@ BENCH_RUNS := \
   test=random_start,seed=5,verilator+rand+reset+2 \
   test=clipping,seed=6 \
   test=retune_clip,seed=7 \
-  test=masking,seed=8
+  test=masking,seed=8 \
+  test=range_end,seed=9
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vlct_tuner_tb
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-four-state
 
 bench-build: $(BENCH_BINARY)
 
@@ -43,5 +48,21 @@ bench: $(BENCH_BINARY)
 	  verdict=$$(grep -v '^- \|^FIGURE ' $$log | grep -v '^\s*$$' | tail -1); \
 	  printf '%-48s %6d ms  %s\n' $$run $$milliseconds "$$verdict"; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
+
+bench-four-state:
+	@mkdir -p $(BENCH_BUILD)/four_state; \
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_BUILD)/four_state/$$run.log; \
+	  seed=$$(echo $$run | sed 's/.*seed=\([0-9]*\).*/\1/'); \
+	  start=$$(date +%s%N); \
+	  $(call BENCH_SIM,$$seed,$$(echo $$run | sed 's/^/+/; s/,/ +/g')) $(filter-out tb/kit_cells.sv,$(BENCH_SOURCES)) > $$log 2>&1; \
+	  code=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  verdict=$$(grep -x 'BENCH PASS\|BENCH FAIL' $$log | tail -1); \
+	  printf '%-48s %6d ms  exit %d  %s\n' $$run $$milliseconds $$code "$$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] && [ $$code -eq 0 ] || status=1; \
 	done; \
 	exit $$status

@@ -124,10 +124,17 @@ module lct_tuner_tb;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
-  // pclk runs 0.07% slow so that its phase drifts across clk_core
+  // pclk runs 0.07% slow so that its phase drifts across clk_core. The rise time is noted before
+  // the edge, so that a process woken by the edge already sees it.
+  real pclk_rise_ns = 0.0;
+
   initial begin
     #3.3;
-    forever #(pclk_half_ns) pclk = ~pclk;
+    forever begin
+      #(pclk_half_ns);
+      if (!pclk) pclk_rise_ns = $realtime;
+      pclk = ~pclk;
+    end
   end
 
   // error reporting
@@ -202,13 +209,16 @@ module lct_tuner_tb;
     else if (apb_settle_count < 1000) apb_settle_count <= apb_settle_count + 1;
   end
 
-  // Inputs change 1 ns after a pclk edge and outputs are sampled at the falling edge, so that
-  // neither depends on the order in which the simulator wakes processes at the edge.
+  // Inputs change at least 1 ns after a pclk edge and outputs are sampled at the falling edge, so
+  // that neither depends on the order in which the simulator wakes processes at the edge. The bank's
+  // clock passes a clock mux cell and rises a delta after pclk, and would take a psel driven in the
+  // edge's own time step in that cycle.
   // An access made during presetn waits, as the bank holds pready low until it leaves reset.
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] rdata, output bit error);
     int waits = 0;
     int resets;
+    if ($realtime < pclk_rise_ns + 1.0) #(pclk_rise_ns + 1.0 - $realtime);
     resets = reset_count;
     last_aborted = 1;
     rdata = '0;
@@ -419,6 +429,15 @@ module lct_tuner_tb;
     $display("leakage: peak %0.2f of full scale at the initial taps, tap gain %0.3f LSB", target_fs, gain);
   endtask
 
+  // moves the optimum of one tap, keeping its gain
+  task automatic place_ideal(input int k, input int i_value, input int q_value);
+    ideal_i[k] = i_value;
+    ideal_q[k] = q_value;
+    h_re[k] = -(g_re[k] * real'(i_value) - g_im[k] * real'(q_value));
+    h_im[k] = -(g_re[k] * real'(q_value) + g_im[k] * real'(i_value));
+    update_coefficients();
+  endtask
+
   // changes the sign of every tap gain, so that the Jacobian already measured points the wrong way
   task automatic invert_tap_gains();
     for (int m = 0; m < TAPS; m++) begin
@@ -480,6 +499,8 @@ module lct_tuner_tb;
   int attempts_completed = 0;
   int restarts = 0;
   int attempt_blocks_seen [BLOCKS];
+  int dithers_up [TAPS];
+  int dithers_down [TAPS];
   longint last_baseline_cycle = 0;
 
   // loop prediction from what the ports show
@@ -528,8 +549,8 @@ module lct_tuner_tb;
       if (t != k && field_i(taps, t) != field_i(reference, t)) return 0;
     end
     raised = field_i(reference, k) + run_dither;
-    if (raised > TAP_LIMIT) raised = TAP_LIMIT;
-    return field_i(taps, k) == raised && raised != field_i(reference, k);
+    if (raised > TAP_LIMIT) raised = field_i(reference, k) - run_dither;
+    return field_i(taps, k) == raised;
   endfunction
 
   function automatic int classify(input logic [159:0] taps);
@@ -644,6 +665,10 @@ module lct_tuner_tb;
     end
     attempts_started++;
     attempt_blocks_seen[attempt_block]++;
+    if (attempt_block > 0) begin
+      if (field_i(dac_word, attempt_block - 1) < field_i(reference_taps, attempt_block - 1)) dithers_down[attempt_block - 1]++;
+      else dithers_up[attempt_block - 1]++;
+    end
     if (loop_armed) begin
       if (pred_stop) fail($sformatf("capture of block %0d after the loop should have stopped", attempt_block));
       else if (expected_block >= 0 && attempt_block != expected_block)
@@ -847,6 +872,15 @@ module lct_tuner_tb;
       read_status(busy, core_reset, phase);
     end
     if (busy || phase != 0) fail($sformatf("loop still busy (phase %0d) after %0.0f us", phase, timeout_us));
+  endtask
+
+  // an idle loop is reported within a few pclk cycles
+  task automatic wait_busy_clear(input string what);
+    bit busy = 1;
+    bit core_reset = 1;
+    int phase;
+    for (int j = 0; j < 8 && (busy || core_reset); j++) read_status(busy, core_reset, phase);
+    if (busy || core_reset) fail($sformatf("%s: STATUS still shows BUSY %0d, CORE_RESET %0d", what, busy, core_reset));
   endtask
 
   task automatic wait_attempt(input int block, input real timeout_us);
@@ -1255,6 +1289,7 @@ module lct_tuner_tb;
     int memory;
     int word;
     int attempts;
+    bit ran;
     string what;
     string access_name;
     access_name = "START";
@@ -1307,7 +1342,13 @@ module lct_tuner_tb;
         else if (data !== expected_slice(apb ? 0 : memory, apb ? 0 : word, 0))
           fail($sformatf("%s: DIAG_DATA returns %08h after recovery", what, data));
       end else begin
-        if (busy) begin
+        ran = 0;
+        if (busy && apb && !core) begin
+          // a loop started before presetn finishes its iteration, and STOP is refused until then
+          command(COMMAND_STOP, 1'b1, {what, ": STOP while the loop finishes after presetn"});
+          wait_idle(200.0);
+          ran = 1;
+        end else if (busy) begin
           if (access_error) fail($sformatf("%s: loop busy after a refused START", what));
           command(COMMAND_STOP, 1'b0, {what, ": STOP to a busy loop"});
           wait_idle(last_aborted || !last_error ? 40.0 : 200.0);
@@ -1315,7 +1356,10 @@ module lct_tuner_tb;
           fail($sformatf("%s: capture while the bank reports the loop idle", what));
         end
         expect_quiet(4.0, what);
-        if (apb) expect_reg(TX_PERIOD, 32'hFFFF, 512, {what, ": TX_PERIOD"});
+        if (apb) begin
+          expect_reg(TX_PERIOD, 32'hFFFF, 512, {what, ": TX_PERIOD"});
+          expect_reg(IRQ_STATUS, 32'h3, {30'h0, ran, ran}, {what, ": IRQ_STATUS"});
+        end
       end
       irq_watch = 0;
       loop_armed = 0;
@@ -1489,6 +1533,8 @@ module lct_tuner_tb;
     read_reg(STATUS, data);
     if (!data[0]) fail("STATUS.BUSY clear while the loop finishes its iteration after presetn");
     write_reg(SETTLE, 5, 1'b1, "configuration write while the loop finishes after presetn");
+    command(COMMAND_STOP, 1'b1, "STOP while the loop finishes after presetn");
+    command(COMMAND_START, 1'b1, "START while the loop finishes after presetn");
     wait_idle(200.0);
     if (baselines_started != baselines) fail("a new iteration started after presetn");
     if (!pred_stop) fail("loop stopped before its iteration finished");
@@ -1576,13 +1622,25 @@ module lct_tuner_tb;
     wait_idle(300.0);
     check_stopped_loop("single after rst_n");
 
-    // APB reset alone at the minimum length, configuration write in the first cycle after it
+    // APB reset alone at the minimum length on an idle loop, each kind of access first after it
     pulse_reset(0, 1, 0.0);
-    write_reg(TX_PERIOD, 600, 1'b0, "TX_PERIOD in the first cycle after presetn");
-    idle_pclk(12);
+    expect_reg(STATUS, 32'h3, 32'h3, "STATUS in the first cycle after presetn");
+    wait_busy_clear("first status report after presetn");
+    pulse_reset(0, 1, 0.0);
+    write_reg(TX_PERIOD, 600, 1'b1, "TX_PERIOD in the first cycle after presetn");
+    wait_busy_clear("first status report after presetn");
+    pulse_reset(0, 1, 0.0);
+    command(COMMAND_STOP, 1'b1, "STOP in the first cycle after presetn");
+    wait_busy_clear("first status report after presetn");
+    pulse_reset(0, 1, 0.0);
+    expect_refused_read(DIAG_DATA, "DIAG_DATA in the first cycle after presetn");
+    wait_busy_clear("first status report after presetn");
+    write_reg(TX_PERIOD, 600, 1'b0, "TX_PERIOD once the loop is reported idle");
+    command(COMMAND_STOP, 1'b0, "STOP once the loop is reported idle");
     expect_reg(TX_PERIOD, 32'hFFFF, 600, "TX_PERIOD after presetn");
     expect_reg(ITER_LIMIT, 32'hFFFF, 0, "ITER_LIMIT after presetn");
     expect_reg(SETTLE, 32'hFFFF, 8, "SETTLE after presetn");
+    expect_reg(IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after presetn on an idle loop");
     expect_quiet(2.0, "after presetn while idle");
   endtask
 
@@ -1629,6 +1687,33 @@ module lct_tuner_tb;
     if (pred_lambda != 32'h3000) fail($sformatf("retune clip: lambda %04h did not reach LAMBDA_MAX", pred_lambda));
   endtask
 
+  // Tap 1 stays within the dither of +511 and is always dithered downward, tap 4 starts there and
+  // leaves, and tap 6 sits at the bottom of the range.
+  task automatic test_range_end();
+    for (int k = 0; k < TAPS; k++) begin
+      init_i[k] = 0;
+      init_q[k] = 0;
+    end
+    init_i[1] = 508;
+    init_i[4] = 500;
+    init_i[6] = -510;
+    make_leakage(0.7, 150, init_i, init_q);
+    place_ideal(1, 490, 60);
+    place_ideal(4, 430, -40);
+    place_ideal(6, -490, 20);
+    set_tap_init(init_i, init_q);
+    configure(512, 2, 5);
+    write_reg(SLEW, 64, 1'b0, "SLEW");
+    start_loop(0, 1);
+    wait_idle(800.0);
+    check_stopped_loop("range end");
+    check_convergence("range end");
+    for (int k = 0; k < TAPS; k++) $display("range end: tap %0d dithered %0d up, %0d down", k, dithers_up[k], dithers_down[k]);
+    if (dithers_up[1] != 0 || dithers_down[1] == 0) fail("range end: tap 1 was not always dithered downward");
+    if (dithers_up[4] == 0 || dithers_down[4] == 0) fail("range end: tap 4 was not dithered both ways");
+    if (dithers_down[6] != 0) fail("range end: tap 6 was dithered downward");
+  endtask
+
   task automatic test_masking();
     logic [31:0] data;
     longint diagonals [TAPS];
@@ -1670,6 +1755,8 @@ module lct_tuner_tb;
       dac_q[k] = 0;
       tap_kind[k] = STRONG;
       zero_taps[k] = 0;
+      dithers_up[k] = 0;
+      dithers_down[k] = 0;
       g_re[k] = 0.0;
       g_im[k] = 0.0;
       h_re[k] = 0.0;
@@ -1702,6 +1789,7 @@ module lct_tuner_tb;
       "clipping": test_clipping();
       "retune_clip": test_retune_clip();
       "masking": test_masking();
+      "range_end": test_range_end();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
