@@ -21,7 +21,7 @@ ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_solver.py
 
 ci-signoff-rtl:
-	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench --out build/signoff_rtl -j 4
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff_rtl -j 4
 
 ci-four-state:
 	$(MAKE) --no-print-directory -f tests/four_state/four_state.mk four-state
