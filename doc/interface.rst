@@ -286,8 +286,8 @@ Iteration
    captured. After block 8 tap 7 is returned to W. Only the I word is
    dithered, because the tap is treated as one complex weight.
 4. Pass. The correlation pass forms JᴴJ and Jᴴr from the nine blocks. It
-   takes 512 x 44 / LANES clk_core cycles plus a fill of about 9 (1,408 plus
-   the fill at LANES = 16). The count of the last pass is read in
+   takes 512 x 44 / LANES clk_core cycles plus a fill of 12 (2,828 in all at
+   LANES = 8). The count of the last pass is read in
    PASS_CYCLES.
 5. Solve. The solver computes the step and writes the iteration record into
    the next history slot. Slots are taken in order from 0 at the start of a
@@ -414,7 +414,7 @@ Registers are 32 bits wide at byte addresses. Bits that are not listed read
      - CAPABILITY
      - RO
      - 0x011F0910
-     - [7:0] LANES (16), [11:8] capture blocks (9), [20:16] history slots
+     - [7:0] LANES (8), [11:8] capture blocks (9), [20:16] history slots
        less one (31), [31:24] version (1)
    * - 0x004
      - CONTROL
@@ -541,7 +541,7 @@ Registers are 32 bits wide at byte addresses. Bits that are not listed read
      - [31:0] the slice named by DIAG_ADDR
 
 CAPABILITY[7:0] gives the LANES value of the build, and its reset value above
-is for LANES = 16. STATUS.PHASE is 0 idle, 1 tap move or settle, 2 capture,
+is for LANES = 8. STATUS.PHASE is 0 idle, 1 tap move or settle, 2 capture,
 3 pass and 4 solve. STATUS.MASKED has one bit for each tap masked in the last
 solve. Tap words in TAP_INIT and TAP_NOW are two's complement and the bits
 above each 10-bit field read 0.

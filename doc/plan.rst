@@ -65,9 +65,12 @@ with the prefix ``lct_``.
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
-LANES is the number of complex multiply-accumulate lanes. It is 16, and the
-first synthesis sets it to the allowed value that comes nearest to 110,000
-placed cells. A lane with its operand muxes is about 4,000 cells (estimate).
+LANES is the number of complex multiply-accumulate lanes. The first synthesis
+at 16 lanes gave 143,668 cells, of which the correlation array took 101,918
+(about 4,600 a lane and 28,000 fixed), so LANES is 8, the allowed value that
+comes nearest to 110,000 placed cells: 106,345 cells after synthesis and
+127,574 placed instances without fill after the tree and repair (runs 001, 002
+and 012). At 10 lanes synthesis alone would give about 116,000 cells.
 
 Each accumulator takes its addend through a fixed mux over the
 LANES / gcd(44, LANES) lanes that can carry its entry. Keeping that mux at
@@ -155,7 +158,7 @@ stage holds two words of each block. The lane pipeline is operand select,
 two multiply stages, product sum and accumulate. With the read, the bus and
 the difference stage this adds about 9 cycles of fill to a pass. The count
 in PASS_CYCLES runs from the first SRAM read to the last accumulator update,
-which is 1,408 plus the fill at 16 lanes.
+which is 2,816 plus a fill of 12 at 8 lanes (2,828).
 
 Read path
 ~~~~~~~~~
@@ -571,7 +574,7 @@ Size and timing budgets
      - Figure
      - Limit
    * - cells as placed
-     - about 110,000 at LANES = 16 (estimate)
+     - 127,574 instances without fill at LANES = 8 (run 012)
      - 8 to 20 lanes
    * - capture SRAM read
      - 5.26 ns clock-to-output
@@ -589,13 +592,13 @@ Size and timing budgets
      - register to register
      - 6.25 ns, 0.6 ns arrival difference at both corners
    * - insertion delay
-     - about 2.3 ns (estimate)
+     - 2.557 ns, clk_div2 at the slow corner (run 012)
      - 3.0 ns
    * - skew within a domain
-     -
+     - 0.358 ns, clk_core at the slow corner, flops only (run 012)
      - 0.6 ns
    * - pass
-     - 1,408 cycles plus about 9 of fill at 16 lanes
+     - 2,816 cycles plus 12 of fill at 8 lanes
      - 22,528 / LANES plus fill
 
 The SRAM figures come from the kit's slow-corner models. The testbench prints

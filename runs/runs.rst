@@ -117,7 +117,7 @@ Overflow is the number of global-route gcell edges over capacity.
      - 0
      - 1,971,422 placed
    * - 012
-     - this commit
+     - c2be96b
      - GDS, ECO ran
      - +0.067 (sign-off +0.059)
      - 0
