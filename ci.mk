@@ -49,3 +49,14 @@ ci-scan:
 
 ci-path-groups:
 	$(MAKE) --no-print-directory -f tests/timing/timing.mk path-groups
+
+# the whole sign-off: every stage from a clean checkout, the command, and the project's own checks
+.PHONY: signoff
+
+signoff:
+	$(MAKE) --no-print-directory all THREADS=8
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-shift
+	$(MAKE) --no-print-directory -f tests/timing/timing.mk path-groups
+	$(MAKE) --no-print-directory -f tests/four_state/four_state.mk four-state
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j 8
