@@ -182,7 +182,7 @@ is in the specification. The last column says what has been run so far.
        software reads.
      - unit testbench of the APB bank (presetn pulsed for 1 us in
        mid-iteration), testbench run apb_reset
-     - unit testbench passes; testbench run being brought in line
+     - APB unit testbench and testbench runs apb_reset and random_start pass
    * - 19
      - A tap at +511 dithered by +16 saturates, its column falls below the
        mask threshold and its step is 0, so it never leaves the end of its
