@@ -32,6 +32,8 @@ def main():
     # The chip's flat straps alternate, ground first, half a pitch apart.
     first = {"VSS": offset, "VDD": offset + pitch / 2}
     with open(out_path, "w") as out:
+        out.write("# written by flow/power_sources.py from the power grid DEF (make sources)\n")
+        out.write("[power]\n")
         for net in ("VDD", "VSS"):
             points = set()
             for x, low, high in sorted(set(upright[net])):

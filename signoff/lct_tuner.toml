@@ -1,4 +1,4 @@
-include = "signoff/lct_tuner.limits.toml"
+include = ["signoff/lct_tuner.limits.toml", "signoff/lct_tuner.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -93,6 +93,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps
+[[rebuilt]]
+committed = "signoff/lct_tuner.sources.toml"
+built = "build/lct_tuner/power_sources.toml"
 
 [decks]
 extra_rules = false
