@@ -36,9 +36,9 @@ GDS       = $(RESULTS_DIR)/final.gds
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn scan place cts global_route route eco final gds image check_floorplan clean_layout clean
+.PHONY: all synth floorplan pdn scan place cts global_route route eco final gds views image check_floorplan sources clean_layout clean
 
-all: gds image check_floorplan
+all: gds views image check_floorplan $(RESULTS_DIR)/power_sources.toml
 
 synth: $(SYNTH_V)
 floorplan: $(FLOORPLAN)
@@ -80,6 +80,10 @@ $(GRID): $(FLOORPLAN) flow/pdn.tcl
 $(RESULTS_DIR)/power_sources.toml: $(GRID) flow/power_sources.py
 	$(PYTHON) flow/power_sources.py $(RESULTS_DIR)/3_pdn.def $@
 
+# the committed feed points for sign-off's IR drop, checked against this build by [[rebuilt]]
+sources: $(RESULTS_DIR)/power_sources.toml
+	cp $< signoff/lct_tuner.sources.toml
+
 # scan chains, stitched by location after a first global placement
 
 $(FIRST_GPL): $(GRID) flow/global_place.tcl
@@ -93,7 +97,7 @@ $(SCAN): $(RESULTS_DIR)/scan_chains.tcl flow/scan_stitch.tcl
 
 # placement
 
-$(PLACED): $(SCAN) flow/place.tcl flow/clock_root.tcl $(RESULTS_DIR)/power_sources.toml
+$(PLACED): $(SCAN) flow/place.tcl flow/clock_root.tcl
 	$(PNR_RUN) flow/place.tcl > $(LOG_DIR)/place.log 2>&1
 
 # clock tree, root trim and repair at both corners
@@ -132,6 +136,46 @@ $(GDS): $(FINAL) $(RESULTS_DIR)/klayout.lyt
 	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(RESULTS_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1
+
+# hand-off views: abstract, timing models at both corners, constraints of both modes, netlist,
+# parasitics and layout
+VIEW_DIR = $(RESULTS_DIR)/views
+VIEWS    = $(VIEW_DIR)/lct_tuner.lef $(VIEW_DIR)/lct_tuner_slow.lib $(VIEW_DIR)/lct_tuner_fast.lib \
+           $(VIEW_DIR)/lct_tuner_func.sdc $(VIEW_DIR)/lct_tuner_shift.sdc \
+           $(VIEW_DIR)/lct_tuner.v $(VIEW_DIR)/lct_tuner.spef $(VIEW_DIR)/lct_tuner.gds
+export VIEW_DIR
+
+views: $(VIEWS)
+
+$(VIEW_DIR)/model_func.sdc: $(SDC_FILE)
+	mkdir -p $(VIEW_DIR)
+	grep -v -e '^set_driving_cell' -e '^set_load' $< > $@
+
+$(VIEW_DIR)/lct_tuner_slow.lib $(VIEW_DIR)/lct_tuner.lef &: $(FINAL) $(VIEW_DIR)/model_func.sdc flow/views.tcl
+	VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_slow.log 2>&1
+
+$(VIEW_DIR)/lct_tuner_fast.lib: $(FINAL) $(VIEW_DIR)/model_func.sdc flow/views.tcl
+	VIEW_CORNER=fast $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_fast.log 2>&1
+
+$(VIEW_DIR)/lct_tuner_func.sdc: $(FINAL) $(SDC_FILE) flow/sdc_view.tcl
+	mkdir -p $(VIEW_DIR)
+	VIEW_MODE=func VIEW_SDC=$(SDC_FILE) $(PNR_RUN) flow/sdc_view.tcl > $(LOG_DIR)/sdc_func.log 2>&1
+
+$(VIEW_DIR)/lct_tuner_shift.sdc: $(FINAL) $(SHIFT_SDC_FILE) flow/sdc_view.tcl
+	mkdir -p $(VIEW_DIR)
+	VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC_FILE) $(PNR_RUN) flow/sdc_view.tcl > $(LOG_DIR)/sdc_shift.log 2>&1
+
+$(VIEW_DIR)/lct_tuner.v: $(FINAL)
+	mkdir -p $(VIEW_DIR)
+	cp $(RESULTS_DIR)/final.v $@
+
+$(VIEW_DIR)/lct_tuner.spef: $(FINAL)
+	mkdir -p $(VIEW_DIR)
+	cp $(RESULTS_DIR)/final.spef $@
+
+$(VIEW_DIR)/lct_tuner.gds: $(GDS)
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
 
 # pictures
 

@@ -2,7 +2,7 @@
 
 SIGNOFF       ?= signoff
 SIGNOFF_CFG    = signoff/lct_tuner.toml
-LAYOUT_CHECKS  = structure,crossings,placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics
+LAYOUT_CHECKS  = rebuilt,structure,crossings,placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics
 CI_STEPS       = ci-model ci-signoff-rtl ci-four-state ci-flow ci-floorplan ci-early ci-layout ci-equiv ci-scan ci-path-groups
 
 .PHONY: ci $(CI_STEPS)
