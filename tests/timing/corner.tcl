@@ -124,6 +124,33 @@ foreach clock $synchronous_clocks {
     [lindex $times 0 0] [lindex $times end 0]]
 }
 
+# skew within each domain
+# The macro clock pins join the register sinks here. The divider flops stay out, because they
+# are clocked at the root on purpose and exchange data only with each other.
+foreach clock $synchronous_clocks {
+  set times [dict values [dict get $latency $clock]]
+  set names [dict keys [dict get $latency $clock]]
+  set macros 0
+  foreach inst [get_cells *] {
+    if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {![sta::is_clock $pin] || $clock ni [lmap item [get_property $pin clocks] {get_name $item}]} {
+        continue
+      }
+      lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+      lappend names [get_full_name $pin]
+      incr macros
+    }
+  }
+  set order [lsort -real -indices $times]
+  set first [lindex $order 0]
+  set last [lindex $order end]
+  puts $result [list skew $clock [expr {[lindex $times $last] - [lindex $times $first]}] [llength $times] $macros \
+    [lindex $names $first] [lindex $names $last]]
+}
+
 # arrival difference at exchanging flops
 foreach {first second} {clk_core clk_div2 clk_core clk_div4 clk_div2 clk_div4} {
   set worst 0.0

@@ -14,6 +14,7 @@ PORTS_WITHOUT_DELAY = {
     "tap_clk": "forwarded clk_div4, a generated clock on the port, not data",
 }
 DIFFERENCE_LIMIT = 0.6
+SKEW_LIMIT = 0.6
 EXCHANGES = (("clk_core", "clk_div2"), ("clk_core", "clk_div4"), ("clk_div2", "clk_div4"))
 
 
@@ -25,7 +26,7 @@ def read_corner(folder, corner):
     path = folder / f"{corner}.txt"
     if not path.exists() or not path.read_text().strip():
         return None
-    result = {"group": {}, "multicycle": {}, "latency": {}, "exchange": {}}
+    result = {"group": {}, "multicycle": {}, "latency": {}, "exchange": {}, "skew": {}}
     for line in path.read_text().splitlines():
         kind, *rest = words(line)
         if kind == "group":
@@ -37,6 +38,9 @@ def read_corner(folder, corner):
         elif kind == "latency":
             clock, low, mean, high, sinks, earliest, latest = rest
             result["latency"][clock] = (float(low), float(mean), float(high), int(sinks), earliest, latest)
+        elif kind == "skew":
+            clock, spread, sinks, macros, earliest, latest = rest
+            result["skew"][clock] = (float(spread), int(sinks), int(macros), earliest, latest)
         elif kind == "exchange":
             first, second, worst, pairs, *ends = rest
             result["exchange"][first, second] = (float(worst), int(pairs), ends)
@@ -201,6 +205,20 @@ def main():
                     failures.append(f"{clock}: insertion delay {value:.3f} ns at the {corner} corner ({source})")
     out.append("")
     out.extend(extremes)
+    out.append("")
+    out.append(f"Skew within each domain, macro clock pins included (ns, limit {SKEW_LIMIT})")
+    out.append("")
+    out.append(f"{'clock':9} {'corner':6} {'skew':>6} {'sinks':>6} {'macros':>6}  earliest, latest")
+    for clock in SYNCHRONOUS:
+        for corner in CORNERS:
+            skew = results[corner]["skew"].get(clock)
+            if skew is None:
+                failures.append(f"{clock}: no skew at the {corner} corner")
+                continue
+            spread, sinks, macros, earliest, latest = skew
+            out.append(f"{clock:9} {corner:6} {spread:6.3f} {sinks:6d} {macros:6d}  {earliest}, {latest}")
+            if spread > SKEW_LIMIT:
+                failures.append(f"{clock}: skew {spread:.3f} ns at the {corner} corner")
     out.append("")
     out.append(f"Arrival difference at exchanging flops (ns, limit {DIFFERENCE_LIMIT})")
     out.append("")

@@ -1,9 +1,9 @@
 # Path groups among the synchronous clocks and their latencies on the routed layout, from the
 # project's root:
 #   make -f tests/timing/timing.mk path-groups
-# path-groups-fault runs the check twice on altered copies of the constraints, once with a false
-# path from clk_core to clk_div2 and once without the multicycle's reason, and passes only if
-# both runs fail for that cause.
+# path-groups-fault runs the check three times on altered copies of the constraints, with a false
+# path from clk_core to clk_div2, without the multicycle's reason, and with one history macro's clock
+# buffer ten times slower, and passes only if every run fails for that cause.
 
 include flow/config.mk
 
@@ -35,7 +35,7 @@ path-groups:
 	$(call timing_run,$(TIMING_DIR),$(TIMING_SDC))
 
 path-groups-fault:
-	mkdir -p $(TIMING_DIR)/false_path $(TIMING_DIR)/no_reason
+	mkdir -p $(TIMING_DIR)/false_path $(TIMING_DIR)/no_reason $(TIMING_DIR)/late_macro
 	cp $(TIMING_SDC) $(TIMING_DIR)/false_path/func.sdc
 	echo 'set_false_path -from [get_clocks clk_core] -to [get_clocks clk_div2]' >> $(TIMING_DIR)/false_path/func.sdc
 	sed '/^# The read flops take DOUT/,/^set capture_macros/{/^#/d}' $(TIMING_SDC) > $(TIMING_DIR)/no_reason/func.sdc
@@ -43,3 +43,8 @@ path-groups-fault:
 	grep -q "FAIL clk_core to clk_div2: no setup paths" $(TIMING_DIR)/false_path/path_groups.rpt
 	! $(MAKE) -f tests/timing/timing.mk path-groups TIMING_DIR=$(TIMING_DIR)/no_reason TIMING_SDC=$(TIMING_DIR)/no_reason/func.sdc
 	grep -q "multicycle without a written reason" $(TIMING_DIR)/no_reason/path_groups.rpt
+	cp $(TIMING_SDC) $(TIMING_DIR)/late_macro/func.sdc
+	echo 'set_timing_derate -early 10.0 -cell_delay [get_cells u_history.u_store_0.u_macro_clock_buffer]' >> $(TIMING_DIR)/late_macro/func.sdc
+	echo 'set_timing_derate -late 10.0 -cell_delay [get_cells u_history.u_store_0.u_macro_clock_buffer]' >> $(TIMING_DIR)/late_macro/func.sdc
+	! $(MAKE) -f tests/timing/timing.mk path-groups TIMING_DIR=$(TIMING_DIR)/late_macro TIMING_SDC=$(TIMING_DIR)/late_macro/func.sdc
+	grep -q "FAIL clk_div2: skew" $(TIMING_DIR)/late_macro/path_groups.rpt
