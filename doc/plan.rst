@@ -592,10 +592,10 @@ Size and timing budgets
      - register to register
      - 6.25 ns, 0.6 ns arrival difference at both corners
    * - insertion delay
-     - 2.557 ns, clk_div2 at the slow corner (run 012)
+     - 2.557 ns, clk_div2 at the slow corner (run 013)
      - 3.0 ns
    * - skew within a domain
-     - 0.358 ns, clk_core at the slow corner, flops only (run 012)
+     - 0.390 ns, clk_core at the slow corner, SRAM clock pins included (run 013)
      - 0.6 ns
    * - pass
      - 2,816 cycles plus 12 of fill at 8 lanes

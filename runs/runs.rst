@@ -125,3 +125,12 @@ Overflow is the number of global-route gcell edges over capacity.
      - 3,586 edges over adjusted capacity, all with free tracks
      - 0
      - 1,936,952 placed
+   * - 013
+     - 01923bd
+     - whole sign-off on GDS
+     - +0.067 (sign-off +0.059)
+     - 0
+     - +0.129 fast (sign-off +0.127, all modes)
+     - 3,586 edges over adjusted capacity, all with free tracks
+     - 0
+     - 1,936,952 placed
