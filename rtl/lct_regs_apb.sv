@@ -255,9 +255,14 @@ module lct_regs_apb #(
           diag_addr <= pwdata[16:8];
           diag_slice <= pwdata[22:20];
         end
+        // a constant select for each tap, as in the solver's step write
         default: begin
-          tap_init[20*word[2:0] +: 10] <= pwdata[9:0];
-          tap_init[20*word[2:0]+10 +: 10] <= pwdata[25:16];
+          for (int tap = 0; tap < 8; tap++) begin
+            if (word[2:0] == 3'(tap)) begin
+              tap_init[20*tap +: 10] <= pwdata[9:0];
+              tap_init[20*tap+10 +: 10] <= pwdata[25:16];
+            end
+          end
         end
       endcase
     end

@@ -1029,11 +1029,13 @@ module lct_solver (
         solve_step <= '0;
       end
 
+      // Each row is written under a constant select. Yosys writes a variable part-select
+      // as a partly out-of-range select, which Verilator reads as all unknown.
       if (state == ELEMENT_WRITE && kind == STEP) begin
-        if (masked[element_row]) begin
-          solve_step[22 * element_row +: 22] <= '0;
-        end else begin
-          solve_step[22 * element_row +: 22] <= {final_im[10:0], final_re[10:0]};
+        for (int row = 0; row < 8; row++) begin
+          if (element_row == 3'(row)) begin
+            solve_step[22 * row +: 22] <= masked[row] ? 22'd0 : {final_im[10:0], final_re[10:0]};
+          end
         end
       end
     end
