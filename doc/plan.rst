@@ -443,8 +443,19 @@ RTL freeze.
      - 2,510 x 1,790 um
      - cell count estimate
    * - frozen
-     - not yet frozen
-     - first synthesis's measured cell area
+     - 2,517.12 x 1,806.84 um
+     - measured cell area, RTL freeze at commit 85a49fa
+
+The frozen outline comes from the synthesized netlist at LANES = 8. Its
+standard cells with their scan twins, without buffers and ties, take
+1,672,855 um², and the twelve macros 1,087,956 um², together 2,760,811 um².
+At 62% that needs a core of 4,452,921 um², which at 1.4:1 is 2,496.8 x
+1,783.4 um. Rounded up to the 0.48 um site and the 3.78 um row, the core is
+2,496.96 x 1,784.16 um (4.455 mm², 472 rows), which starts at 62.0%. A margin
+of 21 sites and 3 rows on each side gives the die of 2,517.12 x 1,806.84 um,
+or 4,548,033 um² (die_area_um2). The flow takes the core from
+``FROZEN_CORE_WIDTH`` and ``FROZEN_CORE_HEIGHT`` from now on, and sign-off
+holds the die to it as a goal.
 
 Placement from west to east
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -25,6 +25,9 @@ DONT_USE_CELLS    = sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1
 # floorplan
 CORE_UTILIZATION  = 62
 CORE_WIDTH_TO_HEIGHT = 1.4
+# outline frozen with the RTL, from the first synthesis at 62%
+FROZEN_CORE_WIDTH = 2496.96
+FROZEN_CORE_HEIGHT = 1784.16
 PLACE_SITE        = CoreSite
 CORE_MARGIN       = 10
 MACRO_CHANNEL     = 90

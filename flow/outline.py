@@ -46,6 +46,11 @@ def main():
 
     width = ceil_to(width, SITE_WIDTH)
     height = ceil_to(height, ROW_HEIGHT)
+    sized = (width, height)
+    if os.environ.get("FROZEN_CORE_WIDTH"):
+        width = float(os.environ["FROZEN_CORE_WIDTH"])
+        height = float(os.environ["FROZEN_CORE_HEIGHT"])
+        bound = "frozen outline"
     margin_x = ceil_to(margin, SITE_WIDTH)
     margin_y = ceil_to(margin, ROW_HEIGHT)
     die_width = width + 2 * margin_x
@@ -65,6 +70,7 @@ def main():
     print(f"starting utilization            {100 * start:.1f} %")
     print(f"capture column                  {column:.2f} um")
     print(f"size set by                     {bound}")
+    print(f"core at {100 * utilization:.0f}% of this netlist     {sized[0]:.2f} x {sized[1]:.2f} um")
 
 
 if __name__ == "__main__":

@@ -94,6 +94,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# outline frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min = 2517.11
+max = 2517.13
+
+[[goal]]
+figure = "die_height_um"
+min = 1806.83
+max = 1806.85
+
 # feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 [[rebuilt]]
 committed = "signoff/lct_tuner.sources.toml"
