@@ -55,8 +55,11 @@ ci-path-groups:
 
 signoff:
 	$(MAKE) --no-print-directory all THREADS=8
-	$(MAKE) --no-print-directory equiv
-	$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-shift
-	$(MAKE) --no-print-directory -f tests/timing/timing.mk path-groups
-	$(MAKE) --no-print-directory -f tests/four_state/four_state.mk four-state
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j 8
+	@failed=0; \
+	for step in equiv "-f tests/scan/scan.mk scan-shift" "-f tests/timing/timing.mk path-groups" \
+	  "-f tests/four_state/four_state.mk four-state"; do \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step FAILED"; }; \
+	done; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j 8 $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	echo "$$failed failed"; \
+	test $$failed -eq 0

@@ -80,28 +80,43 @@ proc clock_pin_of {pin} {
   return ""
 }
 
+# A register feeds a clock when its output reaches a clock pin or a clock mux, directly or
+# through the buffers and inverters that repair may put on the way.
+proc feeds_clock {output depth} {
+  if {[sta::is_clock $output]} {
+    return 1
+  }
+  set net [get_nets -quiet -of_objects $output]
+  if {$net eq "" || $depth == 0} {
+    return 0
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set inst [$load instance]
+    if {[get_property $inst is_clock_gate]} {
+      continue
+    }
+    set outputs [get_pins -of_objects $inst -filter "direction == output"]
+    foreach driven $outputs {
+      if {[sta::is_clock $driven]} {
+        return 1
+      }
+    }
+    set inputs [get_pins -of_objects $inst -filter "direction == input"]
+    if {[llength $inputs] == 1 && [llength $outputs] == 1 && [feeds_clock [lindex $outputs 0] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc is_tree_sink {pin} {
   set inst [$pin instance]
   if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
     return 0
   }
   foreach output [get_pins -of_objects $inst -filter "direction == output"] {
-    if {[sta::is_clock $output]} {
+    if {[feeds_clock $output 4]} {
       return 0
-    }
-    set net [get_nets -quiet -of_objects $output]
-    if {$net eq ""} {
-      continue
-    }
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      if {[get_property [$load instance] is_clock_gate]} {
-        continue
-      }
-      foreach driven [get_pins -of_objects [$load instance] -filter "direction == output"] {
-        if {[sta::is_clock $driven]} {
-          return 0
-        }
-      }
     }
   }
   return 1
