@@ -72,9 +72,10 @@ The models hold the functional mode, with scan_mode and scan_en low. Each is
 written with only its own corner loaded, from the constraints without the
 boundary driver and load, so the chip's own drivers and loads apply. Arcs
 count from clk_core and pclk at their ports and include the clock trees
-inside the block. The parasitics behind the models come from the layout
-flow's single extraction, while sign-off extracts with minimum and maximum
-RC for the fast and slow corners. The false path to scan_out is left out of
+inside the block. The slow model takes the extracted capacitance scaled by
+1.12 and the fast model by 0.88, as sign-off does, because the kit's
+extraction rules are nominal only. ``lct_tuner.spef`` holds the nominal
+extraction. The false path to scan_out is left out of
 the models, so they hold clock-to-output arcs on scan_out that functional
 timing at the chip can ignore. rst_n and presetn each have a setup arc only
 (to clk_core and to pclk), from the bound on their release, because their

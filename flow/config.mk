@@ -73,6 +73,9 @@ GRT_ADJUST_METAL3 = 0.5
 GRT_ADJUST_UPPER  = 0.15
 ANTENNA_MARGIN    = 30
 RCX_RULES         = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# the rules' capacitance at the slow and fast corners, as sign-off takes it
+RCX_MAX_SCALE     = 1.12
+RCX_MIN_SCALE     = 0.88
 
 # finishing
 # Decap cells break rule M1.b, so the rows are filled with plain fill cells.

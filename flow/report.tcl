@@ -1,10 +1,16 @@
 set synchronous_clocks {clk_core clk_div2 clk_div4}
 
 # extracted wires into the timer
+# The extraction rules are nominal only, so the slow scenes take their capacitance scaled up
+# and the fast scenes scaled down, as sign-off does, to avoid slack that only the flow sees.
 proc time_extracted {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::results/$name.spef
-  read_spef $::results/$name.spef
+  exec python3 flow/scale_spef.py $::results/$name.spef \
+    $::results/${name}_max.spef=$::env(RCX_MAX_SCALE) $::results/${name}_min.spef=$::env(RCX_MIN_SCALE)
+  foreach {scene bound} {slow max fast min shift_slow max shift_fast min} {
+    read_spef -corner $scene $::results/${name}_$bound.spef
+  }
 }
 
 # latency of every register clock pin, by clock, scene and pin name

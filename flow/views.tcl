@@ -14,7 +14,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/final.odb
-read_spef $::env(RESULTS_DIR)/final.spef
+read_spef $::env(RESULTS_DIR)/final_[dict get {slow max fast min} $corner].spef
 
 # timing model
 # The model is written from the constraints without the boundary driver and load, because
