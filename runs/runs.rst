@@ -134,3 +134,21 @@ Overflow is the number of global-route gcell edges over capacity.
      - 3,586 edges over adjusted capacity, all with free tracks
      - 0
      - 1,936,952 placed
+   * - 014
+     - 6a34748
+     - GDS, ECO ran (frozen RTL)
+     - +0.094 (sign-off -0.415)
+     - 0 (sign-off -0.870)
+     - +0.055 fast (sign-off +0.047)
+     - not kept (report overwritten by run 016)
+     - 0
+     - 1,922,783 placed
+   * - 016
+     - 3bb09ad
+     - GDS, ECO ran, capacitance scaled per corner
+     - +0.233 (sign-off +0.314)
+     - 0
+     - +0.139 fast (sign-off +0.114)
+     - 2,627 edges over adjusted capacity, all with free tracks
+     - 0
+     - 1,928,491 placed

@@ -14,7 +14,8 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_def $::env(TIMING_DEF)
-read_spef $::env(TIMING_SPEF)
+# the flow's extraction with the corner's capacitance scale
+read_spef [regsub {\.spef$} $::env(TIMING_SPEF) "_[dict get {slow max fast min} $corner].spef"]
 
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)

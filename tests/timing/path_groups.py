@@ -131,7 +131,7 @@ def main():
     out.append("Path groups among the synchronous clocks")
     out.append("")
     out.append(f"layout       {layout}")
-    out.append(f"parasitics   {parasitics}, extracted by the flow")
+    out.append(f"parasitics   {parasitics}, extracted by the flow, capacitance scaled per corner")
     out.append(f"constraints  {sdc_path}, propagated clocks, one corner a session")
     out.append("")
 
