@@ -36,7 +36,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40,
       "target_ns": 40
     }
   ],
@@ -70,7 +70,8 @@
       "+test=clipping +seed=6",
       "+test=retune_clip +seed=7",
       "+test=masking +seed=8",
-      "+test=range_end +seed=9"
+      "+test=range_end +seed=9",
+      "+test=scan_clocks +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

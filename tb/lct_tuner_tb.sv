@@ -24,6 +24,7 @@ module lct_tuner_tb;
   localparam int DEAD = 1;
   localparam int WEAK = 2;
   localparam int MODERATE = 3;
+  localparam int FAINT = 4;
 
   localparam logic [11:0] CAPABILITY = 12'h000;
   localparam logic [11:0] CONTROL = 12'h004;
@@ -119,9 +120,15 @@ module lct_tuner_tb;
   real period_ns = 6.25;
   real pclk_half_ns = 10.007;
 
+  // the functional clocks stop low while clocks_on is clear, for the change into scan_mode
+  bit clocks_on = 1;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(period_ns / 2.0);
+      if (clocks_on || clk_core) clk_core = ~clk_core;
+    end
   end
 
   // pclk runs 0.07% slow so that its phase drifts across clk_core. The rise time is noted before
@@ -132,8 +139,8 @@ module lct_tuner_tb;
     #3.3;
     forever begin
       #(pclk_half_ns);
-      if (!pclk) pclk_rise_ns = $realtime;
-      pclk = ~pclk;
+      if (!pclk && clocks_on) pclk_rise_ns = $realtime;
+      if (clocks_on || pclk) pclk = ~pclk;
     end
   end
 
@@ -312,7 +319,9 @@ module lct_tuner_tb;
   int ideal_q [TAPS];
   int tap_kind [TAPS];
   int noise_rate = 8;
+  bit noise_on = 1;
   bit gaps_on = 0;
+  bit end_gaps = 0;
   int gap_rate = 1500;
   int gap_left = 0;
 
@@ -352,6 +361,7 @@ module lct_tuner_tb;
   function automatic int noise();
     int draw;
     draw = int'($urandom_range(noise_rate - 1));
+    if (!noise_on) return 0;
     if (draw == 0) return -1;
     if (draw == 1) return 1;
     return 0;
@@ -393,6 +403,10 @@ module lct_tuner_tb;
       if (tap_kind[m] == MODERATE) begin
         g_re[m] = g_re[m] / 8.0;
         g_im[m] = g_im[m] / 8.0;
+      end
+      if (tap_kind[m] == FAINT) begin
+        g_re[m] = g_re[m] / 20.0;
+        g_im[m] = g_im[m] / 20.0;
       end
       if (tap_kind[m] == DEAD || tap_kind[m] == WEAK) begin
         ideal_i[m] = init_i[m];
@@ -476,6 +490,8 @@ module lct_tuner_tb;
     end else if (gaps_on && $urandom_range(gap_rate - 1) == 0) begin
       gap_left = int'($urandom_range(3));
       valid = 0;
+    end else if (end_gaps && attempt_active && attempt_n >= BLOCK - 2 && $urandom_range(3) == 0) begin
+      valid = 0;
     end
     adc_valid = valid;
     adc_data = valid ? {i_value[11:0], q_value[11:0]} : 24'($urandom);
@@ -490,8 +506,18 @@ module lct_tuner_tb;
   logic [159:0] attempt_taps = '0;
   bit phase_known = 0;
   longint phase_reference = 0;
+  longint restart_due = -1;
   logic [23:0] shadow [BLOCKS][BLOCK];
   bit known [BLOCKS][BLOCK];
+
+  // blocks and accepted values as the last pass saw them, because a rejected baseline
+  // overwrites block 0 while the accepted record stays
+  logic [23:0] pass_shadow [BLOCKS][BLOCK];
+  bit pass_known [BLOCKS][BLOCK];
+  logic [159:0] pass_taps = '0;
+  longint pass_energy = 0;
+  int pass_atten = 0;
+  int pass_iteration = 0;
   bit reference_valid = 0;
   logic [159:0] reference_taps = '0;
   int attempts_started = 0;
@@ -509,7 +535,6 @@ module lct_tuner_tb;
   bit stop_commanded = 0;
   bit pred_valid = 0;
   bit pred_record = 0;
-  bit last_solve_fresh = 0;
   bit pred_first = 1;
   bit pred_single = 0;
   bit pred_stop = 0;
@@ -531,6 +556,9 @@ module lct_tuner_tb;
   longint first_energy = -1;
   bit invert_pending = 0;
   bit check_initial_taps = 0;
+  bit expect_pivot_fail = 0;
+  int pred_records = 0;
+  int solve_lambda_pred = 0;
 
   // configuration copied by the last START or SINGLE
   int run_dither = 32;
@@ -597,7 +625,6 @@ module lct_tuner_tb;
         abandon_predicted();
       end else if (clip || worse) begin
         rejections++;
-        last_solve_fresh = 0;
         if (clip) clip_rejections++;
         pred_lambda = pred_lambda * 4;
         if (pred_lambda < run_lambda_min) pred_lambda = run_lambda_min;
@@ -608,6 +635,7 @@ module lct_tuner_tb;
           pred_final_known = 1;
           pred_final = pred_accepted;
         end else begin
+          solve_lambda_pred = pred_lambda;
           retune_predicted();
         end
       end else begin
@@ -635,8 +663,23 @@ module lct_tuner_tb;
         $display("leakage: tap gains inverted at %0t ps", $time);
       end
       pred_record = 1;
-      last_solve_fresh = 1;
-      retune_predicted();
+      pass_shadow = shadow;
+      pass_known = known;
+      pass_taps = pred_accepted;
+      pass_energy = pred_energy;
+      pass_atten = pred_accepted_atten;
+      pass_iteration = pred_iteration;
+      pred_records++;
+      solve_lambda_pred = pred_lambda;
+
+      // a pivot failure writes its record and stops the loop at the accepted taps
+      if (expect_pivot_fail) begin
+        stop_predicted(STOP_PIVOT);
+        pred_final_known = 1;
+        pred_final = pred_accepted;
+      end else begin
+        retune_predicted();
+      end
     end else begin
       expected_block = block + 1;
     end
@@ -663,6 +706,9 @@ module lct_tuner_tb;
       baselines_started++;
       last_baseline_cycle = cycle;
     end
+    if (restart_due >= 0 && cycle != restart_due)
+      fail($sformatf("capture restarted %0d cycles after the first period boundary that followed its gap", cycle - restart_due));
+    restart_due = -1;
     attempts_started++;
     attempt_blocks_seen[attempt_block]++;
     if (attempt_block > 0) begin
@@ -703,6 +749,7 @@ module lct_tuner_tb;
     if (rst_n !== 1'b1) begin
       attempt_active = 0;
       phase_known = 0;
+      restart_due = -1;
       return;
     end
     if (adc_capture === 1'b1) begin
@@ -711,6 +758,10 @@ module lct_tuner_tb;
         restarts++;
         attempt_active = 0;
         attempt_gap = 1;
+
+        // the block starts again at the first period boundary after the gap
+        if (phase_known)
+          restart_due = cycle + 1 + (longint'(run_period) - (cycle - phase_reference) % longint'(run_period)) % longint'(run_period);
       end else begin
         shadow[attempt_block][attempt_n] = adc_data;
         known[attempt_block][attempt_n] = 1;
@@ -764,6 +815,7 @@ module lct_tuner_tb;
   // Everything on the ADC and tap side is sampled and driven at the falling edge of clk_core,
   // half a cycle away from the edges that the design uses.
   always @(negedge clk_core) begin
+    if (rst_n === 1'b0 && !scan_mode && tap_clk !== 1'b0) fail($sformatf("tap_clk is %b during rst_n", tap_clk));
     if (rst_n !== 1'b1) begin
       tap_armed = 0;
     end else if (tap_clk === 1'b1 && tap_clk_before === 1'b0) begin
@@ -819,6 +871,7 @@ module lct_tuner_tb;
     pred_retries = 0;
     pred_atten = int'(expected[ATTEN_INIT]);
     pred_iteration = 0;
+    pred_records = 0;
     expected_block = 0;
     pred_accepted = load_taps ? run_tap_init : tap_word;
     pred_energy = 0;
@@ -874,6 +927,29 @@ module lct_tuner_tb;
     if (busy || phase != 0) fail($sformatf("loop still busy (phase %0d) after %0.0f us", phase, timeout_us));
   endtask
 
+  // Waits for the loop to stop while reading ITERATION back to back. Every new record but one with a
+  // failed pivot is followed by a retune, so a whole read never shows the slot at or above the count.
+  task automatic wait_idle_reading(input real timeout_us);
+    logic [31:0] data;
+    bit busy = 1;
+    bit core_reset;
+    int phase = 1;
+    int reads = 0;
+    real deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    while ((busy || phase != 0) && $realtime < deadline) begin
+      for (int j = 0; j < 20; j++) begin
+        read_reg(ITERATION, data);
+        reads++;
+        if (data[24] && int'(data[20:16]) >= int'(data[15:0]))
+          fail($sformatf("ITERATION reads %08h, accepted slot %0d with %0d iterations", data, data[20:16], data[15:0]));
+      end
+      read_status(busy, core_reset, phase);
+    end
+    if (busy || phase != 0) fail($sformatf("loop still busy (phase %0d) after %0.0f us", phase, timeout_us));
+    $display("ITERATION read %0d times while the loop ran", reads);
+  endtask
+
   // an idle loop is reported within a few pclk cycles
   task automatic wait_busy_clear(input string what);
     bit busy = 1;
@@ -916,7 +992,8 @@ module lct_tuner_tb;
     if (!pred_stop && stop_commanded && data[11:8] != 0) fail($sformatf("%s: STOP_REASON %0h after STOP", what, data[11:8]));
     if (!pred_stop && !stop_commanded) fail($sformatf("%s: loop stopped without a cause the bench can see", what));
     if (pred_stop_reason != STOP_PIVOT && data[11:8] == 4'(STOP_PIVOT)) fail($sformatf("%s: pivot failure", what));
-    expect_reg(ITERATION, 32'h0100_FFFF, {7'h0, pred_record, 8'h0, 16'(pred_iteration)}, {what, ": ITERATION"});
+    expect_reg(ITERATION, pred_record ? 32'h011F_FFFF : 32'h0100_FFFF,
+               {7'h0, pred_record, 3'h0, 5'(pred_records - 1), 16'(pred_iteration)}, {what, ": ITERATION"});
     expect_reg(ENERGY, 32'hFFFF_FFFF, saturate32(pred_energy), {what, ": ENERGY"});
     expect_reg(LAMBDA_NOW, 32'h0000_FFFF, 32'(pred_lambda), {what, ": LAMBDA_NOW"});
     expect_reg(ATTEN_NOW, 32'h7, 32'(pred_atten), {what, ": ATTEN_NOW"});
@@ -937,7 +1014,7 @@ module lct_tuner_tb;
       fail($sformatf("%s: accepted energy fell from %0d to %0d only", what, first_energy, pred_energy));
     else $display("%s: accepted energy fell from %0d to %0d", what, first_energy, pred_energy);
     for (int k = 0; k < TAPS; k++) begin
-      tolerance = tap_kind[k] == MODERATE ? WEAK_TOLERANCE : TAP_TOLERANCE;
+      tolerance = (tap_kind[k] == MODERATE || tap_kind[k] == FAINT) ? WEAK_TOLERANCE : TAP_TOLERANCE;
       if (tap_kind[k] == DEAD || tap_kind[k] == WEAK) begin
         if (dac_i[k] != field_i(run_tap_init, k) || dac_q[k] != field_q(run_tap_init, k))
           fail($sformatf("%s: masked tap %0d moved to (%0d, %0d)", what, k, dac_i[k], dac_q[k]));
@@ -1009,6 +1086,8 @@ module lct_tuner_tb;
   // history record of the last pass, from the blocks as captured
   longint product_re [TAPS][TAPS];
   longint product_im [TAPS][TAPS];
+  longint rhs_re [TAPS];
+  longint rhs_im [TAPS];
 
   function automatic longint round_shift(input longint value, input int shift);
     if (shift > 0) return (value + (longint'(1) <<< (shift - 1))) >>> shift;
@@ -1021,6 +1100,14 @@ module lct_tuner_tb;
     return 24'(value);
   endfunction
 
+  // bit length of a value, or of -value - 1 when negative
+  function automatic int bit_length(input longint value);
+    int length = 0;
+    if (value < 0) value = -value - 1;
+    while ((value >> length) != 0) length++;
+    return length;
+  endfunction
+
   task automatic history_row(input int slot, input int row, output logic [191:0] data);
     logic [31:0] slice_data;
     bit error;
@@ -1031,62 +1118,296 @@ module lct_tuner_tb;
     end
   endtask
 
+  function automatic real clip_step(input real value);
+    if (value > 1023.0) return 1023.0;
+    if (value < -1023.0) return -1023.0;
+    return value;
+  endfunction
+
+  function automatic real magnitude(input real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  // float64 solve of a damped Hermitian system by complex Cholesky, and its condition number
+  function automatic void solve_system(input real system_re [TAPS][TAPS], input real system_im [TAPS][TAPS],
+                                       input real right_re [TAPS], input real right_im [TAPS], input bit system_active [TAPS],
+                                       output real solution_re [TAPS], output real solution_im [TAPS],
+                                       output bit system_pivot_fail);
+    real l_re [TAPS][TAPS];
+    real l_im [TAPS][TAPS];
+    real y_re [TAPS];
+    real y_im [TAPS];
+    real sum_re;
+    real sum_im;
+    system_pivot_fail = 0;
+    for (int i = 0; i < TAPS; i++) begin
+      solution_re[i] = 0.0;
+      solution_im[i] = 0.0;
+      for (int j = 0; j < TAPS; j++) begin
+        l_re[i][j] = system_active[i] && system_active[j] ? system_re[i][j] : (i == j ? 1.0 : 0.0);
+        l_im[i][j] = system_active[i] && system_active[j] ? system_im[i][j] : 0.0;
+      end
+    end
+
+    // A = L L^H, column by column
+    for (int j = 0; j < TAPS; j++) begin
+      sum_re = l_re[j][j];
+      for (int k = 0; k < j; k++) sum_re -= l_re[j][k] * l_re[j][k] + l_im[j][k] * l_im[j][k];
+      if (sum_re <= 0.0) begin
+        system_pivot_fail = 1;
+        return;
+      end
+      l_re[j][j] = $sqrt(sum_re);
+      l_im[j][j] = 0.0;
+      for (int i = j + 1; i < TAPS; i++) begin
+        sum_re = l_re[i][j];
+        sum_im = l_im[i][j];
+        for (int k = 0; k < j; k++) begin
+          sum_re -= l_re[i][k] * l_re[j][k] + l_im[i][k] * l_im[j][k];
+          sum_im -= l_im[i][k] * l_re[j][k] - l_re[i][k] * l_im[j][k];
+        end
+        l_re[i][j] = sum_re / l_re[j][j];
+        l_im[i][j] = sum_im / l_re[j][j];
+      end
+    end
+
+    // L y = b, then L^H x = y
+    for (int i = 0; i < TAPS; i++) begin
+      sum_re = system_active[i] ? right_re[i] : 0.0;
+      sum_im = system_active[i] ? right_im[i] : 0.0;
+      for (int k = 0; k < i; k++) begin
+        sum_re -= l_re[i][k] * y_re[k] - l_im[i][k] * y_im[k];
+        sum_im -= l_re[i][k] * y_im[k] + l_im[i][k] * y_re[k];
+      end
+      y_re[i] = sum_re / l_re[i][i];
+      y_im[i] = sum_im / l_re[i][i];
+    end
+    for (int i = TAPS - 1; i >= 0; i--) begin
+      sum_re = y_re[i];
+      sum_im = y_im[i];
+      for (int k = i + 1; k < TAPS; k++) begin
+        sum_re -= l_re[k][i] * solution_re[k] + l_im[k][i] * solution_im[k];
+        sum_im -= l_re[k][i] * solution_im[k] - l_im[k][i] * solution_re[k];
+      end
+      solution_re[i] = sum_re / l_re[i][i];
+      solution_im[i] = sum_im / l_re[i][i];
+    end
+  endfunction
+
+  // largest over smallest eigenvalue over the active taps, by Jacobi rotations of the real form
+  function automatic real system_condition(input real system_re [TAPS][TAPS], input real system_im [TAPS][TAPS],
+                                           input bit system_active [TAPS]);
+    real m [2 * TAPS][2 * TAPS];
+    int index [TAPS];
+    int n;
+    int size;
+    real off;
+    real theta;
+    real t;
+    real c;
+    real s;
+    real value_p;
+    real value_q;
+    real largest;
+    real smallest;
+    n = 0;
+    for (int k = 0; k < TAPS; k++)
+      if (system_active[k]) begin
+        index[n] = k;
+        n++;
+      end
+    if (n == 0) return 1.0;
+    size = 2 * n;
+    for (int i = 0; i < n; i++)
+      for (int j = 0; j < n; j++) begin
+        m[i][j] = system_re[index[i]][index[j]];
+        m[i + n][j + n] = system_re[index[i]][index[j]];
+        m[i][j + n] = -system_im[index[i]][index[j]];
+        m[i + n][j] = system_im[index[i]][index[j]];
+      end
+    for (int sweep = 0; sweep < 50; sweep++) begin
+      off = 0.0;
+      for (int p = 0; p < size; p++)
+        for (int q = p + 1; q < size; q++) off += m[p][q] * m[p][q];
+      if (off < 1.0e-28) break;
+      for (int p = 0; p < size; p++)
+        for (int q = p + 1; q < size; q++) begin
+          if (m[p][q] == 0.0) continue;
+          theta = (m[q][q] - m[p][p]) / (2.0 * m[p][q]);
+          t = 1.0 / ((theta < 0.0 ? -theta : theta) + $sqrt(theta * theta + 1.0));
+          if (theta < 0.0) t = -t;
+          c = 1.0 / $sqrt(t * t + 1.0);
+          s = t * c;
+          for (int k = 0; k < size; k++) begin
+            value_p = m[k][p];
+            value_q = m[k][q];
+            m[k][p] = c * value_p - s * value_q;
+            m[k][q] = s * value_p + c * value_q;
+          end
+          for (int k = 0; k < size; k++) begin
+            value_p = m[p][k];
+            value_q = m[q][k];
+            m[p][k] = c * value_p - s * value_q;
+            m[q][k] = s * value_p + c * value_q;
+          end
+        end
+    end
+    largest = m[0][0];
+    smallest = m[0][0];
+    for (int k = 1; k < size; k++) begin
+      if (m[k][k] > largest) largest = m[k][k];
+      if (m[k][k] < smallest) smallest = m[k][k];
+    end
+    if (smallest <= 0.0) return 1.0e30;
+    return largest / smallest;
+  endfunction
+
+  // Each step component must be within 0.5 LSB plus d 2^(c - s_k - 18) (4 + kappa 2^-13 max|x|) of
+  // the float64 step of the same entries, x in Q6.18 LSB. The system is solved with each tap
+  // scaled by 2^-(s_k + 9), so that its matrix is the scaled damped one whose kappa enters the bound.
+  task automatic check_step(input logic [191:0] step_row, input int scale [TAPS], input bit masked [TAPS], input int exponent);
+    int lambda;
+    real system_re [TAPS][TAPS];
+    real system_im [TAPS][TAPS];
+    real right_re [TAPS];
+    real right_im [TAPS];
+    real solution_re [TAPS];
+    real solution_im [TAPS];
+    bit system_active [TAPS];
+    bit system_pivot_fail;
+    real factor [TAPS];
+    real delta_re [TAPS];
+    real delta_im [TAPS];
+    real weight [TAPS];
+    real kappa;
+    real largest = 0.0;
+    real bound;
+    real step_bound;
+    real error;
+    real worst = 0.0;
+    int got_i;
+    int got_q;
+    lambda = int'(step_row[191:176]);
+    if (lambda != solve_lambda_pred)
+      fail($sformatf("history step lambda %04h, the last solve used %04h", lambda, solve_lambda_pred));
+        for (int i = 0; i < TAPS; i++) begin
+      system_active[i] = !masked[i];
+      factor[i] = 2.0 ** (-scale[i] - 9);
+    end
+    for (int i = 0; i < TAPS; i++) begin
+      system_re[i][i] = (real'(product_re[i][i]) + real'(lambda) / 4096.0 * (2.0 ** (2 * scale[i] + 18))) * factor[i] * factor[i];
+      right_re[i] = real'(rhs_re[i]) * factor[i];
+      right_im[i] = real'(rhs_im[i]) * factor[i];
+      for (int j = i + 1; j < TAPS; j++) begin
+        system_re[i][j] = real'(product_re[i][j]) * factor[i] * factor[j];
+        system_im[i][j] = real'(product_im[i][j]) * factor[i] * factor[j];
+        system_re[j][i] = system_re[i][j];
+        system_im[j][i] = -system_im[i][j];
+      end
+    end
+    solve_system(system_re, system_im, right_re, right_im, system_active, solution_re, solution_im, system_pivot_fail);
+    if (system_pivot_fail) begin
+      if (step_row[175:0] !== '0) fail("history step is not zero after a pivot failure");
+      $display("history step: pivot failure at lambda %04h, step zero", lambda);
+      return;
+    end
+    for (int k = 0; k < TAPS; k++) begin
+      delta_re[k] = -solution_re[k] * factor[k];
+      delta_im[k] = -solution_im[k] * factor[k];
+      weight[k] = 2.0 ** (scale[k] - exponent + 18);
+      if (!masked[k] && $sqrt(delta_re[k] * delta_re[k] + delta_im[k] * delta_im[k]) * weight[k] > largest)
+        largest = $sqrt(delta_re[k] * delta_re[k] + delta_im[k] * delta_im[k]) * weight[k];
+    end
+    kappa = system_condition(system_re, system_im, system_active);
+    bound = 4.0 + kappa * (2.0 ** -13) * largest;
+    for (int k = 0; k < TAPS; k++) begin
+      got_i = int'($signed(step_row[22 * k +: 11]));
+      got_q = int'($signed(step_row[22 * k + 11 +: 11]));
+      if (masked[k]) begin
+        if (got_i != 0 || got_q != 0) fail($sformatf("history step of masked tap %0d is (%0d, %0d)", k, got_i, got_q));
+        continue;
+      end
+      step_bound = 0.5 + real'(run_dither) * bound / weight[k];
+      error = magnitude(real'(got_i) - clip_step(delta_re[k] * real'(run_dither)));
+      if (magnitude(real'(got_q) - clip_step(delta_im[k] * real'(run_dither))) > error)
+        error = magnitude(real'(got_q) - clip_step(delta_im[k] * real'(run_dither)));
+      if (error > worst) worst = error;
+      if (error > step_bound)
+        fail($sformatf("history step of tap %0d is (%0d, %0d), float64 gives (%0.2f, %0.2f), bound %0.2f", k, got_i, got_q,
+                       delta_re[k] * real'(run_dither), delta_im[k] * real'(run_dither), step_bound));
+    end
+    $display("history step: lambda %04h, condition %0.1f, largest error %0.2f tap LSB", lambda, kappa, worst);
+  endtask
+
   task automatic check_history(input int slot);
     int scale [TAPS];
     bit masked [TAPS];
-    int length;
-    int bi;
-    int bq;
-    int ci;
-    int cq;
+    int order;
+    int largest;
+    int exponent;
     int pair;
-    logic [191:0] row;
+    logic [191:0] rows [13];
     logic [47:0] entry;
     for (int b = 0; b < BLOCKS; b++)
       for (int n = 0; n < BLOCK; n++)
-        if (!known[b][n]) begin
+        if (!pass_known[b][n]) begin
           fail("history check needs every sample of the last pass");
           return;
         end
-    for (int i = 0; i < TAPS; i++)
+    for (int i = 0; i < TAPS; i++) begin
+      rhs_re[i] = 0;
+      rhs_im[i] = 0;
       for (int j = 0; j < TAPS; j++) begin
         product_re[i][j] = 0;
         product_im[i][j] = 0;
       end
+    end
     for (int n = 0; n < BLOCK; n++) begin
       int ji [TAPS];
       int jq [TAPS];
+      int ri;
+      int rq;
+      ri = int'($signed(pass_shadow[0][n][23:12]));
+      rq = int'($signed(pass_shadow[0][n][11:0]));
       for (int k = 0; k < TAPS; k++) begin
-        ji[k] = int'($signed(shadow[k + 1][n][23:12])) - int'($signed(shadow[0][n][23:12]));
-        jq[k] = int'($signed(shadow[k + 1][n][11:0])) - int'($signed(shadow[0][n][11:0]));
+        ji[k] = int'($signed(pass_shadow[k + 1][n][23:12])) - ri;
+        jq[k] = int'($signed(pass_shadow[k + 1][n][11:0])) - rq;
       end
-      for (int i = 0; i < TAPS; i++)
+      for (int i = 0; i < TAPS; i++) begin
         for (int j = i; j < TAPS; j++) begin
           product_re[i][j] += longint'(ji[i] * ji[j] + jq[i] * jq[j]);
           product_im[i][j] += longint'(ji[i] * jq[j] - jq[i] * ji[j]);
         end
+        rhs_re[i] += longint'(ji[i] * ri + jq[i] * rq);
+        rhs_im[i] += longint'(ji[i] * rq - jq[i] * ri);
+      end
     end
+    largest = -64;
     for (int k = 0; k < TAPS; k++) begin
-      length = 0;
-      while ((product_re[k][k] >> length) != 0) length++;
-      scale[k] = length >= 17 ? (length - 17) / 2 : -((17 - length + 1) / 2);
+      scale[k] = bit_length(product_re[k][k]) >= 17 ? (bit_length(product_re[k][k]) - 17) / 2
+                                                     : -((17 - bit_length(product_re[k][k]) + 1) / 2);
       if (scale[k] < -8) scale[k] = -8;
       masked[k] = product_re[k][k] < longint'(expected[MASK_THRESHOLD]);
+      if (masked[k]) scale[k] = 0;
+      order = bit_length(rhs_re[k]) > bit_length(rhs_im[k]) ? bit_length(rhs_re[k]) : bit_length(rhs_im[k]);
+      if (!masked[k] && order - scale[k] > largest) largest = order - scale[k];
     end
+    exponent = largest - 14;
+    if (exponent > 31) exponent = 31;
+    if (exponent < -32) exponent = -32;
+    for (int row = 0; row < 13; row++) history_row(slot, row, rows[row]);
 
     // scaled diagonals
-    history_row(slot, 0, row);
     for (int k = 0; k < TAPS; k++)
-      if (row[24 * k +: 24] !== (masked[k] ? 24'h04_0000 : saturate24(round_shift(product_re[k][k], 2 * scale[k]))))
-        fail($sformatf("history row 0 tap %0d reads %06h, diagonal %0d at scale %0d", k, row[24 * k +: 24],
+      if (rows[0][24 * k +: 24] !== (masked[k] ? 24'h04_0000 : saturate24(round_shift(product_re[k][k], 2 * scale[k]))))
+        fail($sformatf("history row 0 tap %0d reads %06h, diagonal %0d at scale %0d", k, rows[0][24 * k +: 24],
                        product_re[k][k], scale[k]));
 
     // scaled off-diagonals
     pair = 0;
     for (int i = 0; i < TAPS; i++)
       for (int j = i + 1; j < TAPS; j++) begin
-        if (pair % 4 == 0) history_row(slot, 1 + pair / 4, row);
-        entry = row[48 * (pair % 4) +: 48];
+        entry = rows[1 + pair / 4][48 * (pair % 4) +: 48];
         if (!masked[i] && !masked[j] &&
             entry !== {saturate24(round_shift(product_im[i][j], scale[i] + scale[j])),
                        saturate24(round_shift(product_re[i][j], scale[i] + scale[j]))})
@@ -1094,15 +1415,31 @@ module lct_tuner_tb;
         pair++;
       end
 
-    // scales, attenuator step, energy and taps
-    history_row(slot, 10, row);
+    // scaled right-hand side
+    for (int k = 0; k < TAPS; k++) begin
+      entry = rows[8 + k / 4][48 * (k % 4) +: 48];
+      if (!masked[k] && entry !== {saturate24(round_shift(rhs_im[k], scale[k] + exponent)),
+                                   saturate24(round_shift(rhs_re[k], scale[k] + exponent))})
+        fail($sformatf("history right-hand side %0d reads %012h from (%0d, %0d) at exponent %0d", k, entry, rhs_re[k],
+                       rhs_im[k], exponent));
+    end
+
+    // scales, exponent, attenuator step, energy, iteration and taps
     for (int k = 0; k < TAPS; k++)
-      if (row[5 * k +: 5] !== 5'(scale[k])) fail($sformatf("history scale of tap %0d reads %0d, expected %0d", k, $signed(row[5 * k +: 5]), scale[k]));
-    if (row[56:54] !== 3'(pred_accepted_atten)) fail($sformatf("history attenuator step %0d", row[56:54]));
-    if (row[89:57] !== 33'(pred_energy)) fail($sformatf("history energy %0d, accepted %0d", row[89:57], pred_energy));
-    history_row(slot, 12, row);
-    if (row[159:0] !== pred_accepted) fail("history tap words differ from the accepted taps");
-    $display("history slot %0d: rows 0 to 7, 10 and 12 compared", slot);
+      if (rows[10][5 * k +: 5] !== 5'(scale[k]))
+        fail($sformatf("history scale of tap %0d reads %0d, expected %0d", k, $signed(rows[10][5 * k +: 5]), scale[k]));
+    for (int k = 0; k < TAPS; k++)
+      if (rows[10][46 + k] !== masked[k]) fail($sformatf("history mask bit of tap %0d reads %b", k, rows[10][46 + k]));
+    if (rows[10][45:40] !== 6'(exponent)) fail($sformatf("history exponent %0d, expected %0d", $signed(rows[10][45:40]), exponent));
+    if (rows[10][56:54] !== 3'(pass_atten)) fail($sformatf("history attenuator step %0d", rows[10][56:54]));
+    if (rows[10][89:57] !== 33'(pass_energy)) fail($sformatf("history energy %0d, accepted %0d", rows[10][89:57], pass_energy));
+    if (rows[10][105:90] !== 16'(pass_iteration)) fail($sformatf("history iteration %0d, expected %0d", rows[10][105:90], pass_iteration));
+    if (rows[12][159:0] !== pass_taps) fail("history tap words differ from the accepted taps");
+    if (rows[12][160] !== expect_pivot_fail) fail($sformatf("history pivot failure flag %b", rows[12][160]));
+    if (rows[12][161] !== 1'b0) fail("history shows a saturated solve");
+
+    check_step(rows[11], scale, masked, exponent);
+    $display("history slot %0d: rows 0 to 12 compared", slot);
   endtask
 
   // configuration
@@ -1282,6 +1619,7 @@ module lct_tuner_tb;
     bit first_error;
     bit access_done;
     bit access_error;
+    bit busy_fell;
     logic [31:0] access_data;
     bit busy;
     bit core_reset;
@@ -1326,6 +1664,19 @@ module lct_tuner_tb;
       join
       if (apb) irq_watch = 1;
       if (!diag && (first_error || first_data[11:8] != 9)) fail($sformatf("%s: first access after release reads %08h", what, first_data));
+
+      // after presetn BUSY stays set until the loop has stopped, so once clear it stays clear
+      if (apb && !diag) begin
+        busy_fell = 0;
+        for (int j = 0; j < 40; j++) begin
+          read_status(busy, core_reset, phase);
+          if (busy && busy_fell) begin
+            fail($sformatf("%s: BUSY set again after it fell, with no command", what));
+            break;
+          end
+          if (!busy && !core_reset) busy_fell = 1;
+        end
+      end
 
       // recovery, then the loop must be idle or stoppable
       if (core) wait_core_ready(2000.0);
@@ -1392,14 +1743,13 @@ module lct_tuner_tb;
     start_loop(0, 1);
     write_reg(SETTLE, 6, 1'b1, "configuration write right after START");
     refuse_while_busy(48);
-    wait_idle(800.0);
+    wait_idle_reading(800.0);
     check_stopped_loop("workload");
     check_convergence("workload");
     expect_reg(SETTLE, 32'hFFFF, 4, "SETTLE after the refused write");
     check_memories(12, -1);
     read_reg(ITERATION, data);
-    if (last_solve_fresh) check_history(int'(data[20:16]));
-    else $display("history not compared, because the last solve worked from a record");
+    check_history(int'(data[20:16]));
     read_reg(PASS_CYCLES, data);
     pass_cycles = int'(data[15:0]);
     read_reg(CAPABILITY, data);
@@ -1410,6 +1760,7 @@ module lct_tuner_tb;
   endtask
 
   task automatic test_gaps();
+    int restarts_before;
     normal_leakage(0.7);
     configure(544, 2, 2);
     write_reg(SLEW, 64, 1'b0, "SLEW");
@@ -1423,6 +1774,17 @@ module lct_tuner_tb;
     $display("gaps: %0d attempts, %0d complete, %0d cut by gaps", attempts_started, attempts_completed, restarts);
     if (pred_energy * 10 > first_energy) fail($sformatf("gaps: accepted energy fell from %0d to %0d only", first_energy, pred_energy));
     check_memories(24, 0);
+
+    // gaps in the last two samples of a block, whose restart falls on the very next period boundary
+    configure(512, 2, 1);
+    restarts_before = restarts;
+    end_gaps = 1;
+    start_loop(0, 1);
+    wait_idle(800.0);
+    end_gaps = 0;
+    check_stopped_loop("gaps at the end of a block");
+    if (restarts == restarts_before) fail("no capture attempt was cut in its last samples");
+    $display("gaps at the end of a block: %0d attempts cut", restarts - restarts_before);
   endtask
 
   task automatic test_core_reset();
@@ -1590,6 +1952,10 @@ module lct_tuner_tb;
     stop_commanded = 1;
     wait_idle(100.0);
     check_stopped_loop("STOP while running");
+    run_configurations();
+    write_reg(SLEW, 16, 1'b0, "SLEW");
+    write_reg(DITHER, 32, 1'b0, "DITHER");
+    write_reg(SETTLE, 8, 1'b0, "SETTLE");
 
     // both resets together at the minimum length during a capture
     write_reg(ITER_LIMIT, 0, 1'b0, "ITER_LIMIT");
@@ -1673,6 +2039,7 @@ module lct_tuner_tb;
   endtask
 
   task automatic test_retune_clip();
+    logic [31:0] data;
     normal_leakage(0.7);
     configure(512, 2, 0);
     write_reg(SLEW, 64, 1'b0, "SLEW");
@@ -1685,11 +2052,14 @@ module lct_tuner_tb;
     if (pred_stop_reason != STOP_RETRIES) fail("retune clip: retries were not exhausted");
     if (clip_rejections == 0) fail("retune clip: no retuned baseline clipped");
     if (pred_lambda != 32'h3000) fail($sformatf("retune clip: lambda %04h did not reach LAMBDA_MAX", pred_lambda));
+    read_reg(ITERATION, data);
+    check_history(int'(data[20:16]));
   endtask
 
   // Tap 1 stays within the dither of +511 and is always dithered downward, tap 4 starts there and
   // leaves, and tap 6 sits at the bottom of the range.
   task automatic test_range_end();
+    logic [31:0] data;
     for (int k = 0; k < TAPS; k++) begin
       init_i[k] = 0;
       init_q[k] = 0;
@@ -1705,9 +2075,11 @@ module lct_tuner_tb;
     configure(512, 2, 5);
     write_reg(SLEW, 64, 1'b0, "SLEW");
     start_loop(0, 1);
-    wait_idle(800.0);
+    wait_idle_reading(800.0);
     check_stopped_loop("range end");
     check_convergence("range end");
+    read_reg(ITERATION, data);
+    check_history(int'(data[20:16]));
     for (int k = 0; k < TAPS; k++) $display("range end: tap %0d dithered %0d up, %0d down", k, dithers_up[k], dithers_down[k]);
     if (dithers_up[1] != 0 || dithers_down[1] == 0) fail("range end: tap 1 was not always dithered downward");
     if (dithers_up[4] == 0 || dithers_down[4] == 0) fail("range end: tap 4 was not dithered both ways");
@@ -1719,6 +2091,7 @@ module lct_tuner_tb;
     longint diagonals [TAPS];
     tap_kind[2] = DEAD;
     tap_kind[5] = WEAK;
+    tap_kind[1] = FAINT;
     tap_kind[6] = MODERATE;
     normal_leakage(0.7);
     configure(512, 2, 4);
@@ -1735,10 +2108,95 @@ module lct_tuner_tb;
       $display("masking: tap %0d diagonal %0d", k, diagonals[k]);
       if ((tap_kind[k] == DEAD || tap_kind[k] == WEAK) && diagonals[k] >= longint'(expected[MASK_THRESHOLD]))
         fail($sformatf("masking: tap %0d diagonal %0d is not below the threshold", k, diagonals[k]));
-      if ((tap_kind[k] == STRONG || tap_kind[k] == MODERATE) && diagonals[k] < 4 * longint'(expected[MASK_THRESHOLD]))
+      if (tap_kind[k] != DEAD && tap_kind[k] != WEAK && diagonals[k] < 4 * longint'(expected[MASK_THRESHOLD]))
         fail($sformatf("masking: tap %0d diagonal %0d is near the threshold", k, diagonals[k]));
     end
     check_memories(4, -1);
+    read_reg(ITERATION, data);
+    check_history(int'(data[20:16]));
+
+    // Without noise the dead tap's column is exactly zero. Unmasked and undamped it gives a zero
+    // pivot, and the loop stops at the accepted taps with the failure in the record.
+    noise_on = 0;
+    write_reg(MASK_THRESHOLD, 0, 1'b0, "MASK_THRESHOLD");
+    write_reg(LAMBDA_INIT, 0, 1'b0, "LAMBDA_INIT");
+    write_reg(LAMBDA_MIN, 0, 1'b0, "LAMBDA_MIN");
+    configure(512, 2, 0);
+    expect_pivot_fail = 1;
+    start_loop(0, 0);
+    wait_idle(300.0);
+    check_stopped_loop("pivot failure");
+    if (pred_stop_reason != STOP_PIVOT) fail("pivot failure: bench did not predict the pivot stop");
+    expect_reg(STATUS, 32'h00FF_0000, 32'h0, "MASKED with no threshold");
+    read_reg(ITERATION, data);
+    check_history(int'(data[20:16]));
+    expect_pivot_fail = 0;
+    noise_on = 1;
+  endtask
+
+  // Shift mode is entered and left with the functional clocks stopped. scan_clk then drives every
+  // domain, so tap_clk must follow it edge for edge.
+  task automatic test_scan_clocks();
+    int mismatches = 0;
+    real last_rise;
+    real rise;
+    clocks_on = 0;
+    wait (!clk_core && !pclk);
+    #20.0;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    #20.0;
+    for (int j = 0; j < 200; j++) begin
+      scan_clk = ~scan_clk;
+      #2.0;
+      if (tap_clk !== scan_clk) mismatches++;
+      #18.0;
+      if (tap_clk !== scan_clk) mismatches++;
+    end
+    if (mismatches != 0) fail($sformatf("tap_clk differed from scan_clk at %0d of 400 samples in shift mode", mismatches));
+    else $display("scan: tap_clk followed scan_clk for 100 cycles");
+
+    // back to functional mode, reset and one iteration
+    #20.0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    #20.0;
+    clocks_on = 1;
+    pulse_reset(1, 1, 0.0);
+    idle_pclk(2);
+    wait_core_ready(2000.0);
+    check_reset_values("after scan", 32'h0);
+    normal_leakage(0.7);
+    configure(512, 2, 0);
+    write_reg(SLEW, 64, 1'b0, "SLEW");
+    start_loop(1, 1);
+
+    // tap_clk is clk_div4 again
+    @(posedge tap_clk);
+    last_rise = $realtime;
+    for (int j = 0; j < 16; j++) begin
+      @(posedge tap_clk);
+      rise = $realtime;
+      if (rise - last_rise < 3.99 * period_ns || rise - last_rise > 4.01 * period_ns)
+        fail($sformatf("tap_clk period %0.3f ns after scan, clk_core %0.3f ns", rise - last_rise, period_ns));
+      last_rise = rise;
+    end
+    wait_idle(300.0);
+    check_stopped_loop("single after scan");
+  endtask
+
+  // Each START or SINGLE takes its own copy of the configuration, so a smaller SLEW written
+  // between two runs must limit the second one.
+  task automatic run_configurations();
+    int slews [6] = '{48, 2, 40, 3, 56, 2};
+    for (int j = 0; j < 6; j++) begin
+      write_reg(SLEW, slews[j], 1'b0, "SLEW");
+      write_reg(DITHER, 24 + 8 * j, 1'b0, "DITHER");
+      write_reg(SETTLE, 1 + j, 1'b0, "SETTLE");
+      start_loop(1, 0);
+      wait_idle(300.0);
+      check_stopped_loop($sformatf("single with SLEW %0d", slews[j]));
+    end
   endtask
 
   initial begin
@@ -1790,6 +2248,7 @@ module lct_tuner_tb;
       "retune_clip": test_retune_clip();
       "masking": test_masking();
       "range_end": test_range_end();
+      "scan_clocks": test_scan_clocks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
