@@ -256,8 +256,8 @@ tap_clk at which tap_load is high. tap_load is high in each clk_div4 cycle in
 which tap_word has changed and low otherwise.
 
 When the loop moves the taps to a new target, each I and Q word moves toward
-its target by at most SLEW per clk_div4 cycle, all words at once, until all
-words have reached their targets. The loop then waits SETTLE clk_div4 cycles with
+its target by SLEW per clk_div4 cycle, or by the remaining distance where that
+is smaller, all words at once, until all words have reached their targets. The loop then waits SETTLE clk_div4 cycles with
 tap_word constant before it asks for the next capture.
 
 tap_word resets to 0 and tap_load to low. The taps keep the words they last
@@ -441,8 +441,8 @@ Registers are 32 bits wide at byte addresses. Bits that are not listed read
      - ITERATION
      - RO
      - 0
-     - [15:0] iterations since the start, [20:16] accepted slot,
-       [24] accepted slot valid
+     - [15:0] iterations since the start, [20:16] accepted slot (0 while
+       [24] is 0), [24] accepted slot valid
    * - 0x018
      - PASS_CYCLES
      - RO
@@ -743,7 +743,9 @@ After presetn rises the bank leaves reset on the second pclk edge. An access
 that was waiting then completes as the first access. BUSY reads 1 from then
 until a status report from the core shows the loop idle, and commands (STOP
 included), configuration writes and DIAG_DATA reads are refused. The first
-report needs at least three pclk edges. If the loop was still finishing its
+report needs at least three pclk edges. A report that the core had started
+before presetn is dropped, so the first report after presetn is always one
+that the core started after it. If the loop was still finishing its
 iteration, that can take as long as the iteration. When the report shows the
 loop idle BUSY falls, and STOPPED is set if the loop was seen running.
 CORE_RESET resets to 1 and reads 1 until the bank has sampled the core's

@@ -361,7 +361,10 @@ it needs the outgoing clock running to release and adds unscannable flops to
 the clock path. All flops are scan flops in one of 16 chains, each inside
 one clock domain, balanced by flop count, and none ending on a
 synchronizer's first stage. In scan_mode the reset synchronizers pass the
-reset pins through. Shift runs at 25 MHz.
+reset pins through. Shift runs at 25 MHz. With scan_mode high and scan_en
+low, every domain runs on scan_clk and each flop takes its functional input,
+which is the capture cycle of a scan test. This is not a functional mode, and
+only tap_clk following scan_clk is specified in it.
 
 
 Resets

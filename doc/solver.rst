@@ -451,7 +451,8 @@ error of the scaled solution x is bounded by
 
    ``abs(Δx_k) ≤ 4 + κ · 2^−13 · max(abs(x))`` in Q6.18 LSB,
 
-where κ is the condition number of the scaled damped matrix. The term in κ
+where κ is the condition number of the scaled damped matrix over the
+unmasked taps. The term in κ
 is the rounding of b̂ to 14 bits and of A to 18 bits, carried through the
 solve, with a factor of two of margin. The constant covers the rounding in
 the substitutions. The step may differ by 0.5 LSB plus that bound carried to
