@@ -57,8 +57,8 @@ Clocks
 ------
 
 clk_core enters at the middle of the south edge. Its insertion delay to the
-registers is about 2.39 ns at the slow corner and 1.01 ns at the fast corner
-(mean over the register clock pins). The ADC link budgets assume that the
+registers is about 2.46 ns at the slow corner and 0.99 ns at the fast corner
+(mean over the register clock pins, run 017). The ADC link budgets assume that the
 ADC's flops see a clock tree of the same insertion delay, so the chip must
 balance the ADC's clock to this figure. tap_clk is clk_div4 forwarded, and
 tap_word and tap_load are timed against it at the east pins. pclk is

@@ -588,7 +588,7 @@ Size and timing budgets
      - Figure
      - Limit
    * - cells as placed
-     - 127,574 instances without fill at LANES = 8 (run 012)
+     - 127,424 placed at LANES = 8 (run 017)
      - 8 to 20 lanes
    * - capture SRAM read
      - 5.26 ns clock-to-output
@@ -606,10 +606,10 @@ Size and timing budgets
      - register to register
      - 6.25 ns, 0.6 ns arrival difference at both corners
    * - insertion delay
-     - 2.557 ns, clk_div2 at the slow corner (run 013)
+     - 2.688 ns, clk_core at the slow corner (run 017)
      - 3.0 ns
    * - skew within a domain
-     - 0.390 ns, clk_core at the slow corner, SRAM clock pins included (run 013)
+     - 0.337 ns, clk_core at the slow corner, SRAM clock pins included (run 017)
      - 0.6 ns
    * - pass
      - 2,816 cycles plus 12 of fill at 8 lanes

@@ -152,3 +152,12 @@ Overflow is the number of global-route gcell edges over capacity.
      - 2,627 edges over adjusted capacity, all with free tracks
      - 0
      - 1,928,491 placed
+   * - 017
+     - 231d51c
+     - whole sign-off on GDS, SIGNOFF PASS
+     - +0.233 (sign-off +0.314)
+     - 0
+     - +0.139 fast (sign-off +0.114, all modes)
+     - 2,627 edges over adjusted capacity, all with free tracks
+     - 0
+     - 1,928,491 placed
