@@ -86,3 +86,9 @@ load_ff = 10
 figure = "pass_efficiency"
 value = "22528 / (bench_pass_cycles * bench_lanes)"
 min = 0.98
+
+# outline fixed at RTL freeze: 62% starting utilization of the frozen netlist, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+min = 4548000
+max = 4548070
