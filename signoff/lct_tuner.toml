@@ -110,5 +110,3 @@ max = 1806.85
 committed = "signoff/lct_tuner.sources.toml"
 built = "build/lct_tuner/power_sources.toml"
 
-[decks]
-extra_rules = false
