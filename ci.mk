@@ -3,52 +3,74 @@
 SIGNOFF       ?= signoff
 SIGNOFF_CFG    = signoff/lct_tuner.toml
 LAYOUT_CHECKS  = rebuilt,structure,crossings,placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics
-CI_STEPS       = ci-model ci-signoff-rtl ci-four-state ci-flow ci-floorplan ci-early ci-layout ci-equiv ci-scan ci-path-groups
+CI_STEPS       = ci-model ci-signoff-rtl ci-four-state ci-flow ci-floorplan ci-early ci-layout ci-equiv \
+                 ci-scan ci-path-groups
+CI_DIR         = build/ci
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-steps $(CI_STEPS)
 
+# Steps run side by side as far as their inputs allow: the RTL checks beside the flow, the early
+# check once the design is placed, and the layout checks together once the GDS is written. Each
+# step leaves a marker when it passes, and a step that could not start counts as failed.
 ci:
-	@passed=0; failed=0; \
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	touch $(CI_DIR)/start
+	-$(MAKE) --no-print-directory -k -j 6 --output-sync=target ci-steps THREADS=8
+	@failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
+	  if [ -f $(CI_DIR)/$$step.passed ]; then echo "== $$step passed $$(cat $(CI_DIR)/$$step.passed)"; \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-steps: $(CI_STEPS)
+
+# $(call ci_pass): marker with the step's wall time since the CI run began
+ci_pass = echo "$$(( $$(date +%s) - $$(stat -c %Y $(CI_DIR)/start) )) s after start" > $(CI_DIR)/$@.passed
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_solver.py
+	$(ci_pass)
 
 ci-signoff-rtl:
-	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff_rtl -j 4
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff_rtl -j 3
+	$(ci_pass)
 
 ci-four-state:
 	$(MAKE) --no-print-directory -f tests/four_state/four_state.mk four-state
+	$(ci_pass)
 
-# the layout through GDS, at full size
-ci-flow:
-	$(MAKE) --no-print-directory all THREADS=8
+# the layout through GDS, at full size, with its views
+ci-flow: gds views image check_floorplan $(RESULTS_DIR)/power_sources.toml
+	$(ci_pass)
 
-ci-floorplan:
+ci-floorplan: $(PLACED)
 	$(PYTHON) flow/check_floorplan.py $(RESULTS_DIR)/5_place.def
+	$(ci_pass)
 
-ci-early:
-	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(RESULTS_DIR)/5_place.def --out build/signoff_early -j 4
+ci-early: $(PLACED)
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(RESULTS_DIR)/5_place.def --out build/signoff_early -j 2
+	$(ci_pass)
 
 # unconstrained ends, unmatched constraints, illegal macros, unconnected supplies, unrouted
 # nets, router violations and negative slack, each open only where signoff/pending lists it
-ci-layout:
+ci-layout: $(GDS) $(RESULTS_DIR)/power_sources.toml
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only $(LAYOUT_CHECKS) --out build/signoff_layout -j 6
+	$(ci_pass)
 
-ci-equiv:
+ci-equiv: $(FINAL) $(SYNTH_V)
 	$(MAKE) --no-print-directory equiv
+	$(ci_pass)
 
-ci-scan:
+ci-scan: $(FINAL)
 	$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-shift
+	$(ci_pass)
 
-ci-path-groups:
+ci-path-groups: $(FINAL)
 	$(MAKE) --no-print-directory -f tests/timing/timing.mk path-groups
+	$(ci_pass)
 
 # the whole sign-off: every stage from a clean checkout, the command, and the project's own checks
 .PHONY: signoff
