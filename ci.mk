@@ -72,16 +72,27 @@ ci-path-groups: $(FINAL)
 	$(MAKE) --no-print-directory -f tests/timing/timing.mk path-groups
 	$(ci_pass)
 
-# the whole sign-off: every stage from a clean checkout, the command, and the project's own checks
-.PHONY: signoff
+# the whole sign-off: every stage from a clean checkout, then the command beside the project's
+# own checks
+SIGNOFF_STEPS = ci-flow ci-equiv ci-scan ci-path-groups ci-four-state signoff-command
+
+.PHONY: signoff signoff-steps signoff-command
 
 signoff:
-	$(MAKE) --no-print-directory all THREADS=8
+	rm -rf build/signoff_steps
+	mkdir -p build/signoff_steps
+	touch build/signoff_steps/start
+	-$(MAKE) --no-print-directory -k -j 5 --output-sync=target signoff-steps THREADS=8 CI_DIR=build/signoff_steps
 	@failed=0; \
-	for step in equiv "-f tests/scan/scan.mk scan-shift" "-f tests/timing/timing.mk path-groups" \
-	  "-f tests/four_state/four_state.mk four-state"; do \
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step FAILED"; }; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ -f build/signoff_steps/$$step.passed ]; then echo "== $$step passed $$(cat build/signoff_steps/$$step.passed)"; \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j 8 $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
+
+signoff-steps: $(SIGNOFF_STEPS)
+
+signoff-command: ci-flow
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j 8 $(SIGNOFF_FLAGS)
+	$(ci_pass)
