@@ -6,6 +6,7 @@ import numpy as np
 import pytest
 
 from model import capture, correlation, loop
+from model.plant import DelayPlant
 
 CASES = Path(__file__).parent / "cases"
 
@@ -20,65 +21,11 @@ def random_block(rng):
     return i, q
 
 
-class LinearPlant:
-    def __init__(self, case, aligned=True):
-        signal = case["signal"]
-        rng = np.random.default_rng(signal["seed"])
-        self.period = signal["period"]
-        noise = rng.standard_normal(self.period) + 1j * rng.standard_normal(self.period)
-        self.signal = noise * signal["rms"] / math.sqrt(2)
-        self.gains = np.array([complex(*gain) for gain in case["gains"]]) * case.get("gain_scale", 1.0)
-        if "weak_tap" in case:
-            self.gains[case["weak_tap"]["tap"]] *= 2.0 ** -case["weak_tap"]["shift"]
-        optimum = np.array([complex(*tap) for tap in case["optimum"]])
-        self.leakage = -(self.gains @ optimum) * case.get("leakage_scale", 1.0)
-        self.change = case.get("change")
-        self.burst = case.get("burst")
-        self.gap_modulus = case.get("gaps", {}).get("modulus")
-        self.aligned = aligned
-        self.now = 0
-        self.calls = 0
-        self.captures = []
-
-    def coefficient(self, taps, atten):
-        gains = self.gains
-        if self.change and self.calls >= self.change["after_blocks"]:
-            gains = gains * self.change["gain"]
-        leakage = self.leakage
-        if self.burst and self.calls in self.burst["blocks"]:
-            leakage = leakage * self.burst["leakage"]
-        weights = taps[:, 0] + 1j * taps[:, 1]
-        return (leakage + gains @ weights) * 2.0 ** -atten
-
-    def stream(self, coefficient):
-        def samples(start, length):
-            cycles = start + np.arange(length)
-            value = self.signal[cycles % self.period] * coefficient
-            i = np.clip(np.round(value.real), -2048, 2047)
-            q = np.clip(np.round(value.imag), -2048, 2047)
-            valid = np.ones(length, dtype=bool)
-            if self.gap_modulus:
-                valid = (cycles * 2654435761 >> 7) % self.gap_modulus != 0
-            return valid, capture.join_samples(i, q)
-        return samples
-
-    def __call__(self, taps, atten):
-        stream = self.stream(self.coefficient(taps, atten))
-        if self.aligned:
-            result = capture.capture_block(stream, self.now, self.period)
-        else:
-            result = capture.block_from_words(stream(self.now, capture.BLOCK_SAMPLES)[1], self.now)
-        self.calls += 1
-        self.now = result.start + capture.BLOCK_SAMPLES + 700
-        self.captures.append(result)
-        return result
-
-
 def closed_loop(name, aligned=True, **overrides):
     case = load_case(name)
     settings = dict(case["config"])
     settings.update(overrides)
-    plant = LinearPlant(case["plant"], aligned)
+    plant = DelayPlant(case["plant"], aligned)
     tuner = loop.Tuner(plant, loop.Config(**settings))
     tuner.run()
     return case, plant, tuner
@@ -417,7 +364,7 @@ def test_blocks_need_a_repeating_phase():
     # the first Jacobian against the one the plant implies
     def diagonal_error(tuner, plant):
         first = plant.captures[0]
-        power = np.sum(np.abs(plant.signal[(first.start + np.arange(512)) % plant.period]) ** 2)
+        power = np.array([np.sum(np.abs(plant.delayed(first.start, 512, delay)) ** 2) for delay in plant.delays])
         expected = power * np.abs(plant.gains * tuner.config.dither) ** 2
         measured = np.array([tuner.history[0]["entries"][e][0] for e, (i, j) in enumerate(correlation.UPPER_ENTRIES) if i == j])
         return np.abs(measured / expected - 1).max()
@@ -454,7 +401,7 @@ def test_pivot_fail_stops_on_accepted_taps():
             return loop.Solution(np.zeros((8, 2), dtype=np.int64), True, 0, None)
 
     case = load_case("loop_converge")
-    plant = LinearPlant(case["plant"])
+    plant = DelayPlant(case["plant"])
     config = loop.Config(iteration_limit=8, tap_init=[[10, -10]] * 8)
     tuner = loop.Tuner(plant, config, FailingSolver()).run()
     assert tuner.stop_reason == loop.STOP_PIVOT
@@ -464,7 +411,7 @@ def test_pivot_fail_stops_on_accepted_taps():
 
 def test_stop_command_holds_taps():
     case = load_case("loop_converge")
-    plant = LinearPlant(case["plant"])
+    plant = DelayPlant(case["plant"])
     tuner = loop.Tuner(plant, loop.Config()).run(stop_after_blocks=12)
     held = tuner.accepted.copy()
     held[1, 0] += tuner.config.dither
@@ -477,7 +424,7 @@ def test_stop_command_holds_taps():
 
 def test_single_iteration():
     case = load_case("loop_converge")
-    plant = LinearPlant(case["plant"])
+    plant = DelayPlant(case["plant"])
     tuner = loop.Tuner(plant, loop.Config()).run(single=True)
     assert tuner.stop_reason == loop.STOP_LIMIT
     assert (tuner.iteration, tuner.records, tuner.blocks) == (1, 1, 9)
