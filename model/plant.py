@@ -6,6 +6,9 @@ from model import capture
 
 TAPS = 8
 GAP_HASH = 2654435761
+LAMBDA_ONE = 1 << 12
+STEP_ERROR = 1.0
+SPREAD_BOUND = 4
 
 
 def complex_list(pairs):
@@ -107,3 +110,7 @@ class DelayPlant:
         spread[free] = np.sqrt(np.diag(np.linalg.inv(columns.conj().T @ columns)).real / 12)
         return spread
 
+    # a settled tap may stand off the optimum by this much in I and in Q, in tap LSB
+    def tap_tolerance(self, atten, lam, held=None):
+        shortening = 1 + 4 * lam / LAMBDA_ONE
+        return STEP_ERROR * shortening + SPREAD_BOUND * self.rounding_spread(atten, held)

@@ -5,7 +5,7 @@ from pathlib import Path
 import numpy as np
 import pytest
 
-from model import capture, correlation, loop
+from model import capture, correlation, loop, solver
 from model.plant import DelayPlant
 
 CASES = Path(__file__).parent / "cases"
@@ -38,6 +38,34 @@ def details(tuner, kind):
 def reduction_db(tuner):
     energies = [detail["energy"] for detail in details(tuner, "accept")]
     return 10 * math.log10(energies[0] / max(tuner.accepted_energy, 1))
+
+
+def held_taps(case):
+    if "tap" not in case["expect"]:
+        return {}
+    tap = case["expect"]["tap"]
+    return {tap: case["config"].get("tap_init", [[0, 0]] * loop.TAPS)[tap]}
+
+
+def taps_off_optimum(case, plant, tuner, optimum=None):
+    held = held_taps(case)
+    optimum = plant.optimum(held) if optimum is None else optimum
+    tolerance = plant.tap_tolerance(tuner.atten, details(tuner, "solve")[-1]["lam"], held)
+    error = np.abs(tuner.tap_word - optimum).max(axis=1)
+    return [k for k in range(loop.TAPS) if error[k] > tolerance[k]]
+
+
+def assert_at_optimum(case, plant, tuner):
+    assert np.allclose(plant.optimum(held_taps(case)), case["expect"]["optimum"], atol=1e-3)
+
+    # the tolerance holds only for a settled loop and a well conditioned matrix
+    assert details(tuner, "solve")[-1]["step"] == [[0, 0]] * loop.TAPS
+    for record in filter(None, tuner.history):
+        reference = solver.reference_solve(record["entries"], record["lambda"], tuner.config.mask_threshold,
+                                           tuner.config.dither)
+        assert reference["condition"] < 10
+
+    assert taps_off_optimum(case, plant, tuner) == []
 
 
 # capture
@@ -249,6 +277,7 @@ def test_converges():
     assert tuner.masked == 0
     assert details(tuner, "solve")[0]["from_record"] is False
     assert all(block.attempts == 1 for block in plant.captures)
+    assert_at_optimum(case, plant, tuner)
 
 
 @pytest.mark.parametrize("name", ["loop_dead_tap", "loop_weak_tap_2e10", "loop_weak_tap_2e12"])
@@ -264,6 +293,7 @@ def test_dead_or_weak_tap(name):
     assert all(detail["masked"] == 1 << tap for detail in details(tuner, "solve"))
     assert all(detail["step"][tap] == [0, 0] for detail in details(tuner, "solve"))
     assert tuner.accepted[tap].tolist() == start
+    assert_at_optimum(case, plant, tuner)
 
 
 def test_lambda_reaches_maximum():
@@ -327,6 +357,7 @@ def test_clip_at_retune_recovers():
     assert details(tuner, "accept")[1]["lam"] == 0x200
     assert tuner.stop_reason == case["expect"]["stop_reason"]
     assert reduction_db(tuner) >= case["expect"]["reduction_db"]
+    assert_at_optimum(case, plant, tuner)
 
 
 def test_clip_at_start():
@@ -342,6 +373,7 @@ def test_clip_at_start():
     assert tuner.history[0]["atten"] == case["expect"]["atten"]
     assert tuner.stop_reason == case["expect"]["stop_reason"]
     assert reduction_db(tuner) >= case["expect"]["reduction_db"]
+    assert_at_optimum(case, plant, tuner)
 
 
 def test_clip_at_last_attenuator_step():
@@ -373,6 +405,7 @@ def test_blocks_need_a_repeating_phase():
     assert diagonal_error(free, free_plant) > 1
     assert reduction_db(aligned) >= case["expect"]["reduction_db"]
     assert reduction_db(free) < case["expect"]["free_running_db"]
+    assert_at_optimum(case, aligned_plant, aligned)
 
 
 def test_adc_gaps_do_not_change_the_result():
@@ -382,6 +415,7 @@ def test_adc_gaps_do_not_change_the_result():
     assert any(block.attempts > 1 for block in gap_plant.captures)
     assert [event.detail for event in gapped.events] == [event.detail for event in plain.events]
     assert reduction_db(gapped) >= case["expect"]["reduction_db"]
+    assert_at_optimum(case, gap_plant, gapped)
 
 
 def test_history_slots_wrap():
@@ -393,6 +427,30 @@ def test_history_slots_wrap():
     newest = tuner.history[tuner.accepted_slot]
     assert newest["count"] == tuner.records - 1
     assert newest["taps"].tolist() == tuner.accepted.tolist()
+    assert_at_optimum(case, plant, tuner)
+
+
+def test_each_tap_has_its_own_delay():
+    case = load_case("loop_converge")
+    swapped = dict(case["plant"], delays=[1, 0, 2, 3, 4, 5, 6, 7])
+    plant = DelayPlant(swapped)
+    tuner = loop.Tuner(plant, loop.Config(**case["config"])).run()
+
+    assert taps_off_optimum(case, plant, tuner) == []
+    assert taps_off_optimum(case, plant, tuner, np.array(case["expect"]["optimum"])) == [0, 1]
+
+
+def test_stuck_tap_misses_the_optimum():
+    class StuckSolver(loop.FixedPointSolver):
+        def solution(self, result):
+            solution = super().solution(result)
+            solution.step[2] = 0
+            return solution
+
+    case = load_case("loop_converge")
+    plant = DelayPlant(case["plant"])
+    tuner = loop.Tuner(plant, loop.Config(**case["config"]), StuckSolver()).run()
+    assert taps_off_optimum(case, plant, tuner) == [2]
 
 
 def test_pivot_fail_stops_on_accepted_taps():
