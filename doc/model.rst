@@ -16,6 +16,10 @@ The reference model describes the tuner's data path and loop in Python, bit for 
      - slew and settling, dither, accept and reject, damping, rollback, clipping, stop reasons, history slots
    * - ``model/solver.py``
      - scaling, damping, Cholesky factor and substitution, history rows
+   * - ``model/plant.py``
+     - the delay-line plant of the closed-loop tests, its least-squares optimum and the tap tolerance
+   * - ``model/loop_cases.py``
+     - writes ``tests/cases/loop_*.json`` with each case's optimum
 
 Running
 -------
@@ -140,7 +144,28 @@ A STOP command ends the loop after the block in progress, with the taps held. Th
 Test cases
 ----------
 
-The closed-loop tests use a linear plant r[n] = x[n]·(h + Σ g_k w_k), where x is a complex Gaussian transmit signal that repeats with the transmit period and w_k are the tap words. The attenuator divides r by 2 per step, and the ADC rounds and saturates to 12 bits. Every tap sees the same x, so JᴴJ has rank one and the tests judge the energy rather than the tap words. The cases are in ``tests/cases/loop_*.json`` with their plant, register settings and pass criteria.
+The closed-loop tests use a delay-line plant. The transmit signal x is complex Gaussian noise that repeats with the transmit period, and tap k adds its word w_k (I + jQ) with gain g_k at a delay of k samples, as in the testbench's leakage model::
+
+    r[n] = 2^-a · (Σ_m h_m x[n − m] + Σ_k g_k w_k x[n − k])
+
+Here h_m is the leakage at delay m and a is the attenuator step. The ADC rounds r and saturates it to 12 bits. Because every tap has its own delay, JᴴJ has full rank, with a condition number κ of 2.5 to 2.8 in these cases, and the tests judge the tap words as well as the energy. The leakage also has a path of 3 + 2j at delay 8, which no tap reaches. It leaves a floor about 46 dB below the start and moves the optimum off −h_k/g_k by up to 0.15 tap LSB in a component (0.29 in clip_start, where the leakage is nine times larger).
+
+The optimum w* is the tap vector that minimizes the energy of an aligned block. It is found in float64 by least squares on the plant's own response to one LSB on each tap, before the attenuator and the ADC. A dead or weak tap is held at its start word, which already cancels the leakage at its delay, and the other taps are solved around it. The cases are in ``tests/cases/loop_*.json`` with their plant, register settings, pass criteria and optimum. They are written by ``python3 -m model.loop_cases``, and the tests compute the optimum again from the plant and compare it within 10^-3 LSB.
+
+Tap tolerance
+~~~~~~~~~~~~~
+
+Once the loop has settled, its last solve gives a zero step. Each component of tap k must then lie within
+
+    ε_k = 1 + 4λ + 4σ_k tap LSB
+
+of w*_k, in I and in Q, where λ is the last solve's λ as a number (LAMBDA / 2^12). The terms come from the word widths:
+
+- The step is rounded to whole tap LSB, and the fixed-point step is within 1 LSB of the float64 step, rounding included, while κ is below 10 (Solver, Accuracy). A zero step therefore means that the float64 step is at most 1 LSB.
+- The damping on tap k is at most 4λ·D_k, so the float64 step covers at least 1 / (1 + 4λ) of the distance to the optimum, and the 1 LSB grows by that factor.
+- The 12-bit ADC rounds each component of each sample by up to 0.5 LSB, a variance of 1/12. Through the least squares this gives σ_k = 2^a · sqrt([(GᴴG)⁻¹]_kk / 12) in each component of tap k, where G holds the plant's response in ADC LSB to one tap LSB over one block. Four σ_k are allowed.
+
+The tests also check that the last step is zero and that κ of every record is below 10, because the tolerance rests on both. A check on the energy alone would pass a wrong tap whose error the other taps absorb.
 
 .. list-table::
    :header-rows: 1
@@ -150,10 +175,10 @@ The closed-loop tests use a linear plant r[n] = x[n]·(h + Σ g_k w_k), where x 
      - Pass criterion
    * - converge
      - eight taps of gain 1 to 2
-     - energy at least 40 dB lower after 8 iterations, no tap masked
+     - energy at least 40 dB lower after 8 iterations, no tap masked, taps within ε_k of w*
    * - dead_tap
      - tap 5 with zero gain
-     - tap 5 masked in every solve with a zero step, others converge by 40 dB
+     - tap 5 masked in every solve with a zero step, the others within ε_k and 40 dB lower
    * - weak_tap_2e10, weak_tap_2e12
      - tap 3 weaker by 2^10 or 2^12
      - as dead_tap, no pivot failure
@@ -161,22 +186,54 @@ The closed-loop tests use a linear plant r[n] = x[n]·(h + Σ g_k w_k), where x 
      - tap gains reversed after the first measurement
      - λ runs 0x100, 0x400, 0x1000, 0x4000, 0x4000 on the first record, stop reason bit 1 on the start taps
    * - clip_retune
-     - tap gains four times larger after the first measurement
+     - tap gains 32 times larger after the first measurement
      - the first retune clips, the attenuator holds, slot 0 is solved again with λ = 0x400 and the retune starts from the accepted taps, stop on the accepted taps
    * - clip_retune_recover
      - leakage five times larger for the first baseline after the retune
-     - after the clip and one re-solve the next baseline is accepted, energy 40 dB lower
+     - after the clip and one re-solve the next baseline is accepted, energy 40 dB lower, taps within ε_k
    * - clip_start
      - leakage that clips at steps 0 and 1
-     - steps 1 and 2 with no solve or retune, the first record at step 2
+     - steps 1 and 2 with no solve or retune, the first record at step 2, taps within ε_k
    * - clip_saturate
      - leakage that clips at every step
      - eight baselines, stop reason bit 2 at step 7, no tap load
    * - phase
      - blocks started at any phase
-     - aligned blocks measure every diagonal within 5% and gain 40 dB, while free-running blocks measure a diagonal more than twice the plant's and gain under 10 dB
+     - aligned blocks measure every diagonal within 5%, gain 40 dB and end within ε_k, while free-running blocks measure a diagonal more than twice the plant's and gain under 10 dB
    * - gaps
      - adc_valid low in about one cycle in 2,000
      - some blocks restart and the event list equals that of converge
 
-A tap 2^10 or more weaker than the others moves its dithered block by less than one ADC step, so its diagonal is a count of rounding changes (38 and 8 in these cases). That is under the default mask threshold of 0x400, and such a tap is always masked in the closed loop. Scaling of a weak but measurable tap is a solver case.
+In clip_retune the gain change is 32 because a damped step must clip at every λ up to λ_max. With a change of 8 the step at λ = 0x1000 is short enough to be accepted. Two further tests show that the check finds a known fault. A plant with taps 0 and 1 on each other's delay ends within ε_k of its own optimum and misses the case's optimum on those two taps. A solver whose step for tap 2 is always zero leaves tap 2 outside ε_k and no other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Energy reduction
+     - Largest tap error
+     - ε_k
+   * - converge, phase, gaps
+     - 46.1 dB
+     - 0.48 LSB
+     - 1.09 to 1.16 LSB
+   * - dead_tap
+     - 45.1 dB
+     - 0.49 LSB
+     - 1.09 to 1.16 LSB
+   * - weak_tap_2e10, weak_tap_2e12
+     - 45.7 dB
+     - 0.48 LSB
+     - 1.09 to 1.16 LSB
+   * - clip_retune_recover
+     - 46.8 dB
+     - 0.42 LSB
+     - 1.14 to 1.21 LSB
+   * - clip_start
+     - 46.9 dB
+     - 0.49 LSB
+     - 1.09 to 1.15 LSB
+
+The largest error comes from the rounding to whole tap words, and the ADC term σ_k is 0.02 to 0.04 LSB. Free-running blocks gain 0.4 dB.
+
+A tap 2^10 or more weaker than the others moves its dithered block by less than one ADC step, so its diagonal is a count of rounding changes (at most 47 and 8 in these cases). That is under the default mask threshold of 0x400, and such a tap is always masked in the closed loop. Scaling of a weak but measurable tap is a solver case.
