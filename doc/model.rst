@@ -150,7 +150,7 @@ The closed-loop tests use a delay-line plant. The transmit signal x is complex G
 
 Here h_m is the leakage at delay m and a is the attenuator step. The ADC rounds r and saturates it to 12 bits. Because every tap has its own delay, JᴴJ has full rank, with a condition number κ of 2.5 to 2.8 in these cases, and the tests judge the tap words as well as the energy. The leakage also has a path of 3 + 2j at delay 8, which no tap reaches. It leaves a floor about 46 dB below the start and moves the optimum off −h_k/g_k by up to 0.15 tap LSB in a component (0.29 in clip_start, where the leakage is nine times larger).
 
-The optimum w* is the tap vector that minimizes the energy of an aligned block. It is found in float64 by least squares on the plant's own response to one LSB on each tap, before the attenuator and the ADC. A dead or weak tap is held at its start word, which already cancels the leakage at its delay, and the other taps are solved around it. The cases are in ``tests/cases/loop_*.json`` with their plant, register settings, pass criteria and optimum. They are written by ``python3 -m model.loop_cases``, and the tests compute the optimum again from the plant and compare it within 10^-3 LSB.
+The optimum w* is the tap vector that minimizes the energy of an aligned block. It is found in float64 by least squares on the plant's own response to one LSB on each tap, before the attenuator and the ADC. A dead or weak tap is held at its start word, which already cancels the leakage at its delay, and the other taps are solved around it. The cases are in ``tests/cases/loop_*.json`` with their plant, register settings, pass criteria and, where it lies within the 10-bit tap range, the optimum. They are written by ``python3 -m model.loop_cases``, and the tests compute the optimum again from the plant and compare it within 10^-3 LSB.
 
 Tap tolerance
 ~~~~~~~~~~~~~

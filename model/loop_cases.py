@@ -3,6 +3,7 @@ from pathlib import Path
 
 import numpy as np
 
+from model import loop
 from model import plant as plant_model
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -110,7 +111,9 @@ def build(entry):
         tap = entry["expect"]["tap"]
         held[tap] = entry["config"].get("tap_init", [[0, 0]] * plant_model.TAPS)[tap]
     expect = dict(entry["expect"])
-    expect["optimum"] = [[round(float(value), 4) + 0.0 for value in row] for row in plant.optimum(held)]
+    optimum = plant.optimum(held)
+    if np.abs(optimum).max() <= loop.TAP_LIMIT:
+        expect["optimum"] = [[round(float(value), 4) + 0.0 for value in row] for row in optimum]
     return {"plant": description, "config": entry["config"], "expect": expect}
 
 

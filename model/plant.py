@@ -40,12 +40,14 @@ class DelayPlant:
         gains = self.gains if gains is None else gains
         leakage = self.leakage if leakage is None else leakage
         weights = taps[:, 0] + 1j * taps[:, 1]
-        value = np.zeros(length, dtype=complex)
-        for delay, coefficient in enumerate(leakage):
-            value += coefficient * self.delayed(start, length, delay)
-        for k in range(TAPS):
-            value += gains[k] * weights[k] * self.delayed(start, length, self.delays[k])
-        return value
+
+        # one coefficient per delay, leakage and taps together
+        coefficients = np.zeros(max(len(leakage), self.delays.max() + 1), dtype=complex)
+        coefficients[:len(leakage)] += leakage
+        np.add.at(coefficients, self.delays, gains * weights)
+
+        lags = start + np.arange(length)[None, :] - np.arange(len(coefficients))[:, None]
+        return coefficients @ self.signal[lags % self.period]
 
     def stream(self, taps, atten):
         gains = self.gains
