@@ -5,7 +5,8 @@ from pathlib import Path
 import numpy as np
 import pytest
 
-from model import capture, correlation, loop
+from model import capture, correlation, loop, solver
+from model.plant import DelayPlant
 
 CASES = Path(__file__).parent / "cases"
 
@@ -20,65 +21,11 @@ def random_block(rng):
     return i, q
 
 
-class LinearPlant:
-    def __init__(self, case, aligned=True):
-        signal = case["signal"]
-        rng = np.random.default_rng(signal["seed"])
-        self.period = signal["period"]
-        noise = rng.standard_normal(self.period) + 1j * rng.standard_normal(self.period)
-        self.signal = noise * signal["rms"] / math.sqrt(2)
-        self.gains = np.array([complex(*gain) for gain in case["gains"]]) * case.get("gain_scale", 1.0)
-        if "weak_tap" in case:
-            self.gains[case["weak_tap"]["tap"]] *= 2.0 ** -case["weak_tap"]["shift"]
-        optimum = np.array([complex(*tap) for tap in case["optimum"]])
-        self.leakage = -(self.gains @ optimum) * case.get("leakage_scale", 1.0)
-        self.change = case.get("change")
-        self.burst = case.get("burst")
-        self.gap_modulus = case.get("gaps", {}).get("modulus")
-        self.aligned = aligned
-        self.now = 0
-        self.calls = 0
-        self.captures = []
-
-    def coefficient(self, taps, atten):
-        gains = self.gains
-        if self.change and self.calls >= self.change["after_blocks"]:
-            gains = gains * self.change["gain"]
-        leakage = self.leakage
-        if self.burst and self.calls in self.burst["blocks"]:
-            leakage = leakage * self.burst["leakage"]
-        weights = taps[:, 0] + 1j * taps[:, 1]
-        return (leakage + gains @ weights) * 2.0 ** -atten
-
-    def stream(self, coefficient):
-        def samples(start, length):
-            cycles = start + np.arange(length)
-            value = self.signal[cycles % self.period] * coefficient
-            i = np.clip(np.round(value.real), -2048, 2047)
-            q = np.clip(np.round(value.imag), -2048, 2047)
-            valid = np.ones(length, dtype=bool)
-            if self.gap_modulus:
-                valid = (cycles * 2654435761 >> 7) % self.gap_modulus != 0
-            return valid, capture.join_samples(i, q)
-        return samples
-
-    def __call__(self, taps, atten):
-        stream = self.stream(self.coefficient(taps, atten))
-        if self.aligned:
-            result = capture.capture_block(stream, self.now, self.period)
-        else:
-            result = capture.block_from_words(stream(self.now, capture.BLOCK_SAMPLES)[1], self.now)
-        self.calls += 1
-        self.now = result.start + capture.BLOCK_SAMPLES + 700
-        self.captures.append(result)
-        return result
-
-
 def closed_loop(name, aligned=True, **overrides):
     case = load_case(name)
     settings = dict(case["config"])
     settings.update(overrides)
-    plant = LinearPlant(case["plant"], aligned)
+    plant = DelayPlant(case["plant"], aligned)
     tuner = loop.Tuner(plant, loop.Config(**settings))
     tuner.run()
     return case, plant, tuner
@@ -91,6 +38,34 @@ def details(tuner, kind):
 def reduction_db(tuner):
     energies = [detail["energy"] for detail in details(tuner, "accept")]
     return 10 * math.log10(energies[0] / max(tuner.accepted_energy, 1))
+
+
+def held_taps(case):
+    if "tap" not in case["expect"]:
+        return {}
+    tap = case["expect"]["tap"]
+    return {tap: case["config"].get("tap_init", [[0, 0]] * loop.TAPS)[tap]}
+
+
+def taps_off_optimum(case, plant, tuner, optimum=None):
+    held = held_taps(case)
+    optimum = plant.optimum(held) if optimum is None else optimum
+    tolerance = plant.tap_tolerance(tuner.atten, details(tuner, "solve")[-1]["lam"], held)
+    error = np.abs(tuner.tap_word - optimum).max(axis=1)
+    return [k for k in range(loop.TAPS) if error[k] > tolerance[k]]
+
+
+def assert_at_optimum(case, plant, tuner):
+    assert np.allclose(plant.optimum(held_taps(case)), case["expect"]["optimum"], atol=1e-3)
+
+    # the tolerance holds only for a settled loop and a well conditioned matrix
+    assert details(tuner, "solve")[-1]["step"] == [[0, 0]] * loop.TAPS
+    for record in filter(None, tuner.history):
+        reference = solver.reference_solve(record["entries"], record["lambda"], tuner.config.mask_threshold,
+                                           tuner.config.dither)
+        assert reference["condition"] < 10
+
+    assert taps_off_optimum(case, plant, tuner) == []
 
 
 # capture
@@ -302,6 +277,7 @@ def test_converges():
     assert tuner.masked == 0
     assert details(tuner, "solve")[0]["from_record"] is False
     assert all(block.attempts == 1 for block in plant.captures)
+    assert_at_optimum(case, plant, tuner)
 
 
 @pytest.mark.parametrize("name", ["loop_dead_tap", "loop_weak_tap_2e10", "loop_weak_tap_2e12"])
@@ -317,6 +293,7 @@ def test_dead_or_weak_tap(name):
     assert all(detail["masked"] == 1 << tap for detail in details(tuner, "solve"))
     assert all(detail["step"][tap] == [0, 0] for detail in details(tuner, "solve"))
     assert tuner.accepted[tap].tolist() == start
+    assert_at_optimum(case, plant, tuner)
 
 
 def test_lambda_reaches_maximum():
@@ -380,6 +357,7 @@ def test_clip_at_retune_recovers():
     assert details(tuner, "accept")[1]["lam"] == 0x200
     assert tuner.stop_reason == case["expect"]["stop_reason"]
     assert reduction_db(tuner) >= case["expect"]["reduction_db"]
+    assert_at_optimum(case, plant, tuner)
 
 
 def test_clip_at_start():
@@ -395,6 +373,7 @@ def test_clip_at_start():
     assert tuner.history[0]["atten"] == case["expect"]["atten"]
     assert tuner.stop_reason == case["expect"]["stop_reason"]
     assert reduction_db(tuner) >= case["expect"]["reduction_db"]
+    assert_at_optimum(case, plant, tuner)
 
 
 def test_clip_at_last_attenuator_step():
@@ -417,7 +396,7 @@ def test_blocks_need_a_repeating_phase():
     # the first Jacobian against the one the plant implies
     def diagonal_error(tuner, plant):
         first = plant.captures[0]
-        power = np.sum(np.abs(plant.signal[(first.start + np.arange(512)) % plant.period]) ** 2)
+        power = np.array([np.sum(np.abs(plant.delayed(first.start, 512, delay)) ** 2) for delay in plant.delays])
         expected = power * np.abs(plant.gains * tuner.config.dither) ** 2
         measured = np.array([tuner.history[0]["entries"][e][0] for e, (i, j) in enumerate(correlation.UPPER_ENTRIES) if i == j])
         return np.abs(measured / expected - 1).max()
@@ -426,6 +405,7 @@ def test_blocks_need_a_repeating_phase():
     assert diagonal_error(free, free_plant) > 1
     assert reduction_db(aligned) >= case["expect"]["reduction_db"]
     assert reduction_db(free) < case["expect"]["free_running_db"]
+    assert_at_optimum(case, aligned_plant, aligned)
 
 
 def test_adc_gaps_do_not_change_the_result():
@@ -435,6 +415,7 @@ def test_adc_gaps_do_not_change_the_result():
     assert any(block.attempts > 1 for block in gap_plant.captures)
     assert [event.detail for event in gapped.events] == [event.detail for event in plain.events]
     assert reduction_db(gapped) >= case["expect"]["reduction_db"]
+    assert_at_optimum(case, gap_plant, gapped)
 
 
 def test_history_slots_wrap():
@@ -446,6 +427,30 @@ def test_history_slots_wrap():
     newest = tuner.history[tuner.accepted_slot]
     assert newest["count"] == tuner.records - 1
     assert newest["taps"].tolist() == tuner.accepted.tolist()
+    assert_at_optimum(case, plant, tuner)
+
+
+def test_each_tap_has_its_own_delay():
+    case = load_case("loop_converge")
+    swapped = dict(case["plant"], delays=[1, 0, 2, 3, 4, 5, 6, 7])
+    plant = DelayPlant(swapped)
+    tuner = loop.Tuner(plant, loop.Config(**case["config"])).run()
+
+    assert taps_off_optimum(case, plant, tuner) == []
+    assert taps_off_optimum(case, plant, tuner, np.array(case["expect"]["optimum"])) == [0, 1]
+
+
+def test_stuck_tap_misses_the_optimum():
+    class StuckSolver(loop.FixedPointSolver):
+        def solution(self, result):
+            solution = super().solution(result)
+            solution.step[2] = 0
+            return solution
+
+    case = load_case("loop_converge")
+    plant = DelayPlant(case["plant"])
+    tuner = loop.Tuner(plant, loop.Config(**case["config"]), StuckSolver()).run()
+    assert taps_off_optimum(case, plant, tuner) == [2]
 
 
 def test_pivot_fail_stops_on_accepted_taps():
@@ -454,7 +459,7 @@ def test_pivot_fail_stops_on_accepted_taps():
             return loop.Solution(np.zeros((8, 2), dtype=np.int64), True, 0, None)
 
     case = load_case("loop_converge")
-    plant = LinearPlant(case["plant"])
+    plant = DelayPlant(case["plant"])
     config = loop.Config(iteration_limit=8, tap_init=[[10, -10]] * 8)
     tuner = loop.Tuner(plant, config, FailingSolver()).run()
     assert tuner.stop_reason == loop.STOP_PIVOT
@@ -464,7 +469,7 @@ def test_pivot_fail_stops_on_accepted_taps():
 
 def test_stop_command_holds_taps():
     case = load_case("loop_converge")
-    plant = LinearPlant(case["plant"])
+    plant = DelayPlant(case["plant"])
     tuner = loop.Tuner(plant, loop.Config()).run(stop_after_blocks=12)
     held = tuner.accepted.copy()
     held[1, 0] += tuner.config.dither
@@ -477,7 +482,7 @@ def test_stop_command_holds_taps():
 
 def test_single_iteration():
     case = load_case("loop_converge")
-    plant = LinearPlant(case["plant"])
+    plant = DelayPlant(case["plant"])
     tuner = loop.Tuner(plant, loop.Config()).run(single=True)
     assert tuner.stop_reason == loop.STOP_LIMIT
     assert (tuner.iteration, tuner.records, tuner.blocks) == (1, 1, 9)
