@@ -114,7 +114,8 @@ def build(entry):
     optimum = plant.optimum(held)
     if np.abs(optimum).max() <= loop.TAP_LIMIT:
         expect["optimum"] = [[round(float(value), 4) + 0.0 for value in row] for row in optimum]
-    return {"plant": description, "config": entry["config"], "expect": expect}
+    generated = {"by": "python3 -m model.loop_cases", "edit": "the case table of the generator, not this file"}
+    return {"generated": generated, "plant": description, "config": entry["config"], "expect": expect}
 
 
 def dump(case):
