@@ -137,11 +137,14 @@ $(GDS): $(FINAL) $(RESULTS_DIR)/klayout.lyt
 	  -rd tech_file=$(RESULTS_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1
 
-# hand-off views: abstract, timing models at both corners, constraints of both modes, netlist,
-# parasitics and layout
+# hand-off views: abstract, timing models and constraints of both modes at both corners,
+# netlist, parasitics and layout
 VIEW_DIR = $(RESULTS_DIR)/views
-VIEWS    = $(VIEW_DIR)/lct_tuner.lef $(VIEW_DIR)/lct_tuner_slow.lib $(VIEW_DIR)/lct_tuner_fast.lib \
-           $(VIEW_DIR)/lct_tuner_func.sdc $(VIEW_DIR)/lct_tuner_shift.sdc \
+VIEWS    = $(VIEW_DIR)/lct_tuner.lef \
+           $(VIEW_DIR)/lct_tuner_slow.lib $(VIEW_DIR)/lct_tuner_fast.lib \
+           $(VIEW_DIR)/lct_tuner_shift_slow.lib $(VIEW_DIR)/lct_tuner_shift_fast.lib \
+           $(VIEW_DIR)/lct_tuner_func_slow.sdc $(VIEW_DIR)/lct_tuner_func_fast.sdc \
+           $(VIEW_DIR)/lct_tuner_shift_slow.sdc $(VIEW_DIR)/lct_tuner_shift_fast.sdc \
            $(VIEW_DIR)/lct_tuner.v $(VIEW_DIR)/lct_tuner.spef $(VIEW_DIR)/lct_tuner.gds
 export VIEW_DIR
 
@@ -151,19 +154,28 @@ $(VIEW_DIR)/model_func.sdc: $(SDC_FILE)
 	mkdir -p $(VIEW_DIR)
 	grep -v -e '^set_driving_cell' -e '^set_load' $< > $@
 
+$(VIEW_DIR)/model_shift.sdc: $(SHIFT_SDC_FILE)
+	mkdir -p $(VIEW_DIR)
+	grep -v -e '^set_driving_cell' -e '^set_load' $< > $@
+
+# timing models and the abstract, one mode and corner a session
 $(VIEW_DIR)/lct_tuner_slow.lib $(VIEW_DIR)/lct_tuner.lef &: $(FINAL) $(VIEW_DIR)/model_func.sdc flow/views.tcl
-	VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_slow.log 2>&1
+	VIEW_MODE=func VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_func_slow.log 2>&1
 
 $(VIEW_DIR)/lct_tuner_fast.lib: $(FINAL) $(VIEW_DIR)/model_func.sdc flow/views.tcl
-	VIEW_CORNER=fast $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_fast.log 2>&1
+	VIEW_MODE=func VIEW_CORNER=fast $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_func_fast.log 2>&1
 
-$(VIEW_DIR)/lct_tuner_func.sdc: $(FINAL) $(SDC_FILE) flow/sdc_view.tcl
-	mkdir -p $(VIEW_DIR)
-	VIEW_MODE=func VIEW_SDC=$(SDC_FILE) $(PNR_RUN) flow/sdc_view.tcl > $(LOG_DIR)/sdc_func.log 2>&1
+$(VIEW_DIR)/lct_tuner_shift_%.lib: $(FINAL) $(VIEW_DIR)/model_shift.sdc flow/views.tcl
+	VIEW_MODE=shift VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_shift_$*.log 2>&1
 
-$(VIEW_DIR)/lct_tuner_shift.sdc: $(FINAL) $(SHIFT_SDC_FILE) flow/sdc_view.tcl
+# constraints, one mode and corner a session
+$(VIEW_DIR)/lct_tuner_func_%.sdc: $(FINAL) $(SDC_FILE) flow/sdc_view.tcl
 	mkdir -p $(VIEW_DIR)
-	VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC_FILE) $(PNR_RUN) flow/sdc_view.tcl > $(LOG_DIR)/sdc_shift.log 2>&1
+	VIEW_MODE=func VIEW_CORNER=$* VIEW_SDC=$(SDC_FILE) $(PNR_RUN) flow/sdc_view.tcl > $(LOG_DIR)/sdc_func_$*.log 2>&1
+
+$(VIEW_DIR)/lct_tuner_shift_%.sdc: $(FINAL) $(SHIFT_SDC_FILE) flow/sdc_view.tcl
+	mkdir -p $(VIEW_DIR)
+	VIEW_MODE=shift VIEW_CORNER=$* VIEW_SDC=$(SHIFT_SDC_FILE) $(PNR_RUN) flow/sdc_view.tcl > $(LOG_DIR)/sdc_shift_$*.log 2>&1
 
 $(VIEW_DIR)/lct_tuner.v: $(FINAL)
 	mkdir -p $(VIEW_DIR)
