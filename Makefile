@@ -148,6 +148,8 @@ VIEWS    = $(VIEW_DIR)/lct_tuner.lef \
            $(VIEW_DIR)/lct_tuner.v $(VIEW_DIR)/lct_tuner.spef $(VIEW_DIR)/lct_tuner.gds
 export VIEW_DIR
 
+.PHONY: check-views check-views-fault
+
 views: $(VIEWS)
 
 $(VIEW_DIR)/model_func.sdc: $(SDC_FILE)
@@ -188,6 +190,17 @@ $(VIEW_DIR)/lct_tuner.spef: $(FINAL)
 $(VIEW_DIR)/lct_tuner.gds: $(GDS)
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
+
+# layers, files, clocks and pins of the views, and the pin table of the integration notes
+check-views:
+	$(PYTHON) flow/check_views.py --lef $(VIEW_DIR)/lct_tuner.lef --doc doc/integration.rst $(VIEWS)
+
+# the check must fail on an abstract with one signal pin moved up to TopMetal2
+check-views-fault:
+	mkdir -p build/views_fault
+	sed '0,/^ *LAYER Metal3 ;/s//      LAYER TopMetal2 ;/' $(VIEW_DIR)/lct_tuner.lef > build/views_fault/lct_tuner.lef
+	! $(PYTHON) flow/check_views.py --lef build/views_fault/lct_tuner.lef --doc doc/integration.rst $(VIEWS) > build/views_fault/check.log 2>&1
+	grep -q "FAIL pin .* on TopMetal2" build/views_fault/check.log
 
 # pictures
 
