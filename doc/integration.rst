@@ -2,90 +2,386 @@ Integration notes
 =================
 
 The tuner is handed to the chip as one hard block, ``lct_tuner``, with its
-layout, abstract, timing models, constraints, netlist and parasitics. Each
-view is built from the final database by ``make views`` into
-``build/lct_tuner/views``. The ports and registers are specified in
-``doc/interface.rst``, and the clocks and floorplan in ``doc/plan.rst``.
+layout, abstract, timing models, constraints, netlist and parasitics. ``make
+views`` builds each view from the final database into
+``build/lct_tuner/views``, and ``make check-views`` checks them. The ports and
+registers are specified in Ports and registers, and the clocks and floorplan
+in the lct_tuner specification.
 
 Views
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 35 65
 
    * - File
      - Contents
    * - ``lct_tuner.gds``
      - layout, merged with the kit's cell and SRAM layouts
    * - ``lct_tuner.lef``
-     - abstract with pin shapes, antenna figures, supply straps and obstructions
-   * - ``lct_tuner_slow.lib``
-     - timing model at 1.08 V, 125 C
-   * - ``lct_tuner_fast.lib``
-     - timing model at 1.32 V, -40 C
-   * - ``lct_tuner_func.sdc``
-     - functional constraints, resolved to numbers
-   * - ``lct_tuner_shift.sdc``
-     - scan shift constraints, resolved to numbers
+     - abstract with pin shapes, antenna figures, supply pins and
+       obstructions
+   * - ``lct_tuner_slow.lib``, ``lct_tuner_fast.lib``
+     - functional timing models at 1.08 V, 125 C and at 1.32 V, -40 C
+   * - ``lct_tuner_shift_slow.lib``, ``lct_tuner_shift_fast.lib``
+     - scan shift timing models at the same corners
+   * - ``lct_tuner_func_slow.sdc``, ``lct_tuner_func_fast.sdc``
+     - functional constraints, resolved to numbers at each corner
+   * - ``lct_tuner_shift_slow.sdc``, ``lct_tuner_shift_fast.sdc``
+     - scan shift constraints, resolved to numbers at each corner
    * - ``lct_tuner.v``
-     - final netlist without fill
+     - final netlist without fill cells
    * - ``lct_tuner.spef``
-     - parasitics of the final layout
+     - parasitics of the final layout, nominal extraction
 
-Outline and pins
-----------------
+Each timing model and constraint file is written in a session that holds
+only its own corner's libraries and parasitics. With both corners loaded, a
+generated clock's latency and the fast model's clock-to-output would take
+the slow corner's delays, which hides hold misses at the chip. The views
+must be written again after any change to the layout.
+
+Outline
+-------
 
 The die is 2,517.12 x 1,806.84 um, and the core inside it 2,496.96 x
-1,784.16 um. The ADC link pins are on Metal3 on the west edge, the tap bus
-and tap_clk on Metal3 on the east edge, and the clocks, resets, APB,
-interrupt and scan pins on Metal2 on the south edge. Signals use Metal1 to
-Metal5 inside the block, so the chip can route over it on TopMetal1 between
-the supply straps and on TopMetal2.
+1,784.16 um. Signals use Metal1 to Metal5 inside the block, and the abstract
+obstructs those five layers over the whole die. TopMetal1 is open between
+the supply straps, so the chip can route over the block there and on
+TopMetal2.
+
+Pins
+----
+
+``make check-views`` compares this table with the abstract and the
+slow-corner constraints, and ``flow/check_views.py --print-pins`` writes it
+again from them. The budget is the external delay of the port's maximum
+constraint (``in`` or ``out``), the clock's period, or the bound of an
+asynchronous reset. The minimum delay is 0 on every timed port. Scan ports
+are given with their shift budget, because scan_in is held at 0 and
+scan_out is not timed in functional mode. scan_en and scan_mode are held
+static in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Side
+     - Layer
+     - Clock
+     - Budget (ns)
+   * - adc_atten[2:0]
+     - west
+     - Metal3
+     - clk_core
+     - out 4.1
+   * - adc_capture
+     - west
+     - Metal3
+     - clk_core
+     - out 4.1
+   * - adc_data[23:0]
+     - west
+     - Metal3
+     - clk_core
+     - in 4.1
+   * - adc_valid
+     - west
+     - Metal3
+     - clk_core
+     - in 4.1
+   * - tap_clk
+     - east
+     - Metal3
+     - tap_clk
+     - forwarded clk_div4
+   * - tap_load
+     - east
+     - Metal3
+     - tap_clk
+     - out 10
+   * - tap_word[159:0]
+     - east
+     - Metal3
+     - tap_clk
+     - out 10
+   * - clk_core
+     - south
+     - Metal2
+     - clk_core
+     - period 6.25
+   * - irq
+     - south
+     - Metal2
+     - pclk
+     - out 9
+   * - paddr[11:0]
+     - south
+     - Metal2
+     - pclk
+     - in 9
+   * - pclk
+     - south
+     - Metal2
+     - pclk
+     - period 20
+   * - penable
+     - south
+     - Metal2
+     - pclk
+     - in 9
+   * - prdata[31:0]
+     - south
+     - Metal2
+     - pclk
+     - out 9
+   * - pready
+     - south
+     - Metal2
+     - pclk
+     - out 9
+   * - presetn
+     - south
+     - Metal2
+     - asynchronous
+     - max delay 20
+   * - psel
+     - south
+     - Metal2
+     - pclk
+     - in 9
+   * - pslverr
+     - south
+     - Metal2
+     - pclk
+     - out 9
+   * - pwdata[31:0]
+     - south
+     - Metal2
+     - pclk
+     - in 9
+   * - pwrite
+     - south
+     - Metal2
+     - pclk
+     - in 9
+   * - rst_n
+     - south
+     - Metal2
+     - asynchronous
+     - max delay 6.25
+   * - scan_clk
+     - south
+     - Metal2
+     - scan_clk
+     - period 40
+   * - scan_en
+     - south
+     - Metal2
+     - none
+     - static
+   * - scan_in[15:0]
+     - south
+     - Metal2
+     - scan_clk
+     - in 10
+   * - scan_mode
+     - south
+     - Metal2
+     - none
+     - static
+   * - scan_out[15:0]
+     - south
+     - Metal2
+     - scan_clk
+     - out 10
 
 Supply
 ------
 
-VDD and VSS are upright TopMetal1 straps, 2.2 um wide at a pitch of 50.4 um,
-which are the block's supply pins along their whole length. The chip's flat
-TopMetal2 straps are expected at a pitch of 75.6 um, VSS first at 13.6 um
-above the die's lower edge and VDD half a pitch above it. The block's IR drop
-is measured with the supply fed only at those crossings, and the chip's own
-drop down to TopMetal2 must fit in what is left of the 2% limit.
+VDD and VSS are upright TopMetal1 straps, 2.2 um wide. Each net has a strap
+every 50.4 um, and the two nets alternate 25.2 um apart. The straps are the
+block's supply pins along their whole length. The block's IR drop is
+measured with the supply fed only where the chip's TopMetal2 straps cross
+them (see Chip obligations).
 
 Clocks
 ------
 
-clk_core enters at the middle of the south edge. Its insertion delay to the
-registers is about 2.46 ns at the slow corner and 0.99 ns at the fast corner
-(mean over the register clock pins, run 017). The ADC link budgets assume that the
-ADC's flops see a clock tree of the same insertion delay, so the chip must
-balance the ADC's clock to this figure. tap_clk is clk_div4 forwarded, and
-tap_word and tap_load are timed against it at the east pins. pclk is
-asynchronous to clk_core and needs no balancing. scan_clk is used only with
-scan_mode high.
+clk_core and pclk enter at the middle of the south edge. The latency in the
+table is the mean over the register clock pins of a clock, midway between
+the early and the late arrival (run 017). tap_clk is taken at its port. The
+extremes and the arrival differences between the synchronous clocks are in
+Exit criterion 1: clock latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Fast (ns)
+   * - clk_core
+     - 2.455
+     - 0.985
+   * - clk_div2
+     - 2.498
+     - 1.012
+   * - clk_div4
+     - 2.462
+     - 0.987
+   * - tap_clk, at the port
+     - 2.822
+     - 1.114
+   * - pclk
+     - 1.318
+     - 0.526
+   * - scan_clk, shift mode
+     - 2.403
+     - 0.965
+
+tap_clk is clk_div4 forwarded, and tap_word and tap_load are timed against
+it at the east pins. pclk is asynchronous to clk_core and needs no
+balancing, but the APB budgets count from its latency. scan_clk is used
+only with scan_mode high.
 
 Timing models
 -------------
 
-The models hold the functional mode, with scan_mode and scan_en low. Each is
-written with only its own corner loaded, from the constraints without the
-boundary driver and load, so the chip's own drivers and loads apply. Arcs
-count from clk_core and pclk at their ports and include the clock trees
-inside the block. The slow model takes the extracted capacitance scaled by
-1.12 and the fast model by 0.88, as sign-off does, because the kit's
-extraction rules are nominal only. ``lct_tuner.spef`` holds the nominal
-extraction. The false path to scan_out is left out of
-the models, so they hold clock-to-output arcs on scan_out that functional
-timing at the chip can ignore. rst_n and presetn each have a setup arc only
-(to clk_core and to pclk), from the bound on their release, because their
-hold is left unchecked on purpose.
+The functional models hold scan_mode and scan_en low, and the shift models
+hold both high, with scan_clk driving every domain. The chip times scan
+shift through the block with the shift models, from scan_in to scan_out and
+on the ports that the tester drives. Each model is written from its mode's
+constraints without the boundary driver and load, so the chip's own drivers
+and loads apply. Arcs count from the clock ports and include the clock trees
+inside the block. The slow models take the extracted capacitance scaled by
+1.12 and the fast models by 0.88, as sign-off does, because the kit's
+extraction rules are nominal only. rst_n and presetn each have a setup arc
+only, from the bound on their release, because their hold is left unchecked
+on purpose.
 
 Constraints
 -----------
 
-The ADC and APB port delays count from a reference register whose clock
-arrival is the mean of its domain's port registers, which the hand-off
-constraints name with ``-reference_pin``. They are resolved at the slow
-corner of the final layout, and they must be written again after any change
-to the layout.
+The ADC, APB and tester budgets count from the clock at the registers
+outside the block, which the chip balances to this block's latency. The
+project's constraints name that clock with ``-reference_pin``, at a register
+near the mean arrival of the port's domain. That pin is inside the block,
+and its arrival differs between the corners. The hand-off constraints
+replace it with a virtual clock of the same period, named after the clock
+with ``_external`` (clk_core_external, pclk_external, scan_clk_external).
+Its ``set_clock_latency -min`` and ``-max`` are the mean early and late
+arrival of the block's registers at that corner, with the 5% derate. The
+false paths and delay bounds that name a clock name its virtual twin too.
+
+There is one file per mode and corner because SDC's ``-min`` and ``-max``
+latency stand for the early and late arrival within one analysis. A single
+file with the slow latency as ``-max`` and the fast one as ``-min`` would
+time the slow corner's hold against the fast latency, 1.4 ns too early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Virtual clock
+     - Slow, early and late (ns)
+     - Fast, early and late (ns)
+   * - clk_core_external
+     - 2.306, 2.603
+     - 0.921, 1.048
+   * - pclk_external
+     - 1.237, 1.399
+     - 0.491, 0.561
+   * - scan_clk_external
+     - 2.252, 2.553
+     - 0.900, 1.031
+
+Note that a virtual clock times an output against its early latency for
+setup and its late latency for hold, as for any capture clock. The
+reference register in the project's constraints is read the other way
+round. The hand-off constraints are therefore stricter at the outputs by the
+spread between early and late, which is 0.30 ns on the ADC outputs at the
+slow corner. In functional mode the inputs agree with the project's
+constraints within 4 ps. In shift mode at the slow corner the project's
+reference register lies 0.16 ns after the mean, so the tester budgets move
+by that much, against more than 22 ns of slack.
+
+Chip obligations
+----------------
+
+ADC clock tree
+~~~~~~~~~~~~~~
+
+The ADC link budgets assume that the ADC's flops see clk_core with the
+latency of clk_core_external at both corners. The chip must balance the
+ADC's clock tree to 2.455 ns at the slow corner and 0.985 ns at the fast
+corner. The slack of the ADC link under the hand-off constraints (run 017)
+is what a mismatch can use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slow setup, hold (ns)
+     - Fast setup, hold (ns)
+   * - adc_data, adc_valid in
+     - 0.260, 0.561
+     - 1.259, 0.200
+   * - adc_capture, adc_atten out
+     - 0.204, 0.713
+     - 1.187, 0.215
+
+An ADC clock that is late by some amount takes it from the input setup and
+the output hold slack, and an early one from the input hold and the output
+setup slack. The ADC's clock must therefore arrive within 0.20 ns
+before and 0.21 ns after the latency above, at each corner.
+
+Supply straps and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's supply reaches the block through flat TopMetal2 straps at a pitch
+of 75.6 um, VSS first at 13.6 um above the die's lower edge and VDD half a
+pitch above it, joined to every TopMetal1 strap that they cross. The static
+IR drop limit of 2% per rail is shared between the levels, because their
+drops add. The block's own drop, fed at those crossings, is 0.089% of the
+supply on VDD (run 017). The block keeps a share of 0.25%, which leaves room
+for spare cells and later changes, and the chip's grid from its pads down to
+the crossings must stay within the remaining 1.75% on each rail.
+
+Metal fill and density
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block's rows are filled with filler cells, but its GDS has no metal fill.
+The kit's density rules were not run on the block, because sign-off turns
+them off above 10,000 cells. The chip must fill Metal1 to TopMetal2 over the
+block and check density on the whole chip.
+
+Taps and tap_clk
+~~~~~~~~~~~~~~~~
+
+The taps latch tap_word on tap_clk. The block times tap_word and tap_load
+against tap_clk as it leaves the east pins, with 10 ns of output delay for
+setup and 0 for hold. The chip's route from the east pins to the taps,
+together with the taps' setup time, must fit in those 10 ns as a difference
+between data and clock. For hold, tap_clk may reach the taps later than
+tap_word by at most the hold slack at the pins less the taps' hold time
+(1.28 ns at the slow corner, 0.49 ns at the fast corner).
+
+Spare cells
+-----------
+
+Spare cells are being added to the flow. Their kinds, number and placement,
+and the way an ECO reaches them, will be described here.
+
+What the views leave out
+------------------------
+
+- The functional models have no arc from clk_core to tap_clk, so the chip
+  takes tap_clk's latency from the table under Clocks.
+- The functional models leave out the false path to scan_out, so they hold
+  clock-to-output arcs on scan_out that functional timing at the chip can
+  ignore.
+- The capture cycle of a scan test (scan_mode high, scan_en low) has no
+  constraints or model. It is not a functional mode.
+- The models carry no internal paths and no power beyond leakage.
+- ``lct_tuner.spef`` is the nominal extraction. The models and constraints
+  were resolved with the capacitance scaled per corner.
+- The GDS has no metal fill, and the SRAM layouts inside it are the kit's.
