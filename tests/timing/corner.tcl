@@ -197,4 +197,33 @@ foreach {first second} {clk_core clk_div2 clk_core clk_div4 clk_div2 clk_div4} {
   puts $result [list exchange $first $second $worst $pairs {*}$worst_pair]
 }
 
+# forwarded tap clock
+# tap_clk has no registers inside the block, so its latency is taken at the port and set
+# against the clk_div4 registers that launch the tap bus, whose other end is the taps.
+set tap_pin [sta::get_port_pin [get_ports tap_clk]]
+set tap_time [expr {([get_property $tap_pin arrival_min_rise] + [get_property $tap_pin arrival_max_rise]) / 2}]
+set tap_outputs [get_ports {tap_word* tap_load}]
+set worst 0.0
+set worst_register {}
+set registers 0
+foreach end [find_timing_paths -to $tap_outputs -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+  set clock_pin [clock_pin_of [get_property $end startpoint]]
+  if {$clock_pin eq "" || ![dict exists $latency clk_div4 [get_full_name $clock_pin]]} {
+    continue
+  }
+  set difference [expr {abs($tap_time - [dict get $latency clk_div4 [get_full_name $clock_pin]])}]
+  if {$difference >= $worst} {
+    set worst $difference
+    set worst_register [get_full_name $clock_pin]
+  }
+  incr registers
+}
+puts $result [list tap tap_clk $tap_time $worst $registers $worst_register]
+set row [list tapbus]
+foreach delay {max min} {
+  set worst_path [find_timing_paths -to $tap_outputs -path_delay $delay -group_path_count 1]
+  lappend row [expr {[llength $worst_path] ? [get_property [lindex $worst_path 0] slack] : "none"}]
+}
+puts $result $row
+
 close $result

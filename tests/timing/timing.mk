@@ -48,3 +48,32 @@ path-groups-fault:
 	echo 'set_timing_derate -late 10.0 -cell_delay [get_cells u_history.u_store_0.u_macro_clock_buffer]' >> $(TIMING_DIR)/late_macro/func.sdc
 	! $(MAKE) -f tests/timing/timing.mk path-groups TIMING_DIR=$(TIMING_DIR)/late_macro TIMING_SDC=$(TIMING_DIR)/late_macro/func.sdc
 	grep -q "FAIL clk_div2: skew" $(TIMING_DIR)/late_macro/path_groups.rpt
+
+# exit criterion reports of one run, written into runs/ from that run's layout:
+#   make -f tests/timing/timing.mk exit-reports RUN=017
+EXIT_DIR ?= $(TIMING_DIR)/exit
+REPORT_DIR ?= runs
+
+.PHONY: exit-reports exit-reports-fault
+
+exit-reports:
+	@test -n "$(RUN)" || { echo "FAIL give the run number, for example RUN=017"; exit 1; }
+	mkdir -p $(EXIT_DIR)
+	rm -f $(EXIT_DIR)/slow.txt $(EXIT_DIR)/fast.txt
+	TIMING_CORNER=slow TIMING_SDC=$(TIMING_SDC) TIMING_OUT=$(EXIT_DIR) openroad -exit -no_init tests/timing/corner.tcl > $(EXIT_DIR)/slow.log 2>&1 & slow=$$!; \
+	TIMING_CORNER=fast TIMING_SDC=$(TIMING_SDC) TIMING_OUT=$(EXIT_DIR) openroad -exit -no_init tests/timing/corner.tcl > $(EXIT_DIR)/fast.log 2>&1 & fast=$$!; \
+	wait $$slow; wait $$fast; true
+	$(PYTHON) tests/timing/exit_reports.py $(EXIT_DIR) $(TIMING_SDC) $(TIMING_LATENCY) $(RUN) $(REPORT_DIR)
+
+# exit-reports-fault alters the results of the last exit-reports run, with clk_div4 over the
+# insertion limit at the slow corner and no clk_core to clk_div2 paths at the fast corner, and
+# passes only if the reports are still written and fail for both causes.
+exit-reports-fault:
+	rm -rf $(EXIT_DIR)/fault
+	mkdir -p $(EXIT_DIR)/fault
+	cp $(EXIT_DIR)/check_setup_slow.rpt $(EXIT_DIR)/check_setup_fast.rpt $(EXIT_DIR)/fault
+	sed 's/^latency clk_div4 \(\S*\) \(\S*\) \S*/latency clk_div4 \1 \2 3.2/' $(EXIT_DIR)/slow.txt > $(EXIT_DIR)/fault/slow.txt
+	sed '/^group clk_core clk_div2 /d' $(EXIT_DIR)/fast.txt > $(EXIT_DIR)/fault/fast.txt
+	! $(PYTHON) tests/timing/exit_reports.py $(EXIT_DIR)/fault $(TIMING_SDC) $(TIMING_LATENCY) 017 $(EXIT_DIR)/fault > $(EXIT_DIR)/fault/check.log
+	grep -q "clk_div4: insertion delay 3.200 ns at the slow corner" $(EXIT_DIR)/fault/exit_clock_latency.rst
+	grep -q "clk_core to clk_div2: no setup paths at the fast corner" $(EXIT_DIR)/fault/exit_path_groups.rst
