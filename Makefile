@@ -192,7 +192,7 @@ $(VIEW_DIR)/lct_tuner.gds: $(GDS)
 	cp $< $@
 
 # layers, files, clocks and pins of the views, and the pin table of the integration notes
-check-views:
+check-views: $(VIEWS)
 	$(PYTHON) flow/check_views.py --lef $(VIEW_DIR)/lct_tuner.lef --doc doc/integration.rst $(VIEWS)
 
 # the check must fail on an abstract with one signal pin moved up to TopMetal2

@@ -3,8 +3,8 @@
 SIGNOFF       ?= signoff
 SIGNOFF_CFG    = signoff/lct_tuner.toml
 LAYOUT_CHECKS  = rebuilt,structure,crossings,placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics
-CI_STEPS       = ci-model ci-signoff-rtl ci-four-state ci-flow ci-floorplan ci-early ci-layout ci-equiv \
-                 ci-scan ci-path-groups
+CI_STEPS       = ci-model ci-signoff-rtl ci-four-state ci-flow ci-floorplan ci-views ci-early ci-layout \
+                 ci-equiv ci-scan ci-path-groups
 CI_DIR         = build/ci
 
 .PHONY: ci ci-steps $(CI_STEPS)
@@ -50,6 +50,10 @@ ci-floorplan: $(PLACED)
 	$(PYTHON) flow/check_floorplan.py $(RESULTS_DIR)/5_place.def
 	$(ci_pass)
 
+ci-views: $(VIEWS)
+	$(MAKE) --no-print-directory check-views
+	$(ci_pass)
+
 ci-early: $(PLACED)
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(RESULTS_DIR)/5_place.def --out build/signoff_early -j 2
 	$(ci_pass)
@@ -74,7 +78,7 @@ ci-path-groups: $(FINAL)
 
 # the whole sign-off: every stage from a clean checkout, then the command beside the project's
 # own checks
-SIGNOFF_STEPS = ci-flow ci-equiv ci-scan ci-path-groups ci-four-state signoff-command
+SIGNOFF_STEPS = ci-flow ci-views ci-equiv ci-scan ci-path-groups ci-four-state signoff-command
 
 .PHONY: signoff signoff-steps signoff-command
 
