@@ -10,7 +10,7 @@ THREADS ?= 6
 export THREADS
 
 # time and peak memory of each stage go beside its log
-TIMED    = /usr/bin/time -f '%e s, %M kB peak' -o $(LOG_DIR)/$(basename $(notdir $@)).time
+TIMED    = /usr/bin/time -f '%e s, %M kB peak' -o $(LOG_DIR)/$(notdir $@).time
 
 SYNTH_RUN = $(TIMED) $(SYNTH) tools/synth.tcl
 PNR_RUN   = $(TIMED) $(PNR) -exit
