@@ -1,6 +1,5 @@
-include = ["signoff/lct_tuner.toml"]
+include = ["signoff/lct_tuner.limits.toml", "signoff/lct_tuner.sources.toml", "signoff/lct_tuner.design.toml"]
 name = "lct_tuner"
 
-# the kit's extra rules, which the whole run leaves out above 10,000 cells
 [decks]
 extra_rules = true
