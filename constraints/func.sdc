@@ -67,33 +67,53 @@ set_output_delay {*}$apb_edge -max 9.0 $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
 # scan outputs
-# scan_out follows the last flop of each chain, which is read only in shift mode.
+# scan_out follows the last flop of each chain and is read only in shift mode. The chains of
+# the synchronous clocks meet this budget as they are. The pclk chain's port is cut, because
+# its flop is asynchronous to clk_core, and shift mode times it against scan_clk.
 set_output_delay {*}$core_edge -max 0.0 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
-set_false_path -to [get_ports scan_out*] ;# read only in shift mode, where it is timed
+set_false_path -from [get_clocks pclk] -to [get_ports scan_out*]
 
 # capture sram read
 # The read flops take DOUT on the second clk_core edge after the read. The 256x48 macro's
-# clock-to-output is about 5.26 ns at the slow corner (84% of the period), DOUT holds until
-# the next access, and the read schedule never reads a macro again within four cycles,
-# which an assertion in lct_corr checks. The diagnostic word in lct_capture is taken on
-# the same second edge, and an assertion there checks that no read comes between.
+# clock-to-output is about 5.26 ns at the slow corner (84% of the period), and DOUT holds
+# until the next access. The assertion read_spacing in lct_corr checks that no macro is read
+# again within three cycles, and diag_read_held in lct_capture checks that no read comes
+# between a diagnostic read and the second edge, where the diagnostic word is taken.
 set capture_macros [get_pins u_capture.u_block_*.u_macro/A_CLK]
 set read_flops [get_pins {u_corr.g_block*.read_word_held*/D u_capture.diag_data_capture*/D}]
 set_multicycle_path -setup 2 -from $capture_macros -to $read_flops
 set_multicycle_path -hold 1 -from $capture_macros -to $read_flops
 
 # pclk crossings
-# Handshake requests and their held data cross through two-flop synchronizers, so each
-# path is bounded to one clk_core period instead of being timed between unrelated clocks.
-set_max_delay 6.25 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
-set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+set apb_crossing [get_cells {u_regs.u_apb.command_req* u_regs.u_apb.status_ack* u_regs.u_apb.diag_req*
+  u_resets.u_sync_apb.release_n*
+  u_regs.u_apb.tx_period* u_regs.u_apb.dither* u_regs.u_apb.slew* u_regs.u_apb.settle*
+  u_regs.u_apb.lambda_init* u_regs.u_apb.lambda_min* u_regs.u_apb.lambda_max*
+  u_regs.u_apb.retry_limit* u_regs.u_apb.iteration_limit* u_regs.u_apb.mask_threshold*
+  u_regs.u_apb.atten_init* u_regs.u_apb.tap_init* u_regs.u_apb.command_code* u_regs.u_apb.command_load_taps*
+  u_regs.u_apb.diag_memory* u_regs.u_apb.diag_addr* u_regs.u_apb.diag_slice*}]
+set core_crossing [get_cells {u_regs.u_core.command_ack_core* u_regs.u_core.status_req_core* u_regs.u_core.diag_ack_core*
+  u_resets.u_sync_core.release_n*
+  u_regs.u_core.status_data* u_regs.u_core.diag_data_core*}]
+# Only these registers cross between pclk and clk_core: handshake levels and reset releases
+# into two-flop synchronizers, and words held steady until the other side loads them on its
+# synchronized request. Each path is bounded to one clk_core period instead of being timed
+# between unrelated clocks. A path from any other register stays timed as synchronous, so
+# that a new crossing fails instead of passing unseen.
+set_max_delay 6.25 -ignore_clock_latency -from $apb_crossing -to [get_clocks clk_core]
+set_max_delay 6.25 -ignore_clock_latency -from $core_crossing -to [get_clocks pclk]
+set_false_path -hold -from $apb_crossing -to [get_clocks clk_core]
+set_false_path -hold -from $core_crossing -to [get_clocks pclk]
 
 # asynchronous resets
-# rst_n and presetn reach only the reset synchronizers in this mode. Assertion is
-# asynchronous and release is synchronized, so each is bounded to its domain's period.
-set_max_delay 6.25 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports presetn]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+set core_reset_sync [get_cells {u_resets.u_sync_core.* u_resets.u_sync_div2.* u_resets.u_sync_div4.*}]
+set apb_reset_sync [get_cells u_resets.u_sync_apb.*]
+# With scan_mode low, rst_n and presetn reach only the clear pins of their reset
+# synchronizers. Assertion is asynchronous and release is synchronized, so each is bounded to
+# its domain's period. The reset trees behind the synchronizers are timed as recovery and
+# removal from the release flops.
+set_max_delay 6.25 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_sync
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
+set_false_path -hold -from [get_ports presetn] -to $apb_reset_sync
