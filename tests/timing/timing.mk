@@ -4,6 +4,8 @@
 # path-groups-fault runs the check three times on altered copies of the constraints, with a false
 # path from clk_core to clk_div2, without the multicycle's reason, and with one history macro's clock
 # buffer ten times slower, and passes only if every run fails for that cause.
+# exceptions writes, for each mode, the endpoints that each timing exception covers on the final
+# netlist, with the total and the number of distinct endpoints.
 
 include flow/config.mk
 
@@ -13,6 +15,7 @@ TIMING_DIR     ?= build/timing
 TIMING_DEF     ?= build/$(DESIGN_NAME)/final.def
 TIMING_SPEF    ?= build/$(DESIGN_NAME)/final.spef
 TIMING_SDC     ?= constraints/func.sdc
+TIMING_SHIFT_SDC ?= constraints/shift.sdc
 TIMING_LATENCY ?= build/$(DESIGN_NAME)/reports/final_latency.rpt
 TIMING_THREADS ?= 2
 
@@ -29,7 +32,7 @@ define timing_run
 	$(PYTHON) tests/timing/path_groups.py $(1) $(2) $(TIMING_LATENCY) $(1)/path_groups.rpt $(TIMING_DEF) $(TIMING_SPEF)
 endef
 
-.PHONY: path-groups path-groups-fault
+.PHONY: path-groups path-groups-fault exceptions
 
 path-groups:
 	$(call timing_run,$(TIMING_DIR),$(TIMING_SDC))
@@ -48,3 +51,16 @@ path-groups-fault:
 	echo 'set_timing_derate -late 10.0 -cell_delay [get_cells u_history.u_store_0.u_macro_clock_buffer]' >> $(TIMING_DIR)/late_macro/func.sdc
 	! $(MAKE) -f tests/timing/timing.mk path-groups TIMING_DIR=$(TIMING_DIR)/late_macro TIMING_SDC=$(TIMING_DIR)/late_macro/func.sdc
 	grep -q "FAIL clk_div2: skew" $(TIMING_DIR)/late_macro/path_groups.rpt
+
+# both modes side by side, one thread each
+exceptions:
+	mkdir -p $(TIMING_DIR)
+	rm -f $(TIMING_DIR)/exceptions_func.tsv $(TIMING_DIR)/exceptions_shift.tsv $(TIMING_DIR)/exceptions.tsv
+	TIMING_MODE=func TIMING_SDC=$(TIMING_SDC) TIMING_OUT=$(TIMING_DIR)/exceptions_func.tsv TIMING_THREADS=1 \
+	  openroad -exit -no_init tests/timing/exceptions.tcl > $(TIMING_DIR)/exceptions_func.log 2>&1 & func_job=$$!; \
+	TIMING_MODE=shift TIMING_SDC=$(TIMING_SHIFT_SDC) TIMING_OUT=$(TIMING_DIR)/exceptions_shift.tsv TIMING_THREADS=1 \
+	  openroad -exit -no_init tests/timing/exceptions.tcl > $(TIMING_DIR)/exceptions_shift.log 2>&1 & shift_job=$$!; \
+	wait $$func_job; wait $$shift_job; true
+	cat $(TIMING_DIR)/exceptions_func.tsv $(TIMING_DIR)/exceptions_shift.tsv > $(TIMING_DIR)/exceptions.tsv
+	awk -F '\t' '$$2 == "total" { sum += $$4 } END { print "all\ttotal\t-\t" sum }' $(TIMING_DIR)/exceptions.tsv >> $(TIMING_DIR)/exceptions.tsv
+	cat $(TIMING_DIR)/exceptions.tsv
