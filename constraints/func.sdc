@@ -67,12 +67,12 @@ set_output_delay {*}$apb_edge -max 9.0 $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
 # scan outputs
-# scan_out follows the last flop of each chain and is read only in shift mode. The chains of
-# the synchronous clocks meet this budget as they are. The pclk chain's port is cut, because
-# its flop is asynchronous to clk_core, and shift mode times it against scan_clk.
+# scan_out follows the last flop of each chain and is read only in shift mode, where it is
+# timed against scan_clk. The specification gives it no functional budget, so every port is
+# cut here, the clk_core chains' ends as well as the pclk chain's.
 set_output_delay {*}$core_edge -max 0.0 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
-set_false_path -from [get_clocks pclk] -to [get_ports scan_out*]
+set_false_path -to [get_ports scan_out*]
 
 # capture sram read
 # The read flops take DOUT on the second clk_core edge after the read. The 256x48 macro's
