@@ -577,6 +577,122 @@ The port budgets count from the clock at the port registers' mean arrival,
 and the ADC's flops see a tree that matches the block's insertion delay.
 
 
+Constraints
+-----------
+
+Each mode has one SDC file, arranged by clock and interface, which the flow
+and sign-off both read. An exception starts or ends at the registers or pins
+that its reason is about, so that any other path between the same clocks
+stays timed and fails if it is new. Those that still cover whole groups of
+ports give the reason in the table. The tables list every exception with
+the number of endpoints that it covers on the final netlist (run 017),
+counted over setup and hold paths by
+``make -f tests/timing/timing.mk exceptions``. The generated clocks clk_div2
+and clk_div4 are defined on the scan mux outputs, because the clock tree
+builder stops at a clock on a divider flop's own output.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Exception
+     - Endpoints
+     - Reason
+   * - scan_mode held at 0
+     - none
+     - The scan muxes select the functional clocks and the reset synchronizers
+       drive the reset trees.
+   * - scan_en held at 0
+     - none
+     - Every scan flop takes its D input.
+   * - scan_in held at 0
+     - none
+     - scan_in reaches only scan data pins that scan_en deselects. It is
+       timed in shift mode.
+   * - false path to scan_out
+     - 16
+     - scan_out is read only in shift mode, where it is timed against
+       scan_clk. The specification gives it no functional budget, so all 16
+       ports are cut, not only the one at the end of the pclk chain.
+   * - multicycle, setup 2, from the capture macros' A_CLK to the read flops
+       (read_word_held, diag_data_capture)
+     - 480
+     - The macro's clock-to-output is 5.26 ns at the slow corner, so DOUT is
+       taken on the second edge after the read. The assertions read_spacing
+       in lct_corr (no macro read again within three cycles) and
+       diag_read_held in lct_capture (no read before the diagnostic word is
+       taken) prove that DOUT holds until then.
+   * - multicycle, hold 1, on the same paths
+     - 480
+     - Keeps the hold check at the launch edge, where the setup multicycle
+       would move it one cycle later.
+   * - maximum delay 6.25 ns from the pclk crossing registers to clk_core
+     - 337
+     - The registers named in the crossing list are handshake levels and a
+       reset release into two-flop synchronizers, and configuration, command
+       and diagnostic words held until the core loads them on its
+       synchronized request. Each path is bounded to one clk_core period.
+   * - maximum delay 6.25 ns from the clk_core crossing registers to pclk
+     - 305
+     - The same for the acknowledges, the status request, the core's reset
+       release, the status snapshot and the diagnostic read word.
+   * - no hold check from the pclk crossing registers to clk_core
+     - 337
+     - The clocks are unrelated, and every receiving register is a
+       synchronizer or loads only after the request has crossed.
+   * - no hold check from the clk_core crossing registers to pclk
+     - 305
+     - As above.
+   * - maximum delay 6.25 ns from rst_n to the clk_core, clk_div2 and
+       clk_div4 reset synchronizers
+     - 6
+     - rst_n has no clock. It clears the synchronizers asynchronously, and
+       their release flops time the reset trees by recovery and removal.
+   * - maximum delay 20 ns from presetn to the pclk reset synchronizer
+     - 2
+     - The same for presetn and the APB domain.
+   * - no hold check from rst_n to its synchronizers
+     - 6
+     - Release is retimed by the synchronizer, so removal from an unclocked
+       pin has no meaning.
+   * - no hold check from presetn to its synchronizer
+     - 2
+     - As above.
+
+.. list-table:: Shift mode
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Exception
+     - Endpoints
+     - Reason
+   * - scan_mode held at 1
+     - none
+     - scan_clk drives every domain, and the reset synchronizers pass rst_n
+       and presetn straight to every flop.
+   * - scan_en held at 1
+     - none
+     - Every scan flop takes its scan input.
+   * - maximum delay 40 ns from rst_n and presetn
+     - 3,148
+     - The scan bypass connects both pins to the clear pin of every flop that
+       has one (3,144) and to four data pins behind the reset trees, so the
+       bound covers them all. It is one scan_clk period
+       ahead of the next shift edge. The pins are not timed as tester
+       inputs, because the divider flops that they clear are clocked at the
+       root, about 2 ns ahead of the mean arrival, which the skew rule for
+       port registers does not allow.
+   * - no hold check from rst_n and presetn
+     - 3,148
+     - The pins have no clock in this mode, so there is no edge to check
+       removal against. A release close to a scan_clk edge is therefore not
+       covered by timing.
+
+The functional mode's exceptions cover 2,276 endpoints in all (1,146
+distinct) and shift mode's 6,296 (3,148 distinct). Their sum of 8,572 is the
+excepted endpoint count that sign-off records for the same layout.
+
+
 Size and timing budgets
 -----------------------
 
