@@ -254,7 +254,11 @@ module lct_capture (
   );
 
   always_ff @(posedge diag_clk) begin
-    diag_data_capture <= sram_rdata[diag_memory];
+    if (diag_memory < 4'd9) begin
+      diag_data_capture <= sram_rdata[diag_memory];
+    end else begin
+      diag_data_capture <= '0;
+    end
   end
 
   // capture macros, facing pairs share a write register set
