@@ -448,8 +448,8 @@ module lct_solver (
     end
   end
 
-  assign low_a = im_a ? low_im[index_a] : low_re[index_a];
-  assign low_b = im_b ? low_im[index_b] : low_re[index_b];
+  assign low_a = (index_a > 5'd27) ? '0 : im_a ? low_im[index_a] : low_re[index_a];
+  assign low_b = (index_b > 5'd27) ? '0 : im_b ? low_im[index_b] : low_re[index_b];
   assign vector_value = vector_im ? vec_im[vector_index] : vec_re[vector_index];
   assign root_index = (kind == LOWER || kind == PIVOT) ? element_col : element_row;
 
