@@ -92,6 +92,7 @@ module lct_regs_core (
   logic [2:0] diag_slice;
   logic unit_ack;
   logic [31:0] slice_data;
+  logic [255:0] history_word;
   logic [31:0] energy_saturated;
 
   // a request left high by the other side across this side's reset must not start a
@@ -213,9 +214,12 @@ module lct_regs_core (
   // diagnostic read
   assign unit_ack = (diag_memory == 4'd9) ? diag_ack_history : diag_ack_capture;
 
+  // slices 6 and 7 of a history word read 0
+  assign history_word = {64'd0, diag_data_history};
+
   always_comb begin
     if (diag_memory == 4'd9) begin
-      slice_data = diag_data_history[32*diag_slice +: 32];
+      slice_data = history_word[32*diag_slice +: 32];
     end else if (diag_slice[0]) begin
       slice_data = {16'd0, diag_data_capture[47:32]};
     end else begin
