@@ -25,7 +25,7 @@ module lct_rsqrt (
   logic [27:0] digit_held;
   logic [23:0] factor;
   logic [23:0] multiplier;
-  logic [47:0] partial;
+  logic [47:21] partial;
   logic [25:0] held;
 
   function automatic logic [8:0] seed(input logic [5:0] index);
@@ -104,14 +104,15 @@ module lct_rsqrt (
 
   // digit-serial multiply, four bits a cycle from the bottom
   // Each digit product is registered before it is added, to keep the
-  // multiply and the add out of one cycle.
+  // multiply and the add out of one cycle. The sum keeps only bits 47 to 21,
+  // because the rounded result needs nothing below bit 21.
   logic [27:0] digit_product;
   logic [27:0] digit_sum;
   logic [25:0] result;
 
   assign digit_product = factor * multiplier[3:0];
   assign digit_sum = {4'd0, partial[47:24]} + digit_held;
-  assign result = 26'((partial + 48'd2097152) >> 22);
+  assign result = 26'((partial + 27'd1) >> 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,7 +161,7 @@ module lct_rsqrt (
             digit_held <= digit_product;
             multiplier <= multiplier >> 4;
             if (digit != 4'd0) begin
-              partial <= {digit_sum[27:4], digit_sum[3:0], partial[23:4]};
+              partial <= {digit_sum[27:4], digit_sum[3:1]};
             end
             digit <= digit + 4'd1;
           end else if (digit == 4'd7) begin
