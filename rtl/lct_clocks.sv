@@ -9,13 +9,11 @@ module lct_clocks (
   output logic div4_clk,
   output logic apb_clk,
   output logic tap_clk,
-  output logic div2_last,
-  output logic div4_last
+  output logic div2_last
 );
 
   logic div2_q;
   logic div4_q;
-  logic [1:0] phase;
 
   // scan clock muxes
   lct_clock_mux u_mux_core (
@@ -59,21 +57,17 @@ module lct_clocks (
     end
   end
 
-  // the flags come from leaf flops, never from the divider outputs, because the divider
+  // the flag comes from a leaf flop, never from the divider outputs, because the divider
   // flops are clocked well ahead of the leaves and their skew would reach every crossing.
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      phase <= 2'd0;
       div2_last <= 1'b1;
-      div4_last <= 1'b1;
     end else begin
-      phase <= phase + 2'd1;
-      div2_last <= phase[0];
-      div4_last <= (phase == 2'd3);
+      div2_last <= ~div2_last;
     end
   end
 
   in_phase: assert property (@(posedge core_clk) disable iff (!rst_core_n)
-    div2_q == phase[0] && div4_q == (phase[0] ^ phase[1]));
+    div2_last == !div2_q && (!$rose(div4_q) || $rose(div2_q)));
 
 endmodule
