@@ -17,12 +17,17 @@ module lct_corr
   output logic [71:0]  result_data
 );
 
-  // Other lane counts need an accumulator mux wider than five inputs.
-  if (LANES != 8 && LANES != 10 && LANES != 11 && LANES != 12 && LANES != 16 && LANES != 20) begin : g_lanes_rejected
-    $fatal(1, "lct_corr: LANES = %0d, allowed values are 8, 10, 11, 12, 16 and 20", LANES);
-  end
+  // Other lane counts need an accumulator mux wider than five inputs. The check stops
+  // elaboration from a constant function, because Verilator takes a $fatal in a generate
+  // block only as a warning.
+  function automatic int allowed_lanes(int lanes);
+    if (lanes != 8 && lanes != 10 && lanes != 11 && lanes != 12 && lanes != 16 && lanes != 20) begin
+      $fatal(1, "lct_corr: LANES = %0d, allowed values are 8, 10, 11, 12, 16 and 20", lanes);
+    end
+    return lanes;
+  endfunction
 
-  localparam int GROUP = group_size(LANES);
+  localparam int GROUP = group_size(allowed_lanes(LANES));
   localparam int PHASES = ENTRIES / GROUP;
   localparam int ISSUE_CYCLES = (SAMPLES * ENTRIES + LANES - 1) / LANES;
 
