@@ -18,3 +18,6 @@ PNR_RUN   = $(TIMED) $(PNR) -exit
 # the signoff helper is sourced by the constraints
 SDC_DIR  ?= /opt/signoff
 export SDC_DIR
+
+# elaboration alone at one LANES value: $(call SYNTH_ELAB,LANES,OUTPUT) followed by the source files
+SYNTH_ELAB = $(SYNTH) elab --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) -G LANES=$(1) -o $(2)
