@@ -32,11 +32,11 @@ lanes:
 	for run in $(addprefix refused:,$(LANES_REFUSED)) $(addprefix accepted:,$(LANES_ACCEPTED)); do \
 	  expect=$${run%%:*}; \
 	  lanes=$${run#*:}; \
-	  for step in verilator simulator synthesis; do \
+	  for step in verilator four-state synthesis; do \
 	    log=$(LANES_BUILD)/$$step.$$lanes.log; \
 	    case $$step in \
 	      verilator) $(call VERILATOR_ELAB,$$lanes) $(RTL_SOURCES) $(SRAM_SOURCES) ;; \
-	      simulator) $(call FOUR_STATE_ELAB,$$lanes) $(RTL_SOURCES) $(SRAM_SOURCES) ;; \
+	      four-state) $(call FOUR_STATE_ELAB,$$lanes) $(RTL_SOURCES) $(SRAM_SOURCES) ;; \
 	      synthesis) $(call SYNTH_ELAB,$$lanes,$(LANES_BUILD)/elab.$$lanes.v) $(RTL_SOURCES) ;; \
 	    esac > $$log 2>&1; \
 	    code=$$?; \
