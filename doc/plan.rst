@@ -297,11 +297,10 @@ Phase rule
 
 The divider flops are reset with clk_core's reset and toggle as
 div2 <= ~div2 and div4 <= div4 ^ ~div2, so clk_div4 rises only with
-clk_div2. A two-bit counter of ordinary clk_core flops, released by the same
-reset, gives the phase. The flag div2_last is high in the last clk_core cycle
-of each clk_div2 period and div4_last in the last of each clk_div4 period.
-An assertion checks in each cycle that the counter stays in phase with the
-divided clocks.
+clk_div2. The flag div2_last, an ordinary clk_core flop released by the same
+reset, toggles in every cycle and is high in the last clk_core cycle of each
+clk_div2 period. An assertion checks in each cycle that it stays the inverse
+of the clk_div2 flop and that clk_div4 rises only with clk_div2.
 
 A clk_core register that is read by clk_div2 or clk_div4 logic loads a new
 value only in a cycle where div2_last is low. Its output then changes on a

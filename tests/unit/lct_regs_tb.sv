@@ -22,7 +22,6 @@ module lct_regs_tb;
   logic apb_clk;
   logic tap_clk;
   logic div2_last;
-  logic div4_last;
   logic rst_core_n;
   logic rst_div2_n;
   logic rst_div4_n;
@@ -96,8 +95,7 @@ module lct_regs_tb;
     .div4_clk(div4_clk),
     .apb_clk(apb_clk),
     .tap_clk(tap_clk),
-    .div2_last(div2_last),
-    .div4_last(div4_last)
+    .div2_last(div2_last)
   );
 
   lct_resets u_resets (
