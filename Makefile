@@ -16,7 +16,7 @@ export CORE_UTILIZATION CORE_WIDTH_TO_HEIGHT FROZEN_CORE_WIDTH FROZEN_CORE_HEIGH
 export MACRO_CHANNEL MACRO_PIN_HALO MACRO_BACK_GAP MACRO_SIDE_HALO ADC_STRIP HISTORY_EAST_GAP
 export IO_PLACER_H IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export PDN_STRAP_LAYER PDN_MACRO_LAYER CHIP_GRID_LAYER CHIP_GRID_PITCH CHIP_GRID_OFFSET
-export SCAN_CHAINS PLACE_DENSITY GPL_TIMING_DRIVEN
+export SCAN_CHAINS PLACE_DENSITY GPL_TIMING_DRIVEN CLOCK_DIVIDER_CELL
 export CTS_CLUSTER_SIZE CTS_MAX_SKEW CLOCK_TRIM_CELL CLOCK_TRIM_STEP CLOCK_SRAM_CELL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 export GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER ANTENNA_MARGIN RCX_RULES RCX_MAX_SCALE RCX_MIN_SCALE FILL_CELLS
 export RESULTS_DIR REPORTS_DIR VERILOG_FILES SDC_FILE SHIFT_SDC_FILE
@@ -97,17 +97,17 @@ $(SCAN): $(RESULTS_DIR)/scan_chains.tcl flow/scan_stitch.tcl
 
 # placement
 
-$(PLACED): $(SCAN) flow/place.tcl flow/clock_root.tcl
+$(PLACED): $(SCAN) flow/place.tcl flow/clock_root.tcl flow/clock_keep.tcl
 	$(PNR_RUN) flow/place.tcl > $(LOG_DIR)/place.log 2>&1
 
 # clock tree, root trim and repair at both corners
 
-$(TREE): $(PLACED) flow/cts.tcl flow/shift_mode.tcl flow/clock_balance.tcl flow/report.tcl flow/scale_spef.py
+$(TREE): $(PLACED) flow/cts.tcl flow/shift_mode.tcl flow/clock_balance.tcl flow/clock_keep.tcl flow/report.tcl flow/scale_spef.py
 	$(PNR_RUN) flow/cts.tcl > $(LOG_DIR)/cts.log 2>&1
 
 # routing
 
-$(GLOBAL_ROUTED): $(TREE) flow/global_route.tcl flow/shift_mode.tcl flow/report.tcl
+$(GLOBAL_ROUTED): $(TREE) flow/global_route.tcl flow/shift_mode.tcl flow/clock_keep.tcl flow/report.tcl
 	$(PNR_RUN) flow/global_route.tcl > $(LOG_DIR)/global_route.log 2>&1
 
 $(ROUTED): $(GLOBAL_ROUTED) flow/detail_route.tcl flow/shift_mode.tcl flow/report.tcl
@@ -115,7 +115,7 @@ $(ROUTED): $(GLOBAL_ROUTED) flow/detail_route.tcl flow/shift_mode.tcl flow/repor
 
 # last setup and hold misses on the routed database, only where some remain
 
-$(ECO): $(ROUTED) flow/eco.tcl flow/shift_mode.tcl flow/report.tcl
+$(ECO): $(ROUTED) flow/eco.tcl flow/shift_mode.tcl flow/clock_keep.tcl flow/report.tcl
 	$(PNR_RUN) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1
 
 # fill, final database and netlist

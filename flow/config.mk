@@ -54,6 +54,8 @@ SCAN_CHAINS       = 16
 # placement
 PLACE_DENSITY     = 0.70
 GPL_TIMING_DRIVEN = 1
+# the clock root's divider flops, sized for their load
+CLOCK_DIVIDER_CELL = sg13g2_sdfrbpq_2
 
 # clock tree
 # IHP's Liberty allows a fanout of 8, on clock nets too.

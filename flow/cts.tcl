@@ -5,8 +5,10 @@ read_sdc -mode func $::env(SDC_FILE)
 source $::env(SETRC_TCL)
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 source flow/report.tcl
+source flow/clock_keep.tcl
 
 set block [ord::get_db_block]
+keep_clock_generation 0
 
 # The SRAM clock pins are taken off before the tree is built, because the tree builder
 # would give the macros a tree of their own about 1.3 ns ahead of their registers.
@@ -28,6 +30,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 
 source flow/clock_balance.tcl
+keep_clock_generation 1
 
 # trunks at double width and spacing
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}

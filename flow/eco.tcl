@@ -7,6 +7,8 @@ source flow/shift_mode.tcl
 source $::env(SETRC_TCL)
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 source flow/report.tcl
+source flow/clock_keep.tcl
+keep_clock_generation 1
 
 time_extracted 7_route
 set setup_misses [llength [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]

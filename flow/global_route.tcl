@@ -7,6 +7,8 @@ source flow/shift_mode.tcl
 source $::env(SETRC_TCL)
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 source flow/report.tcl
+source flow/clock_keep.tcl
+keep_clock_generation 1
 
 # Metal2 and Metal3 are held back for pin access, which halves detailed routing at this size.
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)

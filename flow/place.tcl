@@ -6,6 +6,8 @@ set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 
 source flow/clock_root.tcl
 buffer_ports
+source flow/clock_keep.tcl
+keep_clock_generation 1
 
 # The scan inputs are held by case analysis in func, so the port buffering passes them by.
 # Their buffers are kept under dont_touch, because setup repair removes them otherwise.
@@ -26,6 +28,7 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 }
 estimate_parasitics -placement
 repair_design
+
 detailed_placement
 check_placement -verbose
 
