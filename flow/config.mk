@@ -56,6 +56,9 @@ PLACE_DENSITY     = 0.70
 GPL_TIMING_DRIVEN = 1
 # the clock root's divider flops, sized for their load
 CLOCK_DIVIDER_CELL = sg13g2_sdfrbpq_2
+# spare cells: groups by unit, about 0.5% of the placed cells, and the kind, cell and count of a group
+SPARE_GROUPS      = adc 4 lanes 34 solver 16 sequencer 4 apb 6
+SPARE_GROUP_CELLS = inverter sg13g2_inv_1 2 nand sg13g2_nand2_1 2 nor sg13g2_nor2_1 2 mux sg13g2_mux2_1 1 buffer sg13g2_buf_2 1 flop sg13g2_dfrbpq_1 2
 
 # clock tree
 # IHP's Liberty allows a fanout of 8, on clock nets too.

@@ -29,6 +29,9 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 estimate_parasitics -placement
 repair_design
 
+# spare cells for metal-only changes, after repair and before legalization
+source flow/spares.tcl
+
 detailed_placement
 check_placement -verbose
 
