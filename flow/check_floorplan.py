@@ -5,7 +5,7 @@ import sys
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import Design  # noqa: E402
+from netlist import CLOCK_THROUGH, Design  # noqa: E402
 from scan_chains import first_stages, share_chains  # noqa: E402
 
 FLOW_DIR = os.path.dirname(os.path.abspath(__file__))
@@ -20,6 +20,9 @@ MANUFACTURING_GRID = 0.005
 UTILIZATION_RANGE = (-2.0, 8.0)
 TOLERANCE = 0.01
 CHAIN_SLACK = 2
+SPARE_NAME = re.compile(r"spare_([a-z]+)_(\d+)_([a-z]+)_(\d+)$")
+TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
+MAX_FANOUT = 8
 
 
 def settings():
@@ -275,7 +278,99 @@ def main():
     report.check("scan enable tree", not enables, "every SCE pin on buffers from scan_en"
                  if not enables else f"{len(enables)} flops off the scan_en tree")
 
+    check_spares(design, config, report, set(in_chains))
+
     sys.exit(1 if report.failures else 0)
+
+
+def clock_nets(design):
+    """Nets from the register and macro clock pins back to the clock roots."""
+    pending = [design.net_of.get((flop, "CLK")) for flop in design.flops()]
+    pending += [net for (inst, pin), net in design.net_of.items() if pin == "A_CLK"]
+    nets = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net in nets:
+            continue
+        nets.add(net)
+        source = design.driver(net)
+        if source is None or source[0] == "PIN":
+            continue
+        master = design.components[source[0]]["master"]
+        for pin, prefixes in CLOCK_THROUGH.items():
+            if master.startswith(prefixes):
+                pending.append(design.net_of.get((source[0], pin)))
+    return nets
+
+
+def check_spares(design, config, report, chained):
+    words = config.get("SPARE_GROUPS", "").split()
+    groups = dict(zip(words[0::2], map(int, words[1::2])))
+    words = config.get("SPARE_GROUP_CELLS", "").split()
+    mix = {kind: (cell, int(count)) for kind, cell, count in zip(words[0::3], words[1::3], words[2::3])}
+
+    spares = {}
+    for name, comp in design.components.items():
+        match = SPARE_NAME.match(name)
+        if match and match.group(3) != "tie":
+            spares[name] = (match.group(1), int(match.group(2)), match.group(3))
+
+    # count by unit and kind
+    counts = Counter((unit, kind) for unit, _, kind in spares.values())
+    faults = []
+    for unit, number in groups.items():
+        for kind, (cell, count) in mix.items():
+            if counts[unit, kind] != number * count:
+                faults.append(f"{unit} has {counts[unit, kind]} {kind} cells, {number * count} planned")
+    faults += [f"{count} {kind} cells of unplanned unit or kind {unit}" for (unit, kind), count in counts.items()
+               if unit not in groups or kind not in mix]
+    faults += [f"{name} is {design.components[name]['master']}" for name, (_, _, kind) in spares.items()
+               if kind in mix and design.components[name]["master"] != mix[kind][0]]
+    faults += [f"{name} is not placed" for name in spares if design.components[name]["x"] is None]
+    by_unit = Counter(unit for unit, _, _ in spares.values())
+    report.check("spare cells", not faults and bool(groups),
+                 f"{len(spares)} in {sum(groups.values())} groups: " + ", ".join(f"{unit} {by_unit[unit]}" for unit in groups)
+                 if not faults and groups else "; ".join(faults[:6]) or "no spare groups planned")
+
+    # inputs on tie cells, outputs open
+    untied, driving, crowded = [], [], set()
+    for name in spares:
+        for pin, direction in design.directions[design.components[name]["master"]].items():
+            net = design.net_of.get((name, pin))
+            if direction == "INPUT":
+                source = design.driver(net) if net else None
+                if source is None or source[0] == "PIN" or \
+                        not design.components[source[0]]["master"].startswith(TIE_CELLS):
+                    untied.append(f"{name}/{pin}")
+                elif len(design.loads(net)) > MAX_FANOUT:
+                    crowded.add(net)
+            elif direction == "OUTPUT" and design.loads(net):
+                driving.append(f"{name}/{pin}")
+    inputs = sum(1 for name in spares for direction in design.directions[design.components[name]["master"]].values()
+                 if direction == "INPUT")
+    faults = [f"{len(untied)} inputs not on a tie cell, such as {untied[0]}"] if untied else []
+    faults += [f"{len(crowded)} tie nets over a fanout of {MAX_FANOUT}, such as {min(crowded)}"] if crowded else []
+    faults += [f"{len(driving)} outputs with loads, such as {driving[0]}"] if driving else []
+    report.check("spare pins", not faults and bool(spares),
+                 f"{inputs} inputs tied, at most {MAX_FANOUT} to a tie cell, every output open"
+                 if not faults and spares else "; ".join(faults) or "no spare cells")
+
+    # off the scan chains and the clock trees
+    clocks = clock_nets(design)
+    faults = [f"{name} is in a scan chain" for name in spares if name in chained]
+    for name in spares:
+        for pin in design.directions[design.components[name]["master"]]:
+            net = design.net_of.get((name, pin))
+            if net is None:
+                continue
+            if net in clocks:
+                faults.append(f"{name}/{pin} is on clock net {net}")
+            if any(other in ("SCD", "SCE") or (inst == "PIN" and other.startswith("scan_"))
+                   for inst, other in design.nets.get(net, [])):
+                faults.append(f"{name}/{pin} shares a net with the scan chains")
+    report.check("spares off scan and clocks", not faults and bool(spares),
+                 f"none of {len(spares)} in a chain or on one of {len(clocks)} clock nets"
+                 if not faults and spares else "; ".join(faults[:6]) or "no spare cells")
 
 
 REPEATERS = {"sg13g2_buf_": "X", "sg13g2_inv_": "Y", "sg13g2_dlygate": "X"}
