@@ -328,6 +328,81 @@ would carry that skew into each crossing and fail hold by about 1.2 ns, so
 they drive only the clock muxes and their toggle logic, and the phase
 flags come from the leaf counter.
 
+Each divider output stays inside the root row. Besides its mux and toggle
+logic it drives one scan input, because both dividers sit in a clk_core
+chain. The delay cell that links div4_q to the next flop of that chain is
+placed at the end of the root row, so the long run to that flop hangs on the
+delay cell and not on the divider. Left to the placer, it stood beside the
+far flop, about 1.46 mm away, and put 250 fF of wire on div4_q. Repair then
+added a buffer for the capacitance and an inverter pair in front of the mux
+(run 017). The loads up to each mux, with the capacitance of the final
+layout at the slow corner, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 12 12 12
+
+   * - Net
+     - Pins
+     - Pins (fF)
+     - Wire (fF)
+     - Total (fF)
+   * - div2_q
+     - mux A0, toggle inverter, div4 toggle XNOR, scan input of the div4 flop
+     - 11.6 to 15.1
+     - 8.6
+     - 20 to 24
+   * - div4_q
+     - mux A0, div4 toggle XNOR, scan link delay cell
+     - 7.9 to 9.9
+     - 7.8
+     - 16 to 18
+
+Each mux (sg13g2_mux2_2) then drives the first trim buffer of its tree, a
+few femtofarads. The dividers are clocked from the clk_core mux with an edge
+of about 0.075 ns at the slow corner. At 20 fF the two sizes of the scan flop
+give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 16 14 14
+
+   * - Divider cell
+     - Clock to Q, slow (ns)
+     - Q edge, slow (ns)
+     - Delay per fF, slow (ps)
+     - Clock to Q, fast (ns)
+     - Area (um²)
+   * - sg13g2_sdfrbpq_1
+     - 0.41
+     - 0.15
+     - 5.0
+     - 0.17
+     - 63.5
+   * - sg13g2_sdfrbpq_2
+     - 0.40
+     - 0.11
+     - 3.1
+     - 0.17
+     - 72.6
+
+The dividers use sg13g2_sdfrbpq_2 (``CLOCK_DIVIDER_CELL``), set by the
+placement script. Both cells have the same clock-to-output at this load, so
+the root delay that clk_core needs to match it does not change. The
+stronger cell gives the mux an edge about 40 ps sharper, which takes about
+20 ps off the mux, and its delay moves by about a third less for each
+femtofarad of wire in the root row. Both cells are far from their
+capacitance limits (300 and 600 fF) once the scan link starts at the root
+row, so the choice is made for the edge and not for the limit.
+
+The scan clock muxes, the divider flops with their output nets, and the clock
+gates with the nets at their clock pins are marked dont_touch from placement
+on, so that no repair or resizing step buffers or resizes them. The divider
+nets are data to the timer, because the divided clocks are defined at the
+mux outputs, and repair would otherwise treat them as long signal nets. The
+mark is lifted while the tree is built and the root trimmed, because both
+rewire the divider and gate clock pins.
+
 Clock gates (lct_clock_gate) are placed on the lane array, each lane group,
 the solver, the history store, the sequencer's tap registers and the APB
 bank, with scan_en as their test enable. Trunks and the upper tree levels
@@ -575,6 +650,110 @@ Port budgets
 
 The port budgets count from the clock at the port registers' mean arrival,
 and the ADC's flops see a tree that matches the block's insertion delay.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare gates and flops are placed for changes that alter only the metal
+layers. At about 0.5% of the 127,424 cells placed in run 017 they come to
+637, rounded to 64 groups of ten (640 cells). A group holds the cells that
+such changes need most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 20 20
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs
+   * - inverter
+     - sg13g2_inv_1
+     - 2
+     - 2
+   * - nand
+     - sg13g2_nand2_1
+     - 2
+     - 4
+   * - nor
+     - sg13g2_nor2_1
+     - 2
+     - 4
+   * - mux
+     - sg13g2_mux2_1
+     - 1
+     - 3
+   * - buffer
+     - sg13g2_buf_2
+     - 1
+     - 1
+   * - flop
+     - sg13g2_dfrbpq_1
+     - 2
+     - 6
+
+Every input is tied low through sg13g2_tielo cells, with at most eight pins
+on a tie cell because of the kit's fanout limit, so a group has three tie
+cells. The flops are held in reset with their clock low. They are never
+clocked, no tree reaches them, and their output is defined in simulation.
+Outputs are left open. A group with its tie cells takes 187 um², and the 64
+groups take about 12,000 um², or 0.27% of the core.
+
+The groups are shared out by unit in proportion to its registers, which
+stand for its cells because the netlist is flat and only registers keep their
+unit's name. Each unit gets at least four groups, so that a change in a small
+unit finds spares within its own region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 18 16 16
+
+   * - Unit
+     - Registers of
+     - Registers
+     - Groups
+     - Cells
+   * - adc
+     - u_capture
+     - 367
+     - 4
+     - 40
+   * - lanes
+     - u_corr
+     - 7,435
+     - 34
+     - 340
+   * - solver
+     - u_solver, u_history
+     - 3,362
+     - 16
+     - 160
+   * - sequencer
+     - u_seq
+     - 723
+     - 4
+     - 40
+   * - apb
+     - u_regs
+     - 1,310
+     - 6
+     - 60
+
+A unit's registers are split into as many parts of equal count as it has
+groups, each cut made across the longer side of the part, and a group is
+placed on the middle register of each part. The groups thus follow the
+density of each unit's own cells, in the ADC strip, the capture channels, the
+lane array, the solver and history channels, the sequencer and the APB bank.
+They are added after global placement, when the scan chains are already
+stitched, and legalization places them. The gates, the tie cells and the tie
+nets are marked dont_touch so that repair neither uses nor resizes them. The
+flops are not, because a dont_touch flop stops the tree builder.
+
+Spares are named spare_<unit>_<group>_<kind>_<index> (for example
+spare_lanes_07_nand_1), and their tie cells spare_<unit>_<group>_tie_<index>
+on nets spare_<unit>_<group>_low_<index>. The floorplan check counts them by
+unit and kind, and fails when an input is not on a tie cell, an output has a
+load, or a spare is in a scan chain or on a clock net.
 
 
 Size and timing budgets
