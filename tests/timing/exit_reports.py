@@ -6,13 +6,13 @@ import sys
 import textwrap
 from pathlib import Path
 
-from path_groups import (CORNERS, DIFFERENCE_LIMIT, EXCHANGES, INSERTION_LIMIT, PORTS_WITHOUT_DELAY, SYNCHRONOUS,
-                         exceptions_between_clocks, multicycle_reasons, read_corner, read_flow_latency, words)
+from path_groups import (CORNERS, DIFFERENCE_LIMIT, EXCHANGES, INSERTION_LIMIT, PORTS_WITHOUT_DELAY, SPARE_CLOCK_PIN,
+                         SPARE_REASON, SYNCHRONOUS, exceptions_between_clocks, multicycle_reasons, read_corner, read_flow_latency, words)
 
 GENERATOR = "tests/timing/exit_reports.py"
 # the kinds of finding that check_setup may list, each only for a port with a written reason
 FINDINGS = (("missing set_input_delay", "no input delay"), ("missing set_output_delay", "no output delay"),
-            ("unconstrained endpoint", "unconstrained endpoint"))
+            ("unconstrained endpoint", "unconstrained endpoint"), ("unclocked register/latch pins", "unclocked pin"))
 
 
 def run_commit(runs_table, run):
@@ -192,6 +192,7 @@ def group_report(results, folder, sdc_path, origin, failures):
             failures.append(f"no check_setup report at the {corner} corner")
             continue
         finding = None
+        spares = 0
         for line in report.read_text().splitlines():
             name = line.strip()
             if line.startswith("Warning:"):
@@ -201,13 +202,22 @@ def group_report(results, folder, sdc_path, origin, failures):
                 continue
             if not name:
                 continue
+            if finding == "unclocked pin":
+                if SPARE_CLOCK_PIN.fullmatch(name):
+                    spares += 1
+                else:
+                    failures.append(f"check_setup at the {corner} corner: {name}")
+                    rows.append([corner, finding, f"``{name}``", "none", verdict(False)])
+                continue
             reason = PORTS_WITHOUT_DELAY.get(name)
             if reason is None or finding is None:
                 failures.append(f"check_setup at the {corner} corner: {name}")
             rows.append([corner, finding or "other", f"``{name}``", reason or "none",
                          verdict(reason is not None and finding is not None)])
+        if spares:
+            rows.append([corner, "unclocked pin", f"{spares} spare flop clock pins", SPARE_REASON, verdict(True)])
     listed = all(row[-1] == "pass" for row in rows)
-    out.append("The timing check lists only the ports below, each for the reason given." if listed else
+    out.append("The timing check lists only the ports and pins below, each for the reason given." if listed else
                "The timing check lists these ports and endpoints.")
     out.append("")
     out.extend(list_table(["Corner", "Finding", "Port", "Reason", "Result"], rows))

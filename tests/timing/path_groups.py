@@ -13,6 +13,10 @@ PORTS_WITHOUT_DELAY = {
     "scan_clk": "shift clock, held out of func by scan_mode",
     "tap_clk": "forwarded clk_div4, a generated clock on the port, not data",
 }
+
+# spare flops keep their clock pin on a tie cell until a metal-only change uses them
+SPARE_CLOCK_PIN = re.compile(r"spare_[a-z]+_\d+_flop_\d+/CLK")
+SPARE_REASON = "spare flops, clock pin tied low for a metal-only change"
 DIFFERENCE_LIMIT = 0.6
 SKEW_LIMIT = 0.6
 EXCHANGES = (("clk_core", "clk_div2"), ("clk_core", "clk_div4"), ("clk_div2", "clk_div4"))
@@ -245,17 +249,24 @@ def main():
         text = (folder / f"check_setup_{corner}.rpt").read_text().strip()
         lines = text.splitlines()
         out.append(f"{corner}: {'clean' if not text else ''}")
+        unclocked = False
+        spares = 0
         for line in lines:
             name = line.strip()
             if line.startswith("Warning:"):
+                unclocked = "unclocked register/latch pins" in line
                 out.append(f"  {line}")
-            elif name in PORTS_WITHOUT_DELAY:
+            elif unclocked and SPARE_CLOCK_PIN.fullmatch(name):
+                spares += 1
+            elif name in PORTS_WITHOUT_DELAY and not unclocked:
                 out.append(f"  {line}    ({PORTS_WITHOUT_DELAY[name]})")
             else:
                 out.append(f"  {line}")
                 failures.append(f"check_setup at the {corner} corner: {name}")
+        if spares:
+            out.append(f"  {spares} spare flop clock pins    ({SPARE_REASON})")
         if any(line.startswith("Warning:") and "set_" not in line and "unconstrained endpoint" not in line
-               for line in lines):
+               and "unclocked register/latch pins" not in line for line in lines):
             failures.append(f"check_setup at the {corner} corner reports another kind of finding")
     out.append("")
     if spef_misses:
