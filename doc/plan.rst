@@ -394,9 +394,13 @@ femtofarad of wire in the root row. Both cells are far from their
 capacitance limits (300 and 600 fF) once the scan link starts at the root
 row, so the choice is made for the edge and not for the limit.
 
-The scan clock muxes, the divider flops with their output nets, and the clock
-gates with the nets at their clock pins are marked dont_touch from placement
-on, so that no repair or resizing step buffers or resizes them. The divider
+The scan clock muxes, the divider flops with their output nets, and the nets
+at the clock gates' clock pins are marked dont_touch from placement on, so
+that no repair or resizing step buffers or resizes them. The gate cells are
+left free, because their test enables sit on scan_en, which port buffering
+passes by under case analysis, and repair has to put those pins behind its
+buffers (with the gates marked, a first run left 12 test-enable pins up to
+0.06 ns over their slew limit). The divider
 nets are data to the timer, because the divided clocks are defined at the
 mux outputs, and repair would otherwise treat them as long signal nets. The
 mark is lifted while the tree is built and the root trimmed, because both

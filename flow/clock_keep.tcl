@@ -1,6 +1,8 @@
 # The clock generation is marked dont_touch so that no repair or resizing step changes it: the
-# scan clock muxes, the divider flops and their output nets, and the clock gates with the nets
-# at their clock pins. The divider nets are data to the timer, so repair buffers them otherwise.
+# scan clock muxes, the divider flops and their output nets, and the nets at the clock gates'
+# clock pins. The divider nets are data to the timer, so repair buffers them otherwise. The
+# gates themselves stay free, because scan_en, which case analysis keeps from port buffering,
+# reaches their test enables and repair must be able to put those pins behind its buffers.
 # The tree builder rewires the dividers and the gates, so the mark is lifted while it runs.
 proc keep_clock_generation {keep} {
   set block [ord::get_db_block]
@@ -18,7 +20,6 @@ proc keep_clock_generation {keep} {
         incr dividers
       }
     } elseif {[string match {sg13g2_*lgcp_*} $master]} {
-      lappend cells $inst
       lappend nets [[$inst findITerm CLK] getNet]
     }
   }
