@@ -1873,6 +1873,59 @@ module lct_tuner_tb;
     sweep(1, 0, 1, 36, 6.1);
   endtask
 
+  // presetn in each phase of the status handshake, with the loop idle. irq rises one pclk edge
+  // after the bank takes the report that sets STOPPED. Each level crosses two flops and is answered
+  // on the next edge, and the core answers within one pclk period, so reports repeat every six pclk
+  // cycles and the offsets aim at the middle of each phase of the next report.
+  task automatic status_handshake_resets();
+    string phases [4] = '{"request high, acknowledge low", "request and acknowledge high",
+                          "request low, acknowledge high", "request and acknowledge low"};
+    real offsets [4];
+    real pclk_ns;
+    real deadline;
+    bit busy;
+    bit core_reset;
+    int phase;
+    int reads;
+    string what;
+    pclk_ns = 2.0 * pclk_half_ns;
+    offsets = '{3.0 * pclk_ns + 10.0, 5.0 * pclk_ns + 5.0, 6.0 * pclk_ns + 10.0, 8.0 * pclk_ns + 5.0};
+    for (int p = 0; p < 4; p++) begin
+      what = $sformatf("presetn with a status report in flight, %s", phases[p]);
+      write_reg(IRQ_STATUS, 32'h3, 1'b0, "IRQ_STATUS clear");
+      write_reg(IRQ_ENABLE, 32'h1, 1'b0, "IRQ_ENABLE");
+      command(COMMAND_START, 1'b0, {what, ": START"});
+      command(COMMAND_STOP, 1'b0, {what, ": STOP"});
+      fork
+        @(posedge irq);
+        #20000.0;
+      join_any
+      disable fork;
+      if (irq !== 1'b1) begin
+        fail($sformatf("%s: no STOPPED interrupt after START and STOP", what));
+        continue;
+      end
+      #(offsets[p]);
+      pulse_reset(0, 1, 0.0);
+
+      // BUSY from the bank's release until a report started after presetn shows the loop idle
+      read_status(busy, core_reset, phase);
+      if (!busy) fail($sformatf("%s: BUSY clear in the first access after the release", what));
+      reads = 1;
+      deadline = $realtime + 24.0 * pclk_ns;
+      while ((busy || core_reset) && $realtime < deadline) begin
+        read_status(busy, core_reset, phase);
+        reads++;
+      end
+      if (busy || core_reset)
+        fail($sformatf("%s: STATUS shows BUSY %0d, CORE_RESET %0d 24 pclk cycles after the release", what, busy, core_reset));
+      else
+        $display("%s: BUSY fell at read %0d", what, reads);
+      expect_reg(IRQ_STATUS, 32'h3, 32'h0, {what, ": IRQ_STATUS"});
+      if (phase != 0) fail($sformatf("%s: STATUS.PHASE %0d with the loop idle", what, phase));
+    end
+  endtask
+
   task automatic test_apb_reset();
     logic [31:0] data;
     bit error;
@@ -1910,7 +1963,8 @@ module lct_tuner_tb;
     write_reg(IRQ_STATUS, 32'h3, 1'b0, "IRQ_STATUS clear");
     irq_watch = 0;
 
-    // sweeps, presetn alone and both together
+    // presetn against the status handshake, then sweeps of presetn alone and both together
+    status_handshake_resets();
     configure(512, 2, 0);
     check_memories(2, -1);
     sweep(0, 1, 0, 36, 6.1);
