@@ -1873,23 +1873,30 @@ module lct_tuner_tb;
     sweep(1, 0, 1, 36, 6.1);
   endtask
 
-  // presetn in each phase of the status handshake, with the loop idle. irq rises one pclk edge
-  // after the bank takes the report that sets STOPPED. Each level crosses two flops and is answered
-  // on the next edge, and the core answers within one pclk period, so reports repeat every six pclk
-  // cycles and the offsets aim at the middle of each phase of the next report.
+  // presetn in each phase of the status handshake. irq rises one pclk edge after the bank takes
+  // the report that sets STOPPED. Each level crosses two flops and is answered on the next edge,
+  // and the core answers within one pclk period, so reports repeat every six pclk cycles from
+  // there. START takes effect on an edge that lowers the acknowledge, so the next report is taken
+  // with the loop still idle, and presetn comes in the middle of one phase of that report or the
+  // next. A report started before presetn must be dropped, so BUSY stays set until the iteration
+  // ends.
   task automatic status_handshake_resets();
     string phases [4] = '{"request high, acknowledge low", "request and acknowledge high",
                           "request low, acknowledge high", "request and acknowledge low"};
     real offsets [4];
     real pclk_ns;
+    real marked;
     real deadline;
     bit busy;
     bit core_reset;
-    int phase;
+    bit busy_fell;
+    int clear_reads;
     int reads;
+    int phase;
+    int baselines;
     string what;
     pclk_ns = 2.0 * pclk_half_ns;
-    offsets = '{3.0 * pclk_ns + 10.0, 5.0 * pclk_ns + 5.0, 6.0 * pclk_ns + 10.0, 8.0 * pclk_ns + 5.0};
+    offsets = '{4.0 * pclk_ns + 12.0, 5.0 * pclk_ns + 5.0, 6.0 * pclk_ns + 10.0, 8.0 * pclk_ns + 5.0};
     for (int p = 0; p < 4; p++) begin
       what = $sformatf("presetn with a status report in flight, %s", phases[p]);
       write_reg(IRQ_STATUS, 32'h3, 1'b0, "IRQ_STATUS clear");
@@ -1905,24 +1912,41 @@ module lct_tuner_tb;
         fail($sformatf("%s: no STOPPED interrupt after START and STOP", what));
         continue;
       end
-      #(offsets[p]);
+      marked = $realtime;
+      wait_busy_clear({what, ": STOP"});
+      marked = marked + 6.0 * pclk_ns * $ceil(($realtime - marked) / (6.0 * pclk_ns));
+      #(marked + 0.5 - $realtime);
+      start_loop(0, 0);
+      baselines = baselines_started;
+      #(marked + offsets[p] - $realtime);
       pulse_reset(0, 1, 0.0);
 
-      // BUSY from the bank's release until a report started after presetn shows the loop idle
+      // BUSY from the release until the loop has finished its iteration, and clear after that
       read_status(busy, core_reset, phase);
       if (!busy) fail($sformatf("%s: BUSY clear in the first access after the release", what));
-      reads = 1;
-      deadline = $realtime + 24.0 * pclk_ns;
-      while ((busy || core_reset) && $realtime < deadline) begin
+      // back to back at first, because a stale report would clear BUSY for only a few cycles
+      busy_fell = 0;
+      clear_reads = 0;
+      reads = 0;
+      deadline = $realtime + 300000.0;
+      while (clear_reads < 8 && $realtime < deadline) begin
         read_status(busy, core_reset, phase);
+        if (!busy) begin
+          busy_fell = 1;
+          clear_reads++;
+        end else if (busy_fell) begin
+          fail($sformatf("%s: BUSY set again after it fell, with no command", what));
+          break;
+        end else if (reads > 12) begin
+          idle_pclk(20);
+        end
         reads++;
       end
-      if (busy || core_reset)
-        fail($sformatf("%s: STATUS shows BUSY %0d, CORE_RESET %0d 24 pclk cycles after the release", what, busy, core_reset));
-      else
-        $display("%s: BUSY fell at read %0d", what, reads);
-      expect_reg(IRQ_STATUS, 32'h3, 32'h0, {what, ": IRQ_STATUS"});
-      if (phase != 0) fail($sformatf("%s: STATUS.PHASE %0d with the loop idle", what, phase));
+      if (!busy_fell) fail($sformatf("%s: loop still busy after 300 us", what));
+      if (baselines_started != baselines + 1) fail($sformatf("%s: %0d baselines after START, expected one", what, baselines_started - baselines));
+      if (!pred_stop) fail($sformatf("%s: loop stopped before its iteration finished", what));
+      check_stopped_loop(what);
+      expect_reg(IRQ_STATUS, 32'h1, 32'h1, {what, ": IRQ_STATUS.STOPPED"});
     end
   endtask
 
