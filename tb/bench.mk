@@ -9,7 +9,8 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_THREADS := 2
 CLK_CORE_NS := 6.25
 
-BENCH_SOURCES := tb/lct_tuner_tb.sv tb/kit_cells.sv $(sort $(wildcard rtl/*.sv)) \
+# tb/lct_clock_checks.sv binds into the kit's cells and is left out of sign-off's bench
+BENCH_SOURCES := tb/lct_tuner_tb.sv tb/lct_clock_checks.sv tb/kit_cells.sv $(sort $(wildcard rtl/*.sv)) \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -24,7 +25,8 @@ BENCH_RUNS := \
   test=clipping,seed=6 \
   test=retune_clip,seed=7 \
   test=masking,seed=8 \
-  test=range_end,seed=9
+  test=range_end,seed=9 \
+  test=scan_clocks,seed=10
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vlct_tuner_tb
 
