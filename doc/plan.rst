@@ -336,6 +336,105 @@ built a script measures each tree's latency at both corners and trims the
 root delays until the arrival difference at exchanging flops is within
 0.6 ns. The latency budget is derived under Floorplan.
 
+Memory clocks and gated clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memories have no clock gate. Each capture macro's A_CLK is clk_core and
+each history macro's A_CLK is clk_div2, so every rising edge at a history
+macro's clock pin falls on a rising edge of clk_div2, never on a falling one.
+A macro is written and read on the rising edge of its clock at which A_MEN is
+high, and nothing happens on the falling edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Macros
+     - A_CLK
+     - Write, read and the taking of the read word
+   * - u_capture.u_block_0 to u_block_8, 256x48
+     - clk_core
+     - written on the third rising edge after the sample's port edge, read on
+       the rising edge that ends a cycle in which the pass schedule or a
+       diagnostic read selects the macro, word taken on the second rising
+       edge after the read
+   * - u_history.u_store_0 to u_store_2, 512x64
+     - clk_div2
+     - written and read on the rising edge that ends a clk_div2 cycle in
+       which the solver or a diagnostic read issues an access, word taken on
+       the next rising edge of clk_div2
+
+Every other clock reaches its flops through a gate (lct_clock_gate). A gate
+passes a rising edge of its clock when its enable is high just before that
+edge, or when scan_en is high. In functional mode scan_en is low, so each
+gated clock pulses only in the cycles below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 11 20 39
+
+   * - Gate
+     - Clock
+     - Enable
+     - Pulses
+   * - u_capture.g_pair[p].u_gate (p = 0 to 4)
+     - clk_core
+     - pair_hit[p]
+     - once for each sample taken into block 2p or 2p + 1, on the edge
+       that loads the pair's write registers
+   * - u_capture.u_diag_gate
+     - clk_core
+     - diag_step == 3
+     - once for each diagnostic read of a capture macro, on the second edge
+       after the read
+   * - u_corr.g_block[b].u_read_gate (b = 0 to 8)
+     - clk_core
+     - read_delay[1]
+     - during a pass, on the second edge after each read of the nine macros,
+       so at most once in any four cycles
+   * - u_corr.g_block[b].u_bus_gate
+     - clk_core
+     - bus_load
+     - when the bus stage takes the next words, in the priming step 3 and on
+       every second shift of the window
+   * - u_corr.u_window_gate
+     - clk_core
+     - shift
+     - in the priming steps 6 and 7, and in each issue cycle whose task group
+       passes the last entry
+   * - u_corr.u_array_gate and u_corr.g_lane[l].u_lane.u_gate
+     - clk_core
+     - busy
+     - in every cycle of a pass, from its start to the last accumulator
+       update
+   * - u_solver.u_work_gate
+     - clk_div2
+     - state != IDLE
+     - in every clk_div2 cycle of a solve
+   * - u_history.u_data_gate
+     - clk_div2
+     - pending_read
+     - on the clk_div2 edge after each history read
+   * - u_seq.u_tap_gate
+     - clk_div4
+     - tap_change, or rst_div4_n low
+     - in each clk_div4 cycle in which tap_word changes, and during reset
+   * - u_regs.u_apb.u_config_gate
+     - pclk
+     - config_write, or rst_apb_n low
+     - at the end of each accepted configuration write, and during reset
+
+Assertions bound to every instance of the two macro models and of the gate
+cell check these statements. At each macro A_CLK must rise only with
+clk_core and, at the history macros, an even number of clk_core cycles after
+a rising edge of tap_clk, which rises only with clk_div2. At each gate the
+test enable must be low while scan_en is low. A pulse of a capture read or
+diagnostic gate must come two clk_core edges after a capture macro read and
+at least four cycles after that gate's previous pulse, and a pulse of the
+history data gate one clk_div2 period after a history read. Because they
+reach into the design, these assertions run in the project's own testbench
+runs and not in the sign-off bench, whose mutants therefore cannot meet them.
+
 
 Modes and scan
 --------------
