@@ -364,10 +364,11 @@ high, and nothing happens on the falling edge.
        which the solver or a diagnostic read issues an access, word taken on
        the next rising edge of clk_div2
 
-Every other clock reaches its flops through a gate (lct_clock_gate). A gate
-passes a rising edge of its clock when its enable is high just before that
-edge, or when scan_en is high. In functional mode scan_en is low, so each
-gated clock pulses only in the cycles below.
+The flops that are loaded only now and then take their clock through a gate
+(lct_clock_gate), and all other flops take it directly. A gate passes a
+rising edge of its clock when its enable is high just before that edge, or
+when scan_en is high. In functional mode scan_en is low, so each gated clock
+pulses only in the cycles below.
 
 .. list-table::
    :header-rows: 1
