@@ -23,12 +23,18 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # tester ports
-# With scan_mode set the reset synchronizers pass rst_n and presetn straight to every flop, so
-# here they are tester inputs like the others, with recovery and removal timed at each flop.
-set test_inputs [get_ports {scan_in* rst_n presetn adc_data* adc_valid paddr* psel penable pwrite pwdata*}]
+set test_inputs [get_ports {scan_in* adc_data* adc_valid paddr* psel penable pwrite pwdata*}]
 set test_outputs [get_ports {scan_out* adc_capture adc_atten* tap_word* tap_load prdata* pready pslverr irq}]
 set scan_edge [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_edge -max 10.0 $test_inputs
 set_input_delay {*}$scan_edge -min 0.0 $test_inputs
 set_output_delay {*}$scan_edge -max 10.0 $test_outputs
 set_output_delay {*}$scan_edge -min 0.0 $test_outputs
+
+# asynchronous resets
+# With scan_mode set the reset synchronizers pass rst_n and presetn straight to every
+# flop, so each is bounded to one scan_clk period ahead of the next shift edge. They are
+# not clocked like the other tester inputs, because the divider flops that they clear are
+# clocked at the root, about 2 ns ahead of the mean arrival allowed for a port register.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -27,13 +27,6 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# The two divider flops are clocked at the clk_core root, about 2 ns ahead of the leaves, so
-# that the divided trees start early enough to land with clk_core. In shift mode they are
-# port registers of rst_n, which reaches their clear pins through the scan bypass.
-[[timing.offset]]
-name = ["u_clocks.div2_q*", "u_clocks.div4_q*"]
-reason = "divider flops clocked at the clk_core root on purpose, ahead of the balanced leaves"
-
 # resets
 [[crossing]]
 scheme = "reset"
