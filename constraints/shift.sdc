@@ -33,8 +33,8 @@ set_output_delay {*}$scan_edge -min 0.0 $test_outputs
 
 # asynchronous resets
 # With scan_mode set the reset synchronizers pass rst_n and presetn straight to every
-# flop, so each is bounded to one scan_clk period ahead of the next shift edge. They are
-# not clocked like the other tester inputs, because the divider flops that they clear are
-# clocked at the root, about 2 ns ahead of the mean arrival allowed for a port register.
+# flop, so each is bounded to one scan_clk period ahead of the next shift edge. Timed as
+# tester inputs they make every flop a port register, and the pclk registers, whose tree is
+# about 1.2 ns shorter than the balanced synchronous trees, then break the port skew limit.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

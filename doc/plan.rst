@@ -960,10 +960,12 @@ builder stops at a clock on a divider flop's own output.
      - The scan bypass connects both pins to the clear pin of every flop that
        has one (3,144) and to four data pins behind the reset trees, so the
        bound covers them all. It is one scan_clk period
-       ahead of the next shift edge. The pins are not timed as tester
-       inputs, because the divider flops that they clear are clocked at the
-       root, about 2 ns ahead of the mean arrival, which the skew rule for
-       port registers does not allow.
+       ahead of the next shift edge. Timed as tester inputs instead, the
+       pins make every flop a port register. On run 018 the pclk registers,
+       whose tree is about 1.2 ns shorter than the balanced synchronous
+       trees, then lay 1.25 ns from the mean arrival against the port skew
+       limit of 1.2 ns, and the divider flops, clocked at the root, lay 2 ns
+       from it.
    * - no hold check from rst_n and presetn
      - 3,148
      - The pins have no clock in this mode, so there is no edge to check
