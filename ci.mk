@@ -3,7 +3,7 @@
 SIGNOFF       ?= signoff
 SIGNOFF_CFG    = signoff/lct_tuner.toml
 LAYOUT_CHECKS  = rebuilt,structure,crossings,placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics
-CI_STEPS       = ci-model ci-signoff-rtl ci-four-state ci-flow ci-floorplan ci-views ci-early ci-layout \
+CI_STEPS       = ci-model ci-signoff-rtl ci-bench ci-four-state ci-flow ci-floorplan ci-views ci-early ci-layout \
                  ci-equiv ci-scan ci-path-groups
 CI_DIR         = build/ci
 
@@ -36,6 +36,12 @@ ci-model:
 
 ci-signoff-rtl:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff_rtl -j 3
+	$(ci_pass)
+
+# the testbench with the clock checks at the memory and clock gate cells, which sign-off's own
+# runs leave out because they reach inside the design
+ci-bench:
+	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_THREADS=2
 	$(ci_pass)
 
 ci-four-state:
@@ -78,7 +84,7 @@ ci-path-groups: $(FINAL)
 
 # the whole sign-off: every stage from a clean checkout, then the command beside the project's
 # own checks
-SIGNOFF_STEPS = ci-flow ci-views ci-equiv ci-scan ci-path-groups ci-four-state signoff-command
+SIGNOFF_STEPS = ci-flow ci-views ci-equiv ci-scan ci-path-groups ci-bench ci-four-state signoff-command
 
 .PHONY: signoff signoff-steps signoff-command
 

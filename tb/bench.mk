@@ -35,7 +35,11 @@ BENCH_BINARY := $(BENCH_BUILD)/obj/Vlct_tuner_tb
 bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_SOURCES)
+	mkdir -p $(BENCH_BUILD)/obj
+# The C++ is compiled without optimization, because one 21 MB generated file took over half an
+# hour at the default level, against about a minute and a half without.
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  +define+FUNCTIONAL --top-module lct_tuner_tb -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) \
 	  -Mdir $(BENCH_BUILD)/obj $(BENCH_SOURCES)
 
