@@ -64,6 +64,11 @@ SPARE_GROUP_CELLS = inverter sg13g2_inv_1 2 nand sg13g2_nand2_1 2 nor sg13g2_nor
 # IHP's Liberty allows a fanout of 8, on clock nets too.
 CTS_CLUSTER_SIZE  = 8
 CTS_MAX_SKEW      = 0.3
+# The tree's root and trunk wires run from the clock root row on the south edge up to the
+# solver and history in the north. Built with sg13g2_buf_1 and _2 as well, those stages took
+# 0.25 to 0.31 ns each and clk_div2 came out 1.1 ns behind clk_core, so the tree is built from
+# the _4, _8 and _16 sizes alone.
+CTS_ARGS         ?= -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 CLOCK_TRIM_CELL   = sg13g2_buf_2
 CLOCK_TRIM_STEP   = 0.1
 CLOCK_SRAM_CELL   = sg13g2_buf_4

@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 }
 
 # tree
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none {*}$::env(CTS_ARGS)
 
 source flow/clock_balance.tcl
 keep_clock_generation 1
