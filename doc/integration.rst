@@ -368,8 +368,53 @@ tap_word by at most the hold slack at the pins less the taps' hold time
 Spare cells
 -----------
 
-Spare cells are being added to the flow. Their kinds, number and placement,
-and the way an ECO reaches them, will be described here.
+The block holds 640 spare cells for metal-only changes, in 64 groups of ten
+placed after global placement (``flow/spares.tcl``), about 0.5% of the
+placed cells. Each group has two sg13g2_inv_1, two sg13g2_nand2_1, two
+sg13g2_nor2_1, one sg13g2_mux2_1, one sg13g2_buf_2 and two sg13g2_dfrbpq_1.
+Each unit gets groups in proportion to its registers, at least four, and
+each group stands at the middle register of its share of the unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Groups
+     - Cells
+   * - ADC strip
+     - u_capture
+     - 4
+     - 40
+   * - lane array
+     - u_corr
+     - 34
+     - 340
+   * - solver
+     - u_solver, u_history
+     - 16
+     - 160
+   * - sequencer
+     - u_seq
+     - 4
+     - 40
+   * - APB bank
+     - u_regs
+     - 6
+     - 60
+
+A spare is named ``spare_<unit>_<group>_<kind>_<index>`` (for example
+spare_lanes_07_nand_1), so that a query such as ``get_cells spare_solver_*``
+finds those of one unit. Every input is tied to one of three sg13g2_tielo
+cells of its group (``spare_<unit>_<group>_tie_<index>``), so the flops are
+held in reset with the clock pin low, and every output is open. The spares
+are in no scan chain and on no clock net, and ``flow/check_floorplan.py``
+checks both. The gates and tie cells are dont_touch, so that repair neither
+uses nor resizes them. The flops are not, because a dont_touch flop stops
+the tree builder. A metal-only change disconnects a spare's inputs from
+its tie cell, routes them and its output with the changed nets, and leaves
+the base layers as they are. The timing check lists the spare flops'
+clock pins as unclocked, which the path-group report accepts by name.
 
 What the views leave out
 ------------------------
