@@ -71,7 +71,10 @@ CTS_MAX_SKEW      = 0.3
 CTS_ARGS         ?= -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 CLOCK_TRIM_CELL   = sg13g2_buf_2
 CLOCK_TRIM_STEP   = 0.1
-CLOCK_SRAM_CELL   = sg13g2_buf_4
+# Each SRAM clock pin has a buffer of its own beside the nearest ungated leaf of its tree. The
+# history macros' nearest clk_div2 leaf is up to 670 um from the pin, and with the 4 size there
+# the latest history pin reached 2.996 ns at the slow corner, so the 16 size drives that wire.
+CLOCK_SRAM_CELL   = sg13g2_buf_16
 # Hold into the SRAMs needs a margin to stand at sign-off, and setup a margin for the
 # extraction at the slow corner, which read 0.23 ns worse than the flow's own.
 HOLD_SLACK_MARGIN = 0.1
