@@ -285,24 +285,24 @@ time the slow corner's hold against the fast latency, 1.4 ns too early.
      - Slow, early and late (ns)
      - Fast, early and late (ns)
    * - clk_core_external
-     - 2.306, 2.603
-     - 0.921, 1.048
+     - 2.307, 2.615
+     - 0.935, 1.070
    * - pclk_external
-     - 1.237, 1.399
-     - 0.491, 0.561
+     - 1.192, 1.361
+     - 0.490, 0.566
    * - scan_clk_external
-     - 2.252, 2.553
-     - 0.900, 1.031
+     - 2.200, 2.502
+     - 0.885, 1.018
 
 Note that a virtual clock times an output against its early latency for
 setup and its late latency for hold, as for any capture clock. The
 reference register in the project's constraints is read the other way
 round. The hand-off constraints are therefore stricter at the outputs by the
-spread between early and late, which is 0.30 ns on the ADC outputs at the
-slow corner. In functional mode the inputs agree with the project's
-constraints within 4 ps. In shift mode at the slow corner the project's
-reference register lies 0.16 ns after the mean, so the tester budgets move
-by that much, against more than 22 ns of slack.
+spread between early and late, which is 0.31 ns on the ADC outputs at the
+slow corner. On run 017 the inputs agreed with the project's constraints
+within 4 ps in functional mode, and in shift mode at the slow corner the
+project's reference register lay 0.16 ns after the mean, so the tester
+budgets moved by that much, against more than 22 ns of slack.
 
 Chip obligations
 ----------------
@@ -313,8 +313,8 @@ ADC clock tree
 The ADC link budgets assume that the ADC's flops see clk_core with the
 latency of clk_core_external at both corners. The chip must balance the
 ADC's clock tree to 2.455 ns at the slow corner and 0.985 ns at the fast
-corner. The slack of the ADC link under the hand-off constraints (run 017)
-is what a mismatch can use.
+corner. The slack of the ADC link under the hand-off constraints (run 022,
+``make -f tests/timing/timing.mk port-slack``) is what a mismatch can use.
 
 .. list-table::
    :header-rows: 1
@@ -323,16 +323,16 @@ is what a mismatch can use.
      - Slow setup, hold (ns)
      - Fast setup, hold (ns)
    * - adc_data, adc_valid in
-     - 0.260, 0.561
-     - 1.259, 0.200
+     - 0.182, 0.806
+     - 1.214, 0.303
    * - adc_capture, adc_atten out
-     - 0.204, 0.713
-     - 1.187, 0.215
+     - 0.083, 0.345
+     - 1.258, 0.100
 
 An ADC clock that is late by some amount takes it from the input setup and
 the output hold slack, and an early one from the input hold and the output
-setup slack. The ADC's clock must therefore arrive within 0.20 ns
-before and 0.21 ns after the latency above, at each corner.
+setup slack. The ADC's clock must therefore arrive within 0.08 ns
+before and 0.10 ns after the latency above, at each corner.
 
 Supply straps and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,7 +363,7 @@ setup and 0 for hold. The chip's route from the east pins to the taps,
 together with the taps' setup time, must fit in those 10 ns as a difference
 between data and clock. For hold, tap_clk may reach the taps later than
 tap_word by at most the hold slack at the pins less the taps' hold time
-(1.28 ns at the slow corner, 0.49 ns at the fast corner).
+(0.49 ns at the slow corner, 0.16 ns at the fast corner, run 022).
 
 Spare cells
 -----------

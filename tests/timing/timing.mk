@@ -93,3 +93,18 @@ exceptions:
 	cat $(TIMING_DIR)/exceptions_func.tsv $(TIMING_DIR)/exceptions_shift.tsv > $(TIMING_DIR)/exceptions.tsv
 	awk -F '\t' '$$2 == "total" { sum += $$4 } END { print "all\ttotal\t-\t" sum }' $(TIMING_DIR)/exceptions.tsv >> $(TIMING_DIR)/exceptions.tsv
 	cat $(TIMING_DIR)/exceptions.tsv
+
+# worst setup and hold slack of the ADC, APB and tap ports under the hand-off constraints of
+# each corner, for the chip's timing window in the integration notes
+PORT_SLACK_VIEWS ?= build/$(DESIGN_NAME)/views
+
+.PHONY: port-slack
+
+port-slack:
+	mkdir -p $(TIMING_DIR)
+	for corner in slow fast; do \
+	  TIMING_CORNER=$$corner PORT_SLACK_SDC=$(PORT_SLACK_VIEWS)/lct_tuner_func_$$corner.sdc \
+	  PORT_SLACK_OUT=$(TIMING_DIR)/port_slack_$$corner.tsv \
+	  openroad -exit -no_init tests/timing/port_slack.tcl > $(TIMING_DIR)/port_slack_$$corner.log 2>&1 & \
+	done; wait
+	printf 'corner\tports\tsetup\thold\n' | cat - $(TIMING_DIR)/port_slack_slow.tsv $(TIMING_DIR)/port_slack_fast.tsv
