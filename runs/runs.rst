@@ -161,3 +161,48 @@ Overflow is the number of global-route gcell edges over capacity.
      - 2,627 edges over adjusted capacity, all with free tracks
      - 0
      - 1,928,491 placed
+   * - 018
+     - 4130e1a
+     - GDS, hardening changes, shift resets as tester inputs
+     - +0.163 (sign-off +0.263)
+     - 0
+     - +0.115 fast (sign-off +0.121)
+     - not kept
+     - 0
+     - about 1,925,200 placed
+   * - 019
+     - b9aeecb, cts settings uncommitted
+     - GDS, tree from the 4 to 16 buffer sizes, SRAM buffers at the pin
+     - +0.013
+     - 0
+     - +0.135 fast
+     - not kept
+     - 0
+     - not kept
+   * - 020
+     - b9aeecb, cts settings uncommitted
+     - GDS, SRAM buffers beside the leaf again
+     - +0.079
+     - 0
+     - +0.098 fast
+     - not kept
+     - 0
+     - not kept
+   * - 021
+     - 867337f
+     - GDS, SRAM buffers of the 16 size
+     - +0.153 (sign-off +0.261)
+     - 0
+     - +0.104 fast (sign-off +0.144)
+     - 1,358 edges over adjusted capacity
+     - 0
+     - 1,925,710 placed
+   * - 022
+     - 867337f
+     - whole sign-off --release on GDS, clean clone
+     - +0.153 (sign-off +0.261)
+     - 0
+     - +0.104 fast (sign-off +0.144, all modes)
+     - 1,358 edges over adjusted capacity
+     - 0
+     - 1,925,710 placed
