@@ -32,6 +32,16 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $:
 source flow/clock_balance.tcl
 keep_clock_generation 1
 
+# forwarded tap clock
+# Port buffering leaves the smallest buffer on tap_clk, between the last tree buffer and the
+# east pin. On the forwarded clock it put the port 0.5 ns behind the tap registers and past the
+# 3.0 ns insertion limit at the slow corner, so it takes the 8 size.
+foreach iterm [[$block findNet tap_clk] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    replace_cell [[$iterm getInst] getName] sg13g2_buf_8
+  }
+}
+
 # trunks at double width and spacing
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 set trunks 0
