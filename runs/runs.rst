@@ -199,10 +199,28 @@ Overflow is the number of global-route gcell edges over capacity.
      - 1,925,710 placed
    * - 022
      - 867337f
-     - whole sign-off --release on GDS, clean clone
+     - whole sign-off --release on GDS, clean clone, SIGNOFF PASS; tap_clk 3.010 ns at its port
      - +0.153 (sign-off +0.261)
      - 0
      - +0.104 fast (sign-off +0.144, all modes)
      - 1,358 edges over adjusted capacity
      - 0
      - 1,925,710 placed
+   * - 023
+     - f83da73
+     - GDS, tap_clk port buffer of the 8 size
+     - +0.039 (sign-off +0.149)
+     - 0
+     - +0.134 fast (sign-off +0.136)
+     - not kept
+     - 0
+     - not kept
+   * - 024
+     - f83da73
+     - whole sign-off --release on GDS, clean clone, SIGNOFF PASS (release 1.0)
+     - +0.039 (sign-off +0.149)
+     - 0
+     - +0.134 fast (sign-off +0.136, all modes)
+     - 1,358 edges over adjusted capacity
+     - 0
+     - 1,919,212 placed
