@@ -210,7 +210,7 @@ Clocks
 
 clk_core and pclk enter at the middle of the south edge. The latency in the
 table is the mean over the register clock pins of a clock, midway between
-the early and the late arrival (run 017). tap_clk is taken at its port. The
+the early and the late arrival (run 024). tap_clk is taken at its port. The
 extremes and the arrival differences between the synchronous clocks are in
 Exit criterion 1: clock latency.
 
@@ -221,23 +221,23 @@ Exit criterion 1: clock latency.
      - Slow (ns)
      - Fast (ns)
    * - clk_core
-     - 2.455
-     - 0.985
+     - 2.473
+     - 1.007
    * - clk_div2
-     - 2.498
-     - 1.012
+     - 2.564
+     - 1.044
    * - clk_div4
-     - 2.462
-     - 0.987
+     - 2.541
+     - 1.042
    * - tap_clk, at the port
-     - 2.822
-     - 1.114
+     - 2.725
+     - 1.112
    * - pclk
-     - 1.318
-     - 0.526
+     - 1.276
+     - 0.527
    * - scan_clk, shift mode
-     - 2.403
-     - 0.965
+     - 2.356
+     - 0.954
 
 tap_clk is clk_div4 forwarded, and tap_word and tap_load are timed against
 it at the east pins. pclk is asynchronous to clk_core and needs no
@@ -285,14 +285,14 @@ time the slow corner's hold against the fast latency, 1.4 ns too early.
      - Slow, early and late (ns)
      - Fast, early and late (ns)
    * - clk_core_external
-     - 2.307, 2.615
-     - 0.935, 1.070
+     - 2.318, 2.627
+     - 0.939, 1.075
    * - pclk_external
-     - 1.192, 1.361
-     - 0.490, 0.566
+     - 1.192, 1.360
+     - 0.490, 0.565
    * - scan_clk_external
-     - 2.200, 2.502
-     - 0.885, 1.018
+     - 2.205, 2.508
+     - 0.887, 1.020
 
 Note that a virtual clock times an output against its early latency for
 setup and its late latency for hold, as for any capture clock. The
@@ -312,8 +312,8 @@ ADC clock tree
 
 The ADC link budgets assume that the ADC's flops see clk_core with the
 latency of clk_core_external at both corners. The chip must balance the
-ADC's clock tree to 2.455 ns at the slow corner and 0.985 ns at the fast
-corner. The slack of the ADC link under the hand-off constraints (run 022,
+ADC's clock tree to 2.473 ns at the slow corner and 1.007 ns at the fast
+corner. The slack of the ADC link under the hand-off constraints (run 024,
 ``make -f tests/timing/timing.mk port-slack``) is what a mismatch can use.
 
 .. list-table::
@@ -323,16 +323,16 @@ corner. The slack of the ADC link under the hand-off constraints (run 022,
      - Slow setup, hold (ns)
      - Fast setup, hold (ns)
    * - adc_data, adc_valid in
-     - 0.182, 0.806
-     - 1.214, 0.303
+     - 0.072, 0.909
+     - 1.164, 0.347
    * - adc_capture, adc_atten out
-     - 0.083, 0.345
-     - 1.258, 0.100
+     - 0.588, 0.448
+     - 1.394, 0.133
 
 An ADC clock that is late by some amount takes it from the input setup and
 the output hold slack, and an early one from the input hold and the output
-setup slack. The ADC's clock must therefore arrive within 0.08 ns
-before and 0.10 ns after the latency above, at each corner.
+setup slack. The ADC's clock must therefore arrive within 0.35 ns
+before and 0.07 ns after the latency above, at each corner.
 
 Supply straps and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,8 +341,8 @@ The chip's supply reaches the block through flat TopMetal2 straps at a pitch
 of 75.6 um, VSS first at 13.6 um above the die's lower edge and VDD half a
 pitch above it, joined to every TopMetal1 strap that they cross. The static
 IR drop limit of 2% per rail is shared between the levels, because their
-drops add. The block's own drop, fed at those crossings, is 0.089% of the
-supply on VDD (run 017). The block keeps a share of 0.25%, which leaves room
+drops add. The block's own drop, fed at those crossings, is 0.112% of the
+supply on VDD (run 024). The block keeps a share of 0.25%, which leaves room
 for spare cells and later changes, and the chip's grid from its pads down to
 the crossings must stay within the remaining 1.75% on each rail.
 
@@ -363,7 +363,7 @@ setup and 0 for hold. The chip's route from the east pins to the taps,
 together with the taps' setup time, must fit in those 10 ns as a difference
 between data and clock. For hold, tap_clk may reach the taps later than
 tap_word by at most the hold slack at the pins less the taps' hold time
-(0.49 ns at the slow corner, 0.16 ns at the fast corner, run 022).
+(0.50 ns at the slow corner, 0.16 ns at the fast corner, run 024).
 
 Spare cells
 -----------

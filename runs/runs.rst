@@ -221,6 +221,6 @@ Overflow is the number of global-route gcell edges over capacity.
      - +0.039 (sign-off +0.149)
      - 0
      - +0.134 fast (sign-off +0.136, all modes)
-     - 1,358 edges over adjusted capacity
+     - 1,392 edges over adjusted capacity
      - 0
      - 1,919,212 placed
