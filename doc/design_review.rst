@@ -218,7 +218,7 @@ Review of the signed-off layout
 Run 017 passed sign-off. A later reading of its constraints, flow scripts,
 run records and layout picture, without a flow run, found the cases below.
 They are the reasons for the RTL changes after the freeze. Figures are from
-run 022, the release run, against run 017.
+run 024, the release run, against run 017.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +241,7 @@ run 022, the release run, against run 017.
        structure.
      - query on the final database, path-group report (latency and
        arrival difference at both corners)
-     - no cell between a divider and its mux; runs 018 to 022
+     - no cell between a divider and its mux; runs 018 to 024
    * - 22
      - Sign-off counted 8,584 excepted endpoints from 17 exceptions, some
        wider than their reasons (the pclk and clk_core pair, the resets).
@@ -254,7 +254,7 @@ run 022, the release run, against run 017.
        with its reason.
      - ``make -f tests/timing/timing.mk exceptions``, sign-off exceptions
        and record
-     - 8,572 excepted endpoints, equal to sign-off's count
+     - 8,570 excepted endpoints on run 024, by the script and by sign-off
    * - 23
      - Three array reads could index past their end, 22 register bits were
        never read and div4_last was unused, so equivalence treated unknown
@@ -298,7 +298,7 @@ run 022, the release run, against run 017.
      - 640 spare cells in 64 groups by unit, inputs tied, outputs open, out
        of the scan chains and clock trees.
      - floorplan check, equivalence, LVS
-     - pass on run 022
+     - pass on run 024
    * - 28
      - CI took about 38 minutes against an aim of 30.
      - low

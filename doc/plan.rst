@@ -867,7 +867,7 @@ and sign-off both read. An exception starts or ends at the registers or pins
 that its reason is about, so that any other path between the same clocks
 stays timed and fails if it is new. Those that still cover whole groups of
 ports give the reason in the table. The tables list every exception with
-the number of endpoints that it covers on the final netlist (run 017),
+the number of endpoints that it covers on the final netlist (run 024),
 counted over setup and hold paths by
 ``make -f tests/timing/timing.mk exceptions``. The generated clocks clk_div2
 and clk_div4 are defined on the scan mux outputs, because the clock tree
@@ -956,9 +956,9 @@ builder stops at a clock on a divider flop's own output.
      - none
      - Every scan flop takes its scan input.
    * - maximum delay 40 ns from rst_n and presetn
-     - 3,148
+     - 3,147
      - The scan bypass connects both pins to the clear pin of every flop that
-       has one (3,144) and to four data pins behind the reset trees, so the
+       has one and to a few data pins behind the reset trees, so the
        bound covers them all. It is one scan_clk period
        ahead of the next shift edge. Timed as tester inputs instead, the
        pins make every flop a port register. On run 018 the pclk registers,
@@ -967,13 +967,13 @@ builder stops at a clock on a divider flop's own output.
        limit of 1.2 ns, and the divider flops, clocked at the root, lay 2 ns
        from it.
    * - no hold check from rst_n and presetn
-     - 3,148
+     - 3,147
      - The pins have no clock in this mode, so there is no edge to check
        removal against. A release close to a scan_clk edge is therefore not
        covered by timing.
 
 The functional mode's exceptions cover 2,276 endpoints in all (1,146
-distinct) and shift mode's 6,296 (3,148 distinct). Their sum of 8,572 is the
+distinct) and shift mode's 6,294 (3,147 distinct). Their sum of 8,570 is the
 excepted endpoint count that sign-off records for the same layout.
 
 
@@ -988,7 +988,7 @@ Size and timing budgets
      - Figure
      - Limit
    * - cells as placed
-     - 127,424 placed at LANES = 8 (run 017)
+     - 125,619 placed at LANES = 8, 640 of them spares (run 024)
      - 8 to 20 lanes
    * - capture SRAM read
      - 5.26 ns clock-to-output
@@ -1006,10 +1006,10 @@ Size and timing budgets
      - register to register
      - 6.25 ns, 0.6 ns arrival difference at both corners
    * - insertion delay
-     - 2.688 ns, clk_core at the slow corner (run 017)
+     - 2.824 ns, clk_div2 at the slow corner, at a history macro pin (run 024)
      - 3.0 ns
    * - skew within a domain
-     - 0.337 ns, clk_core at the slow corner, SRAM clock pins included (run 017)
+     - 0.332 ns, clk_div2 at the slow corner, SRAM clock pins included (run 024)
      - 0.6 ns
    * - pass
      - 2,816 cycles plus 12 of fill at 8 lanes
