@@ -304,4 +304,4 @@ run 024, the release run, against run 017.
      - low
      - Independent steps run side by side at pinned thread counts.
      - ``make ci``
-     - see run 022
+     - 12 of 12 steps pass in 921 s on a clean clone of 75f1969

@@ -125,6 +125,31 @@ u_history.pending_read), 0.332 ns apart. Coverage fell by two lines
 where presetn aborts a command in its load state, a one-cycle window that
 the reset sweep no longer reaches.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 75f1969 (the release layout's
+scripts, with the release documents still to come) with an empty HOME
+passed every step in 921 s, against about 38 minutes when the steps ran in
+a row. Each step's marker gives the time at which it ended::
+
+    == ci-model passed 13 s after start
+    == ci-signoff-rtl passed 654 s after start
+    == ci-bench passed 130 s after start
+    == ci-four-state passed 1 s after start
+    == ci-flow passed 376 s after start
+    == ci-floorplan passed 92 s after start
+    == ci-views passed 372 s after start
+    == ci-early passed 270 s after start
+    == ci-layout passed 920 s after start
+    == ci-equiv passed 469 s after start
+    == ci-scan passed 370 s after start
+    == ci-path-groups passed 486 s after start
+    12 passed, 0 failed
+
+The sign-off layout and timing checks after the GDS (544 s) are now the
+longest path, and the RTL checks with the mutants end before them.
+
 Not checked
 -----------
 
