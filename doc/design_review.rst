@@ -291,7 +291,7 @@ run 024, the release run, against run 017.
      - low
      - A configuration of its own runs them.
      - ``signoff/lct_tuner_drc_extra.toml``
-     - see run 022
+     - 862 rules, no marker, 3,355 s on run 024's GDS
    * - 27
      - A production block has no spare cells for a metal-only change.
      - medium

@@ -153,8 +153,10 @@ longest path, and the RTL checks with the mutants end before them.
 Not checked
 -----------
 
-A release of over 10,000 cells leaves the kit's extra DRC rules out, and
-density is not checked. The SRAM macros are black boxes to DRC and LVS.
+A release of over 10,000 cells leaves the kit's extra DRC rules out. They
+ran on their own on this run's GDS (``signoff/lct_tuner_drc_extra.toml``,
+``--only drc -j 3``): 862 rules against the release run's 590, no marker, in
+3,355 s and 6.5 GB. Density is not checked. The SRAM macros are black boxes to DRC and LVS.
 Sign-off's rtl check rests 811 of 42,654 compare points on 20,000 random
 cycles (the capture unit's squaring multipliers), and its power leaves
 glitch power out, because the activity comes from a run without cell
