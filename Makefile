@@ -223,4 +223,6 @@ clean:
 
 -include ci.mk
 
+-include eco/eco.mk
+
 -include tools/equiv.mk

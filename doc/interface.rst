@@ -431,12 +431,12 @@ Registers are 32 bits wide at byte addresses. Bits that are not listed read
      - IRQ_STATUS
      - RW1C
      - 0
-     - [0] STOPPED, [1] ITERATION
+     - [0] STOPPED, [1] ITERATION, [2] REJECTED
    * - 0x010
      - IRQ_ENABLE
      - RW
      - 0
-     - [1:0], one bit for each IRQ_STATUS bit
+     - [2:0], one bit for each IRQ_STATUS bit
    * - 0x014
      - ITERATION
      - RO
@@ -640,8 +640,24 @@ clearing write and a new event for the same bit fall in the same pclk cycle,
 the event wins and the bit stays set. irq is the OR of IRQ_STATUS and
 IRQ_ENABLE, from a flop, one pclk cycle behind either register. STOPPED is set
 when the loop goes idle after having run, ITERATION when the iteration count
-rises. Neither reset sets a bit, and the first status report after a reset
-only loads the status registers.
+rises. REJECTED is set when the loop rejects a step by either row of the
+acceptance table that ends in "Step rejected" (a clipped retune, or
+E > E_acc at the same attenuator step; see Accepting and rejecting a step),
+whether or not the rejection then stops the loop because the retry count
+exceeds RETRY_LIMIT. A block that a STOP ends is not used (see Requests that
+meet) and sets no REJECTED. Neither reset sets a bit, and the first status
+report after a reset only loads the status registers.
+
+ITERATION and REJECTED reach the APB side through the status report. The
+core keeps two event markers, one that changes with each iteration and one
+that changes with each rejected step, and copies both into each report with
+the other status fields. The bank sets the bit when a report's marker differs
+from the one in the report before it. No further crossing is needed. Two
+rejected steps are at least one settle and one capture of a 512-word block
+apart, and two iterations at least one capture, pass and solve, which is
+longer than the report's round trip (a few pclk cycles, see Registers), so
+every event reaches the bank. A rejection and an iteration can come with the
+same report, and then both bits are set.
 
 
 Requests that meet
@@ -681,6 +697,13 @@ until it completes, so no other access can meet it on the APB side.
      - the event wins
    * - IRQ_STATUS clear of one bit and an event on the other
      - both take effect
+   * - rejected step that also stops the loop (retry count over
+       RETRY_LIMIT)
+     - REJECTED and STOPPED are both set, from the same or consecutive
+       reports
+   * - STOP reaching the loop while a baseline is being judged
+     - the block is not used: no REJECTED, and STOPPED when the loop goes
+       idle
    * - status report and a read of the same register
      - the read returns the old or the new value, whole. The order is free.
    * - access while rst_n alone is asserted
