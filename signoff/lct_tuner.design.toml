@@ -1,18 +1,4 @@
-design = "design.json"
 patience = 3
-
-[files]
-synth = "build/lct_tuner/synth.v"
-def = "build/lct_tuner/final.def"
-gds = "build/lct_tuner/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
