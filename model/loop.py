@@ -20,6 +20,10 @@ STOP_RETRIES = 2
 STOP_CLIP = 4
 STOP_PIVOT = 8
 
+IRQ_STOPPED = 1
+IRQ_ITERATION = 2
+IRQ_REJECTED = 4
+
 
 @dataclass
 class Config:
@@ -48,6 +52,7 @@ class Solution:
 class Event:
     kind: str
     detail: dict
+    irq: int = 0
 
 
 class StopCommand(Exception):
@@ -118,11 +123,20 @@ class Tuner:
         self.blocks = 0
         self.stop_after_blocks = None
 
-    def event(self, kind, **detail):
-        self.events.append(Event(kind, detail))
+    def event(self, kind, irq=0, **detail):
+        self.events.append(Event(kind, detail, irq))
 
     def kinds(self):
         return [event.kind for event in self.events]
+
+    def interrupts(self):
+        return [(event.kind, event.irq) for event in self.events if event.irq]
+
+    def irq_status(self):
+        status = 0
+        for event in self.events:
+            status |= event.irq
+        return status
 
     def move(self, target):
         for word in slew_moves(self.tap_word, target, self.config.slew):
@@ -200,7 +214,7 @@ class Tuner:
 
     def finish(self, reason):
         self.stop_reason = reason
-        self.event("stop", reason=reason)
+        self.event("stop", IRQ_STOPPED, reason=reason)
         return self
 
     def run(self, single=False, load_taps=True, stop_after_blocks=None, block_limit=20000):
@@ -236,7 +250,7 @@ class Tuner:
                 # rejection returns to the accepted taps and solves its record again
                 worse = self.accepted_valid and self.atten == self.accepted_atten and baseline.energy > self.accepted_energy
                 if baseline.clip or worse:
-                    self.event("reject", clip=baseline.clip, energy=baseline.energy)
+                    self.event("reject", IRQ_REJECTED, clip=baseline.clip, energy=baseline.energy)
                     target = self.accepted.copy()
                     self.lam = raise_lambda(self.lam, config)
                     self.retries += 1
@@ -272,7 +286,7 @@ class Tuner:
 
                 target = saturate(self.accepted + np.asarray(solution.step, dtype=np.int64), TAP_LIMIT)
                 self.iteration += 1
-                self.event("retune", iteration=self.iteration, taps=target.tolist())
+                self.event("retune", IRQ_ITERATION, iteration=self.iteration, taps=target.tolist())
                 if single or (config.iteration_limit and self.iteration >= config.iteration_limit):
                     self.settle(target)
                     return self.finish(STOP_LIMIT)
