@@ -488,3 +488,80 @@ def test_single_iteration():
     assert (tuner.iteration, tuner.records, tuner.blocks) == (1, 1, 9)
     assert tuner.tap_word.tolist() == tuner.events[-3].detail["taps"]
     assert tuner.kinds()[-2:] == ["settle", "stop"]
+
+
+# interrupts
+
+def raised(tuner, bit):
+    return [event for event in tuner.events if event.irq & bit]
+
+
+def judged_baseline(tuner, event):
+    index = tuner.events.index(event)
+    baseline = tuner.events[index - 1]
+    assert baseline.kind == "capture" and baseline.detail["block"] == 0
+    return baseline.detail
+
+
+def test_rejected_on_clipped_retune():
+    case, plant, tuner = closed_loop("loop_clip_retune_recover")
+    rejected = raised(tuner, loop.IRQ_REJECTED)
+
+    assert [event.kind for event in rejected] == ["reject"]
+    assert rejected[0].irq == loop.IRQ_REJECTED
+    assert judged_baseline(tuner, rejected[0])["clip"]
+    assert tuner.kinds()[:tuner.events.index(rejected[0])].count("retune") == 1
+    assert tuner.stop_reason == loop.STOP_LIMIT
+    assert tuner.irq_status() == loop.IRQ_STOPPED | loop.IRQ_ITERATION | loop.IRQ_REJECTED
+
+
+def test_rejected_on_higher_energy():
+    case, plant, tuner = closed_loop("loop_lambda_max")
+    rejected = raised(tuner, loop.IRQ_REJECTED)
+    first = details(tuner, "accept")[0]
+
+    assert len(rejected) == len(details(tuner, "reject")) == tuner.config.retry_limit + 1
+    assert all(event.kind == "reject" for event in rejected)
+    for event in rejected:
+        baseline = judged_baseline(tuner, event)
+        assert not baseline["clip"]
+        assert baseline["atten"] == first["atten"]
+        assert baseline["energy"] > first["energy"]
+
+
+@pytest.mark.parametrize("name", ["loop_clip_retune", "loop_lambda_max"])
+def test_rejected_with_retry_stop(name):
+    case, plant, tuner = closed_loop(name)
+    interrupts = tuner.interrupts()
+
+    assert tuner.stop_reason == loop.STOP_RETRIES
+    assert interrupts[-2:] == [("reject", loop.IRQ_REJECTED), ("stop", loop.IRQ_STOPPED)]
+    assert tuner.kinds()[-3:] == ["reject", "settle", "stop"]
+    assert interrupts.count(("reject", loop.IRQ_REJECTED)) == tuner.config.retry_limit + 1
+    assert len(raised(tuner, loop.IRQ_REJECTED)) == len(details(tuner, "reject"))
+
+
+@pytest.mark.parametrize("name", ["loop_converge", "loop_clip_start", "loop_clip_saturate"])
+def test_no_rejected_without_rejection(name):
+    case, plant, tuner = closed_loop(name)
+
+    # abandoned clips are no rejection
+    assert "reject" not in tuner.kinds()
+    assert raised(tuner, loop.IRQ_REJECTED) == []
+    assert len(raised(tuner, loop.IRQ_ITERATION)) == tuner.iteration
+    assert raised(tuner, loop.IRQ_STOPPED) == [tuner.events[-1]]
+    assert tuner.irq_status() == loop.IRQ_STOPPED | (loop.IRQ_ITERATION if tuner.iteration else 0)
+
+
+def test_no_rejected_for_a_stopped_baseline():
+    case = load_case("loop_lambda_max")
+    full = loop.Tuner(DelayPlant(case["plant"]), loop.Config(**case["config"])).run()
+    first = full.kinds().index("reject")
+    blocks = full.kinds()[:first].count("capture")
+
+    # stop during that baseline
+    stopped = loop.Tuner(DelayPlant(case["plant"]), loop.Config(**case["config"])).run(stop_after_blocks=blocks)
+    assert raised(stopped, loop.IRQ_REJECTED) == []
+    assert stopped.stop_reason == loop.STOP_COMMAND
+    assert stopped.kinds()[-2:] == ["capture", "stop"]
+    assert stopped.irq_status() == loop.IRQ_STOPPED | loop.IRQ_ITERATION
