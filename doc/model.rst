@@ -13,7 +13,7 @@ The reference model describes the tuner's data path and loop in Python, bit for 
    * - ``model/correlation.py``
      - Jacobian columns, the 44 entries, the lane schedule and its checks
    * - ``model/loop.py``
-     - slew and settling, dither, accept and reject, damping, rollback, clipping, stop reasons, history slots
+     - slew and settling, dither, accept and reject, damping, rollback, clipping, stop reasons, history slots, interrupt events
    * - ``model/solver.py``
      - scaling, damping, Cholesky factor and substitution, history rows
    * - ``model/plant.py``
@@ -29,6 +29,20 @@ The tests need Python 3.11 with numpy and pytest. They are run from the reposito
     python3 -m pytest tests/test_model.py
 
 A plant is any function that takes the tap words (an 8 x 2 array of I and Q) and the attenuator step and returns the next block, either as 512 ADC words or as a ``Capture``. ``loop.Tuner(plant, loop.Config(...)).run()`` runs the loop to its stop and keeps an event list (settle, capture, atten, accept, reject, solve, retune, stop) and every tap word latched with tap_load.
+
+An event that sets a bit in IRQ_STATUS carries that bit in its ``irq`` field, and ``Tuner.irq_status()`` returns their OR, which is what IRQ_STATUS reads after a run with no clearing write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - IRQ_STATUS bit
+   * - stop
+     - 0, STOPPED
+   * - retune
+     - 1, ITERATION
+   * - reject
+     - 2, REJECTED
 
 Number formats
 --------------
@@ -140,6 +154,8 @@ Clipping is handled in two ways. A clipped baseline right after a retune is a re
      - the accepted taps
 
 A STOP command ends the loop after the block in progress, with the taps held. The retry limit counts clipped retunes as well as energy rejections.
+
+Every rejected step sets REJECTED, a clipped retune as well as a higher energy, and so does the rejection that stops the loop on the retry limit. The number of REJECTED events therefore equals the number of reject events. An abandoned iteration sets none, and neither does a baseline that a STOP ends, because the loop stops before the block is judged.
 
 Test cases
 ----------
