@@ -305,3 +305,62 @@ run 024, the release run, against run 017.
      - Independent steps run side by side at pinned thread counts.
      - ``make ci``
      - 12 of 12 steps pass in 921 s on a clean clone of 75f1969
+
+
+Review of the release layout
+----------------------------
+
+A reading of the release run's stage logs, reports and databases (run 025),
+without a new layout, found the cases below. Both fixes change the flow, and
+therefore the base that the release rebuilds, so they wait for the next full
+build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 29
+     - Hold repair at the clock tree stage put three sg13g2_dlygate4sd2_1
+       and a buffer on each ADC input, 0.40 ns at the fast corner where the
+       functional check needed 0.14 ns. The chains cost 1.14 ns of setup at
+       the slow corner and leave the ADC inputs the block's worst setup
+       path (+0.149 ns). They were sized for the shift-mode hold check on
+       the same paths, whose tester budget the flow counts from a register
+       picked while it reads the constraints, before the stage's wires are
+       loaded. With the wires that register (u_seq.tap_word[10]) lies
+       0.18 ns before scan_clk's mean at the fast corner, and sign-off's
+       reference does not.
+     - medium
+     - The clock tree, global route and ECO stages read the constraints of
+       both modes again once their wires are loaded, before they repair. A
+       trial of the tree stage put one sg13g2_dlygate4sd3_1 and one buffer
+       on each input (43 cells against 98) and left the ADC inputs +0.409 ns
+       of setup after the stage against +0.018 ns.
+     - run 025; sign-off setup and hold on the ADC inputs in both modes and
+       the ADC clock window of the integration notes on the next build
+     - open for the next full build
+   * - 30
+     - Hold repair at the clock tree stage starts from -0.913 ns at
+       u_regs.u_status_ack_sync.stage, whose functional paths are excluded
+       from hold. It is the shift-mode check at the slow corner from
+       u_regs.u_apb.status_ack to the synchronizer's D pin, which sign-off
+       also times (+0.314 ns fast, +0.803 ns slow on run 024), so no path
+       that sign-off leaves untimed is repaired. In shift the pclk tree
+       reaches its registers about 1.2 ns (slow) before the synchronous
+       trees, and 1,135 of the 3,776 hold cells, three sg13g2_dlygate4sd3_1
+       at this synchronizer among them, stand in front of the 559 endpoints
+       that shift mode alone put under the margin, most of them in
+       u_regs.u_core.
+     - low
+     - Trim the pclk root in the tree stage to the synchronous trees' mean,
+       so that scan_clk reaches every domain together in shift and capture.
+       The APB budgets count from pclk's own mean and move with it. Until
+       then the cells stay, because sign-off times the checks.
+     - run 025; hold cell count and sign-off shift hold on the next build
+     - open for the next full build

@@ -28,10 +28,13 @@ Worst paths
 -----------
 
 Setup at the slow corner, functional mode. All five are ADC inputs to the
-sample registers in the capture strip. They are limited by the port budget:
-4.1 ns of the 6.25 ns period is outside the block, and the 1.2 ns of delay
-cells that hold repair put on each input for the fast corner, where the
-input's minimum delay is 0 against about 1 ns of clock latency::
+sample registers in the capture strip. They are limited by the port budget,
+since 4.1 ns of the 6.25 ns period is outside the block, and by the 1.2 ns of
+delay cells that hold repair put on each input. The functional hold check at
+the fast corner needs about a third of that delay. The chains were sized at
+the clock tree stage for the shift-mode hold check on the same paths, whose
+tester budget the flow counted from a reference register picked before the
+stage's wires were loaded (run 025)::
 
     0.149 adc_data[8]  -> u_capture.sample[8]
     0.151 adc_data[13] -> u_capture.sample[13]

@@ -224,3 +224,12 @@ Overflow is the number of global-route gcell edges over capacity.
      - 1,392 edges over adjusted capacity
      - 0
      - 1,919,212 placed
+   * - 025
+     - f83da73 (placement of run 024), trial tree script uncommitted
+     - clock tree, constraints read again on the placement wires before repair
+     - +0.001
+     - 0
+     - +0.100 fast
+     - not routed
+     - not routed
+     - 1,891,618 placed
