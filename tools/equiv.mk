@@ -10,7 +10,7 @@ EQUIV_SOURCE = $(if $(filter $(RESULTS_DIR)/final.v,$(EQUIV_NETLIST)),$(FINAL),$
 
 # The checker refuses a path through a symbolic link and inputs in its own folder, so it runs
 # in the resolved build folder with every input one level down.
-EQUIV_DIR := $(shell realpath -m build/equiv)
+EQUIV_DIR := $(shell realpath -m $(or $(EQUIV_FOLDER),build/equiv))
 
 comma := ,
 space := $(subst x,,x x)
