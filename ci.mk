@@ -1,10 +1,10 @@
 # continuous integration: every step runs, and the summary line counts them
 
 SIGNOFF       ?= signoff
-SIGNOFF_CFG    = signoff/lct_tuner.toml
-LAYOUT_CHECKS  = rebuilt,structure,crossings,placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics
-CI_STEPS       = ci-model ci-signoff-rtl ci-bench ci-four-state ci-flow ci-floorplan ci-views ci-early ci-layout \
-                 ci-equiv ci-scan ci-path-groups
+SIGNOFF_CFG    = signoff/lct_tuner_1v1.toml
+LAYOUT_CHECKS  = rebuilt,frozen,structure,crossings,placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics
+CI_STEPS       = ci-model ci-signoff-rtl ci-bench ci-unit ci-four-state ci-flow ci-floorplan ci-views ci-early ci-eco \
+                 ci-layout ci-equiv ci-scan ci-path-groups
 CI_DIR         = build/ci
 
 .PHONY: ci ci-steps $(CI_STEPS)
@@ -34,18 +34,23 @@ ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_solver.py
 	$(ci_pass)
 
-ci-signoff-rtl:
+# release 1.1: the RTL and testbench are the 1.0 files with the patches of eco/1v1 applied
+ci-signoff-rtl: eco-src
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff_rtl -j 3
 	$(ci_pass)
 
 # the testbench with the clock checks at the memory and clock gate cells, which sign-off's own
 # runs leave out because they reach inside the design
-ci-bench:
-	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_THREADS=2
+ci-bench: eco-src
+	$(MAKE) --no-print-directory -f $(ECO_SRC)/tb/bench.mk bench BENCH_THREADS=2 BENCH_ROOT=$(ECO_SRC)
 	$(ci_pass)
 
-ci-four-state:
-	$(MAKE) --no-print-directory -f tests/four_state/four_state.mk four-state
+ci-unit: eco-src
+	$(MAKE) --no-print-directory -f tests/unit/unit.mk unit UNIT_ROOT=$(ECO_SRC)
+	$(ci_pass)
+
+ci-four-state: eco-src
+	$(MAKE) --no-print-directory -f tests/four_state/four_state.mk four-state FOUR_STATE_RTL=$(ECO_SRC)/rtl
 	$(ci_pass)
 
 # the layout through GDS, at full size, with its views
@@ -61,30 +66,38 @@ ci-views: $(VIEWS)
 	$(ci_pass)
 
 ci-early: $(PLACED)
-	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(RESULTS_DIR)/5_place.def --out build/signoff_early -j 2
+	$(SIGNOFF) run signoff/lct_tuner.toml --early $(RESULTS_DIR)/5_place.def --out build/signoff_early -j 2
+	$(ci_pass)
+
+# the 1.1 layout on the routed 1.0 database, its views and its masks against 1.0
+ci-eco: eco-src
+	$(MAKE) --no-print-directory eco
 	$(ci_pass)
 
 # unconstrained ends, unmatched constraints, illegal macros, unconnected supplies, unrouted
-# nets, router violations and negative slack, each open only where signoff/pending lists it
-ci-layout: $(GDS) $(RESULTS_DIR)/power_sources.toml
+# nets, router violations, negative slack and changes outside the frozen table, each open only
+# where signoff/pending lists it
+ci-layout: ci-eco $(RESULTS_DIR)/power_sources.toml
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only $(LAYOUT_CHECKS) --out build/signoff_layout -j 6
 	$(ci_pass)
 
-ci-equiv: $(FINAL) $(SYNTH_V)
-	$(MAKE) --no-print-directory equiv
+ci-equiv: ci-eco
+	$(MAKE) --no-print-directory equiv RESULTS_DIR=$(ECO_RESULTS) VERILOG_FILES="$(ECO_VERILOG)" \
+	  -o $(ECO_RESULTS)/final.odb -o $(ECO_RESULTS)/synth.v
 	$(ci_pass)
 
-ci-scan: $(FINAL)
-	$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-shift
+ci-scan: ci-eco
+	$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-shift SCAN_NETLIST=$(ECO_RESULTS)/final.v
 	$(ci_pass)
 
-ci-path-groups: $(FINAL)
-	$(MAKE) --no-print-directory -f tests/timing/timing.mk path-groups
+ci-path-groups: ci-eco
+	$(MAKE) --no-print-directory -f tests/timing/timing.mk path-groups TIMING_DEF=$(ECO_RESULTS)/final.def \
+	  TIMING_SPEF=$(ECO_RESULTS)/final.spef TIMING_LATENCY=$(ECO_REPORTS)/final_latency.rpt
 	$(ci_pass)
 
 # the whole sign-off: every stage from a clean checkout, then the command beside the project's
 # own checks
-SIGNOFF_STEPS = ci-flow ci-views ci-equiv ci-scan ci-path-groups ci-bench ci-four-state signoff-command
+SIGNOFF_STEPS = ci-flow ci-views ci-eco ci-equiv ci-scan ci-path-groups ci-bench ci-unit ci-four-state signoff-command
 
 .PHONY: signoff signoff-steps signoff-command
 
@@ -103,6 +116,6 @@ signoff:
 
 signoff-steps: $(SIGNOFF_STEPS)
 
-signoff-command: ci-flow
+signoff-command: ci-eco
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j 8 $(SIGNOFF_FLAGS)
 	$(ci_pass)

@@ -644,9 +644,11 @@ rises. REJECTED is set when the loop rejects a step by either row of the
 acceptance table that ends in "Step rejected" (a clipped retune, or
 E > E_acc at the same attenuator step; see Accepting and rejecting a step),
 whether or not the rejection then stops the loop because the retry count
-exceeds RETRY_LIMIT. A block that a STOP ends is not used (see Requests that
-meet) and sets no REJECTED. Neither reset sets a bit, and the first status
-report after a reset only loads the status registers.
+exceeds RETRY_LIMIT. A STOP that reaches the loop while a baseline is being
+judged does not cancel the judgement, so a rejection of that baseline raises
+λ, counts a retry and sets REJECTED before the loop goes idle. Neither reset
+sets a bit, and the first status report after a reset only loads the status
+registers.
 
 ITERATION and REJECTED reach the APB side through the status report. The
 core keeps two event markers, one that changes with each iteration and one
@@ -690,7 +692,8 @@ until it completes, so no other access can meet it on the APB side.
      - accepted, no effect, no interrupt
    * - STOP during a capture
      - the capture is completed, with any restarts, and the loop then goes
-       idle. The block is not used.
+       idle. A baseline is still judged (see Interrupt), and no other block
+       is used.
    * - DIAG_DATA read during a capture, pass or solve
      - refused, the memories and the loop are not disturbed
    * - IRQ_STATUS clear in the same cycle as a new event on that bit
@@ -702,8 +705,9 @@ until it completes, so no other access can meet it on the APB side.
      - REJECTED and STOPPED are both set, from the same or consecutive
        reports
    * - STOP reaching the loop while a baseline is being judged
-     - the block is not used: no REJECTED, and STOPPED when the loop goes
-       idle
+     - the baseline is still judged. A rejection raises λ and sets
+       REJECTED, no step is solved again, and STOPPED is set when the loop
+       goes idle
    * - status report and a read of the same register
      - the read returns the old or the new value, whole. The order is free.
    * - access while rst_n alone is asserted

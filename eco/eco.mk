@@ -81,11 +81,18 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/klayout.lyt
 eco-gds: $(ECO_RESULTS)/final.gds
 
 # hand-off views of 1.1, by the same rules as 1.0's
-eco-views: $(ECO_RESULTS)/final.gds
-	$(MAKE) --no-print-directory RESULTS_DIR=$(ECO_RESULTS) -o $(ECO_RESULTS)/final.odb -o $(ECO_RESULTS)/final.gds views
+eco-views: $(ECO_RESULTS)/views/written
 
-# masks that the ECO changed, against the rebuilt 1.0 layout
-ECO_MASKS = Metal1 Via1 Metal2 Via2 Metal3
+$(ECO_RESULTS)/views/written: $(ECO_RESULTS)/final.gds
+	rm -rf $(ECO_RESULTS)/views
+	$(MAKE) --no-print-directory RESULTS_DIR=$(ECO_RESULTS) -o $(ECO_RESULTS)/final.odb -o $(ECO_RESULTS)/final.gds views
+	touch $@
+
+# Masks that the ECO may change, against the rebuilt 1.0 layout. The patch's own nets stay on
+# Metal1 to Metal3, but the router completes the nets of 1.0 that gain a pin on their own layers
+# and moves some neighbours, so Via3 to Metal5 change too. The grid on TopVia1 and TopMetal1 and
+# every base layer must stay.
+ECO_MASKS = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 
 $(ECO_REPORTS)/layers.rpt: $(GDS) $(ECO_RESULTS)/final.gds eco/compare_layers.py
 	$(PYTHON) eco/compare_layers.py $(GDS) $(ECO_RESULTS)/final.gds --allowed $(ECO_MASKS) --threads $(THREADS) > $@.tmp

@@ -173,23 +173,19 @@
      end else begin
        if (busy && apb_reset_core) begin
          apb_stop <= 1'b1;
-@@ -370,6 +372,9 @@
+@@ -370,6 +372,7 @@
                base <= accepted_taps;
                lambda_now <= lambda_raised;
                retries <= retries_next;
-+              if (!stop_request) begin
-+                reject_event <= ~reject_event;
-+              end
++              reject_event <= ~reject_event;
                if (retries_next > {1'b0, retry_limit_held}) begin
                  stop_reason[1] <= 1'b1;
                  state <= PARK;
-@@ -394,6 +399,9 @@
+@@ -394,6 +399,7 @@
                base <= accepted_taps;
                lambda_now <= lambda_raised;
                retries <= retries_next;
-+              if (!stop_request) begin
-+                reject_event <= ~reject_event;
-+              end
++              reject_event <= ~reject_event;
                if (retries_next > {1'b0, retry_limit_held}) begin
                  stop_reason[1] <= 1'b1;
                  state <= PARK;

@@ -6,7 +6,8 @@
 include tools/simulator.mk
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-FOUR_STATE_SOURCES := tests/four_state/four_state_tb.sv $(sort $(wildcard rtl/*.sv)) \
+FOUR_STATE_RTL ?= rtl
+FOUR_STATE_SOURCES := tests/four_state/four_state_tb.sv $(sort $(wildcard $(FOUR_STATE_RTL)/*.sv)) \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
