@@ -38,7 +38,7 @@ GDS       = $(RESULTS_DIR)/final.gds
 
 .PHONY: all synth floorplan pdn scan place cts global_route route eco final gds views image check_floorplan sources clean_layout clean
 
-all: gds views image check_floorplan $(RESULTS_DIR)/power_sources.toml
+all: gds views image check_floorplan $(RESULTS_DIR)/power_sources.toml eco
 
 synth: $(SYNTH_V)
 floorplan: $(FLOORPLAN)

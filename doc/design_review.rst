@@ -364,3 +364,43 @@ build.
        then the cells stay, because sign-off times the checks.
      - run 025; hold cell count and sign-off shift hold on the next build
      - open for the next full build
+   * - 31
+     - The RTL patch held REJECTED back when a STOP reached the loop while a
+       baseline was judged, but λ and the retry count still changed, as in
+       1.0. The testbench run stop_judgement failed on it.
+     - medium
+     - The specification says that the judgement runs to its end under a
+       STOP, and REJECTED follows it. The model still stops before the
+       judgement in that case.
+     - testbench run stop_judgement; run 026
+     - fixed in 1.1, model open
+   * - 32
+     - The ADC clock window of 1.0 was 0.35 ns early and 0.07 ns late, set by
+       the input setup at the slow corner, because the ADC inputs carried
+       three times the hold delay that the functional check needs (row 29).
+     - high
+     - Release 1.1 bypasses a run of hold cells on each ADC input and moves
+       four runs in front of the ADC outputs, all in metal. The window is
+       0.25 ns early and 0.24 ns late at both corners.
+     - port slack under the hand-off constraints, run 027
+     - fixed in 1.1; the flow's cause stays open in row 29
+   * - 33
+     - The 1.1 ECO changes nine masks, Metal1 to Metal5 and Via1 to Via4,
+       where Metal1 to Metal3 was the aim. The router completes the 1.0 nets
+       that gain a pin on their own layers and moves some neighbours.
+     - low
+     - Holding every touched net to Metal1 to Metal3 removed the upper wires
+       of the 1.0 nets instead. Splicing the patch's routes into the 1.0
+       wiring, with every other net held as fixed shapes, was not tried.
+     - ``make eco-layers``, runs 026 and 027
+     - open
+   * - 34
+     - The five registers of the REJECTED interrupt are plain spare flops
+       outside the scan chains, so scan reaches neither them nor the logic
+       behind them.
+     - low
+     - Listed in the integration notes. The next full build puts them into
+       the chains with the rest of the RTL.
+     - integration notes, Spare cells
+     - open for the next full build
+

@@ -313,8 +313,9 @@ ADC clock tree
 The ADC link budgets assume that the ADC's flops see clk_core with the
 latency of clk_core_external at both corners. The chip must balance the
 ADC's clock tree to 2.473 ns at the slow corner and 1.007 ns at the fast
-corner. The slack of the ADC link under the hand-off constraints (run 024,
-``make -f tests/timing/timing.mk port-slack``) is what a mismatch can use.
+corner. The slack of the ADC link under the hand-off constraints (release
+1.1, run 027, ``make -f tests/timing/timing.mk port-slack`` on the views of
+``build/lct_tuner_1v1``) is what a mismatch can use.
 
 .. list-table::
    :header-rows: 1
@@ -323,16 +324,19 @@ corner. The slack of the ADC link under the hand-off constraints (run 024,
      - Slow setup, hold (ns)
      - Fast setup, hold (ns)
    * - adc_data, adc_valid in
-     - 0.072, 0.909
-     - 1.164, 0.347
+     - 0.279, 0.688
+     - 1.257, 0.257
    * - adc_capture, adc_atten out
-     - 0.588, 0.448
-     - 1.394, 0.133
+     - 0.270, 0.739
+     - 1.255, 0.245
 
 An ADC clock that is late by some amount takes it from the input setup and
 the output hold slack, and an early one from the input hold and the output
-setup slack. The ADC's clock must therefore arrive within 0.35 ns
-before and 0.07 ns after the latency above, at each corner.
+setup slack. The ADC's clock must therefore arrive within 0.25 ns before and
+0.24 ns after the latency above, at each corner (0.35 ns and 0.07 ns in
+release 1.0). Release 1.1 bypasses part of the hold cells on each ADC input,
+which the hold check of 1.0 had oversized (run 025), and moves four of the
+bypassed runs in front of the ADC outputs (``eco/adc_window.py``).
 
 Supply straps and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -415,6 +419,20 @@ the tree builder. A metal-only change disconnects a spare's inputs from
 its tie cell, routes them and its output with the changed nets, and leaves
 the base layers as they are. The timing check lists the spare flops'
 clock pins as unclocked, which the path-group report accepts by name.
+
+Release 1.1 uses 41 spares of the APB and sequencer groups for the REJECTED
+interrupt: five flops, 18 sg13g2_nand2_1, 10 sg13g2_inv_1 (one of them, with
+its input left tied, drives a constant one), three sg13g2_mux2_1, two
+sg13g2_nor2_1 and two sg13g2_buf_2 as hold delay (``eco/spare_eco.tcl``,
+report ``spare_eco.rpt``). Five gates of the ADC groups drive the tied
+inputs of the bypassed ADC hold cells. The five new registers
+(u_seq.reject_event, u_regs.u_core.status_data[266],
+u_regs.u_apb.status_reject_event, u_regs.u_apb.irq_status[2] and
+u_regs.u_apb.irq_enable[2]) are plain flops and stand outside the scan
+chains. Scan therefore cannot load or observe them directly, and the faults
+of their input logic and of the REJECTED, irq and prdata[2] terms that they
+feed are tested only through the functional paths. The chains and their
+lengths are those of 1.0.
 
 What the views leave out
 ------------------------

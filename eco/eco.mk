@@ -29,12 +29,15 @@ ECO_SDC     = constraints/func_1v1.sdc
 ECO_TIMED   = /usr/bin/time -f '%e s, %M kB peak' -o $(ECO_LOGS)/$(notdir $@).time
 ECO_ENV     = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) ECO_SDC=$(ECO_SDC)
 
-.PHONY: eco eco-synth eco-gds eco-views eco-layers
+.PHONY: eco eco-synth eco-gds eco-views eco-layers eco-check-views
 
 # the 1.1 rules stand only in the 1.0 build, whose results they start from
 ifneq ($(RESULTS_DIR),$(ECO_RESULTS))
 
-eco: eco-gds eco-views eco-layers
+eco: eco-gds eco-views eco-layers eco-check-views
+
+eco-check-views: eco-views
+	$(MAKE) --no-print-directory RESULTS_DIR=$(ECO_RESULTS) -o $(ECO_RESULTS)/final.odb -o $(ECO_RESULTS)/final.gds check-views
 
 $(ECO_REPORTS) $(ECO_LOGS):
 	mkdir -p $@
@@ -99,5 +102,15 @@ $(ECO_REPORTS)/layers.rpt: $(GDS) $(ECO_RESULTS)/final.gds eco/compare_layers.py
 	mv $@.tmp $@
 
 eco-layers: $(ECO_REPORTS)/layers.rpt
+
+# the comparison must fail when no layer may differ, and on a file that can't be read
+.PHONY: eco-layers-fault
+eco-layers-fault: $(GDS) $(ECO_RESULTS)/final.gds
+	mkdir -p build/layers_fault
+	! $(PYTHON) eco/compare_layers.py $(GDS) $(ECO_RESULTS)/final.gds --threads $(THREADS) > build/layers_fault/none.log
+	grep -q "not allowed" build/layers_fault/none.log
+	head -c 100000 $(ECO_RESULTS)/final.gds > build/layers_fault/cut.gds
+	! $(PYTHON) eco/compare_layers.py $(GDS) build/layers_fault/cut.gds > build/layers_fault/cut.log
+	grep -q "can't be read" build/layers_fault/cut.log
 
 endif
