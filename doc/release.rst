@@ -1,18 +1,140 @@
-lct_tuner release 1.0
-=====================
+lct_tuner releases
+==================
 
-Release 1.0 of ``lct_tuner`` is the hardened layout of commit f83da73. Every
-figure below comes from run 024, in which ``make signoff
-SIGNOFF_FLAGS=--release`` ran on a clean clone of that commit, laid beside
-the locked limits, rebuilt every stage to GDS and the hand-off views, ran the
-project's own checks and ended in::
+Release 1.1
+-----------
 
-    SIGNOFF PASS lct_tuner: 31 passed; not applicable: frozen, levels, faults
+Release 1.1 is release 1.0 changed in metal only. It adds the REJECTED
+interrupt (IRQ_STATUS[2] and IRQ_ENABLE[2], specified in the interface
+chapter) and widens the window in which the chip's ADC clock may arrive. The
+1.0 sources and flow are unchanged, and ``make`` rebuilds the 1.0 layout from
+them. The RTL and testbench changes are the patches in ``eco/1v1``, applied
+to a copy by ``make eco-src``, and ``make eco`` builds the 1.1 layout from the
+routed 1.0 database into ``build/lct_tuner_1v1`` (``eco/eco.mk``). No cell is
+added, moved, resized or removed. The sign-off configuration is
+``signoff/lct_tuner_1v1.toml``, whose ``[frozen]`` table starts from the 1.0
+layout and keeps its ports, pins, pin order, outline, placement, base layers,
+clock tree and grid layers, with the five spare flops that join the clock
+tree listed by name. Run 027 ran ``signoff run signoff/lct_tuner_1v1.toml
+--release`` on the 1.1 layout of commit 300fb4d, beside the locked limits,
+and ended in::
 
-Later commits change only documents and run records.
+    SIGNOFF PASS lct_tuner: 32 passed; not applicable: levels, faults
+
+The record of the ECO is ``runs/026_release_1v1_eco.rst``. The clock tree
+is frozen with the layout, and the path-group report of the 1.1 layout gives
+the latencies of 1.0 (largest 2.824 ns, clk_div2, slow). The sign-off mutant
+check drew no mutant in the new logic, and its survivors are those of 1.0
+(10 and 11, caught only by the project's testbench, and 21, equivalent).
+
+Masks
+~~~~~
+
+``make eco-layers`` compares the GDS of 1.0 and 1.1 layer by layer
+(``eco/compare_layers.py``). Nine masks differ: Metal1, Via1, Metal2, Via2,
+Metal3, Via3, Metal4, Via4 and Metal5. TopVia1, TopMetal1 and every base
+layer are unchanged. The patch's own nets are held to Metal1 to Metal3, but
+the router completes the 1.0 nets that gain a pin on their own layers and
+moves some neighbours, so the aim of changing only Metal1 to Metal3 and their
+vias was missed (two ways of holding the nets were tried, see the run
+record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit or target
+     - 1.0 (run 024)
+     - 1.1 (run 027)
+   * - setup slack, worst of func and shift at all corners
+     - 0 ns or more
+     - +0.149 ns
+     - +0.290 ns
+   * - hold slack, worst of func and shift at all corners
+     - 0 ns or more
+     - +0.136 ns
+     - +0.022 ns (shift, fast, into the REJECTED snapshot flop)
+   * - ADC clock window, early side, slow / fast
+     - 0.2 ns or more
+     - 0.588 / 0.347 ns
+     - 0.270 / 0.257 ns
+   * - ADC clock window, late side, slow / fast
+     - 0.2 ns or more
+     - 0.072 / 0.133 ns
+     - 0.279 / 0.245 ns
+   * - cells added, removed, resized, moved
+     - none
+     - 
+     - 0, 0, 0, 0
+   * - spare cells used
+     - 
+     - 
+     - 46 of 640
+   * - masks changed
+     - as few as possible
+     - 
+     - 9 (Metal1 to Metal5, Via1 to Via4)
+   * - static IR drop per rail
+     - 2% at most
+     - 0.112%
+     - 0.111%
+   * - power on the sustained workload
+     - 
+     - 38.4 mW
+     - 38.4 mW
+   * - coverage, lines and branches
+     - 90% each
+     - 97.3%, 94.9%
+     - 98.0%, 95.7%
+   * - mutants caught, all and control
+     - 85% and 70%
+     - 90% and 95%
+     - 90% and 95%
+   * - timing exceptions
+     - 
+     - 18, 8,570 of 61,982 endpoints
+     - 20, 8,582 of 62,000 endpoints
+
+What changed
+~~~~~~~~~~~~
+
+- REJECTED: five registers on spare flops (two of the sequencer groups,
+  three of the APB groups), 33 spare gates of their logic, two spare buffers
+  as hold delay in shift mode and one spare inverter as a constant one. The
+  rejection reaches the APB side through the status report, as ITERATION
+  does, in a new bit of the status snapshot, so no new crossing scheme is
+  needed.
+- ADC window: on each ADC input a run of one or two hold cells is bypassed.
+  Four of the runs are moved in front of the ADC outputs as their hold delay,
+  and the others have their first input tied to a spare gate of the ADC
+  groups and their last output open.
+
+What was not checked in 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Run 027 ran the sign-off command on the working build, whose 1.0 layout is
+  the clean-clone build of commit ddad8e5, and not as ``make signoff`` on a
+  clean clone of the release commit. The project's own checks (equivalence,
+  scan shift, path groups, the testbench with its clock checks, the unit
+  testbenches, the four-state check and the view check, which passed on the
+  12 views of 1.1) were run on the same 1.1 results one by one.
+- The five new registers are outside the scan chains, so scan does not reach
+  them (integration notes, Spare cells).
+- The kit's extra DRC rules were not run on the 1.1 GDS.
+- The model stops the loop before a STOP's baseline is judged, where the RTL
+  judges it. The model's tests do not cover that case.
+
+Release 1.0
+-----------
+
+Release 1.0 of ``lct_tuner`` is the hardened layout of commit f83da73. Its
+figures come from run 024, in which ``make signoff SIGNOFF_FLAGS=--release``
+ran on a clean clone of that commit, laid beside the locked limits, and ended
+in ``SIGNOFF PASS lct_tuner: 31 passed``.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The sign-off command passed every check at the release bars, with nothing
 open in ``signoff/pending``: the lock, the RTL and testbench checks with
@@ -78,13 +200,13 @@ The exit criteria are reported in ``runs/exit_clock_latency.rst`` and
 the release record is ``runs/024_release.rst``.
 
 What was not checked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - The SRAM macros are black boxes to DRC and LVS. Their layouts are the
   kit's, merged into the GDS, and their timing comes from the kit's Liberty.
 - Sign-off's rtl check rests 811 of 42,654 compare points on random simulation
-  (the capture unit's squaring multipliers). eqcheck proves the final
-  netlist equal to the RTL in full.
+  (the capture unit's squaring multipliers). The project's equivalence check
+  (``make equiv``) proves the final netlist equal to the RTL in full.
 - A release of over 10,000 cells leaves the kit's extra DRC rules out. They
   were run once on their own on this layout (``signoff/lct_tuner_drc_extra.toml``),
   with ``signoff run signoff/lct_tuner_drc_extra.toml --only drc -j 3`` on
@@ -97,7 +219,7 @@ What was not checked
   characterized.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - Sign-off's mutant check lists two survivors that the project's testbench
   catches: a history macro clocked on the falling edge and a capture read
@@ -120,7 +242,7 @@ Known limitations
   chip takes tap_clk's latency from the integration notes.
 
 Hand-off contents
------------------
+~~~~~~~~~~~~~~~~~
 
 ``make views`` writes the views into ``build/lct_tuner/views`` from the
 committed files, and ``make check-views`` checks them. They are described in

@@ -138,3 +138,63 @@ Failures on the way
    9 of 34 layers differ: Metal1.0 Metal2.0 Via1.0 Via2.0 Metal3.0 Via3.0 Metal4.0 Via4.0 Metal5.0
 
 TopVia1, TopMetal1 and every base layer are unchanged.
+
+Release run 027
+---------------
+
+``signoff run signoff/lct_tuner_1v1.toml --release -j 8`` on the layout of
+round 4 (the inputs of commit 300fb4d) ended in
+``SIGNOFF PASS lct_tuner: 32 passed; not applicable: levels, faults`` in
+1,862 s, with frozen, equiv, rtl, bench (17 runs), coverage, mutants, drc
+(590 rules) and lvs among them. The record had been renewed on the layout of
+round 3, in a run of its own with ``--record``. The project's own checks on
+the same results passed: ``Verdict: EQUIVALENT`` for the ECO netlist against
+the 1.1 RTL, all 16 scan chains shifting, the path-group report (worst 0.155
+ns, hold at the fast corner from clk_core to clk_div4), the testbench with its
+clock checks (12 runs), the five unit testbenches, the four-state check and
+the view check of the 12 views.
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed, 555 s
+   PASS  slack        39 of 39 items passed, 454 s
+   PASS  mutants      2 of 2 items passed, 1667 s
+   SIGNOFF PASS lct_tuner: 32 passed; not applicable: levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 024 (1.0)
+     - Run 027 (1.1)
+   * - setup slack, worst (ns)
+     - +0.149 (ADC input)
+     - +0.290
+   * - hold slack, worst (ns)
+     - +0.136
+     - +0.022 (shift, fast, reject_event to status_data[266])
+   * - ADC window, early / late, worst corner (ns)
+     - 0.347 / 0.072
+     - 0.257 / 0.245
+   * - spare cells used
+     - none
+     - 46
+   * - cells added, removed, resized, moved
+     -
+     - none
+   * - masks changed
+     -
+     - 9, Metal1 to Metal5 and Via1 to Via4
+   * - power on the workload (mW)
+     - 38.41
+     - 38.38
+   * - IR drop, VDD
+     - 0.112%
+     - 0.111%
+
+The worst hold path is the shift-mode path that the two spare buffers pad.
+Its margin is small, and a change of the clk_div4 leaf or of the buffers'
+wires can take it.
+
+Not checked: the run used the working build rather than ``make signoff`` on a
+clean clone, and the kit's extra DRC rules were not run on the 1.1 GDS.

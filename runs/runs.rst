@@ -233,3 +233,21 @@ Overflow is the number of global-route gcell edges over capacity.
      - not routed
      - not routed
      - 1,891,618 placed
+   * - 026
+     - b44a73a with the frozen list of round 4, uncommitted
+     - ECO on the routed 1.0 database, four rounds, sign-off layout checks
+     - +0.299 (round 3, sign-off)
+     - 0
+     - +0.096 (round 3, sign-off)
+     - incremental
+     - 0
+     - 1,919,210 placed
+   * - 027
+     - 300fb4d
+     - release 1.1, sign-off with --release
+     - +0.290 (sign-off)
+     - 0
+     - +0.022 (sign-off, shift fast)
+     - incremental
+     - 0
+     - 1,919,210 placed
