@@ -69,8 +69,9 @@ ci-early: $(PLACED)
 	$(SIGNOFF) run signoff/lct_tuner.toml --early $(RESULTS_DIR)/5_place.def --out build/signoff_early -j 2
 	$(ci_pass)
 
-# the 1.1 layout on the routed 1.0 database, its views and its masks against 1.0
-ci-eco: eco-src
+# the 1.1 layout on the routed 1.0 database, its views and its masks against 1.0, once the
+# 1.0 flow has finished, so that two makes never build the same files
+ci-eco: eco-src ci-flow
 	$(MAKE) --no-print-directory eco
 	$(ci_pass)
 
