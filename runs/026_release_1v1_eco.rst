@@ -196,7 +196,7 @@ The worst hold path is the shift-mode path that the two spare buffers pad.
 Its margin is small, and a change of the clk_div4 leaf or of the buffers'
 wires can take it.
 
-A clean clone of commit 1f0e5c1 under ``.ci/run`` with an empty HOME passed
+A clean clone of commit 6eea7a6 under ``.ci/run`` with an empty HOME passed
 all 14 CI steps in 1,393 s, and its 1.0 and 1.1 final DEF equal those of run
 027 byte for byte (1.1 md5 48821a0d07ad75c5d45cff9874343bff), so the 1.1
 layout rebuilds from the committed files.
