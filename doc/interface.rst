@@ -637,9 +637,10 @@ Interrupt
 
 An IRQ_STATUS bit is set by its event and cleared by writing 1 to it. If a
 clearing write and a new event for the same bit fall in the same pclk cycle,
-the event wins and the bit stays set. irq is the OR of IRQ_STATUS and
-IRQ_ENABLE, from a flop, one pclk cycle behind either register. STOPPED is set
-when the loop goes idle after having run, ITERATION when the iteration count
+the event wins and the bit stays set. irq is high when any bit is set in
+both IRQ_STATUS and IRQ_ENABLE, from a flop, one pclk cycle behind either
+register. STOPPED is set when the loop goes idle after having run, ITERATION
+when the iteration count
 rises. REJECTED is set when the loop rejects a step by either row of the
 acceptance table that ends in "Step rejected" (a clipped retune, or
 E > E_acc at the same attenuator step; see Accepting and rejecting a step),
@@ -702,8 +703,8 @@ until it completes, so no other access can meet it on the APB side.
      - both take effect
    * - rejected step that also stops the loop (retry count over
        RETRY_LIMIT)
-     - REJECTED and STOPPED are both set, from the same or consecutive
-       reports
+     - REJECTED is set first, and STOPPED when the loop goes idle after the
+       taps have settled at W_acc
    * - STOP reaching the loop while a baseline is being judged
      - the baseline is still judged. A rejection raises λ and sets
        REJECTED, no step is solved again, and STOPPED is set when the loop
