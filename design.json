@@ -71,7 +71,9 @@
       "+test=retune_clip +seed=7",
       "+test=masking +seed=8",
       "+test=range_end +seed=9",
-      "+test=scan_clocks +seed=10"
+      "+test=scan_clocks +seed=10",
+      "+test=rejected +seed=11",
+      "+test=stop_judgement +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -45,6 +45,7 @@ module lct_regs #(
   input  logic [7:0] masked_now,
   input  logic [159:0] accepted_taps,
   input  logic iteration_event,
+  input  logic reject_event,
   input  logic [2:0] atten_step,
   input  logic [15:0] pass_cycles,
   output logic diag_req,
@@ -78,7 +79,7 @@ module lct_regs #(
   logic status_req_sync;
   logic status_ack_apb;
   logic status_ack_sync;
-  logic [265:0] status_data;
+  logic [266:0] status_data;
   logic diag_req_apb;
   logic diag_req_sync;
   logic [3:0] diag_memory_apb;
@@ -229,6 +230,7 @@ module lct_regs #(
     .masked_now(masked_now),
     .accepted_taps(accepted_taps),
     .iteration_event(iteration_event),
+    .reject_event(reject_event),
     .atten_step(atten_step),
     .pass_cycles(pass_cycles),
     .diag_req(diag_req),

@@ -32,7 +32,7 @@ module lct_regs_apb #(
   output logic [159:0] tap_init,
   input  logic status_req_sync,
   output logic status_ack,
-  input  logic [265:0] status_data,
+  input  logic [266:0] status_data,
   output logic diag_req,
   output logic [3:0] diag_memory,
   output logic [8:0] diag_addr,
@@ -59,9 +59,11 @@ module lct_regs_apb #(
   logic [15:0] status_pass_cycles;
   logic [159:0] status_taps;
   logic status_iteration_event;
+  logic status_reject_event;
 
   logic snap_busy;
   logic snap_iteration_event;
+  logic snap_reject_event;
   logic status_armed;
   logic status_capture;
   logic snapshot_seen;
@@ -78,10 +80,11 @@ module lct_regs_apb #(
   logic core_in_reset;
   logic busy;
   logic diag_wait;
-  logic [1:0] irq_status;
-  logic [1:0] irq_enable;
+  logic [2:0] irq_status;
+  logic [2:0] irq_enable;
   logic stopped_event;
   logic iteration_irq_event;
+  logic rejected_irq_event;
 
   logic decode;
   logic write_done;
@@ -102,6 +105,7 @@ module lct_regs_apb #(
 
   assign snap_busy = status_data[0];
   assign snap_iteration_event = status_data[265];
+  assign snap_reject_event = status_data[266];
 
   assign busy = command_busy || status_busy || draining || (!snapshot_seen && !core_reset_apb);
 
@@ -127,8 +131,8 @@ module lct_regs_apb #(
         read_only = 1'b1;
         read_value = {8'd0, status_masked, 4'd0, status_stop_reason, 1'b0, status_phase, 2'd0, core_reset_apb, busy};
       end
-      10'h003: read_value = {30'd0, irq_status};
-      10'h004: read_value = {30'd0, irq_enable};
+      10'h003: read_value = {29'd0, irq_status};
+      10'h004: read_value = {29'd0, irq_enable};
       10'h005: begin
         read_only = 1'b1;
         read_value = {7'd0, status_slot_valid, 3'd0, status_slot, status_iteration};
@@ -410,6 +414,7 @@ module lct_regs_apb #(
       status_pass_cycles <= '0;
       status_taps <= '0;
       status_iteration_event <= 1'b0;
+      status_reject_event <= 1'b0;
     end else if (core_reset_apb) begin
       snapshot_seen <= 1'b0;
       status_busy <= 1'b0;
@@ -425,9 +430,10 @@ module lct_regs_apb #(
       status_pass_cycles <= '0;
       status_taps <= '0;
       status_iteration_event <= 1'b0;
+      status_reject_event <= 1'b0;
     end else if (status_capture) begin
       snapshot_seen <= 1'b1;
-      {status_iteration_event, status_taps, status_pass_cycles, status_atten, status_lambda, status_energy,
+      {status_reject_event, status_iteration_event, status_taps, status_pass_cycles, status_atten, status_lambda, status_energy,
        status_slot_valid, status_slot, status_iteration, status_masked, status_stop_reason, status_phase,
        status_busy} <= status_data;
     end
@@ -438,6 +444,7 @@ module lct_regs_apb #(
                          && (status_busy || (command_busy && fresh_count == 2'd1 && !command_req
                                              && !queue_valid));
   assign iteration_irq_event = status_capture && snapshot_seen && snap_iteration_event != status_iteration_event;
+  assign rejected_irq_event = status_capture && snapshot_seen && snap_reject_event != status_reject_event;
 
   always_ff @(posedge apb_clk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
@@ -446,12 +453,12 @@ module lct_regs_apb #(
       irq <= 1'b0;
     end else begin
       if (write_done && word == 10'h003) begin
-        irq_status <= (irq_status & ~pwdata[1:0]) | {iteration_irq_event, stopped_event};
+        irq_status <= (irq_status & ~pwdata[2:0]) | {rejected_irq_event, iteration_irq_event, stopped_event};
       end else begin
-        irq_status <= irq_status | {iteration_irq_event, stopped_event};
+        irq_status <= irq_status | {rejected_irq_event, iteration_irq_event, stopped_event};
       end
       if (write_done && word == 10'h004) begin
-        irq_enable <= pwdata[1:0];
+        irq_enable <= pwdata[2:0];
       end
       irq <= |(irq_status & irq_enable);
     end

@@ -21,7 +21,7 @@ module lct_regs_core (
   input  logic [159:0] tap_init_apb,
   output logic status_req_core,
   input  logic status_ack_sync,
-  output logic [265:0] status_data,
+  output logic [266:0] status_data,
   input  logic diag_req_sync,
   input  logic [3:0] diag_memory_apb,
   input  logic [8:0] diag_addr_apb,
@@ -55,6 +55,7 @@ module lct_regs_core (
   input  logic [7:0] masked_now,
   input  logic [159:0] accepted_taps,
   input  logic iteration_event,
+  input  logic reject_event,
   input  logic [2:0] atten_step,
   input  logic [15:0] pass_cycles,
   output logic diag_req,
@@ -206,7 +207,7 @@ module lct_regs_core (
   // the snapshot has no reset, so it stays steady for the other side through rst_n.
   always_ff @(posedge core_clk) begin
     if (!status_req_core && !status_ack_sync && !apb_reset_core) begin
-      status_data <= {iteration_event, accepted_taps, pass_cycles, atten_step, lambda_now, energy_saturated,
+      status_data <= {reject_event, iteration_event, accepted_taps, pass_cycles, atten_step, lambda_now, energy_saturated,
                       accepted_valid, accepted_slot, iteration, masked_now, stop_reason, loop_phase, busy};
     end
   end

@@ -49,7 +49,8 @@ module lct_seq (
   output logic [3:0] stop_reason,
   output logic [7:0] masked_now,
   output logic [159:0] accepted_taps,
-  output logic iteration_event
+  output logic iteration_event,
+  output logic reject_event
 );
 
   localparam logic [1:0] CODE_START = 2'd1;
@@ -295,6 +296,7 @@ module lct_seq (
       masked_now <= '0;
       accepted_taps <= '0;
       iteration_event <= 1'b0;
+      reject_event <= 1'b0;
     end else begin
       if (busy && apb_reset_core) begin
         apb_stop <= 1'b1;
@@ -370,6 +372,7 @@ module lct_seq (
               base <= accepted_taps;
               lambda_now <= lambda_raised;
               retries <= retries_next;
+              reject_event <= ~reject_event;
               if (retries_next > {1'b0, retry_limit_held}) begin
                 stop_reason[1] <= 1'b1;
                 state <= PARK;
@@ -394,6 +397,7 @@ module lct_seq (
               base <= accepted_taps;
               lambda_now <= lambda_raised;
               retries <= retries_next;
+              reject_event <= ~reject_event;
               if (retries_next > {1'b0, retry_limit_held}) begin
                 stop_reason[1] <= 1'b1;
                 state <= PARK;

@@ -105,6 +105,7 @@ module lct_tuner #(
   logic [7:0] masked_now;
   logic [159:0] accepted_taps;
   logic iteration_event;
+  logic reject_event;
 
   logic diag_req;
   logic [3:0] diag_memory;
@@ -285,7 +286,8 @@ module lct_tuner #(
     .stop_reason(stop_reason),
     .masked_now(masked_now),
     .accepted_taps(accepted_taps),
-    .iteration_event(iteration_event)
+    .iteration_event(iteration_event),
+    .reject_event(reject_event)
   );
 
   lct_regs #(.LANES(LANES)) u_regs (
@@ -333,6 +335,7 @@ module lct_tuner #(
     .masked_now(masked_now),
     .accepted_taps(accepted_taps),
     .iteration_event(iteration_event),
+    .reject_event(reject_event),
     .atten_step(atten_step),
     .pass_cycles(pass_cycles),
     .diag_req(diag_req),

@@ -1,16 +1,19 @@
 # Testbench runs in Verilator, from the project's root: make -f tb/bench.mk bench
+# BENCH_ROOT names another source tree with rtl/ and tb/, such as build/eco_1v1/src.
 # bench-four-state repeats them in the four-state simulator of the tools include, with the kit's
 # own cell models in place of tb/kit_cells.sv.
 
 include tools/simulator.mk
 
+BENCH_ROOT ?= .
 BENCH_BUILD := build/bench
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_THREADS := 2
 CLK_CORE_NS := 6.25
 
 # tb/lct_clock_checks.sv binds into the kit's cells and is left out of sign-off's bench
-BENCH_SOURCES := tb/lct_tuner_tb.sv tb/lct_clock_checks.sv tb/kit_cells.sv $(sort $(wildcard rtl/*.sv)) \
+BENCH_SOURCES := $(addprefix $(BENCH_ROOT)/,tb/lct_tuner_tb.sv tb/lct_clock_checks.sv tb/kit_cells.sv) \
+  $(sort $(wildcard $(BENCH_ROOT)/rtl/*.sv)) \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -26,7 +29,9 @@ BENCH_RUNS := \
   test=retune_clip,seed=7 \
   test=masking,seed=8 \
   test=range_end,seed=9 \
-  test=scan_clocks,seed=10
+  test=scan_clocks,seed=10 \
+  test=rejected,seed=11 \
+  test=stop_judgement,seed=12
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vlct_tuner_tb
 
@@ -64,7 +69,7 @@ bench-four-state:
 	  log=$(BENCH_BUILD)/four_state/$$run.log; \
 	  seed=$$(echo $$run | sed 's/.*seed=\([0-9]*\).*/\1/'); \
 	  start=$$(date +%s%N); \
-	  $(call BENCH_SIM,$$seed,$$(echo $$run | sed 's/^/+/; s/,/ +/g')) $(filter-out tb/kit_cells.sv,$(BENCH_SOURCES)) > $$log 2>&1; \
+	  $(call BENCH_SIM,$$seed,$$(echo $$run | sed 's/^/+/; s/,/ +/g')) $(filter-out $(BENCH_ROOT)/tb/kit_cells.sv,$(BENCH_SOURCES)) > $$log 2>&1; \
 	  code=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  verdict=$$(grep -x 'BENCH PASS\|BENCH FAIL' $$log | tail -1); \

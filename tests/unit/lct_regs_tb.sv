@@ -56,6 +56,7 @@ module lct_regs_tb;
   logic [7:0] masked_now = '0;
   logic [159:0] accepted_taps = '0;
   logic iteration_event = 1'b0;
+  logic reject_event = 1'b0;
   logic [2:0] atten_step = '0;
   logic [15:0] pass_cycles = '0;
   logic diag_req;
@@ -80,6 +81,7 @@ module lct_regs_tb;
   logic [159:0] seen_tap_init;
   logic seen_load_taps;
   bit stop_now = 1'b0;
+  bit reject_now = 1'b0;
 
   always #3.125 clk_core = ~clk_core;
   always #10 pclk = ~pclk;
@@ -135,6 +137,7 @@ module lct_regs_tb;
     if (!rst_div4_n) begin
       command_ack <= 1'b0;
       busy <= 1'b0;
+      reject_event <= 1'b0;
       run_length = 0;
       stop_now = 1'b0;
     end else begin
@@ -163,6 +166,10 @@ module lct_regs_tb;
         if (run_length % 30 == 0) begin
           iteration_event <= ~iteration_event;
           iteration <= iteration + 16'd1;
+        end
+        if (reject_now) begin
+          reject_event <= ~reject_event;
+          reject_now = 1'b0;
         end
         if (apb_reset_core && run_length > drain_cycles) begin
           run_length = drain_cycles;
@@ -427,7 +434,7 @@ module lct_regs_tb;
     check(seen_tx_period == 16'd700 && seen_load_taps, "configuration copy with the start");
     check(seen_tap_init[20*3 +: 10] == 10'h200 + 10'd51 && seen_tap_init[20*3+10 +: 10] == 10'h155, "tap_init copy");
     read_register(12'h00C, value, 1'b0);
-    check(value[1:0] == 2'b11, $sformatf("IRQ_STATUS %b after a run", value[1:0]));
+    check(value[2:0] == 3'b011, $sformatf("IRQ_STATUS %b after a run", value[2:0]));
     repeat (3) @(posedge pclk);
     check(irq, "irq not raised");
     write_register(12'h00C, 32'd1, 1'b0);
@@ -470,6 +477,56 @@ module lct_regs_tb;
     check(value[0], "BUSY not set by the SINGLE written after a STOP");
     wait_not_busy();
     check(starts_seen == 3, $sformatf("%0d starts seen", starts_seen));
+
+    $display("%t %s", $realtime, "REJECTED");
+    // REJECTED from the rejection marker, with REJECTED alone enabled
+    write_register(12'h00C, 32'h7, 1'b0);
+    write_register(12'h010, 32'h4, 1'b0);
+    expect_register(12'h010, 32'h4);
+    write_register(12'h004, 32'h1, 1'b0);
+    for (int j = 0; j < 3; j++) begin
+      repeat (20) @(posedge pclk);
+      check(!irq, "irq before a rejection");
+      reject_now = 1'b1;
+      repeat (20) @(posedge pclk);
+      read_register(12'h00C, value, 1'b0);
+      check(value[2], $sformatf("REJECTED not set by rejection %0d", j));
+      check(irq, "irq not raised by REJECTED alone");
+      read_register(12'h008, value, 1'b0);
+      check(value[0], "BUSY clear after a rejection");
+      if (j < 2) begin
+        write_register(12'h00C, 32'h4, 1'b0);
+        repeat (2) @(posedge pclk);
+        check(!irq, "irq after REJECTED was cleared");
+      end
+    end
+    write_register(12'h004, 32'h4, 1'b0);
+    wait_not_busy();
+    read_register(12'h00C, value, 1'b0);
+    check(value[2:0] == 3'b111, $sformatf("IRQ_STATUS %b after rejections and a STOP", value[2:0]));
+    write_register(12'h010, 32'h3, 1'b0);
+    write_register(12'h00C, 32'h3, 1'b0);
+    repeat (2) @(posedge pclk);
+    check(!irq, "irq with REJECTED set and not enabled");
+    write_register(12'h00C, 32'h4, 1'b0);
+
+    // the marker now differs from its reset value, which no first report after a reset may take as an event
+    presetn = 1'b0;
+    #(RESET_MIN);
+    presetn = 1'b1;
+    write_register(12'h010, 32'h7, 1'b0);
+    wait_not_busy();
+    repeat (30) @(posedge pclk);
+    expect_register(12'h00C, 32'h0);
+    check(!irq, "irq after presetn with the rejection marker set");
+    rst_n = 1'b0;
+    #(RESET_MIN);
+    rst_n = 1'b1;
+    wait_not_busy();
+    repeat (30) @(posedge pclk);
+    expect_register(12'h00C, 32'h0);
+    check(!irq, "irq after rst_n with the rejection marker set");
+    write_register(12'h010, 32'h0, 1'b0);
 
     $display("%t %s", $realtime, "rst_n alone");
     // rst_n alone: the bank keeps its configuration and refuses commands
@@ -594,7 +651,7 @@ module lct_regs_tb;
     check(!diag_seen, "a diagnostic read reached the core while the loop ran");
     check(commands_seen == commands_before, "a command reached the core while the loop ran");
     read_register(12'h00C, value, 1'b0);
-    check(value[1:0] == 2'b01 || value[1:0] == 2'b11, $sformatf("IRQ_STATUS %b after the loop stopped", value[1:0]));
+    check(value[2:0] == 3'b001 || value[2:0] == 3'b011, $sformatf("IRQ_STATUS %b after the loop stopped", value[2:0]));
     write_register(12'h040, 32'd1000, 1'b0);
     diag_read(4'd9, 9'h022, 3'd1, history_word(9'h022)[63:32]);
     expect_register(12'h044, 32'd32);

@@ -69,6 +69,7 @@ module lct_seq_tb;
   logic [7:0] masked_now;
   logic [159:0] accepted_taps;
   logic iteration_event;
+  logic reject_event;
 
   capture_t capture_script[$];
   solve_t solve_script[$];
@@ -80,6 +81,9 @@ module lct_seq_tb;
   logic [159:0] previous_taps = '0;
   bit stop_on_capture = 1'b0;
   int stop_block = 0;
+  int reject_changes = 0;
+  logic reject_before = 1'b0;
+  bit reject_tracked = 1'b0;
 
   lct_seq dut (.*, .scan_en(1'b0));
 
@@ -296,6 +300,18 @@ module lct_seq_tb;
     was_running = rst_div4_n;
   end
 
+  // the rejection marker changes once for each rejected step
+  always @(posedge div4_clk) begin
+    if (rst_div4_n && reject_tracked && reject_event !== reject_before) reject_changes++;
+    reject_before = reject_event;
+    reject_tracked = rst_div4_n;
+  end
+
+  task automatic expect_rejections(string name, int count);
+    check(reject_changes == count, $sformatf("%s: rejection marker changed %0d times, expected %0d", name, reject_changes, count));
+    reject_changes = 0;
+  endtask
+
   task automatic finish_scenario(string name, logic [3:0] reason, logic [159:0] taps);
     wait_idle();
     check(capture_script.size() == 0, $sformatf("%s: %0d captures not made", name, capture_script.size()));
@@ -344,6 +360,7 @@ module lct_seq_tb;
     expect_capture(0, 1, w3, 0, 6000);
     command(2'd1, 1'b1);
     finish_scenario("accept and reject", 4'b0010, w1);
+    expect_rejections("accept and reject", 2);
     check(lambda_now == 16'h0400, $sformatf("lambda after two rejections %h", lambda_now));
     check(iteration == 16'd3, $sformatf("iteration count %0d", iteration));
     check(accepted_taps == w1 && accepted_energy == 33'd5000, "accepted point");
@@ -363,6 +380,7 @@ module lct_seq_tb;
     expect_solve(0, 1, 'h80, step_b, 0);
     command(2'd1, 1'b1);
     finish_scenario("iteration limit", 4'b0001, w2);
+    expect_rejections("iteration limit", 0);
     check(accepted_taps == w1, "accepted taps at the limit");
     iteration_limit = 16'd0;
 
@@ -373,6 +391,7 @@ module lct_seq_tb;
     expect_solve(0, 0, 'h100, step_b, 0);
     command(2'd2, 1'b0);
     finish_scenario("single", 4'b0001, w1);
+    expect_rejections("single", 0);
 
     // clipping at the attenuator's end stops the loop
     atten_init = 3'd6;
@@ -381,6 +400,7 @@ module lct_seq_tb;
     expect_capture(0, 7, w0, 1, 0);
     command(2'd1, 1'b1);
     finish_scenario("attenuator end", 4'b0100, w0);
+    expect_rejections("attenuator end", 0);
     atten_init = 3'd0;
 
     // a dithered block clipping at step 7 returns the taps
@@ -389,6 +409,7 @@ module lct_seq_tb;
     expect_dithers(7, w0, 2);
     command(2'd1, 1'b1);
     finish_scenario("dither clip at step 7", 4'b0100, w0);
+    expect_rejections("dither clip at step 7", 0);
     atten_init = 3'd0;
 
     // pivot failure returns to the accepted taps
@@ -397,6 +418,7 @@ module lct_seq_tb;
     expect_solve(0, 0, 'h100, step_a, 1);
     command(2'd1, 1'b1);
     finish_scenario("pivot failure", 4'b1000, w0);
+    expect_rejections("pivot failure", 0);
 
     // STOP at a block boundary holds the dithered taps
     expect_capture(0, 0, w0, 0, 1000);
@@ -406,6 +428,7 @@ module lct_seq_tb;
     stop_block = 4;
     command(2'd1, 1'b1);
     finish_scenario("stop", 4'b0000, dithered(w0, 3));
+    expect_rejections("stop", 0);
 
     // APB reset: the iteration ends with its retune and the loop stops
     w1 = retuned(w0, step_a);
@@ -418,6 +441,7 @@ module lct_seq_tb;
     repeat (2) @(posedge div4_clk);
     apb_reset_core <= 1'b0;
     finish_scenario("apb reset", 4'b0000, w1);
+    expect_rejections("apb reset", 0);
 
     // taps at the top of the range dither downward and their steps are negated
     retry_limit = 4'd4;
@@ -454,6 +478,7 @@ module lct_seq_tb;
     expect_solve(1, 0, 'h400, step_b, 0);
     command(2'd1, 1'b1);
     finish_scenario("end of range", 4'b0001, w2);
+    expect_rejections("end of range", 1);
     check(accepted_taps == w0, "accepted taps at the end of range");
     iteration_limit = 16'd0;
 
@@ -473,6 +498,7 @@ module lct_seq_tb;
     expect_solve(0, 0, 'h100, step_a, 0);
     command(2'd2, 1'b1);
     finish_scenario("saturation", 4'b0001, w1);
+    expect_rejections("saturation", 0);
 
     // reset in mid-move clears the port
     tap_init = w3;
