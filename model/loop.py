@@ -122,6 +122,7 @@ class Tuner:
         self.div4_cycles = 0
         self.blocks = 0
         self.stop_after_blocks = None
+        self.stopping = False
 
     def event(self, kind, irq=0, **detail):
         self.events.append(Event(kind, detail, irq))
@@ -157,8 +158,16 @@ class Tuner:
         self.blocks += 1
         self.event("capture", block=block, atten=self.atten, clip=result.clip, energy=result.energy)
         if self.stop_after_blocks is not None and self.blocks >= self.stop_after_blocks:
-            raise StopCommand
+            # a STOP during a baseline takes effect after its judgement, which still moves the
+            # attenuator, lambda and the retry count. No solve or tap move follows it.
+            self.stopping = True
+            if block:
+                raise StopCommand
         return result
+
+    def check_stop(self):
+        if self.stopping:
+            raise StopCommand
 
     def abandon(self):
         self.accepted_valid = False
@@ -220,6 +229,7 @@ class Tuner:
     def run(self, single=False, load_taps=True, stop_after_blocks=None, block_limit=20000):
         config = self.config
         self.stop_after_blocks = stop_after_blocks
+        self.stopping = False
         target = np.array(config.tap_init, dtype=np.int64) if load_taps else self.tap_word.copy()
         self.accepted = target.copy()
         self.accepted_valid = False
@@ -245,6 +255,7 @@ class Tuner:
                 if baseline.clip and not retuned:
                     if not self.abandon():
                         return self.finish(STOP_CLIP)
+                    self.check_stop()
                     continue
 
                 # rejection returns to the accepted taps and solves its record again
@@ -255,8 +266,10 @@ class Tuner:
                     self.lam = raise_lambda(self.lam, config)
                     self.retries += 1
                     if self.retries > config.retry_limit:
-                        self.settle(target)
+                        if not self.stopping:
+                            self.settle(target)
                         return self.finish(STOP_RETRIES)
+                    self.check_stop()
                     solution = self.solve()
 
                 else:
@@ -269,6 +282,7 @@ class Tuner:
                         self.lam = lower_lambda(self.lam, config)
                     first_accept = False
                     self.event("accept", energy=baseline.energy, atten=self.atten, lam=self.lam)
+                    self.check_stop()
 
                     dithered = self.dither(target)
                     if dithered is None:

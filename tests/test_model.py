@@ -553,15 +553,22 @@ def test_no_rejected_without_rejection(name):
     assert tuner.irq_status() == loop.IRQ_STOPPED | (loop.IRQ_ITERATION if tuner.iteration else 0)
 
 
-def test_no_rejected_for_a_stopped_baseline():
+def test_stop_during_a_judged_baseline():
     case = load_case("loop_lambda_max")
     full = loop.Tuner(DelayPlant(case["plant"]), loop.Config(**case["config"])).run()
     first = full.kinds().index("reject")
     blocks = full.kinds()[:first].count("capture")
+    resolve = full.events[first + 1]
+    assert full.kinds()[first - 2:first] == ["settle", "capture"] and resolve.kind == "solve"
 
     # stop during that baseline
     stopped = loop.Tuner(DelayPlant(case["plant"]), loop.Config(**case["config"])).run(stop_after_blocks=blocks)
-    assert raised(stopped, loop.IRQ_REJECTED) == []
+    assert stopped.events[:first + 1] == full.events[:first + 1]
+    assert stopped.kinds()[-3:] == ["capture", "reject", "stop"]
+    assert (stopped.lam, stopped.retries) == (resolve.detail["lam"], 1)
+    assert raised(stopped, loop.IRQ_REJECTED) == [stopped.events[-2]]
     assert stopped.stop_reason == loop.STOP_COMMAND
-    assert stopped.kinds()[-2:] == ["capture", "stop"]
-    assert stopped.irq_status() == loop.IRQ_STOPPED | loop.IRQ_ITERATION
+    assert stopped.irq_status() == loop.IRQ_STOPPED | loop.IRQ_ITERATION | loop.IRQ_REJECTED
+
+    # no re-solve and no tap move after the rejection
+    assert stopped.tap_word.tolist() == full.events[first - 2].detail["taps"]
