@@ -11,13 +11,14 @@ SDC_FILE      ?= constraints/func.sdc
 SHIFT_SDC_FILE ?= constraints/shift.sdc
 
 export DESIGN_NAME PDK_ROOT PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES SETRC_TCL
+export LAYOUT_SLOW_LIB_FILES LAYOUT_FAST_LIB_FILES
 export CAPTURE_SRAM HISTORY_SRAM DONT_USE_CELLS
 export CORE_UTILIZATION CORE_WIDTH_TO_HEIGHT FROZEN_CORE_WIDTH FROZEN_CORE_HEIGHT PLACE_SITE CORE_MARGIN
 export MACRO_CHANNEL MACRO_PIN_HALO MACRO_BACK_GAP MACRO_SIDE_HALO ADC_STRIP HISTORY_EAST_GAP
 export IO_PLACER_H IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export PDN_STRAP_LAYER PDN_MACRO_LAYER CHIP_GRID_LAYER CHIP_GRID_PITCH CHIP_GRID_OFFSET
 export SCAN_CHAINS PLACE_DENSITY GPL_TIMING_DRIVEN CLOCK_DIVIDER_CELL SPARE_GROUPS SPARE_GROUP_CELLS
-export CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_ARGS CLOCK_TRIM_CELL CLOCK_TRIM_STEP CLOCK_SRAM_CELL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+export CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_ARGS CLOCK_TRIM_CELL CLOCK_TRIM_STEP CLOCK_SRAM_CELL CLOCK_SRAM_SPACING CLOCK_SRAM_STAGE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 export GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER ANTENNA_MARGIN RCX_RULES RCX_MAX_SCALE RCX_MIN_SCALE FILL_CELLS
 export RESULTS_DIR REPORTS_DIR VERILOG_FILES SDC_FILE SHIFT_SDC_FILE
 
@@ -38,7 +39,7 @@ GDS       = $(RESULTS_DIR)/final.gds
 
 .PHONY: all synth floorplan pdn scan place cts global_route route eco final gds views image check_floorplan sources clean_layout clean
 
-all: gds views image check_floorplan $(RESULTS_DIR)/power_sources.toml eco
+all: gds views image check_floorplan $(RESULTS_DIR)/power_sources.toml
 
 synth: $(SYNTH_V)
 floorplan: $(FLOORPLAN)
@@ -69,7 +70,13 @@ $(RESULTS_DIR)/outline.tcl: $(SYNTH_V) flow/outline.py flow/config.mk
 $(RESULTS_DIR)/pins.tcl: $(RESULTS_DIR)/outline.tcl flow/pins.py
 	$(PYTHON) flow/pins.py $(SYNTH_V) $(RESULTS_DIR)/outline.tcl $@
 
-$(FLOORPLAN): $(RESULTS_DIR)/outline.tcl $(RESULTS_DIR)/pins.tcl flow/load.tcl flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl
+$(MACRO_LIB_DIR)/%.lib: $(KIT)/sg13g2_sram/lib/%.lib
+	mkdir -p $(MACRO_LIB_DIR)
+	sed 's/^\(cell *(RM_IHPSG13[^)]*) *{\)/\1\n    is_macro_cell : true;/' $< > $@
+	grep -q is_macro_cell $@
+
+$(FLOORPLAN): $(RESULTS_DIR)/outline.tcl $(RESULTS_DIR)/pins.tcl flow/load.tcl flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
+  $(filter $(MACRO_LIB_DIR)/%,$(LAYOUT_SLOW_LIB_FILES) $(LAYOUT_FAST_LIB_FILES))
 	$(PNR_RUN) flow/floorplan.tcl > $(LOG_DIR)/floorplan.log 2>&1
 
 # power grid

@@ -18,6 +18,11 @@ FAST_LIB_FILES    = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
                     $(KIT)/sg13g2_sram/lib/$(CAPTURE_SRAM)_fast_1p32V_m55C.lib \
                     $(KIT)/sg13g2_sram/lib/$(HISTORY_SRAM)_fast_1p32V_m55C.lib
 SETRC_TCL         = $(PLATFORM_DIR)/setRC.tcl
+# The layout's timer reads run-time copies of the SRAM views marked as macros, so that their
+# clock pins stay out of the mean clock arrival that port budgets count from, as in sign-off.
+MACRO_LIB_DIR     = build/$(DESIGN_NAME)_macro_lib
+LAYOUT_SLOW_LIB_FILES = $(firstword $(SLOW_LIB_FILES)) $(addprefix $(MACRO_LIB_DIR)/,$(notdir $(wordlist 2,3,$(SLOW_LIB_FILES))))
+LAYOUT_FAST_LIB_FILES = $(firstword $(FAST_LIB_FILES)) $(addprefix $(MACRO_LIB_DIR)/,$(notdir $(wordlist 2,3,$(FAST_LIB_FILES))))
 
 # synthesis
 DONT_USE_CELLS    = sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1
@@ -71,10 +76,12 @@ CTS_MAX_SKEW      = 0.3
 CTS_ARGS         ?= -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 CLOCK_TRIM_CELL   = sg13g2_buf_2
 CLOCK_TRIM_STEP   = 0.1
-# Each SRAM clock pin has a buffer of its own beside the nearest ungated leaf of its tree. The
-# history macros' nearest clk_div2 leaf is up to 670 um from the pin, and with the 4 size there
-# the latest history pin reached 2.996 ns at the slow corner, so the 16 size drives that wire.
+# Each SRAM clock pin hangs on a branch of its own, with one buffer each CLOCK_SRAM_SPACING
+# microns, from the tree net that brings it nearest the mean of its clock's registers. A stage of
+# the 16 size over that spacing takes about CLOCK_SRAM_STAGE at the slow corner.
 CLOCK_SRAM_CELL   = sg13g2_buf_16
+CLOCK_SRAM_SPACING = 300
+CLOCK_SRAM_STAGE  = 0.13
 # Hold into the SRAMs needs a margin to stand at sign-off, and setup a margin for the
 # extraction at the slow corner, which read 0.23 ns worse than the flow's own.
 HOLD_SLACK_MARGIN = 0.1

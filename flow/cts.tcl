@@ -62,11 +62,12 @@ foreach net [$block getNets] {
 }
 puts "clock trunks with the double rule: $trunks"
 
-# Port budgets count from the built tree, so the constraints are read again.
+# Port budgets count from the built tree, so the constraints of both modes are read again on
+# the tree's own wires.
 set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC_FILE)
 source flow/shift_mode.tcl
 estimate_parasitics -placement
+read_constraints cts
 
 # repair, setup first
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

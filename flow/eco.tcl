@@ -11,6 +11,7 @@ source flow/clock_keep.tcl
 keep_clock_generation 1
 
 time_extracted 7_route
+read_constraints eco
 set setup_misses [llength [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
 set hold_misses [llength [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
 puts "eco: $setup_misses setup and $hold_misses hold endpoints miss"

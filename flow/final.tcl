@@ -18,5 +18,6 @@ write_def $results/final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $results/final.v
 
 time_extracted final
+read_constraints final
 report_latency $reports/final_latency.rpt
 report_stage final

@@ -23,6 +23,7 @@ check_placement -verbose
 
 # timing on the global routes
 estimate_parasitics -global_routing
+read_constraints global_route
 report_stage global_route_before_repair
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -8,14 +8,14 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 # After placement every step times the slow and the fast corner together.
 if {[info exists two_corners]} {
   define_corners slow fast
-  foreach lib $::env(SLOW_LIB_FILES) {
+  foreach lib $::env(LAYOUT_SLOW_LIB_FILES) {
     read_liberty -corner slow $lib
   }
-  foreach lib $::env(FAST_LIB_FILES) {
+  foreach lib $::env(LAYOUT_FAST_LIB_FILES) {
     read_liberty -corner fast $lib
   }
 } else {
-  foreach lib $::env(SLOW_LIB_FILES) {
+  foreach lib $::env(LAYOUT_SLOW_LIB_FILES) {
     read_liberty $lib
   }
 }

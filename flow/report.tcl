@@ -132,3 +132,29 @@ proc report_stage {stage} {
   puts $out "instances without fill: $cells"
   close $out
 }
+
+# reference registers of the port budgets
+# The constraints pick the register nearest the mean clock arrival when they are read, so each
+# stage reads both modes again once its wires are loaded, and records its pick against the mean.
+# The timer here counts the SRAM clock pins among the sinks (their cells read as no macro),
+# which moves a mean by under a picosecond, and the report shows that no SRAM pin was picked.
+proc read_constraints {stage} {
+  read_sdc -mode func $::env(SDC_FILE)
+  set_mode shift
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  set_mode func
+  set out [open $::reports/${stage}_references.rpt w]
+  puts $out [format "%-5s %-9s %-48s %-10s %9s %9s %9s" mode clock reference scene latency mean offset]
+  foreach {mode clock} {func clk_core func pclk shift scan_clk} {
+    set_mode $mode
+    set pin [lindex [at_mean_arrival $clock] 3]
+    dict for {scene pins} [::clock_arrival::sinks $clock] {
+      set mean [::clock_arrival::mean $pins]
+      set latency [dict get $pins $pin]
+      puts $out [format "%-5s %-9s %-48s %-10s %9.4f %9.4f %+9.4f" $mode $clock [get_full_name $pin] $scene \
+        $latency $mean [expr {$latency - $mean}]]
+    }
+  }
+  set_mode func
+  close $out
+}
