@@ -15,6 +15,13 @@ TIMED    = /usr/bin/time -f '%e s, %M kB peak' -o $(LOG_DIR)/$(notdir $@).time
 SYNTH_RUN = $(TIMED) $(SYNTH) tools/synth.tcl
 PNR_RUN   = $(TIMED) $(PNR) -exit
 
+# timing reports on a routed DEF, outside the flow
+TIMER_RUN = $(PNR) -exit -no_init
+
+# laypnr draws no pictures, so the layout pictures are drawn by OpenROAD
+DRAW     ?= openroad
+DRAW_RUN  = QT_QPA_PLATFORM=offscreen $(DRAW) -exit -no_init
+
 # the signoff helper is sourced by the constraints
 SDC_DIR  ?= /opt/signoff
 export SDC_DIR
