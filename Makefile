@@ -207,10 +207,10 @@ check-views-fault:
 image: $(RESULTS_DIR)/5_place.png $(RESULTS_DIR)/final.png
 
 $(RESULTS_DIR)/5_place.png: $(PLACED) flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/5_place.def openroad -exit -no_init flow/image.tcl > $(LOG_DIR)/image.log 2>&1
+	IMAGE_DEF=$(RESULTS_DIR)/5_place.def $(DRAW_RUN) flow/image.tcl > $(LOG_DIR)/image.log 2>&1
 
 $(RESULTS_DIR)/final.png: $(FINAL) flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/final.def openroad -exit -no_init flow/image.tcl > $(LOG_DIR)/final_image.log 2>&1
+	IMAGE_DEF=$(RESULTS_DIR)/final.def $(DRAW_RUN) flow/image.tcl > $(LOG_DIR)/final_image.log 2>&1
 
 check_floorplan: $(PLACED)
 	$(PYTHON) flow/check_floorplan.py $(RESULTS_DIR)/5_place.def

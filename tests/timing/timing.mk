@@ -8,6 +8,7 @@
 # netlist, with the total and the number of distinct endpoints.
 
 include flow/config.mk
+include tools/tools.mk
 
 PYTHON ?= python3
 
@@ -26,8 +27,8 @@ export TIMING_DEF TIMING_SPEF TIMING_THREADS
 define timing_run
 	mkdir -p $(1)
 	rm -f $(1)/slow.txt $(1)/fast.txt
-	TIMING_CORNER=slow TIMING_SDC=$(2) TIMING_OUT=$(1) openroad -exit -no_init tests/timing/corner.tcl > $(1)/slow.log 2>&1 & slow=$$!; \
-	TIMING_CORNER=fast TIMING_SDC=$(2) TIMING_OUT=$(1) openroad -exit -no_init tests/timing/corner.tcl > $(1)/fast.log 2>&1 & fast=$$!; \
+	TIMING_CORNER=slow TIMING_SDC=$(2) TIMING_OUT=$(1) $(TIMER_RUN) tests/timing/corner.tcl > $(1)/slow.log 2>&1 & slow=$$!; \
+	TIMING_CORNER=fast TIMING_SDC=$(2) TIMING_OUT=$(1) $(TIMER_RUN) tests/timing/corner.tcl > $(1)/fast.log 2>&1 & fast=$$!; \
 	wait $$slow; wait $$fast; true
 	$(PYTHON) tests/timing/path_groups.py $(1) $(2) $(TIMING_LATENCY) $(1)/path_groups.rpt $(TIMING_DEF) $(TIMING_SPEF)
 endef
@@ -63,8 +64,8 @@ exit-reports:
 	@test -n "$(RUN)" || { echo "FAIL give the run number, for example RUN=017"; exit 1; }
 	mkdir -p $(EXIT_DIR)
 	rm -f $(EXIT_DIR)/slow.txt $(EXIT_DIR)/fast.txt
-	TIMING_CORNER=slow TIMING_SDC=$(TIMING_SDC) TIMING_OUT=$(EXIT_DIR) openroad -exit -no_init tests/timing/corner.tcl > $(EXIT_DIR)/slow.log 2>&1 & slow=$$!; \
-	TIMING_CORNER=fast TIMING_SDC=$(TIMING_SDC) TIMING_OUT=$(EXIT_DIR) openroad -exit -no_init tests/timing/corner.tcl > $(EXIT_DIR)/fast.log 2>&1 & fast=$$!; \
+	TIMING_CORNER=slow TIMING_SDC=$(TIMING_SDC) TIMING_OUT=$(EXIT_DIR) $(TIMER_RUN) tests/timing/corner.tcl > $(EXIT_DIR)/slow.log 2>&1 & slow=$$!; \
+	TIMING_CORNER=fast TIMING_SDC=$(TIMING_SDC) TIMING_OUT=$(EXIT_DIR) $(TIMER_RUN) tests/timing/corner.tcl > $(EXIT_DIR)/fast.log 2>&1 & fast=$$!; \
 	wait $$slow; wait $$fast; true
 	$(PYTHON) tests/timing/exit_reports.py $(EXIT_DIR) $(TIMING_SDC) $(TIMING_LATENCY) $(RUN) $(REPORT_DIR)
 
@@ -86,9 +87,9 @@ exceptions:
 	mkdir -p $(TIMING_DIR)
 	rm -f $(TIMING_DIR)/exceptions_func.tsv $(TIMING_DIR)/exceptions_shift.tsv $(TIMING_DIR)/exceptions.tsv
 	TIMING_MODE=func TIMING_SDC=$(TIMING_SDC) TIMING_OUT=$(TIMING_DIR)/exceptions_func.tsv TIMING_THREADS=1 \
-	  openroad -exit -no_init tests/timing/exceptions.tcl > $(TIMING_DIR)/exceptions_func.log 2>&1 & func_job=$$!; \
+	  $(TIMER_RUN) tests/timing/exceptions.tcl > $(TIMING_DIR)/exceptions_func.log 2>&1 & func_job=$$!; \
 	TIMING_MODE=shift TIMING_SDC=$(TIMING_SHIFT_SDC) TIMING_OUT=$(TIMING_DIR)/exceptions_shift.tsv TIMING_THREADS=1 \
-	  openroad -exit -no_init tests/timing/exceptions.tcl > $(TIMING_DIR)/exceptions_shift.log 2>&1 & shift_job=$$!; \
+	  $(TIMER_RUN) tests/timing/exceptions.tcl > $(TIMING_DIR)/exceptions_shift.log 2>&1 & shift_job=$$!; \
 	wait $$func_job; wait $$shift_job; true
 	cat $(TIMING_DIR)/exceptions_func.tsv $(TIMING_DIR)/exceptions_shift.tsv > $(TIMING_DIR)/exceptions.tsv
 	awk -F '\t' '$$2 == "total" { sum += $$4 } END { print "all\ttotal\t-\t" sum }' $(TIMING_DIR)/exceptions.tsv >> $(TIMING_DIR)/exceptions.tsv
@@ -105,6 +106,6 @@ port-slack:
 	for corner in slow fast; do \
 	  TIMING_CORNER=$$corner PORT_SLACK_SDC=$(PORT_SLACK_VIEWS)/lct_tuner_func_$$corner.sdc \
 	  PORT_SLACK_OUT=$(TIMING_DIR)/port_slack_$$corner.tsv \
-	  openroad -exit -no_init tests/timing/port_slack.tcl > $(TIMING_DIR)/port_slack_$$corner.log 2>&1 & \
+	  $(TIMER_RUN) tests/timing/port_slack.tcl > $(TIMING_DIR)/port_slack_$$corner.log 2>&1 & \
 	done; wait
 	printf 'corner\tports\tsetup\thold\n' | cat - $(TIMING_DIR)/port_slack_slow.tsv $(TIMING_DIR)/port_slack_fast.tsv
