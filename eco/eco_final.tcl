@@ -5,7 +5,9 @@ source flow/load.tcl
 read_db $results/9_eco.odb
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FILE)
-read_sdc -mode func $::env(ECO_SDC)
+if {[info exists ::env(ECO_SDC)]} {
+  read_sdc -mode func $::env(ECO_SDC)
+}
 source flow/shift_mode.tcl
 source flow/report.tcl
 

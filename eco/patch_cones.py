@@ -3,8 +3,8 @@
 Both netlists are simulated from the same random register, port and macro values. A net of the
 new netlist whose values equal those of a routed net (or their complement) is taken from the
 routed design; the cones of new and changed registers and ports are cut there. What remains is
-written as a patch in JSON, for eco/map_patch.py. Every match found here is only a candidate:
-the equivalence check of the finished layout is the proof.
+written as a patch in JSON, and as Tcl lists for eco/spare_eco.tcl. Every match found here is only
+a candidate: the equivalence check of the finished layout is the proof.
 """
 
 import argparse
@@ -227,13 +227,17 @@ def literal(item):
     return ("not", leaf) if item["inverted"] else leaf
 
 
+def unit_of_register(name):
+    return name.split(".")[0]
+
+
 logic = SpareLogic(complement)
 flops = []
 for key in added:
     cell, name, pins = new.registers[key]
     leaves = sorted({routed.registers[other][2]["CLK"] for other, (_, _, other_pins) in new.registers.items()
                      if other in routed.registers and other_pins.get("CLK") == pins["CLK"]})
-    flops.append({"register": key, "unit": "sequencer" if key.startswith("u_seq.") else "apb",
+    flops.append({"register": key, "unit": unit_of_register(key),
                   "D": logic.build(simplify(expression_of(pins["D"]))),
                   "RESET_B": logic.build(simplify(expression_of(pins["RESET_B"]))),
                   "leaves": leaves})
@@ -249,7 +253,7 @@ for item in rectified:
         added_logic = ("or", [("and", term) if len(term) > 1 else term[0] for term in terms])
     signal = logic.build(simplify(("or", [f"routed:{item['routed_net']}", added_logic])))
     rewires.append({"register": item["register"], "pin": item["pin"], "signal": signal,
-                    "unit": "sequencer" if item["register"].startswith("u_seq.") else "apb"})
+                    "unit": unit_of_register(item["register"])})
 
 # each gate goes to the unit of the register that it serves
 unit_of = {}
@@ -265,7 +269,7 @@ for flop in flops:
 for item in rewires:
     mark(item["signal"], item["unit"])
 for gate in logic.gates:
-    gate["unit"] = unit_of.get(gate["output"], "apb")
+    gate["unit"] = unit_of.get(gate["output"], "top")
 
 # every routed net that carries a cut net's value, buffered copies included
 used = set()
@@ -283,8 +287,12 @@ kinds = {}
 for gate in logic.gates:
     kinds[gate["unit"], gate["kind"]] = kinds.get((gate["unit"], gate["kind"]), 0) + 1
 print(f"{len(added)} new registers, {len(changed)} changed ends, {len(gates)} gates in their cones, {len(boundary)} cut nets")
+for key in added:
+    print(f"new register {key}")
+for item in changed:
+    print(f"changed register {item['register']} pin {item['pin']}" if "register" in item else f"changed port {item['port']}")
 for (unit, kind), count in sorted(kinds.items()):
-    print(f"{unit:10s} {kind:9s} {count}")
+    print(f"{unit:12s} {kind:9s} {count}")
 
 
 def tcl_word(text):

@@ -4,10 +4,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set log [open $reports/spare_eco.rpt w]
 
-# spare pool of the two nearest units
+# spare pool of every unit, the nearest free cell of a kind is taken
 set pool {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_(apb|sequencer)_\d+_([a-z]+)_\d+$} [$inst getName] -> unit kind] && $kind ne "tie"} {
+  if {[regexp {^spare_[a-z]+_\d+_([a-z]+)_\d+$} [$inst getName] -> kind] && $kind ne "tie"} {
     dict lappend pool $kind $inst
   }
 }
