@@ -5,6 +5,7 @@ differs; exit 0 otherwise, whether or not allowed layers differ.
 """
 
 import argparse
+import multiprocessing
 import sys
 
 import klayout.db as db
@@ -47,34 +48,47 @@ if before_top.bbox() != after_top.bbox():
     print(f"FAIL outlines {before_top.bbox()} and {after_top.bbox()}")
     failed = True
 
-store = db.DeepShapeStore()
-store.threads = arguments.threads
 layers = {}
 for layout in (before, after):
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         layers[(info.layer, info.datatype)] = True
 
-print(f"{'layer':>14s} {'shapes before':>14s} {'shapes after':>13s} {'differing':>10s}")
-changed = []
-for layer, datatype in sorted(layers):
-    name = f"{NAMES.get(layer, str(layer))}.{datatype}"
+
+# one shape store a worker, reused for all its layers
+store = None
+
+
+def compare(key):
+    global store
+    if store is None:
+        store = db.DeepShapeStore()
     regions = []
     counts = []
     for layout, top in ((before, before_top), (after, after_top)):
-        index = layout.find_layer(layer, datatype)
+        index = layout.find_layer(*key)
         if index is None:
             regions.append(db.Region())
             counts.append(0)
             continue
-        iterator = top.begin_shapes_rec(index)
-        region = db.Region(iterator, store)
+        region = db.Region(top.begin_shapes_rec(index), store)
         texts = db.Texts(top.begin_shapes_rec(index), store)
         regions.append(region)
         counts.append(region.count() + texts.count())
-    differing = (regions[0] ^ regions[1]).count()
+    return counts, (regions[0] ^ regions[1]).count()
+
+
+# The layers go to worker processes forked after both files are read, since one XOR runs on a
+# single core and a process shares the loaded layouts without reading them again.
+with multiprocessing.get_context("fork").Pool(arguments.threads) as pool:
+    results = pool.map(compare, sorted(layers), chunksize=1)
+
+print(f"{'layer':>14s} {'shapes before':>14s} {'shapes after':>13s} {'differing':>10s}")
+changed = []
+for (layer, datatype), (counts, differing) in zip(sorted(layers), results):
     if differing == 0 and counts[0] == counts[1]:
         continue
+    name = f"{NAMES.get(layer, str(layer))}.{datatype}"
     changed.append(name)
     allowed = NAMES.get(layer, str(layer)) in arguments.allowed
     print(f"{name:>14s} {counts[0]:14d} {counts[1]:13d} {differing:10d}{'' if allowed else '  not allowed'}")
