@@ -1,8 +1,8 @@
 # continuous integration: every step runs, and the summary line counts them
 
 SIGNOFF       ?= signoff
-SIGNOFF_CFG    = signoff/lct_tuner_1v1.toml
-LAYOUT_CHECKS  = rebuilt,frozen,structure,crossings,placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics
+SIGNOFF_CFG    = signoff/lct_tuner.toml
+LAYOUT_CHECKS  = rebuilt,structure,crossings,placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics
 CI_STEPS       = ci-model ci-signoff-rtl ci-bench ci-unit ci-four-state ci-flow ci-floorplan ci-views ci-early ci-eco \
                  ci-layout ci-equiv ci-scan ci-path-groups
 CI_DIR         = build/ci
@@ -34,23 +34,22 @@ ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_solver.py
 	$(ci_pass)
 
-# release 1.1: the RTL and testbench are the 1.0 files with the patches of eco/1v1 applied
-ci-signoff-rtl: eco-src
+ci-signoff-rtl:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff_rtl -j 3
 	$(ci_pass)
 
 # the testbench with the clock checks at the memory and clock gate cells, which sign-off's own
 # runs leave out because they reach inside the design
-ci-bench: eco-src
-	$(MAKE) --no-print-directory -f $(ECO_SRC)/tb/bench.mk bench BENCH_THREADS=2 BENCH_ROOT=$(ECO_SRC)
+ci-bench:
+	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_THREADS=2
 	$(ci_pass)
 
-ci-unit: eco-src
-	$(MAKE) --no-print-directory -f tests/unit/unit.mk unit UNIT_ROOT=$(ECO_SRC)
+ci-unit:
+	$(MAKE) --no-print-directory -f tests/unit/unit.mk unit
 	$(ci_pass)
 
-ci-four-state: eco-src
-	$(MAKE) --no-print-directory -f tests/four_state/four_state.mk four-state FOUR_STATE_RTL=$(ECO_SRC)/rtl
+ci-four-state:
+	$(MAKE) --no-print-directory -f tests/four_state/four_state.mk four-state
 	$(ci_pass)
 
 # the layout through GDS, at full size, with its views
@@ -69,31 +68,28 @@ ci-early: $(PLACED)
 	$(SIGNOFF) run signoff/lct_tuner.toml --early $(RESULTS_DIR)/5_place.def --out build/signoff_early -j 2
 	$(ci_pass)
 
-# the 1.1 layout on the routed 1.0 database, its views and its masks against 1.0, once the
-# 1.0 flow has finished, so that two makes never build the same files
-ci-eco: eco-src ci-flow
-	$(MAKE) --no-print-directory eco
+# the metal-ECO scripts on this layout's own netlists and GDS, once the flow has finished
+ci-eco: ci-flow
+	$(MAKE) --no-print-directory eco-check
 	$(ci_pass)
 
 # unconstrained ends, unmatched constraints, illegal macros, unconnected supplies, unrouted
 # nets, router violations, negative slack and changes outside the frozen table, each open only
 # where signoff/pending lists it
-ci-layout: ci-eco $(RESULTS_DIR)/power_sources.toml
+ci-layout: ci-flow $(RESULTS_DIR)/power_sources.toml
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only $(LAYOUT_CHECKS) --out build/signoff_layout -j 6
 	$(ci_pass)
 
-ci-equiv: ci-eco
-	$(MAKE) --no-print-directory equiv RESULTS_DIR=$(ECO_RESULTS) VERILOG_FILES="$(ECO_VERILOG)" \
-	  -o $(ECO_RESULTS)/final.odb -o $(ECO_RESULTS)/synth.v
+ci-equiv: ci-flow
+	$(MAKE) --no-print-directory equiv -o $(FINAL) -o $(SYNTH_V)
 	$(ci_pass)
 
-ci-scan: ci-eco
-	$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-shift SCAN_NETLIST=$(ECO_RESULTS)/final.v
+ci-scan: ci-flow
+	$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-shift SCAN_NETLIST=$(RESULTS_DIR)/final.v
 	$(ci_pass)
 
-ci-path-groups: ci-eco
-	$(MAKE) --no-print-directory -f tests/timing/timing.mk path-groups TIMING_DEF=$(ECO_RESULTS)/final.def \
-	  TIMING_SPEF=$(ECO_RESULTS)/final.spef TIMING_LATENCY=$(ECO_REPORTS)/final_latency.rpt
+ci-path-groups: ci-flow
+	$(MAKE) --no-print-directory -f tests/timing/timing.mk path-groups
 	$(ci_pass)
 
 # the whole sign-off: every stage from a clean checkout, then the command beside the project's
@@ -117,6 +113,23 @@ signoff:
 
 signoff-steps: $(SIGNOFF_STEPS)
 
-signoff-command: ci-eco
+signoff-command: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j 8 $(SIGNOFF_FLAGS)
 	$(ci_pass)
+
+# Drop-in at the chip: the layout of release 1.1, rebuilt from its own commit in a clean clone,
+# is the start of the frozen check, which holds the outline, ports, pin shapes and order.
+RELEASE_1V1 = fd1e5e0
+
+.PHONY: dropin
+
+build/release_1v1/final.def:
+	rm -rf build/release_1v1_src
+	git clone --quiet --no-checkout . build/release_1v1_src
+	git -C build/release_1v1_src checkout --quiet $(RELEASE_1V1)
+	$(MAKE) --no-print-directory -C build/release_1v1_src eco-gds THREADS=$(THREADS)
+	mkdir -p build/release_1v1
+	cp build/release_1v1_src/build/lct_tuner_1v1/final.def $@
+
+dropin: build/release_1v1/final.def $(FINAL)
+	$(SIGNOFF) run signoff/lct_tuner_dropin.toml --only frozen --out build/signoff_dropin -v

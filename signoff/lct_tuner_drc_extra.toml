@@ -1,7 +1,7 @@
 include = ["signoff/lct_tuner.limits.toml", "signoff/lct_tuner.sources.toml", "signoff/lct_tuner.design.toml"]
 name = "lct_tuner"
 
-# release 1.0
+# release 1.2
 design = "design.json"
 
 [decks]
