@@ -1,0 +1,296 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import CLOCK_THROUGH, lef_pin_directions  # noqa: E402
+
+HOLD_CELL = re.compile(r"hold\d+$")
+PORT_BUFFER = re.compile(r"(input|output)\d+$")
+PASS_THROUGH = ("sg13g2_buf_", "sg13g2_dlygate")
+DELAY_CELL = "sg13g2_dlygate"
+CLOCK_GATES = ("sg13g2_lgcp_", "sg13g2_slgcp_")
+ANTENNA_CELLS = ("sg13g2_antennanp",)
+CLOCK_PINS = ("CLK", "A_CLK")
+CLOCK_MUX = re.compile(r"u_clocks\.u_mux_(core|div2|div4|apb)\.u_cell$")
+SYNCHRONOUS_TREES = {"core", "div2", "div4"}
+ADC_INPUTS = {"adc_data", "adc_valid"}
+ADC_OUTPUTS = {"adc_capture", "adc_atten"}
+CLASSES = ("ADC ports", "APB crossing", "rest")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(((?:\\\S+\s|[^;\\])*)\)\s*;", re.M)
+CONNECTION = re.compile(r"\.(\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)")
+SIGNAL = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+")
+DECLARATION = re.compile(r"^\s*(input|output)\b\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([^;]+);", re.M)
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.M)
+
+
+class NetlistError(Exception):
+    pass
+
+
+def signal_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:]
+    if "'" in text:
+        return None
+    return re.sub(r"\s+", "", text)
+
+
+def base_name(name):
+    return name.split("[")[0]
+
+
+class Netlist:
+    def __init__(self, path, directions):
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise NetlistError(f"cannot read {path}: {error.strerror}")
+        self.master = {}
+        self.pins = defaultdict(dict)
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.inputs = set()
+        self.outputs = set()
+
+        # ports
+        for direction, high, low, names in DECLARATION.findall(text):
+            for name in (signal_name(item) for item in names.split(",")):
+                bits = [name] if high == "" else [f"{name}[{bit}]" for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1)]
+                for bit in bits:
+                    if direction == "input":
+                        self.inputs.add(bit)
+                        self.driver[bit] = ("port", bit)
+                    else:
+                        self.outputs.add(bit)
+                        self.loads[bit].append(("port", bit))
+
+        # instances
+        unknown = set()
+        for master, instance, body in INSTANCE.findall(text):
+            if master in KEYWORDS:
+                continue
+            name = signal_name(instance)
+            self.master[name] = master
+            connections = CONNECTION.findall(body)
+            if not connections and body.strip():
+                raise NetlistError(f"{name} is connected by position")
+            if master not in directions:
+                unknown.add(master)
+                continue
+            for pin, expression in connections:
+                signals = SIGNAL.findall(expression)
+                for position, item in enumerate(signals):
+                    net = signal_name(item)
+                    bit_pin = pin if len(signals) == 1 else f"{pin}[{len(signals) - 1 - position}]"
+                    if net is None:
+                        continue
+                    self.pins[name][bit_pin] = net
+                    direction = directions[master].get(bit_pin, directions[master].get(pin, "INOUT"))
+                    if direction == "OUTPUT":
+                        self.driver[net] = (name, bit_pin)
+                    elif direction == "INPUT":
+                        self.loads[net].append((name, bit_pin))
+        if unknown:
+            raise NetlistError(f"no LEF pins for {', '.join(sorted(unknown))}")
+        if not self.master:
+            raise NetlistError(f"no cell instances in {path}")
+
+        # assignments act as zero-delay buffers
+        for number, (target, source) in enumerate(ASSIGN.findall(text)):
+            name = f"assign {number}"
+            target, source = signal_name(target), signal_name(source)
+            if target is None or source is None:
+                continue
+            self.master[name] = "assign"
+            self.pins[name] = {"A": source, "X": target}
+            self.driver[target] = (name, "X")
+            self.loads[source].append((name, "A"))
+
+        self.tree_of_net = {}
+
+    def passes(self, instance):
+        return self.master.get(instance, "").startswith(PASS_THROUGH) or self.master.get(instance) == "assign"
+
+    def clock_pin(self, instance):
+        if self.master[instance].startswith(CLOCK_GATES):
+            return None
+        for pin in CLOCK_PINS:
+            if pin in self.pins[instance]:
+                return pin
+        return None
+
+    def forward(self, instance):
+        endpoints = []
+        seen = {instance}
+        pending = [self.pins[instance]["X"]]
+        while pending:
+            net = pending.pop()
+            for load, pin in self.loads.get(net, []):
+                if load == "port":
+                    endpoints.append(("port", pin))
+                elif self.master[load].startswith(ANTENNA_CELLS):
+                    continue
+                elif self.passes(load) and pin == "A":
+                    if load not in seen:
+                        seen.add(load)
+                        pending.append(self.pins[load]["X"])
+                else:
+                    endpoints.append((load, pin))
+        return endpoints
+
+    def backward(self, instance):
+        seen = {instance}
+        while True:
+            net = self.pins[instance]["A"]
+            if net not in self.driver:
+                raise NetlistError(f"net {net} in front of {instance} has no driver")
+            source, pin = self.driver[net]
+            if source == "port" or not self.passes(source):
+                return source, pin
+            if source in seen:
+                raise NetlistError(f"buffer loop through {source}")
+            seen.add(source)
+            instance = source
+
+    def clock_tree(self, instance):
+        net = self.pins[instance][self.clock_pin(instance)]
+        if net in self.tree_of_net:
+            return self.tree_of_net[net]
+        start = net
+        for _ in range(64):
+            source = self.driver.get(net)
+            if source is None or source[0] == "port":
+                break
+            source, pin = source
+            found = CLOCK_MUX.match(source)
+            if found and pin == "X":
+                self.tree_of_net[start] = found.group(1)
+                return found.group(1)
+            through = [input_pin for input_pin, prefixes in CLOCK_THROUGH.items() if self.master[source].startswith(prefixes)]
+            if not through:
+                break
+            net = self.pins[source][through[0]]
+        self.tree_of_net[start] = None
+        return None
+
+
+def is_adc(start, endpoint):
+    return (start[0] == "port" and base_name(start[1]) in ADC_INPUTS) or \
+        (endpoint[0] == "port" and base_name(endpoint[1]) in ADC_OUTPUTS)
+
+
+def register_tree(netlist, instance, pin, hold):
+    if instance == "port" or netlist.clock_pin(instance) is None or pin == netlist.clock_pin(instance):
+        return None
+    tree = netlist.clock_tree(instance)
+    if tree is None:
+        raise NetlistError(f"{hold}: clock of register {instance} reaches no clock mux")
+    return tree
+
+
+def classify(netlist, hold):
+    start = netlist.backward(hold)
+    endpoints = netlist.forward(hold)
+    if not endpoints:
+        raise NetlistError(f"{hold} reaches no endpoint")
+
+    # a cell that fans out counts once, in its first class in the order ADC, APB, rest
+    if any(is_adc(start, endpoint) for endpoint in endpoints):
+        return CLASSES[0]
+    launch = register_tree(netlist, *start, hold)
+    if launch is None:
+        return CLASSES[2]
+    for endpoint in endpoints:
+        capture = register_tree(netlist, *endpoint, hold)
+        if capture is None:
+            continue
+        if (launch == "apb") != (capture == "apb"):
+            return CLASSES[1]
+    return CLASSES[2]
+
+
+def port_of(netlist, instance):
+    if instance.startswith("input"):
+        source = netlist.backward(instance)
+        return base_name(source[1]) if source[0] == "port" else "internal"
+    ports = [base_name(pin) for load, pin in netlist.forward(instance) if load == "port"]
+    return ports[0] if ports else "internal"
+
+
+def table(title, rows, columns, counts):
+    width = max([len(title)] + [len(row) for row in rows + ["total"]]) + 2
+    columns = columns + ["total"]
+    spans = [max(len(column), 6) + 2 for column in columns]
+    lines = [f"{title:{width}}" + "".join(f"{column:>{span}}" for column, span in zip(columns, spans))]
+    for row in rows + ["total"]:
+        values = [sum(counts[(name, column)] for name in (rows if row == "total" else [row])) for column in columns[:-1]]
+        values.append(sum(values))
+        lines.append(f"{row:{width}}" + "".join(f"{value:>{span}d}" for value, span in zip(values, spans)))
+    return lines
+
+
+def report(arguments):
+    lefs = arguments.lef or (os.environ.get("SC_LEF", "") + " " + os.environ.get("ADDITIONAL_LEFS", "")).split()
+    if not lefs:
+        raise NetlistError("no LEF given (--lef, or SC_LEF and ADDITIONAL_LEFS)")
+    missing = [path for path in lefs if not os.path.isfile(path)]
+    if missing:
+        raise NetlistError(f"cannot read {', '.join(missing)}")
+    netlist = Netlist(arguments.netlist, lef_pin_directions(lefs))
+
+    # hold cells
+    holds = sorted(name for name in netlist.master if HOLD_CELL.match(name))
+    if not holds:
+        raise NetlistError(f"no hold cells in {arguments.netlist}")
+    counts = Counter()
+    for hold in holds:
+        if not netlist.passes(hold):
+            raise NetlistError(f"{hold} is a {netlist.master[hold]}, not a buffer or delay cell")
+        counts[(netlist.master[hold], classify(netlist, hold))] += 1
+    kinds = sorted({kind for kind, _ in counts})
+    lines = [f"netlist {arguments.netlist}", ""]
+    lines += table("hold cells", kinds, list(CLASSES), counts)
+
+    # port buffers resized to delay cells
+    delays = Counter()
+    for name, master in netlist.master.items():
+        if PORT_BUFFER.match(name) and master.startswith(DELAY_CELL):
+            delays[(port_of(netlist, name), master)] += 1
+    lines.append("")
+    if delays:
+        ports = sorted({port for port, _ in delays})
+        kinds = sorted({kind for _, kind in delays})
+        lines += table("port buffers", ports, kinds, delays)
+    else:
+        lines.append("port buffers: no delay cells")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Count the hold cells of a final netlist by kind and endpoint class.")
+    parser.add_argument("netlist")
+    parser.add_argument("--lef", action="append", help="cell and macro LEF (repeatable; default SC_LEF and ADDITIONAL_LEFS)")
+    parser.add_argument("--output", help="write the table here instead of standard output")
+    arguments = parser.parse_args()
+    try:
+        lines = report(arguments)
+    except NetlistError as error:
+        print(f"FAIL {error}")
+        sys.exit(1)
+    text = "\n".join(lines) + "\n"
+    if arguments.output:
+        with open(arguments.output, "w") as out:
+            out.write(text)
+    else:
+        sys.stdout.write(text)
+
+
+if __name__ == "__main__":
+    main()
