@@ -114,6 +114,7 @@ class Netlist:
             self.loads[source].append((name, "A"))
 
         self.tree_of_net = {}
+        self.cone_trees = {}
 
     def passes(self, instance):
         return self.master.get(instance, "").startswith(PASS_THROUGH) or self.master.get(instance) == "assign"
@@ -181,6 +182,42 @@ class Netlist:
         return None
 
 
+    # clock trees of the registers whose logic cone reaches a net, through every gate and buffer
+    def sources(self, net):
+        pending = [net]
+        while pending:
+            net = pending[-1]
+            if net in self.cone_trees:
+                pending.pop()
+                continue
+            source = self.driver.get(net)
+            if source is None or source[0] == "port":
+                self.cone_trees[net] = frozenset()
+                pending.pop()
+                continue
+            instance, out_pin = source
+            if self.master[instance] != "assign" and self.clock_pin(instance) is not None:
+                tree = self.clock_tree(instance)
+                self.cone_trees[net] = frozenset([tree]) if tree else frozenset()
+                pending.pop()
+                continue
+            inputs = [other for pin, other in self.pins[instance].items()
+                      if pin != out_pin and self.driver.get(other) != (instance, pin)]
+            missing = [other for other in inputs if other not in self.cone_trees]
+            if missing:
+                self.cone_trees[net] = None
+                pending.extend(other for other in missing if self.cone_trees.get(other, 0) is not None)
+                if pending[-1] == net:
+                    self.cone_trees[net] = frozenset()
+                    pending.pop()
+                else:
+                    del self.cone_trees[net]
+                continue
+            self.cone_trees[net] = frozenset().union(*(self.cone_trees[other] or frozenset() for other in inputs))
+            pending.pop()
+        return self.cone_trees[net]
+
+
 def is_adc(start, endpoint):
     return (start[0] == "port" and base_name(start[1]) in ADC_INPUTS) or \
         (endpoint[0] == "port" and base_name(endpoint[1]) in ADC_OUTPUTS)
@@ -201,17 +238,17 @@ def classify(netlist, hold):
     if not endpoints:
         raise NetlistError(f"{hold} reaches no endpoint")
 
-    # a cell that fans out counts once, in its first class in the order ADC, APB, rest
+    # A cell that fans out counts once, in its first class in the order ADC, APB, rest. An APB
+    # crossing endpoint is a register whose logic cone holds a register of the other side, pclk
+    # against the synchronous trees.
     if any(is_adc(start, endpoint) for endpoint in endpoints):
         return CLASSES[0]
-    launch = register_tree(netlist, *start, hold)
-    if launch is None:
-        return CLASSES[2]
-    for endpoint in endpoints:
-        capture = register_tree(netlist, *endpoint, hold)
+    for instance, pin in endpoints:
+        capture = register_tree(netlist, instance, pin, hold)
         if capture is None:
             continue
-        if (launch == "apb") != (capture == "apb"):
+        launches = netlist.sources(netlist.pins[instance][pin])
+        if any((launch == "apb") != (capture == "apb") for launch in launches):
             return CLASSES[1]
     return CLASSES[2]
 
