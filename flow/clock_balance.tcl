@@ -9,6 +9,20 @@ proc is_tree_cell {inst} {
   return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
 }
 
+# clk_core pin
+# The tree builder puts a root buffer between the clk_core pin and the scan clock mux beside it,
+# where it only adds its own delay to every synchronous tree, so the pin drives the mux again.
+set mux_input [[$block findInst u_clocks.u_mux_core.u_cell] findITerm A0]
+set port_buffer [[[$mux_input getNet] getFirstOutput] getInst]
+if {[is_tree_cell $port_buffer] && [[[$port_buffer findITerm A] getNet] getName] eq "clk_core"} {
+  set buffered [$mux_input getNet]
+  $mux_input disconnect
+  $mux_input connect [[$port_buffer findITerm A] getNet]
+  puts "clock root: [$port_buffer getName] taken out between the clk_core pin and the mux"
+  odb::dbInst_destroy $port_buffer
+  odb::dbNet_destroy $buffered
+}
+
 # divider flops on the clk_core root
 # They drive only the scan muxes of the divided trees, so they are clocked at the root and the
 # divided trees start as early as the clk_core tree does.
@@ -78,8 +92,12 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
-# one branch: the chosen net, then buffers spread evenly along the way, up or down first and then
-# across in the pin's channel, each moved clear of any macro that it would land on
+# arrivals at the tree's nets, timed once, since the branches change them by a few picoseconds
+set tree_arrivals {}
+
+# one branch: the first buffer beside the chosen net's driver, one of the 8 or 16 size, so that
+# the net's own loads keep their timing, and the rest spread evenly along the way, up or down first and then across in the
+# pin's channel, each moved clear of any macro that it would land on
 proc build_branch {macro root aim} {
   global block dbu spacing stage macro_boxes sram_buffer
   set inst [$block findInst $macro]
@@ -94,15 +112,25 @@ proc build_branch {macro root aim} {
   set best ""
   foreach candidate [free_running_nets $root] {
     lassign $candidate net driver_pin location loads
-    if {$loads >= 8 || [string match "*_clock_buffer_*" $driver_pin]} {
+    set driver_cell [[[[$net getFirstOutput] getInst] getMaster] getName]
+    if {$loads >= 8 || [string match "*_clock_buffer_*" $driver_pin] || $driver_cell ni {sg13g2_buf_8 sg13g2_buf_16}} {
       continue
     }
     set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
-    set buffers [expr {max(1, ($distance + $spacing - 1) / $spacing)}]
-    set estimate [expr {[pin_latency $driver_pin slow] + $buffers * $stage}]
-    set cost [expr {abs($estimate - $aim) + 0.01 * $buffers}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $driver_pin $location $distance $buffers $estimate]
+    set fewest [expr {max(1, ($distance + $spacing - 1) / $spacing)}]
+    if {$fewest > 4} {
+      continue
+    }
+    if {![dict exists $::tree_arrivals $driver_pin]} {
+      dict set ::tree_arrivals $driver_pin [pin_latency $driver_pin slow]
+    }
+    # a buffer or two more than the distance needs brings an early net up to the aim
+    for {set buffers $fewest} {$buffers <= min($fewest + 2, 5)} {incr buffers} {
+      set estimate [expr {[dict get $::tree_arrivals $driver_pin] + $buffers * $stage}]
+      set cost [expr {abs($estimate - $aim) + 0.02 * $buffers}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $driver_pin $location $distance $buffers $estimate]
+      }
     }
   }
   if {$best eq ""} {
@@ -115,7 +143,7 @@ proc build_branch {macro root aim} {
   set length [expr {abs($across) + abs($upright)}]
   set driver_net $net
   for {set index 1} {$index <= $buffers} {incr index} {
-    set way [expr {$buffers == 1 ? $length : $length * $index / double($buffers + 1)}]
+    set way [expr {$length * ($index - 1) / double($buffers)}]
     if {$way <= abs($upright)} {
       set x $from_x
       set y [expr {$from_y + ($upright < 0 ? -$way : $way)}]
@@ -158,18 +186,29 @@ dict for {macro root} $sram_roots {
   set clock [dict get $root_clocks [lindex $root 0]]
   set aim [dict get $means $clock]
   set target $aim
+  set best ""
   for {set pass 1} {$pass <= 3} {incr pass} {
     lassign [build_branch $macro $root $target] driver_pin distance buffers estimate
     estimate_parasitics -placement
     set timed [pin_latency "$macro/A_CLK" slow]
     puts $branch_log [format "%-28s %-4d %-40s %6.0f %7d %7.3f %7.3f %7.3f" $macro $pass $driver_pin $distance $buffers $aim $estimate $timed]
-    if {abs($timed - $aim) < 0.04 || $pass == 3} {
+    set miss [expr {abs($timed - $aim)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $target $pass]
+    }
+    if {$miss < 0.04} {
       break
     }
     remove_branch $macro
+    if {$pass == 3} {
+      build_branch $macro $root [lindex $best 1]
+      puts $branch_log [format "%-28s kept as in pass %d" $macro [lindex $best 2]]
+      break
+    }
     set target [expr {$target - ($timed - $aim)}]
   }
 }
+estimate_parasitics -placement
 close $branch_log
 
 # root trim

@@ -66,6 +66,7 @@ puts "clock trunks with the double rule: $trunks"
 # the tree's own wires.
 set ::clock_tree_built 1
 source flow/shift_mode.tcl
+source flow/shift_balance.tcl
 estimate_parasitics -placement
 read_constraints cts
 
