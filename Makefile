@@ -18,7 +18,7 @@ export MACRO_CHANNEL MACRO_PIN_HALO MACRO_BACK_GAP MACRO_SIDE_HALO ADC_STRIP HIS
 export IO_PLACER_H IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export PDN_STRAP_LAYER PDN_MACRO_LAYER CHIP_GRID_LAYER CHIP_GRID_PITCH CHIP_GRID_OFFSET
 export SCAN_CHAINS PLACE_DENSITY GPL_TIMING_DRIVEN CLOCK_DIVIDER_CELL SPARE_GROUPS SPARE_GROUP_CELLS
-export CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_ARGS CLOCK_TRIM_CELL CLOCK_TRIM_STEP CLOCK_SRAM_CELL CLOCK_SRAM_SPACING CLOCK_SRAM_STAGE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+export CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_ARGS CLOCK_TRIM_CELL CLOCK_TRIM_STEP CLOCK_SRAM_CELL CLOCK_SRAM_SPACING CLOCK_SRAM_STAGE HOLD_SLACK_MARGIN ECO_HOLD_MARGIN ADC_WINDOW ADC_OUTPUT_SETUP_OFFSET ADC_OUTPUT_HOLD_OFFSET SETUP_SLACK_MARGIN
 export GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER ANTENNA_MARGIN RCX_RULES RCX_MAX_SCALE RCX_MIN_SCALE FILL_CELLS
 export RESULTS_DIR REPORTS_DIR VERILOG_FILES SDC_FILE SHIFT_SDC_FILE
 
@@ -39,7 +39,7 @@ GDS       = $(RESULTS_DIR)/final.gds
 
 .PHONY: all synth floorplan pdn scan place cts global_route route eco final gds views image check_floorplan sources clean_layout clean
 
-all: gds views image check_floorplan $(RESULTS_DIR)/power_sources.toml
+all: gds views image check_floorplan $(RESULTS_DIR)/power_sources.toml $(REPORTS_DIR)/hold_cells.rpt
 
 synth: $(SYNTH_V)
 floorplan: $(FLOORPLAN)
@@ -109,7 +109,7 @@ $(PLACED): $(SCAN) flow/place.tcl flow/clock_root.tcl flow/clock_keep.tcl flow/s
 
 # clock tree, root trim and repair at both corners
 
-$(TREE): $(PLACED) flow/cts.tcl flow/shift_mode.tcl flow/clock_balance.tcl flow/clock_keep.tcl flow/report.tcl flow/scale_spef.py
+$(TREE): $(PLACED) flow/cts.tcl flow/shift_mode.tcl flow/shift_balance.tcl flow/clock_balance.tcl flow/clock_keep.tcl flow/report.tcl flow/scale_spef.py
 	$(PNR_RUN) flow/cts.tcl > $(LOG_DIR)/cts.log 2>&1
 
 # routing
@@ -120,15 +120,19 @@ $(GLOBAL_ROUTED): $(TREE) flow/global_route.tcl flow/shift_mode.tcl flow/clock_k
 $(ROUTED): $(GLOBAL_ROUTED) flow/detail_route.tcl flow/shift_mode.tcl flow/report.tcl
 	$(PNR_RUN) flow/detail_route.tcl > $(LOG_DIR)/detail_route.log 2>&1
 
-# last setup and hold misses on the routed database, only where some remain
+# setup misses, hold under the margin and the ADC clock window, on the extracted routed database
 
-$(ECO): $(ROUTED) flow/eco.tcl flow/shift_mode.tcl flow/clock_keep.tcl flow/report.tcl
+$(ECO): $(ROUTED) flow/eco.tcl flow/adc_window.tcl flow/shift_mode.tcl flow/clock_keep.tcl flow/report.tcl
 	$(PNR_RUN) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1
 
 # fill, final database and netlist
 
 $(FINAL): $(ECO) flow/final.tcl flow/shift_mode.tcl flow/report.tcl
 	$(PNR_RUN) flow/final.tcl > $(LOG_DIR)/final.log 2>&1
+
+# hold cells by kind and by the endpoints that they serve
+$(REPORTS_DIR)/hold_cells.rpt: $(FINAL) flow/hold_report.py
+	$(PYTHON) flow/hold_report.py $(RESULTS_DIR)/final.v --output $@
 
 # stream out with the kit's cell and SRAM layouts
 

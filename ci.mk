@@ -53,7 +53,7 @@ ci-four-state:
 	$(ci_pass)
 
 # the layout through GDS, at full size, with its views
-ci-flow: gds views image check_floorplan $(RESULTS_DIR)/power_sources.toml
+ci-flow: gds views image check_floorplan $(RESULTS_DIR)/power_sources.toml $(REPORTS_DIR)/hold_cells.rpt
 	$(ci_pass)
 
 ci-floorplan: $(PLACED)

@@ -68,7 +68,8 @@ SPARE_GROUP_CELLS = inverter sg13g2_inv_1 2 nand sg13g2_nand2_1 2 nor sg13g2_nor
 # clock tree
 # IHP's Liberty allows a fanout of 8, on clock nets too.
 CTS_CLUSTER_SIZE  = 8
-CTS_MAX_SKEW      = 0.3
+# A skew bound of 0.15 ns kept the gated branches of clk_core 0.05 ns inside the 0.3 bound's tail.
+CTS_MAX_SKEW      = 0.15
 # The tree's root and trunk wires run from the clock root row on the south edge up to the
 # solver and history in the north. Built with sg13g2_buf_1 and _2 as well, those stages took
 # 0.25 to 0.31 ns each and clk_div2 came out 1.1 ns behind clk_core, so the tree is built from
@@ -85,6 +86,15 @@ CLOCK_SRAM_STAGE  = 0.13
 # Hold into the SRAMs needs a margin to stand at sign-off, and setup a margin for the
 # extraction at the slow corner, which read 0.23 ns worse than the flow's own.
 HOLD_SLACK_MARGIN = 0.1
+# The routed timing ECO aims at 0.05 ns of hold, since its extraction agrees with sign-off's.
+ECO_HOLD_MARGIN   = 0.05
+# The ADC clock window of the integration notes asks for 0.25 ns each side at both corners, which
+# the ECO aims at with 20 ps to spare. The hand-off constraints read the outputs' setup 0.14 ns
+# and their hold 0.06 ns stricter than the flow's mean, by the early and late spread of the ADC's
+# clock.
+ADC_WINDOW        = 0.27
+ADC_OUTPUT_SETUP_OFFSET = 0.14
+ADC_OUTPUT_HOLD_OFFSET  = 0.06
 SETUP_SLACK_MARGIN = 0.25
 
 # routing

@@ -1,0 +1,133 @@
+# ADC clock window
+# The ADC's own clock may arrive early or late against the block's mean latency, and the chip
+# takes that window from the ADC ports' setup slack at the slow corner and hold slack at the fast
+# one. Each port short of ADC_WINDOW on the hold side gets a small delay cell at a time, at the
+# capture register's input or in front of the output pin, while its setup keeps the window too.
+# The hand-off constraints read the outputs against the ADC clock's early and late latency, which
+# is stricter than the flow's mean by ADC_OUTPUT_HOLD_OFFSET and ADC_OUTPUT_SETUP_OFFSET.
+set window $::env(ADC_WINDOW)
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set adc_log [open $reports/adc_window.rpt w]
+puts $adc_log [format "%-14s %4s %-22s %8s %8s" port step added hold_ns setup_ns]
+
+proc port_path {port delay scene} {
+  set direction [expr {[get_property $port direction] eq "input" ? "from" : "to"}]
+  return [lindex [find_timing_paths -$direction $port -path_delay $delay -scenes $scene -group_path_count 1] 0]
+}
+
+# delay cells between a port and its register, nearest the port first
+proc chain_cells {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set cells {}
+  for {set depth 0} {$depth < 12} {incr depth} {
+    if {[get_property $port direction] eq "input"} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+    }
+    if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]] && ![string match {sg13g2_dlygate*} [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend cells $inst
+    set net [[$inst findITerm [expr {[get_property $port direction] eq "input" ? "X" : "A"}]] getNet]
+  }
+  return $cells
+}
+
+proc port_slacks {port} {
+  set output [expr {[get_property $port direction] eq "output"}]
+  set hold [get_property [port_path $port min fast] slack]
+  set setup [get_property [port_path $port max slow] slack]
+  if {$output} {
+    set hold [expr {$hold - $::env(ADC_OUTPUT_HOLD_OFFSET)}]
+    set setup [expr {$setup - $::env(ADC_OUTPUT_SETUP_OFFSET)}]
+  }
+  return [list $hold $setup]
+}
+
+# Small delay cells go in one at a time until hold reaches the window, as long as each leaves the
+# smaller of the port's hold and setup slack larger. A cell's setup cost at the slow corner is
+# about 2.5 times its hold gain at the fast one, where sg13g2_buf_1 gives about 0.04 ns and
+# sg13g2_dlygate4sd1_1 about 0.08 ns.
+proc pad_port {port} {
+  global window dbu adc_log added
+  for {set step 0} {$step < 8} {incr step} {
+    lassign [port_slacks $port] hold setup
+    set need [expr {$window - $hold}]
+    set cell ""
+    set choices {sg13g2_buf_1 0.04 0.10}
+    if {$need > 0.06} {
+      set choices [concat {sg13g2_dlygate4sd1_1 0.08 0.24} $choices]
+    }
+    foreach {candidate gain cost} $choices {
+      if {min($hold + $gain, $setup - $cost) > min($hold, $setup)} {
+        set cell $candidate
+        break
+      }
+    }
+    if {$need <= 0 || $cell eq ""} {
+      return
+    }
+    set name "adc_window_$added"
+    if {[get_property $port direction] eq "output"} {
+      set box [[lindex [[[ord::get_db_block] findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+      set location [list [expr {[$box xMin] / double($dbu) + 5}] [expr {[$box yMin] / double($dbu)}]]
+      insert_buffer -buffer_cell $cell -net [get_name [get_nets -of_objects $port]] -buffer_name $name -net_name $name \
+        -location $location
+    } else {
+      set load [get_property [port_path $port min fast] endpoint]
+      set place [[[ord::get_db_block] findInst [get_full_name [$load instance]]] getLocation]
+      insert_buffer -buffer_cell $cell -load_pins $load -buffer_name $name -net_name $name \
+        -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]]
+    }
+    incr added
+    puts $adc_log [format "%-14s %4s %-22s %8.3f %8.3f" [get_full_name $port] add $cell $hold $setup]
+  }
+}
+
+set added 0
+foreach port [get_ports {adc_data* adc_valid adc_capture adc_atten*}] {
+  pad_port $port
+
+  # A port whose setup the hold cells of earlier stages took below the window gives it back: those
+  # cells go, a port buffer that repair made a delay cell is a buffer again, and the port is padded
+  # anew in small steps.
+  lassign [port_slacks $port] hold setup
+  if {$setup < $window} {
+    set cells {}
+    foreach inst [chain_cells $port] {
+      if {[regexp {^(hold|adc_window_)[0-9]+$} [$inst getName]]} {
+        lappend cells [$inst getName]
+      } elseif {[regexp {^(input|output)[0-9]+$} [$inst getName]] && [string match {sg13g2_dlygate*} [[$inst getMaster] getName]]} {
+        replace_cell [$inst getName] sg13g2_buf_2
+        lappend cells "[$inst getName] (sg13g2_buf_2)"
+      }
+    }
+    set removed [lsearch -all -inline -not $cells {* (*}]
+    if {[llength $removed]} {
+      remove_buffers $removed
+    }
+    if {[llength $cells]} {
+      puts $adc_log [format "%-14s %4s %-22s %8.3f %8.3f" [get_full_name $port] cut [join $cells] $hold $setup]
+      pad_port $port
+    }
+  }
+  lassign [port_slacks $port] hold setup
+  puts $adc_log [format "%-14s %4s %-22s %8.3f %8.3f" [get_full_name $port] end - $hold $setup]
+}
+close $adc_log
+puts "adc window: $added cells"
