@@ -41,10 +41,10 @@ bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_SOURCES)
 	mkdir -p $(BENCH_BUILD)/obj
-# The C++ is compiled without optimization, because one 21 MB generated file took over half an
-# hour at the default level, against about a minute and a half without.
+# Each test is a process of its own and the C++ is split into functions of at most 1000
+# statements, so that -O1 builds in about two minutes.
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
 	  +define+FUNCTIONAL --top-module lct_tuner_tb -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) \
 	  -Mdir $(BENCH_BUILD)/obj $(BENCH_SOURCES)
 

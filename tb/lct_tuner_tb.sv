@@ -128,10 +128,15 @@ module lct_tuner_tb;
   // the functional clocks stop low while clocks_on is clear, for the change into scan_mode
   bit clocks_on = 1;
 
+  // last tick of each generator, whether the clock toggled there or not
+  real core_tick_ns = 0.0;
+  real pclk_tick_ns = 3.3;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
+      core_tick_ns = $realtime;
       if (clocks_on || clk_core) clk_core = ~clk_core;
     end
   end
@@ -144,10 +149,28 @@ module lct_tuner_tb;
     #3.3;
     forever begin
       #(pclk_half_ns);
+      pclk_tick_ns = $realtime;
       if (!pclk && clocks_on) pclk_rise_ns = $realtime;
       if (clocks_on || pclk) pclk = ~pclk;
     end
   end
+
+  // Reset pins change at least this far from every edge of clk_core and pclk. A pin that changes
+  // in the time step of an edge is seen before or after that edge depending on the order in which
+  // the simulator evaluates the model, and that order differs from one build to the next.
+  localparam real EDGE_MARGIN_NS = 0.5;
+
+  function automatic real tick_distance(input real time_ns, input real tick_ns, input real half_ns);
+    real phase;
+    phase = time_ns - tick_ns;
+    phase = phase - half_ns * $floor(phase / half_ns);
+    return phase < half_ns - phase ? phase : half_ns - phase;
+  endfunction
+
+  function automatic bit clear_of_edges(input real time_ns);
+    return tick_distance(time_ns, core_tick_ns, period_ns / 2.0) >= EDGE_MARGIN_NS &&
+           tick_distance(time_ns, pclk_tick_ns, pclk_half_ns) >= EDGE_MARGIN_NS;
+  endfunction
 
   // error reporting
   int errors = 0;
@@ -226,11 +249,17 @@ module lct_tuner_tb;
   // clock passes a clock mux cell and rises a delta after pclk, and would take a psel driven in the
   // edge's own time step in that cycle.
   // An access made during presetn waits, as the bank holds pready low until it leaves reset.
+  // The phase is taken from the rising edge before, so that a call in the time step of an edge waits
+  // whether or not the clock generator has already run in it.
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] rdata, output bit error);
     int waits = 0;
     int resets;
-    if ($realtime < pclk_rise_ns + 1.0) #(pclk_rise_ns + 1.0 - $realtime);
+    real phase;
+    phase = $realtime - pclk_rise_ns;
+    phase = phase - 2.0 * pclk_half_ns * $floor(phase / (2.0 * pclk_half_ns));
+    if (phase < 1.0) #(1.0 - phase);
+    else if (phase > 2.0 * pclk_half_ns - EDGE_MARGIN_NS) #(2.0 * pclk_half_ns + 1.0 - phase);
     resets = reset_count;
     last_aborted = 1;
     rdata = '0;
@@ -853,7 +882,7 @@ module lct_tuner_tb;
   // irq must stay low while IRQ_ENABLE is zero
   bit irq_watch = 0;
 
-  always @(posedge pclk) begin
+  always @(negedge pclk) begin
     if (irq_watch && irq !== 1'b0) fail($sformatf("irq is %b while IRQ_ENABLE is 0", irq));
   end
 
@@ -999,6 +1028,7 @@ module lct_tuner_tb;
     real deadline;
     deadline = $realtime + timeout_us * 1000.0;
     while (!(attempt_active && attempt_block >= block && attempt_n > 16) && $realtime < deadline) @(posedge clk_core);
+    #1.0;
     if (!attempt_active) fail($sformatf("no capture of block %0d or later within %0.0f us", block, timeout_us));
   endtask
 
@@ -1580,10 +1610,10 @@ module lct_tuner_tb;
     if (irq !== 1'b1) fail("irq low with STOPPED and ITERATION pending and enabled");
     write_reg(IRQ_STATUS, 32'h2, 1'b0, "clear ITERATION");
     expect_reg(IRQ_STATUS, IRQ_ALL, IRQ_STOPPED, "IRQ_STATUS after clearing ITERATION");
-    repeat (3) @(posedge pclk);
+    idle_pclk(3);
     if (irq !== 1'b1) fail("irq low with STOPPED pending");
     write_reg(IRQ_STATUS, 32'h1, 1'b0, "clear STOPPED");
-    repeat (3) @(posedge pclk);
+    idle_pclk(3);
     if (irq !== 1'b0) fail("irq high after IRQ_STATUS was cleared");
     expect_reg(IRQ_STATUS, IRQ_ALL, 32'h0, "IRQ_STATUS after clearing");
   endtask
@@ -1622,8 +1652,15 @@ module lct_tuner_tb;
   task automatic pulse_reset(input bit core, input bit apb, input real length_ns);
     real core_length;
     real apb_length;
+    real delay = 0.0;
     core_length = length_ns > 0.0 ? length_ns : CORE_RESET_NS;
     apb_length = length_ns > 0.0 ? length_ns : APB_RESET_NS;
+
+    // assertion and each release clear of the clock edges
+    while (!clear_of_edges($realtime + delay) || (core && !clear_of_edges($realtime + delay + core_length)) ||
+           (apb && !clear_of_edges($realtime + delay + apb_length)))
+      delay += 0.1;
+    if (delay > 0.0) #(delay);
     reset_count++;
     count_rejected = 0;
     if (core) begin
@@ -2781,6 +2818,7 @@ module lct_tuner_tb;
       x_re[n] = 0.0;
       x_im[n] = 0.0;
     end
+    void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
     void'($urandom(seed));
