@@ -1964,6 +1964,29 @@ module lct_tuner_tb;
 
     sweep(1, 0, 0, 36, 6.1);
     sweep(1, 0, 1, 36, 6.1);
+    reset_across_report(20, 7.0);
+  endtask
+
+  // rst_n swept across a status report of a running loop. A report that the bank takes in the two
+  // pclk edges before it sees the core in reset must carry the snapshot held from before the
+  // assertion, or the loop's reset state would read as a stop and set STOPPED.
+  task automatic reset_across_report(input int points, input real step_ns);
+    string what;
+    write_reg(ITER_LIMIT, 0, 1'b0, "ITER_LIMIT");
+    for (int k = 0; k < points; k++) begin
+      what = $sformatf("rst_n %0.1f ns after an IRQ_STATUS clear in a running loop", real'(k) * step_ns);
+      wait_busy_clear(what);
+      start_loop(0, 1);
+      wait_attempt(0, 60.0);
+      write_reg(IRQ_STATUS, IRQ_ALL, 1'b0, "IRQ_STATUS clear");
+      #(real'(k) * step_ns);
+      pulse_reset(1, 0, 0.0);
+      loop_armed = 0;
+      wait_core_ready(2000.0);
+      idle_pclk(12);
+      expect_reg(IRQ_STATUS, IRQ_ALL, 32'h0, {what, ": IRQ_STATUS"});
+    end
+    $display("reset across a status report: %0d points", points);
   endtask
 
   // presetn in each phase of the status handshake. irq rises one pclk edge after the bank takes
