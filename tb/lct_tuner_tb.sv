@@ -123,14 +123,14 @@ module lct_tuner_tb;
 
   // clocks
   real period_ns = 6.25;
-  real pclk_half_ns = 10.007;
+  real pclk_half_ns = 10.005;
 
   // the functional clocks stop low while clocks_on is clear, for the change into scan_mode
   bit clocks_on = 1;
 
   // last tick of each generator, whether the clock toggled there or not
   real core_tick_ns = 0.0;
-  real pclk_tick_ns = 3.3;
+  real pclk_tick_ns = 3.301;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -141,12 +141,13 @@ module lct_tuner_tb;
     end
   end
 
-  // pclk runs 0.07% slow so that its phase drifts across clk_core. The rise time is noted before
-  // the edge, so that a process woken by the edge already sees it.
+  // pclk runs 0.05% slow so that its phase drifts across clk_core. Its edges fall 1 ps past a
+  // multiple of 5 ps and those of clk_core on one, so that the two never share a time step.
+  // The rise time is noted before the edge, so that a process woken by the edge already sees it.
   real pclk_rise_ns = 0.0;
 
   initial begin
-    #3.3;
+    #3.301;
     forever begin
       #(pclk_half_ns);
       pclk_tick_ns = $realtime;
@@ -155,9 +156,11 @@ module lct_tuner_tb;
     end
   end
 
-  // Reset pins change at least this far from every edge of clk_core and pclk. A pin that changes
-  // in the time step of an edge is seen before or after that edge depending on the order in which
-  // the simulator evaluates the model, and that order differs from one build to the next.
+  // Reset pins change at least this far from every edge of clk_core and pclk and from the APB drive
+  // 1 ns after a pclk edge. A reset that changes in the time step of an edge is seen before or after
+  // it depending on the order in which the simulator evaluates the model, which differs from one
+  // build to the next. The simulator can also miss the edge of a reset that passes through logic
+  // when another process changes an input in the same time step.
   localparam real EDGE_MARGIN_NS = 0.5;
 
   function automatic real tick_distance(input real time_ns, input real tick_ns, input real half_ns);
@@ -169,7 +172,8 @@ module lct_tuner_tb;
 
   function automatic bit clear_of_edges(input real time_ns);
     return tick_distance(time_ns, core_tick_ns, period_ns / 2.0) >= EDGE_MARGIN_NS &&
-           tick_distance(time_ns, pclk_tick_ns, pclk_half_ns) >= EDGE_MARGIN_NS;
+           tick_distance(time_ns, pclk_tick_ns, pclk_half_ns) >= EDGE_MARGIN_NS &&
+           tick_distance(time_ns, pclk_tick_ns + 1.0, pclk_half_ns) >= EDGE_MARGIN_NS;
   endfunction
 
   // error reporting
@@ -244,13 +248,12 @@ module lct_tuner_tb;
     else if (apb_settle_count < 1000) apb_settle_count <= apb_settle_count + 1;
   end
 
-  // Inputs change at least 1 ns after a pclk edge and outputs are sampled at the falling edge, so
-  // that neither depends on the order in which the simulator wakes processes at the edge. The bank's
-  // clock passes a clock mux cell and rises a delta after pclk, and would take a psel driven in the
-  // edge's own time step in that cycle.
+  // Inputs change exactly 1 ns after a rising pclk edge and outputs are sampled at the falling edge,
+  // so that neither depends on the order in which the simulator wakes processes at the edge. The
+  // bank's clock passes a clock mux cell and rises a delta after pclk, and would take a psel driven
+  // in the edge's own time step in that cycle. The phase is taken from the rising edge before, so
+  // that a call in the time step of an edge waits whether or not the clock generator has run in it.
   // An access made during presetn waits, as the bank holds pready low until it leaves reset.
-  // The phase is taken from the rising edge before, so that a call in the time step of an edge waits
-  // whether or not the clock generator has already run in it.
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] rdata, output bit error);
     int waits = 0;
@@ -258,8 +261,8 @@ module lct_tuner_tb;
     real phase;
     phase = $realtime - pclk_rise_ns;
     phase = phase - 2.0 * pclk_half_ns * $floor(phase / (2.0 * pclk_half_ns));
-    if (phase < 1.0) #(1.0 - phase);
-    else if (phase > 2.0 * pclk_half_ns - EDGE_MARGIN_NS) #(2.0 * pclk_half_ns + 1.0 - phase);
+    if (phase < 0.9995) #(1.0 - phase);
+    else if (phase > 1.0005) #(2.0 * pclk_half_ns + 1.0 - phase);
     resets = reset_count;
     last_aborted = 1;
     rdata = '0;
@@ -1731,7 +1734,7 @@ module lct_tuner_tb;
       attempts = attempts_started;
       fork
         begin
-          #40.0;
+          idle_pclk(2);
           if (diag) apb_transfer(1'b0, DIAG_DATA, 32'h0, side_data, side_error);
           else apb_transfer(1'b1, CONTROL, COMMAND_START | COMMAND_LOAD_TAPS, side_data, side_error);
           side_done = 1;
