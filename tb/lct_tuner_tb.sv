@@ -1588,7 +1588,9 @@ module lct_tuner_tb;
     command(COMMAND_LOAD_TAPS, 1'b1, "LOAD_TAPS alone");
     expect_reg(CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL reads");
     command(COMMAND_STOP, 1'b0, "STOP while idle");
+    expect_reg(STATUS, 32'h3, 32'h0, "STATUS right after STOP while idle");
     expect_quiet(1.0, "STOP while idle");
+    expect_reg(IRQ_STATUS, IRQ_ALL, 32'h0, "IRQ_STATUS after STOP while idle");
 
     write_reg(IRQ_ENABLE, IRQ_ALL, 1'b0, "IRQ_ENABLE");
     expect_reg(IRQ_ENABLE, 32'hFFFF_FFFF, IRQ_ALL, "IRQ_ENABLE");
@@ -2162,6 +2164,9 @@ module lct_tuner_tb;
   task automatic test_random_start();
     logic [31:0] data;
     bit error;
+    bit busy;
+    bit core_reset;
+    int phase;
     int accepted_after;
     check_capability();
     check_reset_values("power-on", 32'h0);
@@ -2191,6 +2196,20 @@ module lct_tuner_tb;
     stop_commanded = 1;
     wait_idle(100.0);
     check_stopped_loop("STOP while running");
+
+    // STOP early in the solve, while it reads the diagonals against MASK_THRESHOLD. The solve
+    // completes on the copy that its START carried, and a STOP command must not alter that copy.
+    start_loop(0, 1);
+    phase = 0;
+    for (int j = 0; j < 20000 && phase != 4; j++) read_status(busy, core_reset, phase);
+    if (phase != 4) fail("solve never seen before the STOP");
+    command(COMMAND_STOP, 1'b0, "STOP during the solve");
+    stop_commanded = 1;
+    wait_idle(100.0);
+    check_stopped_loop("STOP during the solve");
+    expect_reg(STATUS, 32'h00FF_0000, 32'h0, "MASKED after STOP during the solve");
+    read_reg(ITERATION, data);
+    check_history(int'(data[20:16]));
     run_configurations();
     write_reg(SLEW, 16, 1'b0, "SLEW");
     write_reg(DITHER, 32, 1'b0, "DITHER");
