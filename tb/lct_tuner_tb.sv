@@ -127,6 +127,7 @@ module lct_tuner_tb;
 
   // the functional clocks stop low while clocks_on is clear, for the change into scan_mode
   bit clocks_on = 1;
+  bit core_clock_on = 1;
 
   // last tick of each generator, whether the clock toggled there or not
   real core_tick_ns = 0.0;
@@ -137,7 +138,7 @@ module lct_tuner_tb;
     forever begin
       #(period_ns / 2.0);
       core_tick_ns = $realtime;
-      if (clocks_on || clk_core) clk_core = ~clk_core;
+      if ((clocks_on && core_clock_on) || clk_core) clk_core = ~clk_core;
     end
   end
 
@@ -175,6 +176,11 @@ module lct_tuner_tb;
            tick_distance(time_ns, pclk_tick_ns, pclk_half_ns) >= EDGE_MARGIN_NS &&
            tick_distance(time_ns, pclk_tick_ns + 1.0, pclk_half_ns) >= EDGE_MARGIN_NS;
   endfunction
+
+  // scan_clk copies pclk for the scan capture check, so that the APB tasks keep their timing
+  bit scan_follows_pclk = 0;
+
+  always @(pclk) if (scan_follows_pclk) scan_clk = pclk;
 
   // error reporting
   int errors = 0;
@@ -2249,6 +2255,13 @@ module lct_tuner_tb;
     // APB reset alone at the minimum length on an idle loop, each kind of access first after it
     pulse_reset(0, 1, 0.0);
     expect_reg(STATUS, 32'h3, 32'h3, "STATUS in the first cycle after presetn");
+
+    // the status fields keep their reset values until the first report clears BUSY
+    for (int j = 0; j < 8; j++) begin
+      read_reg(STATUS, data);
+      if (!data[0]) break;
+      if (data[31:2] != 0) fail($sformatf("STATUS reads %08h before the first status report after presetn", data));
+    end
     wait_busy_clear("first status report after presetn");
     pulse_reset(0, 1, 0.0);
     write_reg(TX_PERIOD, 600, 1'b1, "TX_PERIOD in the first cycle after presetn");
@@ -2390,6 +2403,17 @@ module lct_tuner_tb;
     check_history(int'(data[20:16]));
     expect_pivot_fail = 0;
     noise_on = 1;
+
+    // every tap below the threshold: MASKED sets all its bits and the step is zero
+    write_reg(MASK_THRESHOLD, 32'hFFFF_FFFF, 1'b0, "MASK_THRESHOLD");
+    write_reg(LAMBDA_INIT, 32'h0100, 1'b0, "LAMBDA_INIT");
+    write_reg(LAMBDA_MIN, 32'h0010, 1'b0, "LAMBDA_MIN");
+    start_loop(1, 0);
+    wait_idle(300.0);
+    check_stopped_loop("every tap masked");
+    expect_reg(STATUS, 32'h00FF_0000, 32'h00FF_0000, "MASKED with every tap below the threshold");
+    read_reg(ITERATION, data);
+    check_history(int'(data[20:16]));
   endtask
 
   // REJECTED interrupt
@@ -2579,6 +2603,10 @@ module lct_tuner_tb;
       fail($sformatf("rejected by energy: bench predicts stop %0d after %0d rejected (%0d clipped)", pred_stop_reason,
                      rejections, clip_rejections));
 
+    // the step of the re-solve, unpacked from the accepted record at the raised lambda
+    read_reg(ITERATION, data);
+    check_history(int'(data[20:16]));
+
     // irq follows IRQ_STATUS and IRQ_ENABLE one pclk cycle later, with REJECTED alone
     expect_reg(IRQ_STATUS, IRQ_ALL, IRQ_ALL, "IRQ_STATUS after a rejection that stopped the loop");
     irq_write(IRQ_ENABLE, 32'h0, 1'b1, 1'b0, "IRQ_ENABLE none");
@@ -2697,6 +2725,7 @@ module lct_tuner_tb;
   // Shift mode is entered and left with the functional clocks stopped. scan_clk then drives every
   // domain, so tap_clk must follow it edge for edge.
   task automatic test_scan_clocks();
+    logic [31:0] data;
     int mismatches = 0;
     real last_rise;
     real rise;
@@ -2715,6 +2744,25 @@ module lct_tuner_tb;
     end
     if (mismatches != 0) fail($sformatf("tap_clk differed from scan_clk at %0d of 400 samples in shift mode", mismatches));
     else $display("scan: tap_clk followed scan_clk for 100 cycles");
+
+    // With scan_en low the flops capture, and scan_clk must still clock the core as well as the
+    // bank. clk_core stays stopped, so the first status report after reset comes only through the
+    // core's clock mux.
+    #20.0;
+    scan_en = 1'b0;
+    #20.0;
+    scan_follows_pclk = 1;
+    core_clock_on = 0;
+    clocks_on = 1;
+    pulse_reset(1, 1, 0.0);
+    idle_pclk(2);
+    wait_core_ready(2000.0);
+    wait_busy_clear("status report with scan_clk on every domain");
+    expect_reg(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS with scan_clk on every domain");
+    clocks_on = 0;
+    wait (!pclk);
+    scan_follows_pclk = 0;
+    core_clock_on = 1;
 
     // back to functional mode, reset and one iteration
     #20.0;
