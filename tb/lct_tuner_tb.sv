@@ -123,31 +123,64 @@ module lct_tuner_tb;
 
   // clocks
   real period_ns = 6.25;
-  real pclk_half_ns = 10.007;
+  real pclk_half_ns = 10.005;
 
   // the functional clocks stop low while clocks_on is clear, for the change into scan_mode
   bit clocks_on = 1;
+  bit core_clock_on = 1;
+
+  // last tick of each generator, whether the clock toggled there or not
+  real core_tick_ns = 0.0;
+  real pclk_tick_ns = 3.301;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      if (clocks_on || clk_core) clk_core = ~clk_core;
+      core_tick_ns = $realtime;
+      if ((clocks_on && core_clock_on) || clk_core) clk_core = ~clk_core;
     end
   end
 
-  // pclk runs 0.07% slow so that its phase drifts across clk_core. The rise time is noted before
-  // the edge, so that a process woken by the edge already sees it.
+  // pclk runs 0.05% slow so that its phase drifts across clk_core. Its edges fall 1 ps past a
+  // multiple of 5 ps and those of clk_core on one, so that the two never share a time step.
+  // The rise time is noted before the edge, so that a process woken by the edge already sees it.
   real pclk_rise_ns = 0.0;
 
   initial begin
-    #3.3;
+    #3.301;
     forever begin
       #(pclk_half_ns);
+      pclk_tick_ns = $realtime;
       if (!pclk && clocks_on) pclk_rise_ns = $realtime;
       if (clocks_on || pclk) pclk = ~pclk;
     end
   end
+
+  // Reset pins change at least this far from every edge of clk_core and pclk and from the APB drive
+  // 1 ns after a pclk edge. A reset that changes in the time step of an edge is seen before or after
+  // it depending on the order in which the simulator evaluates the model, which differs from one
+  // build to the next. The simulator can also miss the edge of a reset that passes through logic
+  // when another process changes an input in the same time step.
+  localparam real EDGE_MARGIN_NS = 0.5;
+
+  function automatic real tick_distance(input real time_ns, input real tick_ns, input real half_ns);
+    real phase;
+    phase = time_ns - tick_ns;
+    phase = phase - half_ns * $floor(phase / half_ns);
+    return phase < half_ns - phase ? phase : half_ns - phase;
+  endfunction
+
+  function automatic bit clear_of_edges(input real time_ns);
+    return tick_distance(time_ns, core_tick_ns, period_ns / 2.0) >= EDGE_MARGIN_NS &&
+           tick_distance(time_ns, pclk_tick_ns, pclk_half_ns) >= EDGE_MARGIN_NS &&
+           tick_distance(time_ns, pclk_tick_ns + 1.0, pclk_half_ns) >= EDGE_MARGIN_NS;
+  endfunction
+
+  // scan_clk copies pclk for the scan capture check, so that the APB tasks keep their timing
+  bit scan_follows_pclk = 0;
+
+  always @(pclk) if (scan_follows_pclk) scan_clk = pclk;
 
   // error reporting
   int errors = 0;
@@ -221,16 +254,21 @@ module lct_tuner_tb;
     else if (apb_settle_count < 1000) apb_settle_count <= apb_settle_count + 1;
   end
 
-  // Inputs change at least 1 ns after a pclk edge and outputs are sampled at the falling edge, so
-  // that neither depends on the order in which the simulator wakes processes at the edge. The bank's
-  // clock passes a clock mux cell and rises a delta after pclk, and would take a psel driven in the
-  // edge's own time step in that cycle.
+  // Inputs change exactly 1 ns after a rising pclk edge and outputs are sampled at the falling edge,
+  // so that neither depends on the order in which the simulator wakes processes at the edge. The
+  // bank's clock passes a clock mux cell and rises a delta after pclk, and would take a psel driven
+  // in the edge's own time step in that cycle. The phase is taken from the rising edge before, so
+  // that a call in the time step of an edge waits whether or not the clock generator has run in it.
   // An access made during presetn waits, as the bank holds pready low until it leaves reset.
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] rdata, output bit error);
     int waits = 0;
     int resets;
-    if ($realtime < pclk_rise_ns + 1.0) #(pclk_rise_ns + 1.0 - $realtime);
+    real phase;
+    phase = $realtime - pclk_rise_ns;
+    phase = phase - 2.0 * pclk_half_ns * $floor(phase / (2.0 * pclk_half_ns));
+    if (phase < 0.9995) #(1.0 - phase);
+    else if (phase > 1.0005) #(2.0 * pclk_half_ns + 1.0 - phase);
     resets = reset_count;
     last_aborted = 1;
     rdata = '0;
@@ -853,7 +891,7 @@ module lct_tuner_tb;
   // irq must stay low while IRQ_ENABLE is zero
   bit irq_watch = 0;
 
-  always @(posedge pclk) begin
+  always @(negedge pclk) begin
     if (irq_watch && irq !== 1'b0) fail($sformatf("irq is %b while IRQ_ENABLE is 0", irq));
   end
 
@@ -999,6 +1037,7 @@ module lct_tuner_tb;
     real deadline;
     deadline = $realtime + timeout_us * 1000.0;
     while (!(attempt_active && attempt_block >= block && attempt_n > 16) && $realtime < deadline) @(posedge clk_core);
+    #1.0;
     if (!attempt_active) fail($sformatf("no capture of block %0d or later within %0.0f us", block, timeout_us));
   endtask
 
@@ -1555,7 +1594,9 @@ module lct_tuner_tb;
     command(COMMAND_LOAD_TAPS, 1'b1, "LOAD_TAPS alone");
     expect_reg(CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL reads");
     command(COMMAND_STOP, 1'b0, "STOP while idle");
+    expect_reg(STATUS, 32'h3, 32'h0, "STATUS right after STOP while idle");
     expect_quiet(1.0, "STOP while idle");
+    expect_reg(IRQ_STATUS, IRQ_ALL, 32'h0, "IRQ_STATUS after STOP while idle");
 
     write_reg(IRQ_ENABLE, IRQ_ALL, 1'b0, "IRQ_ENABLE");
     expect_reg(IRQ_ENABLE, 32'hFFFF_FFFF, IRQ_ALL, "IRQ_ENABLE");
@@ -1580,10 +1621,10 @@ module lct_tuner_tb;
     if (irq !== 1'b1) fail("irq low with STOPPED and ITERATION pending and enabled");
     write_reg(IRQ_STATUS, 32'h2, 1'b0, "clear ITERATION");
     expect_reg(IRQ_STATUS, IRQ_ALL, IRQ_STOPPED, "IRQ_STATUS after clearing ITERATION");
-    repeat (3) @(posedge pclk);
+    idle_pclk(3);
     if (irq !== 1'b1) fail("irq low with STOPPED pending");
     write_reg(IRQ_STATUS, 32'h1, 1'b0, "clear STOPPED");
-    repeat (3) @(posedge pclk);
+    idle_pclk(3);
     if (irq !== 1'b0) fail("irq high after IRQ_STATUS was cleared");
     expect_reg(IRQ_STATUS, IRQ_ALL, 32'h0, "IRQ_STATUS after clearing");
   endtask
@@ -1622,8 +1663,15 @@ module lct_tuner_tb;
   task automatic pulse_reset(input bit core, input bit apb, input real length_ns);
     real core_length;
     real apb_length;
+    real delay = 0.0;
     core_length = length_ns > 0.0 ? length_ns : CORE_RESET_NS;
     apb_length = length_ns > 0.0 ? length_ns : APB_RESET_NS;
+
+    // assertion and each release clear of the clock edges
+    while (!clear_of_edges($realtime + delay) || (core && !clear_of_edges($realtime + delay + core_length)) ||
+           (apb && !clear_of_edges($realtime + delay + apb_length)))
+      delay += 0.1;
+    if (delay > 0.0) #(delay);
     reset_count++;
     count_rejected = 0;
     if (core) begin
@@ -1694,7 +1742,7 @@ module lct_tuner_tb;
       attempts = attempts_started;
       fork
         begin
-          #40.0;
+          idle_pclk(2);
           if (diag) apb_transfer(1'b0, DIAG_DATA, 32'h0, side_data, side_error);
           else apb_transfer(1'b1, CONTROL, COMMAND_START | COMMAND_LOAD_TAPS, side_data, side_error);
           side_done = 1;
@@ -1927,6 +1975,29 @@ module lct_tuner_tb;
 
     sweep(1, 0, 0, 36, 6.1);
     sweep(1, 0, 1, 36, 6.1);
+    reset_across_report(20, 7.0);
+  endtask
+
+  // rst_n swept across a status report of a running loop. A report that the bank takes in the two
+  // pclk edges before it sees the core in reset must carry the snapshot held from before the
+  // assertion, or the loop's reset state would read as a stop and set STOPPED.
+  task automatic reset_across_report(input int points, input real step_ns);
+    string what;
+    write_reg(ITER_LIMIT, 0, 1'b0, "ITER_LIMIT");
+    for (int k = 0; k < points; k++) begin
+      what = $sformatf("rst_n %0.1f ns after an IRQ_STATUS clear in a running loop", real'(k) * step_ns);
+      wait_busy_clear(what);
+      start_loop(0, 1);
+      wait_attempt(0, 60.0);
+      write_reg(IRQ_STATUS, IRQ_ALL, 1'b0, "IRQ_STATUS clear");
+      #(real'(k) * step_ns);
+      pulse_reset(1, 0, 0.0);
+      loop_armed = 0;
+      wait_core_ready(2000.0);
+      idle_pclk(12);
+      expect_reg(IRQ_STATUS, IRQ_ALL, 32'h0, {what, ": IRQ_STATUS"});
+    end
+    $display("reset across a status report: %0d points", points);
   endtask
 
   // presetn in each phase of the status handshake. irq rises one pclk edge after the bank takes
@@ -2099,6 +2170,9 @@ module lct_tuner_tb;
   task automatic test_random_start();
     logic [31:0] data;
     bit error;
+    bit busy;
+    bit core_reset;
+    int phase;
     int accepted_after;
     check_capability();
     check_reset_values("power-on", 32'h0);
@@ -2128,6 +2202,20 @@ module lct_tuner_tb;
     stop_commanded = 1;
     wait_idle(100.0);
     check_stopped_loop("STOP while running");
+
+    // STOP early in the solve, while it reads the diagonals against MASK_THRESHOLD. The solve
+    // completes on the copy that its START carried, and a STOP command must not alter that copy.
+    start_loop(0, 1);
+    phase = 0;
+    for (int j = 0; j < 20000 && phase != 4; j++) read_status(busy, core_reset, phase);
+    if (phase != 4) fail("solve never seen before the STOP");
+    command(COMMAND_STOP, 1'b0, "STOP during the solve");
+    stop_commanded = 1;
+    wait_idle(100.0);
+    check_stopped_loop("STOP during the solve");
+    expect_reg(STATUS, 32'h00FF_0000, 32'h0, "MASKED after STOP during the solve");
+    read_reg(ITERATION, data);
+    check_history(int'(data[20:16]));
     run_configurations();
     write_reg(SLEW, 16, 1'b0, "SLEW");
     write_reg(DITHER, 32, 1'b0, "DITHER");
@@ -2167,6 +2255,13 @@ module lct_tuner_tb;
     // APB reset alone at the minimum length on an idle loop, each kind of access first after it
     pulse_reset(0, 1, 0.0);
     expect_reg(STATUS, 32'h3, 32'h3, "STATUS in the first cycle after presetn");
+
+    // the status fields keep their reset values until the first report clears BUSY
+    for (int j = 0; j < 8; j++) begin
+      read_reg(STATUS, data);
+      if (!data[0]) break;
+      if (data[31:2] != 0) fail($sformatf("STATUS reads %08h before the first status report after presetn", data));
+    end
     wait_busy_clear("first status report after presetn");
     pulse_reset(0, 1, 0.0);
     write_reg(TX_PERIOD, 600, 1'b1, "TX_PERIOD in the first cycle after presetn");
@@ -2308,6 +2403,17 @@ module lct_tuner_tb;
     check_history(int'(data[20:16]));
     expect_pivot_fail = 0;
     noise_on = 1;
+
+    // every tap below the threshold: MASKED sets all its bits and the step is zero
+    write_reg(MASK_THRESHOLD, 32'hFFFF_FFFF, 1'b0, "MASK_THRESHOLD");
+    write_reg(LAMBDA_INIT, 32'h0100, 1'b0, "LAMBDA_INIT");
+    write_reg(LAMBDA_MIN, 32'h0010, 1'b0, "LAMBDA_MIN");
+    start_loop(1, 0);
+    wait_idle(300.0);
+    check_stopped_loop("every tap masked");
+    expect_reg(STATUS, 32'h00FF_0000, 32'h00FF_0000, "MASKED with every tap below the threshold");
+    read_reg(ITERATION, data);
+    check_history(int'(data[20:16]));
   endtask
 
   // REJECTED interrupt
@@ -2497,6 +2603,10 @@ module lct_tuner_tb;
       fail($sformatf("rejected by energy: bench predicts stop %0d after %0d rejected (%0d clipped)", pred_stop_reason,
                      rejections, clip_rejections));
 
+    // the step of the re-solve, unpacked from the accepted record at the raised lambda
+    read_reg(ITERATION, data);
+    check_history(int'(data[20:16]));
+
     // irq follows IRQ_STATUS and IRQ_ENABLE one pclk cycle later, with REJECTED alone
     expect_reg(IRQ_STATUS, IRQ_ALL, IRQ_ALL, "IRQ_STATUS after a rejection that stopped the loop");
     irq_write(IRQ_ENABLE, 32'h0, 1'b1, 1'b0, "IRQ_ENABLE none");
@@ -2615,6 +2725,7 @@ module lct_tuner_tb;
   // Shift mode is entered and left with the functional clocks stopped. scan_clk then drives every
   // domain, so tap_clk must follow it edge for edge.
   task automatic test_scan_clocks();
+    logic [31:0] data;
     int mismatches = 0;
     real last_rise;
     real rise;
@@ -2633,6 +2744,25 @@ module lct_tuner_tb;
     end
     if (mismatches != 0) fail($sformatf("tap_clk differed from scan_clk at %0d of 400 samples in shift mode", mismatches));
     else $display("scan: tap_clk followed scan_clk for 100 cycles");
+
+    // With scan_en low the flops capture, and scan_clk must still clock the core as well as the
+    // bank. clk_core stays stopped, so the first status report after reset comes only through the
+    // core's clock mux.
+    #20.0;
+    scan_en = 1'b0;
+    #20.0;
+    scan_follows_pclk = 1;
+    core_clock_on = 0;
+    clocks_on = 1;
+    pulse_reset(1, 1, 0.0);
+    idle_pclk(2);
+    wait_core_ready(2000.0);
+    wait_busy_clear("status report with scan_clk on every domain");
+    expect_reg(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS with scan_clk on every domain");
+    clocks_on = 0;
+    wait (!pclk);
+    scan_follows_pclk = 0;
+    core_clock_on = 1;
 
     // back to functional mode, reset and one iteration
     #20.0;
@@ -2781,6 +2911,7 @@ module lct_tuner_tb;
       x_re[n] = 0.0;
       x_im[n] = 0.0;
     end
+    void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
     void'($urandom(seed));
