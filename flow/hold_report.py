@@ -295,6 +295,18 @@ def report(arguments):
     lines = [f"netlist {arguments.netlist}", ""]
     lines += table("hold cells", kinds, list(CLASSES), counts)
 
+    # area from the cells' LEF sizes
+    sizes = {}
+    for path in lefs:
+        for master, width, height in re.findall(r"^MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", open(path).read(), re.S | re.M):
+            sizes[master] = float(width) * float(height)
+    missing = sorted(kind for kind in kinds if kind not in sizes)
+    if missing:
+        raise NetlistError(f"no LEF size for {', '.join(missing)}")
+    areas = {column: sum(sizes[kind] * counts[(kind, column)] for kind in kinds) for column in CLASSES}
+    lines.append("area (um2)  " + "  ".join(f"{column} {areas[column]:,.0f}" for column in CLASSES) +
+                 f"  total {sum(areas.values()):,.0f}")
+
     # port buffers resized to delay cells
     delays = Counter()
     for name, master in netlist.master.items():
