@@ -1,5 +1,5 @@
 # Testbench runs in Verilator, from the project's root: make -f tb/bench.mk bench
-# BENCH_ROOT names another source tree with rtl/ and tb/, such as build/eco_1v1/src.
+# BENCH_ROOT names another source tree with rtl/ and tb/.
 # bench-four-state repeats them in the four-state simulator of the tools include, with the kit's
 # own cell models in place of tb/kit_cells.sv.
 

@@ -1,6 +1,5 @@
 # Unit testbenches in Verilator, from the project's root: make -f tests/unit/unit.mk unit
-# UNIT_ROOT is the source tree that holds rtl/, tb/kit_cells.sv and tests/unit/, for example
-# build/eco_1v1/src after make eco-src.
+# UNIT_ROOT is the source tree that holds rtl/, tb/kit_cells.sv and tests/unit/.
 
 UNIT_ROOT ?= .
 UNIT_BUILD ?= build/unit
