@@ -21,9 +21,10 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # The block is placed and routed anew, so only what the chip sees is held: the outline, the
-# ports with their pin shapes, layers and order, and the supply straps that the chip's grid meets.
+# ports with their pin shapes, layers and order, and the TopMetal1 straps with their vias, which
+# the chip's TopMetal2 grid meets.
 [frozen]
 start = "build/release_1v1/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-layers = ["TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.2 replaces release 1.1 at the chip with no change there"
