@@ -342,9 +342,10 @@ build.
        trial of the tree stage put one sg13g2_dlygate4sd3_1 and one buffer
        on each input (43 cells against 98) and left the ADC inputs +0.409 ns
        of setup after the stage against +0.018 ns.
-     - run 025; sign-off setup and hold on the ADC inputs in both modes and
-       the ADC clock window of the integration notes on the next build
-     - open for the next full build
+     - run 025; the stages' reference reports and sign-off setup and hold on
+       the ADC inputs in both modes, runs 028 to 036
+     - fixed in 1.2: every stage's reference lies within 3 ps of its clock's
+       mean at both corners, and the ADC ports carry 9 hold cells against 147
    * - 30
      - Hold repair at the clock tree stage starts from -0.913 ns at
        u_regs.u_status_ack_sync.stage, whose functional paths are excluded
@@ -362,8 +363,10 @@ build.
        so that scan_clk reaches every domain together in shift and capture.
        The APB budgets count from pclk's own mean and move with it. Until
        then the cells stay, because sign-off times the checks.
-     - run 025; hold cell count and sign-off shift hold on the next build
-     - open for the next full build
+     - run 025; hold cell report and sign-off shift hold, runs 028 to 036
+     - fixed in 1.2: in shift the four trees' means lie within 0.045 ns, and
+       the APB crossing endpoints carry small cells for the 5% derate on two
+       separate trees (row 42)
    * - 31
      - The RTL patch held REJECTED back when a STOP reached the loop while a
        baseline was judged, but λ and the retry count still changed, as in
@@ -372,8 +375,9 @@ build.
      - The specification says that the judgement runs to its end under a
        STOP, and REJECTED follows it. The model still stops before the
        judgement in that case.
-     - testbench run stop_judgement; run 026
-     - fixed in 1.1, model open
+     - testbench run stop_judgement; run 026; model test
+       test_stop_during_a_judged_baseline
+     - fixed in 1.1, model fixed in 1.2
    * - 32
      - The ADC clock window of 1.0 was 0.35 ns early and 0.07 ns late, set by
        the input setup at the slow corner, because the ADC inputs carried
@@ -383,7 +387,7 @@ build.
        four runs in front of the ADC outputs, all in metal. The window is
        0.25 ns early and 0.24 ns late at both corners.
      - port slack under the hand-off constraints, run 027
-     - fixed in 1.1; the flow's cause stays open in row 29
+     - fixed in 1.1; the flow's own window in 1.2 is row 39
    * - 33
      - The 1.1 ECO changes nine masks, Metal1 to Metal5 and Via1 to Via4,
        where Metal1 to Metal3 was the aim. The router completes the 1.0 nets
@@ -401,6 +405,206 @@ build.
      - low
      - Listed in the integration notes. The next full build puts them into
        the chains with the rest of the RTL.
-     - integration notes, Spare cells
-     - open for the next full build
+     - scan shift simulation through every chain, run 036
+     - fixed in 1.2: the registers are synthesized from the RTL and scanned
+       with the rest
 
+
+Findings of the 1.2 rebuild
+---------------------------
+
+The rebuild of release 1.2 (runs 028 to 036) read the stage reports, the
+tree reports and the layout at each run and found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 35
+     - Each SRAM clock pin hung on a buffer beside the nearest free-running
+       leaf. For the top history macro that leaf lay 670 um away, and the
+       pin came 0.3 ns after the clk_div2 registers at the slow corner
+       (2.82 ns of insertion in 1.0). A branch hung on a weak tree buffer
+       also slowed that buffer's own registers by up to 0.5 ns.
+     - medium
+     - Each macro gets a branch from the tree net whose timed arrival, with
+       a buffer every 300 um, lies nearest its clock's mean, starting beside
+       a buffer of the 8 or 16 size. The branch is timed and built again up
+       to twice.
+     - ``sram_clock.rpt`` of the tree stage, path-group report
+     - fixed in 1.2
+   * - 36
+     - The layout timer read the SRAMs as no macros, so the mean clock
+       arrival of the port budgets counted their clock pins. In a trial of
+       the tree stage on the placement of 1.0 the shift reference was a
+       history macro's clock pin, 45 ps off scan_clk's mean.
+     - medium
+     - The layout stages read run-time copies of the SRAM Liberty views
+       marked as macros, so their clock pins are no sinks, as in sign-off.
+     - the stages' reference reports, runs 028 to 036
+     - fixed in 1.2
+   * - 37
+     - The tree builder put a buffer between the clk_core pin and the scan
+       clock mux beside it, which delayed every synchronous tree by 0.11 ns
+       at the slow corner.
+     - low
+     - The tree stage takes it out again.
+     - ``cts.log``, path-group report
+     - fixed in 1.2
+   * - 38
+     - In shift the divided trees take scan_clk at their muxes without the
+       clk_core mux and the divider flop, so their registers came about
+       0.6 ns ahead of the clk_core registers at the slow corner. No
+       register lay near scan_clk's mean at both corners, and the shift
+       reference stood 0.11 ns off it.
+     - medium
+     - Buffers on the scan input of each divided tree's mux match the trees
+       in shift (five on each).
+     - ``shift_balance.rpt`` of the tree stage, the stages' reference reports
+     - fixed in 1.2
+   * - 39
+     - The ADC clock window under the hand-off constraints is 0.259 ns early
+       and 0.236 ns late, short of 0.25 ns on the late side. adc_valid sets
+       it: its register is placed 1,000 um from its pin by its loads, and
+       the sum of its setup and hold slack is 0.495 ns, under the 0.5 ns
+       that two sides of 0.25 ns need.
+     - medium
+     - Four ways were tried (runs 028 to 034): hold as the checks need it
+       (0.231 / 0.103 ns), extra hold aimed at the repair stages (best
+       0.210 / 0.222 ns), a step of the routed ECO that pads each port and
+       gives setup back (0.259 / 0.236 ns, kept), and the port registers
+       held to the west strip (worse, 0.208 / 0.215 ns in the flow's view,
+       and 0.2 ns more insertion delay).
+     - port slack under the hand-off constraints, run 036
+     - open
+   * - 40
+     - Mutant draw of seed 5: 24 of 30 caught over all modules, against the
+       bar of 26 (control 17 of 20 passes). Its survivors are listed below.
+     - low
+     - The default draw and seeds 2 to 4 reach both bars after five
+       testbench changes. No test that the specification supports was
+       found for the six survivors of seed 5.
+     - ``signoff run signoff/lct_tuner.toml --only mutants --seed 5``
+     - open
+   * - 41
+     - The model saturates I at +511 where the interface chapter (Iteration)
+       and the RTL dither downward. The interface chapter does not say which
+       stop reason wins when a judgement under a STOP also passes the retry
+       limit, and the model does not judge a clipped dithered block under a
+       STOP, as the RTL does.
+     - low
+     - Not changed in 1.2.
+     - reading of the model against the RTL
+     - open
+   * - 42
+     - The APB crossing endpoints still carry 1,309 hold cells, 1,243 of
+       them sg13g2_buf_1. In shift the pclk and clk_core trees meet only at
+       the scan_clk pin, so the 5% derate acts on their whole length.
+     - low
+     - Accepted. The cells are small: the crossing's hold cells take
+       9,979 um² against 13,739 um² in 1.0 (hold cell report).
+     - hold cell report, run 036
+     - accepted
+
+Mutant survivors
+----------------
+
+The mutant check was run with its default draw and with seeds 2 to 5 on the
+testbench of commit 4bf94aa. Each draw reaches the control bar. The default
+draw and seeds 2, 3 and 4 reach 26 of 30 over all modules, and seed 5
+reaches 24. The survivors below change nothing that a zero-delay testbench
+can see at the ports, for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Draw, number
+     - Place and change
+     - Reason
+   * - default 21
+     - lct_seq.sv:384, dither_on set in the rejected branch
+     - dither_on is read only with block at 1 or above, and the next
+       accepted baseline sets it before block leaves 0.
+   * - default 106, seed 5 100
+     - lct_seq.sv:310, start_command taken outside IDLE
+     - start_command needs busy low, and busy is low only in IDLE.
+   * - seed 2 3
+     - lct_capture.sv:98, block loaded in every cycle
+     - capture_block is steady from the request to the end of the capture,
+       the only time that block is read.
+   * - seed 2 96
+     - lct_regs_core.sv:183, acknowledge raised after an aborted load
+     - The load is aborted only when the request has already fallen in the
+       bank, which then ignores the acknowledge.
+   * - seed 2 100
+     - lct_rsqrt.sv:143, shift loaded in every state
+     - Its source changes only at a start, and shift is read after
+       NORMALIZE.
+   * - seed 3 92
+     - lct_seq.sv:359, energy loaded whenever capture_ack is high
+     - capture_energy is held while capture_ack is high.
+   * - seed 4 96, seed 5 23
+     - lct_seq.sv:368, CAPTURE_END acts before capture_ack falls
+     - capture_ack has fallen before the next clk_div4 edge, so CAPTURE_END
+       always sees it low.
+   * - seed 5 93
+     - lct_regs_core.sv:248, diag_memory loaded outside DIAG_LOAD
+     - It follows DIAG_ADDR, which the bank holds for the whole read.
+   * - seed 5 107
+     - lct_regs_core.sv:146, SETTLE copied regardless of div2_last
+     - The same word is loaded one clk_core cycle earlier. Only the phase
+       rule assertion, which the check leaves out, tells them apart.
+   * - seed 3 109
+     - lct_capture.sv:81, armed without reset
+     - Its next value is 0 while capture_req is in reset, so the first edge
+       of the shortest rst_n clears it.
+   * - seed 5 4
+     - lct_regs_core.sv:101, diag_armed inverted
+     - Each diagnostic read starts one clk_core cycle later, well inside 16
+       pclk cycles. A request held across rst_n cannot occur at the
+       specified reset length.
+   * - seed 5 17
+     - lct_solver.sv:486, four product phases for each pivot term
+     - The extra phases add and subtract the same product on the unused
+       imaginary sum, so only the solve time grows, which the specification
+       leaves open.
+   * - seed 4 17, seed 4 27
+     - lct_solver.sv:301 and 303, saturation thresholds of the rounding
+     - They differ only for values between 2^22 and 2^23 or within 16 LSB of
+       -2^23. Because the right-hand side and diagonal are normalized, only a
+       near-singular solve could reach them.
+   * - seed 3 21
+     - lct_solver.sv:565, pivot test t_re > 1
+     - It differs only for a pivot of exactly 1 LSB.
+   * - seed 5 18, seed 5 24
+     - lct_solver.sv:328 and 315, shift amount 0 and the clamp at 37
+     - Shifts of -24 or below occur only with every tap masked, whose
+       entries are stored as zero. 36-bit entries never need a shift of 40
+       or more.
+   * - seed 3 5, seed 5 8
+     - lct_rsqrt.sv:115 and 160, rounding constant and a digit product bit
+     - The root changes by less than 2^-20, far below the bound of the
+       testbench's step check.
+   * - default 10, default 11
+     - history macro clock inverted, capture read gate test pin held high
+     - Both are caught by the clock checks that the project's testbench binds
+       to the kit cells, which sign-off's bench leaves out.
+   * - seed 2 13
+     - corr read gate of block 3 clocked on the falling edge
+     - The read word is taken half a cycle earlier on a two-cycle path, so
+       only timing shows it.
+   * - seed 3 14
+     - scan_clk inverted into the clk_core mux
+     - Only the phase of the core domains under scan_clk changes, which
+       neither the scan capture check nor shift sees. Shift-mode timing does.
+   * - seed 4 22
+     - lct_seq.sv:310, MASKED kept across a START
+     - The interface chapter gives MASKED as the taps masked in the last
+       solve and does not say that START clears it, as the RTL does.

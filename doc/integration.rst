@@ -41,6 +41,12 @@ generated clock's latency and the fast model's clock-to-output would take
 the slow corner's delays, which hides hold misses at the chip. The views
 must be written again after any change to the layout.
 
+Release 1.2 replaces release 1.1 at the chip with no change there. Its
+outline, ports, pin shapes, pin layers and pin order, and its TopMetal1
+straps with their vias are those of 1.1: sign-off's frozen check passed all
+eight items against the final layout of 1.1 rebuilt from commit fd1e5e0
+(``make dropin``, run 038). The port budgets are unchanged.
+
 Outline
 -------
 
@@ -210,7 +216,7 @@ Clocks
 
 clk_core and pclk enter at the middle of the south edge. The latency in the
 table is the mean over the register clock pins of a clock, midway between
-the early and the late arrival (run 024). tap_clk is taken at its port. The
+the early and the late arrival (run 035). tap_clk is taken at its port. The
 extremes and the arrival differences between the synchronous clocks are in
 Exit criterion 1: clock latency.
 
@@ -221,28 +227,29 @@ Exit criterion 1: clock latency.
      - Slow (ns)
      - Fast (ns)
    * - clk_core
-     - 2.473
-     - 1.007
+     - 2.406
+     - 0.974
    * - clk_div2
-     - 2.564
-     - 1.044
+     - 2.526
+     - 1.017
    * - clk_div4
-     - 2.541
-     - 1.042
+     - 2.481
+     - 1.017
    * - tap_clk, at the port
-     - 2.725
-     - 1.112
+     - 2.653
+     - 1.080
    * - pclk
-     - 1.276
-     - 0.527
+     - 2.486
+     - 1.037
    * - scan_clk, shift mode
-     - 2.356
-     - 0.954
+     - 2.627
+     - 1.062
 
 tap_clk is clk_div4 forwarded, and tap_word and tap_load are timed against
-it at the east pins. pclk is asynchronous to clk_core and needs no
-balancing, but the APB budgets count from its latency. scan_clk is used
-only with scan_mode high.
+it at the east pins. pclk is asynchronous to clk_core, but its tree is
+trimmed to the synchronous trees' latency, because in shift mode scan_clk
+reaches the APB registers through it. The APB budgets count from its
+latency. scan_clk is used only with scan_mode high.
 
 Timing models
 -------------
@@ -285,24 +292,25 @@ time the slow corner's hold against the fast latency, 1.4 ns too early.
      - Slow, early and late (ns)
      - Fast, early and late (ns)
    * - clk_core_external
-     - 2.318, 2.627
-     - 0.939, 1.075
+     - 2.257, 2.555
+     - 0.909, 1.039
    * - pclk_external
-     - 1.192, 1.360
-     - 0.490, 0.565
+     - 2.334, 2.638
+     - 0.970, 1.104
    * - scan_clk_external
-     - 2.205, 2.508
-     - 0.887, 1.020
+     - 2.462, 2.793
+     - 0.990, 1.134
 
 Note that a virtual clock times an output against its early latency for
 setup and its late latency for hold, as for any capture clock. The
 reference register in the project's constraints is read the other way
 round. The hand-off constraints are therefore stricter at the outputs by the
-spread between early and late, which is 0.31 ns on the ADC outputs at the
-slow corner. On run 017 the inputs agreed with the project's constraints
-within 4 ps in functional mode, and in shift mode at the slow corner the
-project's reference register lay 0.16 ns after the mean, so the tester
-budgets moved by that much, against more than 22 ns of slack.
+spread between early and late, which is 0.30 ns on the ADC outputs at the
+slow corner. On run 035 the ADC inputs agreed with the project's
+constraints within 2 ps, and the outputs were 0.14 ns stricter in setup at
+the slow corner and 0.06 ns in hold at the fast corner. The flow's
+reference registers lay within 3 ps of their clock's mean at both corners
+in both modes.
 
 Chip obligations
 ----------------
@@ -312,10 +320,10 @@ ADC clock tree
 
 The ADC link budgets assume that the ADC's flops see clk_core with the
 latency of clk_core_external at both corners. The chip must balance the
-ADC's clock tree to 2.473 ns at the slow corner and 1.007 ns at the fast
-corner. The slack of the ADC link under the hand-off constraints (release
-1.1, run 027, ``make -f tests/timing/timing.mk port-slack`` on the views of
-``build/lct_tuner_1v1``) is what a mismatch can use.
+ADC's clock tree to 2.406 ns at the slow corner and 0.974 ns at the fast
+corner. The slack of the ADC link under the hand-off constraints (run 035,
+``make -f tests/timing/timing.mk port-slack`` on the views) is what a
+mismatch can use.
 
 .. list-table::
    :header-rows: 1
@@ -324,19 +332,21 @@ corner. The slack of the ADC link under the hand-off constraints (release
      - Slow setup, hold (ns)
      - Fast setup, hold (ns)
    * - adc_data, adc_valid in
-     - 0.279, 0.688
-     - 1.257, 0.257
+     - 0.236, 0.711
+     - 1.247, 0.259
    * - adc_capture, adc_atten out
-     - 0.270, 0.739
-     - 1.255, 0.245
+     - 0.286, 0.790
+     - 1.282, 0.290
 
 An ADC clock that is late by some amount takes it from the input setup and
 the output hold slack, and an early one from the input hold and the output
-setup slack. The ADC's clock must therefore arrive within 0.25 ns before and
-0.24 ns after the latency above, at each corner (0.35 ns and 0.07 ns in
-release 1.0). Release 1.1 bypasses part of the hold cells on each ADC input,
-which the hold check of 1.0 had oversized (run 025), and moves four of the
-bypassed runs in front of the ADC outputs (``eco/adc_window.py``).
+setup slack. The ADC's clock must therefore arrive within 0.259 ns before
+and 0.236 ns after the latency above, at each corner (0.35 and 0.07 ns in
+release 1.0, 0.257 and 0.245 ns in release 1.1). The late side falls short
+of the 0.25 ns aimed at, set by adc_valid (review row 39). The routed ECO
+stage brings each ADC port into the window with small delay cells and takes
+back hold cells of earlier stages where setup is short
+(``flow/adc_window.tcl``).
 
 Supply straps and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,8 +355,8 @@ The chip's supply reaches the block through flat TopMetal2 straps at a pitch
 of 75.6 um, VSS first at 13.6 um above the die's lower edge and VDD half a
 pitch above it, joined to every TopMetal1 strap that they cross. The static
 IR drop limit of 2% per rail is shared between the levels, because their
-drops add. The block's own drop, fed at those crossings, is 0.112% of the
-supply on VDD (run 024). The block keeps a share of 0.25%, which leaves room
+drops add. The block's own drop, fed at those crossings, is 0.104% of the
+supply on VDD (run 035). The block keeps a share of 0.25%, which leaves room
 for spare cells and later changes, and the chip's grid from its pads down to
 the crossings must stay within the remaining 1.75% on each rail.
 
@@ -367,7 +377,7 @@ setup and 0 for hold. The chip's route from the east pins to the taps,
 together with the taps' setup time, must fit in those 10 ns as a difference
 between data and clock. For hold, tap_clk may reach the taps later than
 tap_word by at most the hold slack at the pins less the taps' hold time
-(0.50 ns at the slow corner, 0.16 ns at the fast corner, run 024).
+(0.66 ns at the slow corner, 0.23 ns at the fast corner, run 035).
 
 Spare cells
 -----------
@@ -420,19 +430,11 @@ its tie cell, routes them and its output with the changed nets, and leaves
 the base layers as they are. The timing check lists the spare flops'
 clock pins as unclocked, which the path-group report accepts by name.
 
-Release 1.1 uses 41 spares of the APB and sequencer groups for the REJECTED
-interrupt: five flops, 18 sg13g2_nand2_1, 10 sg13g2_inv_1 (one of them, with
-its input left tied, drives a constant one), three sg13g2_mux2_1, two
-sg13g2_nor2_1 and two sg13g2_buf_2 as hold delay (``eco/spare_eco.tcl``,
-report ``spare_eco.rpt``). Five gates of the ADC groups drive the tied
-inputs of the bypassed ADC hold cells. The five new registers
-(u_seq.reject_event, u_regs.u_core.status_data[266],
-u_regs.u_apb.status_reject_event, u_regs.u_apb.irq_status[2] and
-u_regs.u_apb.irq_enable[2]) are plain flops and stand outside the scan
-chains. Scan therefore cannot load or observe them directly, and the faults
-of their input logic and of the REJECTED, irq and prdata[2] terms that they
-feed are tested only through the functional paths. The chains and their
-lengths are those of 1.0.
+In release 1.2 every spare is unused. The five registers of the REJECTED
+interrupt, which release 1.1 held in spare flops outside the scan chains,
+are synthesized from the RTL and stand in the chains with the rest. The 16
+chains hold 13,218 flops: 667 on the pclk tree, 10 chains of 846 or 847 on
+clk_core, four of 841 on clk_div2 and 726 on clk_div4.
 
 What the views leave out
 ------------------------

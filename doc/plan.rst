@@ -411,8 +411,22 @@ the solver, the history store, the sequencer's tap registers and the APB
 bank, with scan_en as their test enable. Trunks and the upper tree levels
 route on Metal4 and Metal5 at double width and spacing. After the tree is
 built a script measures each tree's latency at both corners and trims the
-root delays until the arrival difference at exchanging flops is within
-0.6 ns. The latency budget is derived under Floorplan.
+root delays until the mean arrivals of the three synchronous trees lie
+within 0.1 ns, which keeps the arrival difference at exchanging flops well
+inside 0.6 ns. The pclk tree is trimmed up to them as well, because in
+shift mode scan_clk reaches the APB registers through it, and the APB words
+and handshakes cross into the core there. In shift the divided trees take
+scan_clk at their muxes without the divider flops, so buffers on the muxes'
+scan inputs match them to the clk_core tree. The buffer that the tree
+builder puts between the clk_core pin and its mux is taken out, since the
+mux stands beside the pin. The latency budget is derived under Floorplan.
+
+Each SRAM clock pin hangs on a branch of its own. The branch starts beside
+a tree buffer of the 8 or 16 size and has a buffer about every 300 um, and
+the script picks the tree net, and one or two more buffers where needed, so
+that the pin is reached at its clock's mean register arrival at the slow
+corner. It times each branch and builds it again from a corrected aim up to
+twice.
 
 Memory clocks and gated clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
