@@ -251,3 +251,111 @@ Overflow is the number of global-route gcell edges over capacity.
      - incremental
      - 0
      - 1,919,210 placed
+   * - 028
+     - uncommitted flow on fadee91
+     - release 1.2 flow, first full build: references read again, SRAM views as macros, SRAM branches, pclk trim
+     - +0.220
+     - 0
+     - +0.131 fast
+     - 2,200 edges over adjusted capacity
+     - 0
+     - 1,919,513 placed
+   * - 029
+     - uncommitted
+     - shift balance of the divided trees, 0.17 ns extra ADC hold at every repair stage
+     - +0.061
+     - 0
+     - +0.113 fast
+     - 1,754 edges over adjusted capacity
+     - 0
+     - 1,922,097 placed
+   * - 030
+     - uncommitted
+     - SRAM branch starts beside its net's driver, 0.03 / 0.10 ns extra ADC hold
+     - +0.244
+     - 0
+     - +0.135 fast
+     - 1,741 edges over adjusted capacity
+     - 0
+     - 1,933,859 placed
+   * - 031
+     - uncommitted
+     - clk_core root buffer out, skew bound 0.15 ns, branches on strong buffers, ECO hold 0.05 ns
+     - +0.198
+     - 0
+     - +0.105 fast
+     - 2,234 edges over adjusted capacity
+     - 0
+     - 1,936,419 placed
+   * - 032
+     - uncommitted
+     - SRAM branches may take extra buffers, ADC window step in the ECO
+     - +0.210
+     - 0
+     - +0.103 fast
+     - 2,183 edges over adjusted capacity
+     - 0
+     - 1,905,484 placed
+   * - 033
+     - c63c8b1
+     - the ADC step gives back setup (the flow of release 1.2)
+     - +0.230
+     - 0
+     - +0.103 fast
+     - 2,183 edges over adjusted capacity
+     - 0
+     - 1,905,504 placed
+   * - 034
+     - uncommitted
+     - ADC port registers held to the west strip, not kept
+     - +0.159
+     - 0
+     - +0.095 fast
+     - 2,316 edges over adjusted capacity
+     - 0
+     - 1,937,428 placed
+   * - 035
+     - fea592d
+     - whole sign-off with --record on GDS, clean clone, record renewed
+     - +0.230 (sign-off +0.329)
+     - 0
+     - +0.103 fast (sign-off +0.098, all modes)
+     - 2,183 edges over adjusted capacity
+     - 0
+     - 1,905,505 placed
+   * - 036
+     - 57594b1
+     - whole sign-off --release on GDS, clean clone, SIGNOFF PASS (release 1.2)
+     - +0.230 (sign-off +0.329)
+     - 0
+     - +0.103 fast (sign-off +0.098, all modes)
+     - 2,183 edges over adjusted capacity
+     - 0
+     - 1,905,505 placed
+   * - 037
+     - fea592d (layout of run 035)
+     - the kit's extra DRC rules on the GDS, 862 rules, 3,433 s
+     - not timed
+     - not timed
+     - not timed
+     - as run 035
+     - 0
+     - as run 035
+   * - 038
+     - 2b47119 (layout of run 036)
+     - frozen check against the 1.1 layout, 8 of 8 items pass
+     - not timed
+     - not timed
+     - not timed
+     - as run 035
+     - as run 035
+     - as run 035
+   * - 039
+     - 4bf94aa (testbench)
+     - five mutant draws, default and seeds 2 to 5, four at the bars, seed 5 at 24 of 30
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
