@@ -1,10 +1,163 @@
 lct_tuner releases
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 is a full rebuild of the block with the function of release 1.1.
+The REJECTED interrupt is now in the RTL and the testbench, and its five
+registers are synthesized and scanned with the rest. The flow repairs hold
+on each stage's own wires and reads the port budgets' reference registers
+there, trims pclk to the synchronous trees, matches the divided trees to
+clk_core in shift, gives each SRAM clock pin a branch timed to its clock's
+mean, and brings the ADC ports into the chip's clock window at the routed
+ECO. The outline, ports, pin shapes and order, the TopMetal1 grid and the
+port budgets are those of 1.1, so 1.2 drops into the chip in place of 1.1.
+Run 036 ran ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit 57594b1, beside the locked limits, and ended in::
+
+    SIGNOFF PASS lct_tuner: 31 passed; not applicable: frozen, levels, faults
+
+The record is ``runs/028_release_1v2.rst``, and the exit criteria are
+reported in ``runs/exit_clock_latency.rst`` and ``runs/exit_path_groups.rst``
+(run 035, the same layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Figure
+     - Limit or target
+     - 1.0 (run 024)
+     - 1.1 (run 027)
+     - 1.2 (run 036)
+   * - setup slack, worst of func and shift at all corners
+     - 0 ns or more
+     - +0.149 ns
+     - +0.290 ns
+     - +0.329 ns
+   * - hold slack, worst of func and shift at all corners
+     - 0 ns or more
+     - +0.136 ns
+     - +0.022 ns
+     - +0.098 ns
+   * - insertion delay, slow: clk_core, clk_div2, clk_div4
+     - 2.7 ns at most (3.0 in the specification)
+     - 2.605, 2.799, 2.566 ns
+     - as 1.0
+     - 2.546, 2.641, 2.490 ns
+   * - tap_clk at its port, slow
+     - 2.7 ns at most
+     - 2.725 ns
+     - as 1.0
+     - 2.653 ns
+   * - arrival difference at exchanging flops, slow / fast
+     - 0.6 ns at most
+     - 0.332 / 0.106 ns
+     - as 1.0
+     - 0.247 / 0.086 ns
+   * - ADC clock window, early / late
+     - 0.25 ns or more each side
+     - 0.347 / 0.072 ns
+     - 0.257 / 0.245 ns
+     - 0.259 / 0.236 ns (open, review row 39)
+   * - hold cells, count and area
+     -
+     - 3,776, 47,169 um²
+     - as 1.0
+     - 3,378, 32,231 um²
+   * - placed cells, utilization
+     -
+     - 125,619, 67.5%
+     - as 1.0, 46 spares used
+     - 125,532, 67.2%
+   * - static IR drop, VDD
+     - 2% at most
+     - 0.112%
+     - 0.111%
+     - 0.104%
+   * - power on the sustained workload
+     -
+     - 38.4 mW
+     - 38.4 mW
+     - 38.3 mW
+   * - coverage, lines and branches
+     - 90% each
+     - 97.3%, 94.9%
+     - 98.0%, 95.7%
+     - 98.3%, 96.1%
+   * - mutants caught, all and control (default draw)
+     - 26 of 30, 14 of 20
+     - 27, 19
+     - 27, 19
+     - 27, 19 (seed 5: 24, 17)
+   * - timing exceptions
+     -
+     - 18, 8,570 of 61,982 endpoints
+     - 20, 8,582 of 62,000 endpoints
+     - 18, 8,582 of 62,010 endpoints
+
+The insertion limit of 2.7 ns is this release's own target, with margin
+under the specification's 3.0 ns. Insertion delay is the largest latency of
+a clock's registers, as exit criterion 1 measures it.
+
+What changed
+~~~~~~~~~~~~
+
+- Sources: the 1.1 patches are part of ``rtl/`` and ``tb/``. The RTL is that
+  of 1.1. The testbench drives its resets, APB accesses and clocks clear of
+  each other's edges, builds at -O1 and runs its twelve runs in about 11 s,
+  and has new checks that kill survivors of five mutant draws. The model
+  judges a baseline to its end under a STOP, as the RTL does.
+- Flow: each repair stage reads both modes' constraints on its own wires;
+  the layout timer reads the SRAM views as macros; pclk is trimmed to the
+  synchronous trees; the divided trees' scan inputs are trimmed in shift;
+  the root buffer at the clk_core pin is taken out; SRAM clock branches
+  are timed to their clock's mean; the tree's skew bound is 0.15 ns; the
+  routed ECO aims at 0.05 ns of hold and brings each ADC port into the
+  window (``runs/028_release_1v2.rst``).
+- ``make`` builds 1.2. The steps that rebuilt 1.1 and its sign-off
+  configuration are gone, and the ECO scripts that serve a later metal-only
+  change stay with their checks (``make eco-check``).
+
+What was not checked in 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ADC clock window is 0.259 ns early and 0.236 ns late, short of the
+  0.25 ns aimed at on the late side (review row 39). The ADC step of the
+  ECO reads the outputs 0.14 ns stricter in setup and 0.06 ns in hold than
+  the flow's constraints, figures measured on this layout's hand-off
+  constraints. A layout with another clock latency needs them measured
+  again.
+- The mutant draw of seed 5 catches 24 of 30 over all modules, below the
+  bar (review row 40). Sign-off's own draw passes.
+- The references that the tree and global-route stages pick lie, on the
+  final layout and in sign-off's own timer, up to 40 ps (clk_core) and
+  59 ps (scan_clk) from sign-off's, because those stages pick on their own
+  wires. The ECO and final stages' picks lie within 6 ps of sign-off's at
+  both corners in both modes, and pclk's within 6 ps at every stage.
+- The SRAM macros are black boxes to DRC and LVS. Their layouts are the
+  kit's, merged into the GDS, and their timing comes from the kit's Liberty.
+- Sign-off's rtl check rests 800 of 42,669 compare points on random
+  simulation (the capture unit's squaring multipliers). ``make equiv``
+  proves the final netlist equal to the RTL in full.
+- A release of over 10,000 cells leaves the kit's extra DRC rules out. They
+  ran on their own on the GDS of run 035, which run 036 rebuilt byte for
+  byte in its DEF (``signoff run signoff/lct_tuner_drc_extra.toml --only drc
+  -j 3``, run 037): 862 rules, no marker, in 3,433 s.
+- Density and metal fill were not checked. The block has no metal fill, and
+  the chip fills and checks density over it.
+- The hand-off timing models are written by the layout tool from the final
+  database, and were compared with the block's own timing at the ports, not
+  characterized.
+- Review row 41: the model saturates I at +511 where the RTL dithers
+  downward, and does not judge a clipped dithered block under a STOP.
+
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 changed in metal only. It adds the REJECTED
+Release 1.1 is release 1.0 changed in metal only, at commit fd1e5e0, where
+its files named below stand. It adds the REJECTED
 interrupt (IRQ_STATUS[2] and IRQ_ENABLE[2], specified in the interface
 chapter) and widens the window in which the chip's ADC clock may arrive. The
 1.0 sources and flow are unchanged, and ``make`` rebuilds the 1.0 layout from
