@@ -134,6 +134,15 @@ $(FINAL): $(ECO) flow/final.tcl flow/shift_mode.tcl flow/report.tcl
 $(REPORTS_DIR)/hold_cells.rpt: $(FINAL) flow/hold_report.py
 	$(PYTHON) flow/hold_report.py $(RESULTS_DIR)/final.v --output $@
 
+# sign-off's instance power grouped by kind and by unit
+POWER_TABLE ?= build/signoff/$(DESIGN_NAME)/power/instances.tsv
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	$(PYTHON) flow/power_breakdown.py $(POWER_TABLE) $(RESULTS_DIR)/final.v --output $(REPORTS_DIR)/power_breakdown.rpt
+	cat $(REPORTS_DIR)/power_breakdown.rpt
+
 # stream out with the kit's cell and SRAM layouts
 
 $(RESULTS_DIR)/klayout.lyt: $(KLAYOUT_TECH)

@@ -115,6 +115,7 @@ signoff-steps: $(SIGNOFF_STEPS)
 
 signoff-command: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory power-breakdown
 	$(ci_pass)
 
 # Drop-in at the chip: the layout of release 1.1, rebuilt from its own commit in a clean clone,
