@@ -128,7 +128,7 @@ Every other value from 8 to 20 needs more than five mux inputs (17 at 17 lanes) 
 Loop
 ----
 
-An iteration settles the taps, captures the baseline and, when the baseline is accepted, captures the eight dithered blocks, runs the pass and solves. Tap words move by at most the slew limit per clk_div4 cycle in I and Q separately, and the settling count starts after the last move. Tap k is dithered by adding the dither to its I word, saturated at +511. The step is added to the accepted taps, and the iteration count rises with every retune.
+An iteration settles the taps, captures the baseline and, when the baseline is accepted, captures the eight dithered blocks, runs the pass and solves. Tap words move by at most the slew limit per clk_div4 cycle in I and Q separately, and the settling count starts after the last move. Tap k is dithered by adding the dither to its I word. Where the accepted I word plus the dither would pass +511, the dither is subtracted instead and both components of the tap's solved step are negated before the retune. The step is added to the accepted taps, and the iteration count rises with every retune.
 
 A baseline is compared with the accepted energy only at the same attenuator step. A higher energy rejects the step. The taps go back to the accepted words, λ rises to min(max(4λ, λ_min), λ_max), and the accepted record is solved again without a new measurement. Every accepted baseline lowers λ to max(λ/2, λ_min), except the first after a start. A new record goes to slot (record count mod 32) and becomes the accepted slot.
 
@@ -221,6 +221,9 @@ The tests also check that the last step is zero and that κ of every record is b
    * - gaps
      - adc_valid low in about one cycle in 2,000
      - some blocks restart and the event list equals that of converge
+   * - range_end
+     - taps 1, 4 and 6 start at I = 508, 500 and -510, with optima near 490, 430 and -490
+     - tap 1 always dithered downward, tap 4 both ways, tap 6 upward only, energy 40 dB lower, taps within ε_k
 
 In clip_retune the gain change is 32 because a damped step must clip at every λ up to λ_max. With a change of 8 the step at λ = 0x1000 is short enough to be accepted. Two further tests show that the check finds a known fault. A plant with taps 0 and 1 on each other's delay ends within ε_k of its own optimum and misses the case's optimum on those two taps. A solver whose step for tap 2 is always zero leaves tap 2 outside ε_k and no other.
 
@@ -238,6 +241,10 @@ In clip_retune the gain change is 32 because a damped step must clip at every λ
    * - dead_tap
      - 45.1 dB
      - 0.49 LSB
+     - 1.09 to 1.16 LSB
+   * - range_end
+     - 45.1 dB
+     - 0.48 LSB
      - 1.09 to 1.16 LSB
    * - weak_tap_2e10, weak_tap_2e12
      - 45.7 dB

@@ -177,11 +177,16 @@ class Tuner:
         self.event("atten", step=self.atten)
         return True
 
+    # a tap whose I word would pass +511 is dithered downward, so its solved step is negated
+    def dither_down(self):
+        return self.accepted[:, 0] + self.config.dither > TAP_LIMIT
+
     def dither(self, taps):
         blocks = []
+        sign = np.where(self.dither_down(), -1, 1)
         for k in range(TAPS):
             target = taps.copy()
-            target[k, 0] = min(taps[k, 0] + self.config.dither, TAP_LIMIT)
+            target[k, 0] = taps[k, 0] + sign[k] * self.config.dither
             self.settle(target)
             block = self.capture(1 + k)
             if block.clip:
@@ -298,7 +303,8 @@ class Tuner:
                     self.settle(target)
                     return self.finish(STOP_PIVOT)
 
-                target = saturate(self.accepted + np.asarray(solution.step, dtype=np.int64), TAP_LIMIT)
+                step = np.asarray(solution.step, dtype=np.int64) * np.where(self.dither_down(), -1, 1)[:, None]
+                target = saturate(self.accepted + step, TAP_LIMIT)
                 self.iteration += 1
                 self.event("retune", IRQ_ITERATION, iteration=self.iteration, taps=target.tolist())
                 if single or (config.iteration_limit and self.iteration >= config.iteration_limit):

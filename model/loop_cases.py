@@ -74,6 +74,12 @@ CASE_TABLE = {
         "config": {"iteration_limit": 8},
         "expect": {"reduction_db": 40, "stop_reason": 1},
     },
+    "range_end": {
+        "words": {1: [490, 60], 4: [430, -40], 6: [-490, 20]},
+        "config": {"iteration_limit": 8,
+                   "tap_init": [[0, 0], [508, 0], [0, 0], [0, 0], [500, 0], [0, 0], [-510, 0], [0, 0]]},
+        "expect": {"reduction_db": 40, "stop_reason": 1},
+    },
 }
 
 
@@ -84,7 +90,10 @@ def pairs(values, digits=6):
 def describe(entry):
     rng = np.random.default_rng(FRACTION_SEED)
     fractions = rng.uniform(-0.5, 0.5, (plant_model.TAPS, 2))
-    words = np.array(TAP_WORDS) + fractions
+    words = np.array(TAP_WORDS, dtype=float)
+    for tap, word in entry.get("words", {}).items():
+        words[tap] = word
+    words = words + fractions
     targets = words[:, 0] + 1j * words[:, 1]
     gains = plant_model.complex_list(GAINS)
     leakage = np.append(-gains * targets, complex(*ECHO)) * entry.get("leakage_scale", 1.0)

@@ -453,6 +453,41 @@ def test_stuck_tap_misses_the_optimum():
     assert taps_off_optimum(case, plant, tuner) == [2]
 
 
+def dither_offsets(tuner):
+    offsets = []
+    base = None
+    for event, after in zip(tuner.events, tuner.events[1:]):
+        if event.kind != "settle" or after.kind != "capture":
+            continue
+        block = after.detail["block"]
+        if block == 0:
+            base = np.array(event.detail["taps"])
+            continue
+        taps = np.array(event.detail["taps"])
+        moved = np.argwhere(taps != base)
+        assert moved.tolist() == [[block - 1, 0]]
+        offsets.append((block - 1, int(base[block - 1, 0]), int(taps[block - 1, 0] - base[block - 1, 0])))
+    return offsets
+
+
+def test_dither_turns_down_at_the_range_end():
+    case, plant, tuner = closed_loop("loop_range_end")
+    dither = tuner.config.dither
+    offsets = dither_offsets(tuner)
+
+    assert offsets
+    for tap, word, offset in offsets:
+        assert offset == (-dither if word + dither > loop.TAP_LIMIT else dither)
+    directions = {tap: {offset for t, _, offset in offsets if t == tap} for tap in range(loop.TAPS)}
+    assert directions[1] == {-dither}
+    assert directions[4] == {-dither, dither}
+    assert directions[6] == {dither}
+
+    assert tuner.stop_reason == case["expect"]["stop_reason"]
+    assert reduction_db(tuner) >= case["expect"]["reduction_db"]
+    assert_at_optimum(case, plant, tuner)
+
+
 def test_pivot_fail_stops_on_accepted_taps():
     class FailingSolver:
         def solve(self, entries, lam, config, taps, atten, energy, iteration):
