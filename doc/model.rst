@@ -71,7 +71,7 @@ These choices are shared with the RTL.
    * - Entry order
      - e = 0..35 for (JᴴJ)_ij with i ≤ j in row order (0,0), (0,1) .. (7,7), then e = 36..43 for (Jᴴr)_k
    * - Tap word
-     - tap k I at tap_word[20k+9:20k], Q at [20k+19:20k+10], saturated to ±511
+     - tap k I at tap_word[20k+9:20k], Q at [20k+19:20k+10], retune targets saturated to −512 and +511
    * - Step
      - tap k {dQ[10:0], dI[10:0]} at [22k+21:22k], tap LSBs, saturated to ±1023
    * - λ

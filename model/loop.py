@@ -8,6 +8,7 @@ from model import solver as fixed_point
 TAPS = 8
 TAP_BITS = 10
 TAP_LIMIT = (1 << (TAP_BITS - 1)) - 1
+TAP_LOW = -(1 << (TAP_BITS - 1))
 STEP_BITS = 11
 STEP_LIMIT = (1 << (STEP_BITS - 1)) - 1
 ATTEN_MAX = 7
@@ -59,8 +60,8 @@ class StopCommand(Exception):
     pass
 
 
-def saturate(values, limit):
-    return np.clip(np.asarray(values, dtype=np.int64), -limit, limit)
+def saturate_taps(values):
+    return np.clip(np.asarray(values, dtype=np.int64), TAP_LOW, TAP_LIMIT)
 
 
 def raise_lambda(lam, config):
@@ -304,7 +305,7 @@ class Tuner:
                     return self.finish(STOP_PIVOT)
 
                 step = np.asarray(solution.step, dtype=np.int64) * np.where(self.dither_down(), -1, 1)[:, None]
-                target = saturate(self.accepted + step, TAP_LIMIT)
+                target = saturate_taps(self.accepted + step)
                 self.iteration += 1
                 self.event("retune", IRQ_ITERATION, iteration=self.iteration, taps=target.tolist())
                 if single or (config.iteration_limit and self.iteration >= config.iteration_limit):

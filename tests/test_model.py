@@ -333,7 +333,7 @@ def test_clip_at_retune_rolls_back():
     assert resolve.kind == "solve" and resolve.detail["from_record"]
     assert (resolve.detail["slot"], resolve.detail["lam"]) == (0, 0x400)
     retune = tuner.events[first_reject + 2]
-    expected = loop.saturate(np.array(config.tap_init) + np.array(resolve.detail["step"]), loop.TAP_LIMIT)
+    expected = loop.saturate_taps(np.array(config.tap_init) + np.array(resolve.detail["step"]))
     assert retune.kind == "retune" and retune.detail["taps"] == expected.tolist()
 
     # no new measurement until it stops on the accepted taps
@@ -486,6 +486,26 @@ def test_dither_turns_down_at_the_range_end():
     assert tuner.stop_reason == case["expect"]["stop_reason"]
     assert reduction_db(tuner) >= case["expect"]["reduction_db"]
     assert_at_optimum(case, plant, tuner)
+
+
+def test_retune_turns_and_saturates_steps():
+    class FixedStep:
+        def solve(self, entries, lam, config, taps, atten, energy, iteration):
+            return loop.Solution(np.full((8, 2), -5, dtype=np.int64))
+
+    def quiet_plant(taps, atten):
+        return np.zeros(capture.BLOCK_SAMPLES, dtype=np.int64)
+
+    start = [[0, 0]] * loop.TAPS
+    start[1] = [500, 0]
+    start[6] = [-510, -508]
+    tuner = loop.Tuner(quiet_plant, loop.Config(tap_init=start), FixedStep()).run(single=True)
+    retune = details(tuner, "retune")[0]["taps"]
+
+    assert retune[0] == [-5, -5]
+    assert retune[1] == [505, 5]
+    assert retune[6] == [-512, -512]
+    assert tuner.tap_word.tolist() == retune
 
 
 def test_pivot_fail_stops_on_accepted_taps():
