@@ -148,14 +148,14 @@ Clipping is handled in two ways. A clipped baseline right after a retune is a re
      - the accepted taps
    * - 2
      - a clipped block with the attenuator at 7
-     - where they are
+     - W, reached with no settle
    * - 3
      - pivot not positive
      - the accepted taps
 
 A STOP command ends the loop after the block in progress, with the taps held. The retry limit counts clipped retunes as well as energy rejections.
 
-A baseline that is captured while a STOP reaches the loop is still judged, and the loop stops after the judgement. The attenuator step, λ, the retry count and the accepted point change as they would without the STOP, but no dithered block, solve or tap move follows. The stop reason is 0 unless the judgement itself stops the loop on the retry limit or on a clip at attenuator step 7. That cause's bit is then given, and the taps stay at the judged baseline's words.
+A block that is captured while a STOP reaches the loop is still judged, and the loop stops after the judgement. For a baseline the attenuator step, λ, the retry count and the accepted point change as they would without the STOP. A dithered block that clips abandons the iteration, so the attenuator rises and the point is cleared, and an unclipped one is not used. No further block, solve or tap move follows. The stop reason is 0 unless the judgement itself stops the loop on the retry limit or on a clip at attenuator step 7. That cause's bit is then given, and the taps stay at the judged block's words.
 
 Every rejected step sets REJECTED, a clipped retune as well as a higher energy, and so does the rejection that stops the loop on the retry limit or is judged under a STOP. The number of REJECTED events therefore equals the number of reject events. An abandoned iteration sets none.
 

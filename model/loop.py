@@ -159,11 +159,10 @@ class Tuner:
         self.blocks += 1
         self.event("capture", block=block, atten=self.atten, clip=result.clip, energy=result.energy)
         if self.stop_after_blocks is not None and self.blocks >= self.stop_after_blocks:
-            # a STOP during a baseline takes effect after its judgement, which still moves the
-            # attenuator, lambda and the retry count. No solve or tap move follows it.
+            # a STOP during a capture takes effect after the block is judged. A baseline's judgement
+            # still moves the attenuator, lambda and the retry count, and a dithered block that clips
+            # still abandons the iteration. No solve or tap move follows.
             self.stopping = True
-            if block:
-                raise StopCommand
         return result
 
     def check_stop(self):
@@ -192,6 +191,7 @@ class Tuner:
             block = self.capture(1 + k)
             if block.clip:
                 return None
+            self.check_stop()
             blocks.append(block)
         self.move(taps)
         return blocks
@@ -293,7 +293,11 @@ class Tuner:
                     dithered = self.dither(target)
                     if dithered is None:
                         if not self.abandon():
+                            # the taps return to W with no settle
+                            if not self.stopping:
+                                self.move(target)
                             return self.finish(STOP_CLIP)
+                        self.check_stop()
                         continue
 
                     blocks = [(block.i, block.q) for block in [baseline, *dithered]]

@@ -535,6 +535,41 @@ def test_stop_command_holds_taps():
     assert np.array_equal(tuner.tap_word, held)
 
 
+def clipping_dither(atten_init=0):
+    case = load_case("loop_converge")
+    plant = DelayPlant(dict(case["plant"], burst={"blocks": [3], "leakage": 1000.0}))
+    return loop.Tuner(plant, loop.Config(atten_init=atten_init))
+
+
+def test_stop_during_a_clipped_dithered_block():
+    tuner = clipping_dither()
+    tuner.run(stop_after_blocks=4)
+    held = tuner.accepted.copy()
+    held[2, 0] += tuner.config.dither
+
+    # the clip is still judged, so the attenuator rises and the point is cleared
+    assert tuner.kinds()[-3:] == ["capture", "atten", "stop"]
+    assert tuner.events[-3].detail["block"] == 3 and tuner.events[-3].detail["clip"]
+    assert (tuner.atten, tuner.accepted_valid) == (1, False)
+    assert tuner.stop_reason == loop.STOP_COMMAND
+    assert np.array_equal(tuner.tap_word, held)
+
+
+@pytest.mark.parametrize("stop", [False, True])
+def test_clipped_dithered_block_at_last_attenuator_step(stop):
+    tuner = clipping_dither(atten_init=loop.ATTEN_MAX)
+    tuner.run(stop_after_blocks=4 if stop else None)
+    dithered = tuner.accepted.copy()
+    dithered[2, 0] += tuner.config.dither
+
+    # without a STOP the taps return to W with no settle, under a STOP they stay dithered
+    assert tuner.kinds()[-2:] == ["capture", "stop"]
+    assert tuner.events[-2].detail["block"] == 3 and tuner.events[-2].detail["clip"]
+    assert tuner.stop_reason == loop.STOP_CLIP
+    assert tuner.atten == loop.ATTEN_MAX
+    assert np.array_equal(tuner.tap_word, dithered if stop else tuner.accepted)
+
+
 def test_single_iteration():
     case = load_case("loop_converge")
     plant = DelayPlant(case["plant"])
