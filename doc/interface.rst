@@ -394,6 +394,30 @@ gaps, and no further capture, pass, solve or tap move is started. Note that a
 capture waiting for adc_valid holds the loop busy until the ADC delivers a
 complete block, and only rst_n ends it sooner.
 
+A block captured under a STOP is still judged, a baseline as in Accepting and
+rejecting a step and a dithered block for clipping alone. When that judgement
+ends the run by its own rule, its cause is given in STOP_REASON instead of 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Judgement under a STOP
+     - STOP_REASON
+     - Other effects
+   * - step rejected, retry count over RETRY_LIMIT
+     - bit 1
+     - λ raised, REJECTED set
+   * - block clipped at attenuator step 7, other than a retuned baseline
+     - bit 2
+     - none
+   * - any other
+     - 0
+     - as without the STOP (see Accepting and rejecting a step)
+
+In every case the taps stay at the words at which the block was captured,
+and an unclipped dithered block is not used.
+
 
 Registers
 ---------
@@ -692,9 +716,8 @@ until it completes, so no other access can meet it on the APB side.
    * - STOP while the loop is idle
      - accepted, no effect, no interrupt
    * - STOP during a capture
-     - the capture is completed, with any restarts, and the loop then goes
-       idle. A baseline is still judged (see Interrupt), and no other block
-       is used.
+     - the capture is completed, with any restarts, and judged (see
+       Stopping), and the loop then goes idle
    * - DIAG_DATA read during a capture, pass or solve
      - refused, the memories and the loop are not disturbed
    * - IRQ_STATUS clear in the same cycle as a new event on that bit
@@ -706,9 +729,9 @@ until it completes, so no other access can meet it on the APB side.
      - REJECTED is set first, and STOPPED when the loop goes idle after the
        taps have settled at W_acc
    * - STOP reaching the loop while a baseline is being judged
-     - the baseline is still judged. A rejection raises λ and sets
-       REJECTED, no step is solved again, and STOPPED is set when the loop
-       goes idle
+     - the baseline is still judged (see Stopping). A rejection raises λ
+       and sets REJECTED, no step is solved again, and STOPPED is set when
+       the loop goes idle
    * - status report and a read of the same register
      - the read returns the old or the new value, whole. The order is free.
    * - access while rst_n alone is asserted

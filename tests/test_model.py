@@ -662,3 +662,22 @@ def test_stop_during_a_judged_baseline():
 
     # no re-solve and no tap move after the rejection
     assert stopped.tap_word.tolist() == full.events[first - 2].detail["taps"]
+
+
+@pytest.mark.parametrize("name", ["loop_lambda_max", "loop_clip_retune", "loop_clip_saturate"])
+def test_stop_reason_of_a_judgement_under_a_stop(name):
+    case = load_case(name)
+    full = loop.Tuner(DelayPlant(case["plant"]), loop.Config(**case["config"])).run()
+    last = len(full.kinds()) - 1 - full.kinds()[::-1].index("capture")
+    judged = full.events[last - 1]
+    assert judged.kind == "settle"
+
+    # the judgement of the last block passes a limit, and that cause wins over the STOP
+    stopped = loop.Tuner(DelayPlant(case["plant"]), loop.Config(**case["config"])).run(stop_after_blocks=full.blocks)
+    assert stopped.stop_reason == full.stop_reason == case["expect"]["stop_reason"]
+    assert stopped.stop_reason != loop.STOP_COMMAND
+    assert stopped.events[:last + 1] == full.events[:last + 1]
+    assert "settle" not in stopped.kinds()[last:]
+    assert stopped.tap_word.tolist() == judged.detail["taps"]
+    assert (stopped.lam, stopped.retries, stopped.atten) == (full.lam, full.retries, full.atten)
+    assert stopped.irq_status() == full.irq_status()
