@@ -272,8 +272,9 @@ Tuning loop
 The loop is started by START (runs until stopped) or SINGLE (one iteration).
 Either command copies the configuration registers into the core, sets
 λ = LAMBDA_INIT and the attenuator step to ATTEN_INIT, clears the iteration
-count, the retry count and the accepted point, and takes the base taps W from
-TAP_INIT when LOAD_TAPS is set or from the current tap words otherwise.
+count, the retry count, the accepted point, STATUS.STOP_REASON and
+STATUS.MASKED, and takes the base taps W from TAP_INIT when LOAD_TAPS is set
+or from the current tap words otherwise.
 
 Iteration
 ~~~~~~~~~
@@ -567,8 +568,8 @@ Registers are 32 bits wide at byte addresses. Bits that are not listed read
 CAPABILITY[7:0] gives the LANES value of the build, and its reset value above
 is for LANES = 8. STATUS.PHASE is 0 idle, 1 tap move or settle, 2 capture,
 3 pass and 4 solve. STATUS.MASKED has one bit for each tap masked in the last
-solve. Tap words in TAP_INIT and TAP_NOW are two's complement and the bits
-above each 10-bit field read 0.
+solve of the run. Tap words in TAP_INIT and TAP_NOW are two's complement and
+the bits above each 10-bit field read 0.
 
 The configuration registers are TX_PERIOD to ATTEN_INIT, TAP_INIT and
 DIAG_ADDR (0x040 to 0x09C and 0x100). The status registers are STATUS[0] and
