@@ -53,7 +53,14 @@ module four_state_tb;
   );
 
   always #3.125 clk_core = ~clk_core;
-  always #10.007 pclk = ~pclk;
+
+  // pclk runs at 20.01 ns, 0.05% slow as in the testbench, so that its phase drifts across
+  // clk_core. Its edges and the APB drive 1 ns after them fall 1 ps past a multiple of 5 ps, so
+  // that neither shares a time step with a clk_core edge.
+  initial begin
+    #3.301;
+    forever #10.005 pclk = ~pclk;
+  end
 
   int unknowns = 0;
   bit checking = 0;
