@@ -272,8 +272,9 @@ Tuning loop
 The loop is started by START (runs until stopped) or SINGLE (one iteration).
 Either command copies the configuration registers into the core, sets
 λ = LAMBDA_INIT and the attenuator step to ATTEN_INIT, clears the iteration
-count, the retry count and the accepted point, and takes the base taps W from
-TAP_INIT when LOAD_TAPS is set or from the current tap words otherwise.
+count, the retry count, the accepted point, STATUS.STOP_REASON and
+STATUS.MASKED, and takes the base taps W from TAP_INIT when LOAD_TAPS is set
+or from the current tap words otherwise.
 
 Iteration
 ~~~~~~~~~
@@ -393,6 +394,30 @@ progress is completed, including the restarts of a capture after adc_valid
 gaps, and no further capture, pass, solve or tap move is started. Note that a
 capture waiting for adc_valid holds the loop busy until the ADC delivers a
 complete block, and only rst_n ends it sooner.
+
+A block captured under a STOP is still judged, a baseline as in Accepting and
+rejecting a step and a dithered block for clipping alone. When that judgement
+ends the run by its own rule, its cause is given in STOP_REASON instead of 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Judgement under a STOP
+     - STOP_REASON
+     - Other effects
+   * - step rejected, retry count over RETRY_LIMIT
+     - bit 1
+     - λ raised, REJECTED set
+   * - block clipped at attenuator step 7, other than a retuned baseline
+     - bit 2
+     - none
+   * - any other
+     - 0
+     - as without the STOP (see Accepting and rejecting a step)
+
+In every case the taps stay at the words at which the block was captured,
+and an unclipped dithered block is not used.
 
 
 Registers
@@ -543,8 +568,8 @@ Registers are 32 bits wide at byte addresses. Bits that are not listed read
 CAPABILITY[7:0] gives the LANES value of the build, and its reset value above
 is for LANES = 8. STATUS.PHASE is 0 idle, 1 tap move or settle, 2 capture,
 3 pass and 4 solve. STATUS.MASKED has one bit for each tap masked in the last
-solve. Tap words in TAP_INIT and TAP_NOW are two's complement and the bits
-above each 10-bit field read 0.
+solve of the run. Tap words in TAP_INIT and TAP_NOW are two's complement and
+the bits above each 10-bit field read 0.
 
 The configuration registers are TX_PERIOD to ATTEN_INIT, TAP_INIT and
 DIAG_ADDR (0x040 to 0x09C and 0x100). The status registers are STATUS[0] and
@@ -692,9 +717,8 @@ until it completes, so no other access can meet it on the APB side.
    * - STOP while the loop is idle
      - accepted, no effect, no interrupt
    * - STOP during a capture
-     - the capture is completed, with any restarts, and the loop then goes
-       idle. A baseline is still judged (see Interrupt), and no other block
-       is used.
+     - the capture is completed, with any restarts, and judged (see
+       Stopping), and the loop then goes idle
    * - DIAG_DATA read during a capture, pass or solve
      - refused, the memories and the loop are not disturbed
    * - IRQ_STATUS clear in the same cycle as a new event on that bit
@@ -706,9 +730,9 @@ until it completes, so no other access can meet it on the APB side.
      - REJECTED is set first, and STOPPED when the loop goes idle after the
        taps have settled at W_acc
    * - STOP reaching the loop while a baseline is being judged
-     - the baseline is still judged. A rejection raises λ and sets
-       REJECTED, no step is solved again, and STOPPED is set when the loop
-       goes idle
+     - the baseline is still judged (see Stopping). A rejection raises λ
+       and sets REJECTED, no step is solved again, and STOPPED is set when
+       the loop goes idle
    * - status report and a read of the same register
      - the read returns the old or the new value, whole. The order is free.
    * - access while rst_n alone is asserted

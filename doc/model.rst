@@ -71,7 +71,7 @@ These choices are shared with the RTL.
    * - Entry order
      - e = 0..35 for (JᴴJ)_ij with i ≤ j in row order (0,0), (0,1) .. (7,7), then e = 36..43 for (Jᴴr)_k
    * - Tap word
-     - tap k I at tap_word[20k+9:20k], Q at [20k+19:20k+10], saturated to ±511
+     - tap k I at tap_word[20k+9:20k], Q at [20k+19:20k+10], retune targets saturated to −512 and +511
    * - Step
      - tap k {dQ[10:0], dI[10:0]} at [22k+21:22k], tap LSBs, saturated to ±1023
    * - λ
@@ -128,7 +128,7 @@ Every other value from 8 to 20 needs more than five mux inputs (17 at 17 lanes) 
 Loop
 ----
 
-An iteration settles the taps, captures the baseline and, when the baseline is accepted, captures the eight dithered blocks, runs the pass and solves. Tap words move by at most the slew limit per clk_div4 cycle in I and Q separately, and the settling count starts after the last move. Tap k is dithered by adding the dither to its I word, saturated at +511. The step is added to the accepted taps, and the iteration count rises with every retune.
+An iteration settles the taps, captures the baseline and, when the baseline is accepted, captures the eight dithered blocks, runs the pass and solves. Tap words move by at most the slew limit per clk_div4 cycle in I and Q separately, and the settling count starts after the last move. Tap k is dithered by adding the dither to its I word. Where the accepted I word plus the dither would pass +511, the dither is subtracted instead and both components of the tap's solved step are negated before the retune. The step is added to the accepted taps, and the iteration count rises with every retune.
 
 A baseline is compared with the accepted energy only at the same attenuator step. A higher energy rejects the step. The taps go back to the accepted words, λ rises to min(max(4λ, λ_min), λ_max), and the accepted record is solved again without a new measurement. Every accepted baseline lowers λ to max(λ/2, λ_min), except the first after a start. A new record goes to slot (record count mod 32) and becomes the accepted slot.
 
@@ -148,14 +148,14 @@ Clipping is handled in two ways. A clipped baseline right after a retune is a re
      - the accepted taps
    * - 2
      - a clipped block with the attenuator at 7
-     - where they are
+     - W, reached with no settle
    * - 3
      - pivot not positive
      - the accepted taps
 
 A STOP command ends the loop after the block in progress, with the taps held. The retry limit counts clipped retunes as well as energy rejections.
 
-A baseline that is captured while a STOP reaches the loop is still judged, and the loop stops after the judgement. The attenuator step, λ, the retry count and the accepted point change as they would without the STOP, but no dithered block, solve or tap move follows. The stop reason is 0 unless the judgement itself stops the loop on the retry limit or on a clip at attenuator step 7. That cause's bit is then given, and the taps stay at the judged baseline's words.
+A block that is captured while a STOP reaches the loop is still judged, and the loop stops after the judgement. For a baseline the attenuator step, λ, the retry count and the accepted point change as they would without the STOP. A dithered block that clips abandons the iteration, so the attenuator rises and the point is cleared, and an unclipped one is not used. No further block, solve or tap move follows. The stop reason is 0 unless the judgement itself stops the loop on the retry limit or on a clip at attenuator step 7. That cause's bit is then given, and the taps stay at the judged block's words.
 
 Every rejected step sets REJECTED, a clipped retune as well as a higher energy, and so does the rejection that stops the loop on the retry limit or is judged under a STOP. The number of REJECTED events therefore equals the number of reject events. An abandoned iteration sets none.
 
@@ -221,6 +221,9 @@ The tests also check that the last step is zero and that κ of every record is b
    * - gaps
      - adc_valid low in about one cycle in 2,000
      - some blocks restart and the event list equals that of converge
+   * - range_end
+     - taps 1, 4 and 6 start at I = 508, 500 and -510, with optima near 490, 430 and -490
+     - tap 1 always dithered downward, tap 4 both ways, tap 6 upward only, energy 40 dB lower, taps within ε_k
 
 In clip_retune the gain change is 32 because a damped step must clip at every λ up to λ_max. With a change of 8 the step at λ = 0x1000 is short enough to be accepted. Two further tests show that the check finds a known fault. A plant with taps 0 and 1 on each other's delay ends within ε_k of its own optimum and misses the case's optimum on those two taps. A solver whose step for tap 2 is always zero leaves tap 2 outside ε_k and no other.
 
@@ -238,6 +241,10 @@ In clip_retune the gain change is 32 because a damped step must clip at every λ
    * - dead_tap
      - 45.1 dB
      - 0.49 LSB
+     - 1.09 to 1.16 LSB
+   * - range_end
+     - 45.1 dB
+     - 0.48 LSB
      - 1.09 to 1.16 LSB
    * - weak_tap_2e10, weak_tap_2e12
      - 45.7 dB

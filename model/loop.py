@@ -8,6 +8,7 @@ from model import solver as fixed_point
 TAPS = 8
 TAP_BITS = 10
 TAP_LIMIT = (1 << (TAP_BITS - 1)) - 1
+TAP_LOW = -(1 << (TAP_BITS - 1))
 STEP_BITS = 11
 STEP_LIMIT = (1 << (STEP_BITS - 1)) - 1
 ATTEN_MAX = 7
@@ -59,8 +60,8 @@ class StopCommand(Exception):
     pass
 
 
-def saturate(values, limit):
-    return np.clip(np.asarray(values, dtype=np.int64), -limit, limit)
+def saturate_taps(values):
+    return np.clip(np.asarray(values, dtype=np.int64), TAP_LOW, TAP_LIMIT)
 
 
 def raise_lambda(lam, config):
@@ -158,11 +159,10 @@ class Tuner:
         self.blocks += 1
         self.event("capture", block=block, atten=self.atten, clip=result.clip, energy=result.energy)
         if self.stop_after_blocks is not None and self.blocks >= self.stop_after_blocks:
-            # a STOP during a baseline takes effect after its judgement, which still moves the
-            # attenuator, lambda and the retry count. No solve or tap move follows it.
+            # a STOP during a capture takes effect after the block is judged. A baseline's judgement
+            # still moves the attenuator, lambda and the retry count, and a dithered block that clips
+            # still abandons the iteration. No solve or tap move follows.
             self.stopping = True
-            if block:
-                raise StopCommand
         return result
 
     def check_stop(self):
@@ -177,15 +177,21 @@ class Tuner:
         self.event("atten", step=self.atten)
         return True
 
+    # a tap whose I word would pass +511 is dithered downward, so its solved step is negated
+    def dither_down(self):
+        return self.accepted[:, 0] + self.config.dither > TAP_LIMIT
+
     def dither(self, taps):
         blocks = []
+        sign = np.where(self.dither_down(), -1, 1)
         for k in range(TAPS):
             target = taps.copy()
-            target[k, 0] = min(taps[k, 0] + self.config.dither, TAP_LIMIT)
+            target[k, 0] = taps[k, 0] + sign[k] * self.config.dither
             self.settle(target)
             block = self.capture(1 + k)
             if block.clip:
                 return None
+            self.check_stop()
             blocks.append(block)
         self.move(taps)
         return blocks
@@ -287,7 +293,11 @@ class Tuner:
                     dithered = self.dither(target)
                     if dithered is None:
                         if not self.abandon():
+                            # the taps return to W with no settle
+                            if not self.stopping:
+                                self.move(target)
                             return self.finish(STOP_CLIP)
+                        self.check_stop()
                         continue
 
                     blocks = [(block.i, block.q) for block in [baseline, *dithered]]
@@ -298,7 +308,8 @@ class Tuner:
                     self.settle(target)
                     return self.finish(STOP_PIVOT)
 
-                target = saturate(self.accepted + np.asarray(solution.step, dtype=np.int64), TAP_LIMIT)
+                step = np.asarray(solution.step, dtype=np.int64) * np.where(self.dither_down(), -1, 1)[:, None]
+                target = saturate_taps(self.accepted + step)
                 self.iteration += 1
                 self.event("retune", IRQ_ITERATION, iteration=self.iteration, taps=target.tolist())
                 if single or (config.iteration_limit and self.iteration >= config.iteration_limit):

@@ -333,7 +333,7 @@ def test_clip_at_retune_rolls_back():
     assert resolve.kind == "solve" and resolve.detail["from_record"]
     assert (resolve.detail["slot"], resolve.detail["lam"]) == (0, 0x400)
     retune = tuner.events[first_reject + 2]
-    expected = loop.saturate(np.array(config.tap_init) + np.array(resolve.detail["step"]), loop.TAP_LIMIT)
+    expected = loop.saturate_taps(np.array(config.tap_init) + np.array(resolve.detail["step"]))
     assert retune.kind == "retune" and retune.detail["taps"] == expected.tolist()
 
     # no new measurement until it stops on the accepted taps
@@ -453,6 +453,61 @@ def test_stuck_tap_misses_the_optimum():
     assert taps_off_optimum(case, plant, tuner) == [2]
 
 
+def dither_offsets(tuner):
+    offsets = []
+    base = None
+    for event, after in zip(tuner.events, tuner.events[1:]):
+        if event.kind != "settle" or after.kind != "capture":
+            continue
+        block = after.detail["block"]
+        if block == 0:
+            base = np.array(event.detail["taps"])
+            continue
+        taps = np.array(event.detail["taps"])
+        moved = np.argwhere(taps != base)
+        assert moved.tolist() == [[block - 1, 0]]
+        offsets.append((block - 1, int(base[block - 1, 0]), int(taps[block - 1, 0] - base[block - 1, 0])))
+    return offsets
+
+
+def test_dither_turns_down_at_the_range_end():
+    case, plant, tuner = closed_loop("loop_range_end")
+    dither = tuner.config.dither
+    offsets = dither_offsets(tuner)
+
+    assert offsets
+    for tap, word, offset in offsets:
+        assert offset == (-dither if word + dither > loop.TAP_LIMIT else dither)
+    directions = {tap: {offset for t, _, offset in offsets if t == tap} for tap in range(loop.TAPS)}
+    assert directions[1] == {-dither}
+    assert directions[4] == {-dither, dither}
+    assert directions[6] == {dither}
+
+    assert tuner.stop_reason == case["expect"]["stop_reason"]
+    assert reduction_db(tuner) >= case["expect"]["reduction_db"]
+    assert_at_optimum(case, plant, tuner)
+
+
+def test_retune_turns_and_saturates_steps():
+    class FixedStep:
+        def solve(self, entries, lam, config, taps, atten, energy, iteration):
+            return loop.Solution(np.full((8, 2), -5, dtype=np.int64))
+
+    def quiet_plant(taps, atten):
+        return np.zeros(capture.BLOCK_SAMPLES, dtype=np.int64)
+
+    start = [[0, 0]] * loop.TAPS
+    start[1] = [500, 0]
+    start[6] = [-510, -508]
+    tuner = loop.Tuner(quiet_plant, loop.Config(tap_init=start), FixedStep()).run(single=True)
+    retune = details(tuner, "retune")[0]["taps"]
+
+    assert retune[0] == [-5, -5]
+    assert retune[1] == [505, 5]
+    assert retune[6] == [-512, -512]
+    assert tuner.tap_word.tolist() == retune
+
+
 def test_pivot_fail_stops_on_accepted_taps():
     class FailingSolver:
         def solve(self, entries, lam, config, taps, atten, energy, iteration):
@@ -478,6 +533,41 @@ def test_stop_command_holds_taps():
     assert tuner.blocks == 12 and tuner.iteration == 1
     assert tuner.kinds()[-2:] == ["capture", "stop"]
     assert np.array_equal(tuner.tap_word, held)
+
+
+def clipping_dither(atten_init=0):
+    case = load_case("loop_converge")
+    plant = DelayPlant(dict(case["plant"], burst={"blocks": [3], "leakage": 1000.0}))
+    return loop.Tuner(plant, loop.Config(atten_init=atten_init))
+
+
+def test_stop_during_a_clipped_dithered_block():
+    tuner = clipping_dither()
+    tuner.run(stop_after_blocks=4)
+    held = tuner.accepted.copy()
+    held[2, 0] += tuner.config.dither
+
+    # the clip is still judged, so the attenuator rises and the point is cleared
+    assert tuner.kinds()[-3:] == ["capture", "atten", "stop"]
+    assert tuner.events[-3].detail["block"] == 3 and tuner.events[-3].detail["clip"]
+    assert (tuner.atten, tuner.accepted_valid) == (1, False)
+    assert tuner.stop_reason == loop.STOP_COMMAND
+    assert np.array_equal(tuner.tap_word, held)
+
+
+@pytest.mark.parametrize("stop", [False, True])
+def test_clipped_dithered_block_at_last_attenuator_step(stop):
+    tuner = clipping_dither(atten_init=loop.ATTEN_MAX)
+    tuner.run(stop_after_blocks=4 if stop else None)
+    dithered = tuner.accepted.copy()
+    dithered[2, 0] += tuner.config.dither
+
+    # without a STOP the taps return to W with no settle, under a STOP they stay dithered
+    assert tuner.kinds()[-2:] == ["capture", "stop"]
+    assert tuner.events[-2].detail["block"] == 3 and tuner.events[-2].detail["clip"]
+    assert tuner.stop_reason == loop.STOP_CLIP
+    assert tuner.atten == loop.ATTEN_MAX
+    assert np.array_equal(tuner.tap_word, dithered if stop else tuner.accepted)
 
 
 def test_single_iteration():
@@ -572,3 +662,22 @@ def test_stop_during_a_judged_baseline():
 
     # no re-solve and no tap move after the rejection
     assert stopped.tap_word.tolist() == full.events[first - 2].detail["taps"]
+
+
+@pytest.mark.parametrize("name", ["loop_lambda_max", "loop_clip_retune", "loop_clip_saturate"])
+def test_stop_reason_of_a_judgement_under_a_stop(name):
+    case = load_case(name)
+    full = loop.Tuner(DelayPlant(case["plant"]), loop.Config(**case["config"])).run()
+    last = len(full.kinds()) - 1 - full.kinds()[::-1].index("capture")
+    judged = full.events[last - 1]
+    assert judged.kind == "settle"
+
+    # the judgement of the last block passes a limit, and that cause wins over the STOP
+    stopped = loop.Tuner(DelayPlant(case["plant"]), loop.Config(**case["config"])).run(stop_after_blocks=full.blocks)
+    assert stopped.stop_reason == full.stop_reason == case["expect"]["stop_reason"]
+    assert stopped.stop_reason != loop.STOP_COMMAND
+    assert stopped.events[:last + 1] == full.events[:last + 1]
+    assert "settle" not in stopped.kinds()[last:]
+    assert stopped.tap_word.tolist() == judged.detail["taps"]
+    assert (stopped.lam, stopped.retries, stopped.atten) == (full.lam, full.retries, full.atten)
+    assert stopped.irq_status() == full.irq_status()
