@@ -176,6 +176,7 @@ module lct_regs #(
   lct_regs_core u_core (
     .core_clk(core_clk),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
     .div2_last(div2_last),
     .apb_reset_core(apb_reset_core),
     .command_req_sync(command_req_sync),

@@ -1,6 +1,7 @@
 module lct_regs_core (
   input  logic core_clk,
   input  logic rst_core_n,
+  input  logic scan_en,
   input  logic div2_last,
   input  logic apb_reset_core,
   input  logic command_req_sync,
@@ -95,6 +96,16 @@ module lct_regs_core (
   logic [31:0] slice_data;
   logic [255:0] history_word;
   logic [31:0] energy_saturated;
+  logic command_load;
+  logic shadow_load;
+  logic command_clk;
+  logic shadow_clk;
+  logic status_load;
+  logic status_clk;
+  logic diag_load;
+  logic diag_request_clk;
+  logic reply_load;
+  logic reply_clk;
 
   // a request left high by the other side across this side's reset must not start a
   // transfer, so each receiver waits to see its request low once after reset.
@@ -112,26 +123,12 @@ module lct_regs_core (
     end
   end
 
-  // command and configuration copy
+  // command handshake
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       command_state <= COMMAND_IDLE;
       command_ack_core <= 1'b0;
       command_req <= 1'b0;
-      command_code <= '0;
-      command_load_taps <= 1'b0;
-      tx_period <= 16'd512;
-      dither <= 9'd32;
-      slew <= 10'd16;
-      settle <= 16'd8;
-      lambda_init <= 16'h0100;
-      lambda_min <= 16'h0010;
-      lambda_max <= 16'h4000;
-      retry_limit <= 4'd4;
-      iteration_limit <= 16'd0;
-      mask_threshold <= 32'h0000_0400;
-      atten_init <= 3'd0;
-      tap_init <= '0;
     end else begin
       case (command_state)
         COMMAND_IDLE: begin
@@ -144,23 +141,7 @@ module lct_regs_core (
           if (!command_req_sync || apb_reset_core) begin
             command_state <= COMMAND_DONE;
           end else if (!div2_last) begin
-            if (command_code_apb == CODE_START || command_code_apb == CODE_SINGLE) begin
-              tx_period <= tx_period_apb;
-              dither <= dither_apb;
-              slew <= slew_apb;
-              settle <= settle_apb;
-              lambda_init <= lambda_init_apb;
-              lambda_min <= lambda_min_apb;
-              lambda_max <= lambda_max_apb;
-              retry_limit <= retry_limit_apb;
-              iteration_limit <= iteration_limit_apb;
-              mask_threshold <= mask_threshold_apb;
-              atten_init <= atten_init_apb;
-              tap_init <= tap_init_apb;
-            end
             command_req <= 1'b1;
-            command_code <= command_code_apb;
-            command_load_taps <= command_load_taps_apb;
             command_state <= COMMAND_WAIT;
           end
         end
@@ -189,6 +170,66 @@ module lct_regs_core (
     end
   end
 
+  // command and shadow gates
+  // Both gates also open during reset, because a simulation from a random start sees the
+  // asynchronous reset only on its falling edge and would otherwise leave these registers unset.
+  assign command_load = (command_state == COMMAND_LOAD) && command_req_sync && !apb_reset_core && !div2_last;
+  assign shadow_load = command_load && (command_code_apb == CODE_START || command_code_apb == CODE_SINGLE);
+
+  lct_clock_gate u_command_gate (
+    .clk(core_clk),
+    .enable(command_load || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(command_clk)
+  );
+
+  lct_clock_gate u_shadow_gate (
+    .clk(core_clk),
+    .enable(shadow_load || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(shadow_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      command_code <= '0;
+      command_load_taps <= 1'b0;
+    end else begin
+      command_code <= command_code_apb;
+      command_load_taps <= command_load_taps_apb;
+    end
+  end
+
+  always_ff @(posedge shadow_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      tx_period <= 16'd512;
+      dither <= 9'd32;
+      slew <= 10'd16;
+      settle <= 16'd8;
+      lambda_init <= 16'h0100;
+      lambda_min <= 16'h0010;
+      lambda_max <= 16'h4000;
+      retry_limit <= 4'd4;
+      iteration_limit <= 16'd0;
+      mask_threshold <= 32'h0000_0400;
+      atten_init <= 3'd0;
+      tap_init <= '0;
+    end else begin
+      tx_period <= tx_period_apb;
+      dither <= dither_apb;
+      slew <= slew_apb;
+      settle <= settle_apb;
+      lambda_init <= lambda_init_apb;
+      lambda_min <= lambda_min_apb;
+      lambda_max <= lambda_max_apb;
+      retry_limit <= retry_limit_apb;
+      iteration_limit <= iteration_limit_apb;
+      mask_threshold <= mask_threshold_apb;
+      atten_init <= atten_init_apb;
+      tap_init <= tap_init_apb;
+    end
+  end
+
   // status snapshot
   assign energy_saturated = accepted_energy[32] ? 32'hFFFF_FFFF : accepted_energy[31:0];
 
@@ -204,12 +245,19 @@ module lct_regs_core (
     end
   end
 
+  assign status_load = !status_req_core && !status_ack_sync && !apb_reset_core;
+
+  lct_clock_gate u_status_gate (
+    .clk(core_clk),
+    .enable(status_load),
+    .test_enable(scan_en),
+    .gated_clk(status_clk)
+  );
+
   // the snapshot has no reset, so it stays steady for the other side through rst_n.
-  always_ff @(posedge core_clk) begin
-    if (!status_req_core && !status_ack_sync && !apb_reset_core) begin
-      status_data <= {reject_event, iteration_event, accepted_taps, pass_cycles, atten_step, lambda_now, energy_saturated,
-                      accepted_valid, accepted_slot, iteration, masked_now, stop_reason, loop_phase, busy};
-    end
+  always_ff @(posedge status_clk) begin
+    status_data <= {reject_event, iteration_event, accepted_taps, pass_cycles, atten_step, lambda_now, energy_saturated,
+                    accepted_valid, accepted_slot, iteration, masked_now, stop_reason, loop_phase, busy};
   end
 
   // diagnostic read
@@ -233,9 +281,6 @@ module lct_regs_core (
       diag_state <= DIAG_IDLE;
       diag_ack_core <= 1'b0;
       diag_req <= 1'b0;
-      diag_memory <= '0;
-      diag_addr <= '0;
-      diag_slice <= '0;
     end else begin
       case (diag_state)
         DIAG_IDLE: begin
@@ -247,9 +292,6 @@ module lct_regs_core (
         DIAG_LOAD: begin
           if (!div2_last) begin
             diag_req <= 1'b1;
-            diag_memory <= diag_memory_apb;
-            diag_addr <= diag_addr_apb;
-            diag_slice <= diag_slice_apb;
             diag_state <= DIAG_WAIT;
           end
         end
@@ -278,21 +320,52 @@ module lct_regs_core (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (diag_state == DIAG_WAIT && unit_ack && !div2_last) begin
-      diag_data_core <= slice_data;
+  // diagnostic request and reply gates
+  // the request gate also opens during reset, for the same reason as the command gates
+  assign diag_load = (diag_state == DIAG_LOAD) && !div2_last;
+  assign reply_load = (diag_state == DIAG_WAIT) && unit_ack && !div2_last;
+
+  lct_clock_gate u_diag_request_gate (
+    .clk(core_clk),
+    .enable(diag_load || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(diag_request_clk)
+  );
+
+  lct_clock_gate u_diag_reply_gate (
+    .clk(core_clk),
+    .enable(reply_load),
+    .test_enable(scan_en),
+    .gated_clk(reply_clk)
+  );
+
+  always_ff @(posedge diag_request_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      diag_memory <= '0;
+      diag_addr <= '0;
+      diag_slice <= '0;
+    end else begin
+      diag_memory <= diag_memory_apb;
+      diag_addr <= diag_addr_apb;
+      diag_slice <= diag_slice_apb;
     end
   end
 
+  always_ff @(posedge reply_clk) begin
+    diag_data_core <= slice_data;
+  end
+
   // phase rule for everything read on the divided clocks
+  // With scan_en high every gate passes each edge and the gated registers load their functional
+  // inputs, so edges taken in shift are left out.
   shadow_phase: assert property (@(posedge core_clk) disable iff (!rst_core_n)
     $changed({tx_period, dither, slew, settle, lambda_init, lambda_min, lambda_max, retry_limit,
-              iteration_limit, mask_threshold, atten_init, tap_init}) |-> !$past(div2_last));
+              iteration_limit, mask_threshold, atten_init, tap_init}) && !$past(scan_en) |-> !$past(div2_last));
 
   command_phase: assert property (@(posedge core_clk) disable iff (!rst_core_n)
-    $changed({command_req, command_code, command_load_taps}) |-> !$past(div2_last));
+    $changed({command_req, command_code, command_load_taps}) && !$past(scan_en) |-> !$past(div2_last));
 
   diag_phase: assert property (@(posedge core_clk) disable iff (!rst_core_n)
-    $changed({diag_req, diag_memory, diag_addr}) |-> !$past(div2_last));
+    $changed({diag_req, diag_memory, diag_addr}) && !$past(scan_en) |-> !$past(div2_last));
 
 endmodule
