@@ -102,6 +102,10 @@ module lct_regs_apb #(
   logic read_only;
   logic [31:0] read_value;
   logic access_error;
+  logic response_load;
+  logic response_clk;
+  logic status_load;
+  logic status_clk;
 
   assign snap_busy = status_data[0];
   assign snap_iteration_event = status_data[265];
@@ -277,13 +281,11 @@ module lct_regs_apb #(
     if (!rst_apb_n) begin
       pready <= 1'b0;
       pslverr <= 1'b0;
-      prdata <= '0;
       diag_wait <= 1'b0;
       diag_req <= 1'b0;
     end else if (pready) begin
       pready <= 1'b0;
       pslverr <= 1'b0;
-      prdata <= '0;
     end else if (diag_wait) begin
       if (core_reset_apb) begin
         // rst_n during the read ends it at once with an error
@@ -297,7 +299,6 @@ module lct_regs_apb #(
         diag_wait <= 1'b0;
         diag_req <= 1'b0;
         pready <= 1'b1;
-        prdata <= diag_data;
       end
     end else if (decode) begin
       if (diag_read) begin
@@ -305,8 +306,30 @@ module lct_regs_apb #(
       end else begin
         pready <= 1'b1;
         pslverr <= access_error;
-        prdata <= pwrite ? 32'd0 : read_value;
       end
+    end
+  end
+
+  // read data
+  // the gate also opens during reset, for the same reason as the configuration gate
+  assign response_load = pready || (diag_wait && !core_reset_apb && diag_req && diag_ack_sync) || (decode && !diag_read);
+
+  lct_clock_gate u_response_gate (
+    .clk(apb_clk),
+    .enable(response_load || !rst_apb_n),
+    .test_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      prdata <= '0;
+    end else if (pready) begin
+      prdata <= '0;
+    end else if (diag_wait) begin
+      prdata <= diag_data;
+    end else begin
+      prdata <= pwrite ? 32'd0 : read_value;
     end
   end
 
@@ -398,7 +421,17 @@ module lct_regs_apb #(
     end
   end
 
-  always_ff @(posedge apb_clk or negedge rst_apb_n) begin
+  // the status gate also opens during reset, for the same reason as the configuration gate
+  assign status_load = status_capture || core_reset_apb;
+
+  lct_clock_gate u_status_gate (
+    .clk(apb_clk),
+    .enable(status_load || !rst_apb_n),
+    .test_enable(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
       snapshot_seen <= 1'b0;
       status_busy <= 1'b0;
@@ -431,7 +464,7 @@ module lct_regs_apb #(
       status_taps <= '0;
       status_iteration_event <= 1'b0;
       status_reject_event <= 1'b0;
-    end else if (status_capture) begin
+    end else begin
       snapshot_seen <= 1'b1;
       {status_reject_event, status_iteration_event, status_taps, status_pass_cycles, status_atten, status_lambda, status_energy,
        status_slot_valid, status_slot, status_iteration, status_masked, status_stop_reason, status_phase,
