@@ -407,19 +407,21 @@ mark is lifted while the tree is built and the root trimmed, because both
 rewire the divider and gate clock pins.
 
 Clock gates (lct_clock_gate) are placed on the lane array, each lane group,
-the solver, the history store, the sequencer's tap registers and the APB
-bank, with scan_en as their test enable. Trunks and the upper tree levels
-route on Metal4 and Metal5 at double width and spacing. After the tree is
-built a script measures each tree's latency at both corners and trims the
-root delays until the mean arrivals of the three synchronous trees lie
-within 0.1 ns, which keeps the arrival difference at exchanging flops well
-inside 0.6 ns. The pclk tree is trimmed up to them as well, because in
-shift mode scan_clk reaches the APB registers through it, and the APB words
-and handshakes cross into the core there. In shift the divided trees take
-scan_clk at their muxes without the divider flops, so buffers on the muxes'
-scan inputs match them to the clk_core tree. The buffer that the tree
-builder puts between the clk_core pin and its mux is taken out, since the
-mux stands beside the pin. The latency budget is derived under Floorplan.
+the solver, the history store, the sequencer's tap registers and the
+register bank's configuration, status, read data, shadow, command and
+diagnostic registers, with scan_en as their test enable. Trunks and the
+upper tree levels route on Metal4 and Metal5 at double width and spacing.
+After the tree is built a script measures each tree's latency at both
+corners and trims the root delays until the mean arrivals of the three
+synchronous trees lie within 0.1 ns, which keeps the arrival difference at
+exchanging flops well inside 0.6 ns. The pclk tree is trimmed up to them as
+well, because in shift mode scan_clk reaches the APB registers through it,
+and the APB words and handshakes cross into the core there. In shift the
+divided trees take scan_clk at their muxes without the divider flops, so
+buffers on the muxes' scan inputs match them to the clk_core tree. The
+buffer that the tree builder puts between the clk_core pin and its mux is
+taken out, since the mux stands beside the pin. The latency budget is
+derived under Floorplan.
 
 Each SRAM clock pin hangs on a branch of its own. The branch starts beside
 a tree buffer of the 8 or 16 size and has a buffer about every 300 um, and
@@ -516,6 +518,41 @@ pulses only in the cycles below.
      - pclk
      - config_write, or rst_apb_n low
      - at the end of each accepted configuration write, and during reset
+   * - u_regs.u_apb.u_status_gate
+     - pclk
+     - status_capture or core_reset_apb, or rst_apb_n low
+     - when the status copy takes a snapshot, in every cycle in which
+       core_reset_apb is high, and during reset
+   * - u_regs.u_apb.u_response_gate
+     - pclk
+     - response_load, or rst_apb_n low
+     - on the edge that sets pready with the read data, on the edge after
+       it, which clears prdata, and during reset
+   * - u_regs.u_core.u_command_gate
+     - clk_core
+     - command_load, or rst_core_n low
+     - once for each command, on the edge that raises command_req, and
+       during reset
+   * - u_regs.u_core.u_shadow_gate
+     - clk_core
+     - shadow_load, or rst_core_n low
+     - on the edge that raises command_req for a START or SINGLE, and during
+       reset
+   * - u_regs.u_core.u_status_gate
+     - clk_core
+     - status_load
+     - on the edge that raises status_req_core, and in every cycle of a
+       core reset in which apb_reset_core is low
+   * - u_regs.u_core.u_diag_request_gate
+     - clk_core
+     - diag_load, or rst_core_n low
+     - once for each diagnostic read, on the edge that raises diag_req, and
+       during reset
+   * - u_regs.u_core.u_diag_reply_gate
+     - clk_core
+     - reply_load
+     - once for each diagnostic read, on the edge that drops diag_req and
+       takes the read word
 
 Assertions bound to every instance of the two macro models and of the gate
 cell check these statements. At each macro A_CLK must rise only with
