@@ -71,12 +71,24 @@ module lct_corr
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  // pass cycle count
+  // The gate also opens during reset, because a simulation from a random start sees the
+  // asynchronous reset only on its falling edge and would otherwise leave the count unset.
+  logic cycles_clk;
+
+  lct_clock_gate u_cycles_gate (
+    .clk(core_clk),
+    .enable(start || busy || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(cycles_clk)
+  );
+
+  always_ff @(posedge cycles_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       pass_cycles <= 16'd0;
     end else if (start) begin
       pass_cycles <= 16'd0;
-    end else if (busy) begin
+    end else begin
       pass_cycles <= pass_cycles + 16'd1;
     end
   end
@@ -99,11 +111,20 @@ module lct_corr
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic task_clk;
+
+  lct_clock_gate u_task_gate (
+    .clk(core_clk),
+    .enable(start || task_valid),
+    .test_enable(scan_en),
+    .gated_clk(task_clk)
+  );
+
+  always_ff @(posedge task_clk) begin
     if (start) begin
       task_base <= 6'd0;
       task_count <= 12'd0;
-    end else if (task_valid) begin
+    end else begin
       task_base <= task_wrap ? task_base + 6'(LANES) - 6'(ENTRIES) : task_base + 6'(LANES);
       task_count <= task_count + 12'd1;
     end
@@ -170,11 +191,21 @@ module lct_corr
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // read_next includes start
+  logic address_clk;
+
+  lct_clock_gate u_address_gate (
+    .clk(core_clk),
+    .enable(read_next),
+    .test_enable(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (start) begin
       read_addr <= 8'd0;
       read_word <= 9'd1;
-    end else if (read_next) begin
+    end else begin
       read_addr <= read_word[7:0];
       read_word <= read_word + 9'd1;
     end
@@ -350,10 +381,19 @@ module lct_corr
   end
 
   // result towards the solver, loaded only away from divided edges
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  logic result_clk;
+
+  lct_clock_gate u_result_gate (
+    .clk(core_clk),
+    .enable(!div2_last || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       result_data <= 72'd0;
-    end else if (!div2_last) begin
+    end else begin
       result_data <= entry_data[result_select];
     end
   end
