@@ -100,10 +100,19 @@ module lct_capture (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic index_clk;
+
+  lct_clock_gate u_index_gate (
+    .clk(core_clk),
+    .enable(begin_attempt || taken),
+    .test_enable(scan_en),
+    .gated_clk(index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     if (begin_attempt) begin
       sample_index <= 9'd0;
-    end else if (taken) begin
+    end else begin
       sample_index <= sample_index + 9'd1;
     end
   end
@@ -141,12 +150,23 @@ module lct_capture (
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  // The gate also opens during reset, because a simulation from a random start sees the
+  // asynchronous reset only on its falling edge and would otherwise leave the sum unset.
+  logic energy_clk;
+
+  lct_clock_gate u_energy_gate (
+    .clk(core_clk),
+    .enable(begin_attempt || square_valid || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(energy_clk)
+  );
+
+  always_ff @(posedge energy_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       capture_energy <= 33'd0;
     end else if (begin_attempt) begin
       capture_energy <= 33'd0;
-    end else if (square_valid) begin
+    end else begin
       capture_energy <= capture_energy + 33'(square_i) + 33'(square_q);
     end
   end
