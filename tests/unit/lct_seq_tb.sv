@@ -186,14 +186,16 @@ module lct_seq_tb;
     solve_script.push_back(entry);
   endtask
 
+  // Inputs change 1 ns after the clock edge, as they would from a flop. The simulator lets a
+  // register see a value driven on its own edge, which a clock gate's enable cannot.
   task automatic command(logic [1:0] code, bit load_taps);
     @(posedge div4_clk);
-    command_code <= code;
-    command_load_taps <= load_taps;
-    command_req <= 1'b1;
+    command_code <= #1 code;
+    command_load_taps <= #1 load_taps;
+    command_req <= #1 1'b1;
     wait (command_ack);
     @(posedge div4_clk);
-    command_req <= 1'b0;
+    command_req <= #1 1'b0;
     wait (!command_ack);
   endtask
 
@@ -211,26 +213,26 @@ module lct_seq_tb;
       captures++;
       if (capture_script.size() == 0) begin
         check(0, $sformatf("unexpected capture of block %0d", capture_block));
-        capture_clip <= 1'b0;
-        capture_energy <= '0;
+        capture_clip <= #1 1'b0;
+        capture_energy <= #1 '0;
       end else begin
         entry = capture_script.pop_front();
         check(capture_block == 4'(entry.block), $sformatf("capture block %0d, expected %0d", capture_block, entry.block));
         check(atten_step == 3'(entry.atten), $sformatf("block %0d at atten %0d, expected %0d", capture_block, atten_step, entry.atten));
         check(tap_word == entry.taps, $sformatf("block %0d taps %h, expected %h", capture_block, tap_word, entry.taps));
-        capture_clip <= entry.clip;
-        capture_energy <= entry.energy;
+        capture_clip <= #1 entry.clip;
+        capture_energy <= #1 entry.energy;
       end
-      capture_ack <= 1'b1;
+      capture_ack <= #1 1'b1;
       if (stop_on_capture && capture_block == 4'(stop_block)) begin
         stop_on_capture = 1'b0;
         fork command(2'd3, 1'b0); join_none
       end
       wait (!capture_req);
       @(posedge div4_clk);
-      capture_ack <= 1'b0;
-      capture_clip <= 1'bx;
-      capture_energy <= 'x;
+      capture_ack <= #1 1'b0;
+      capture_clip <= #1 1'bx;
+      capture_energy <= #1 'x;
     end
   end
 
@@ -239,10 +241,10 @@ module lct_seq_tb;
     if (rst_div4_n && pass_req && !pass_ack) begin
       repeat (5) @(posedge div4_clk);
       passes++;
-      pass_ack <= 1'b1;
+      pass_ack <= #1 1'b1;
       wait (!pass_req);
       @(posedge div4_clk);
-      pass_ack <= 1'b0;
+      pass_ack <= #1 1'b0;
     end
   end
 
@@ -254,23 +256,23 @@ module lct_seq_tb;
       solves++;
       if (solve_script.size() == 0) begin
         check(0, "unexpected solve");
-        solve_step <= '0;
-        solve_pivot_fail <= 1'b0;
+        solve_step <= #1 '0;
+        solve_pivot_fail <= #1 1'b0;
       end else begin
         entry = solve_script.pop_front();
         check(solve_from_record == entry.from_record, $sformatf("solve from_record %0d", solve_from_record));
         check(solve_slot == 5'(entry.slot), $sformatf("solve slot %0d, expected %0d", solve_slot, entry.slot));
         check(solve_lambda == 16'(entry.lambda), $sformatf("solve lambda %h, expected %h", solve_lambda, entry.lambda));
         check(record_taps == accepted_taps, "record taps differ from the accepted taps");
-        solve_step <= entry.step;
-        solve_pivot_fail <= entry.pivot_fail;
-        solve_masked <= entry.pivot_fail ? 8'h00 : 8'h21;
+        solve_step <= #1 entry.step;
+        solve_pivot_fail <= #1 entry.pivot_fail;
+        solve_masked <= #1 entry.pivot_fail ? 8'h00 : 8'h21;
       end
-      solve_ack <= 1'b1;
+      solve_ack <= #1 1'b1;
       wait (!solve_req);
       @(posedge div4_clk);
-      solve_ack <= 1'b0;
-      solve_step <= 'x;
+      solve_ack <= #1 1'b0;
+      solve_step <= #1 'x;
     end
   end
 
@@ -437,9 +439,9 @@ module lct_seq_tb;
     expect_solve(0, 0, 'h100, step_a, 0);
     command(2'd1, 1'b1);
     wait (capture_block == 4'd2);
-    apb_reset_core <= 1'b1;
+    apb_reset_core <= #1 1'b1;
     repeat (2) @(posedge div4_clk);
-    apb_reset_core <= 1'b0;
+    apb_reset_core <= #1 1'b0;
     finish_scenario("apb reset", 4'b0000, w1);
     expect_rejections("apb reset", 0);
 
