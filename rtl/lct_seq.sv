@@ -106,6 +106,14 @@ module lct_seq (
   logic command_new;
   logic start_command;
   logic limit_reached;
+  logic capture_done;
+  logic clipped_retune;
+  logic energy_rejected;
+  logic base_load;
+  logic accept_load;
+  logic result_load;
+  logic [159:0] start_taps;
+  logic [159:0] base_next;
 
   // configuration held in this domain
   // The shadows are clk_core registers, so every use here starts from a local copy to keep
@@ -267,12 +275,10 @@ module lct_seq (
     if (!rst_div4_n) begin
       state <= IDLE;
       busy <= 1'b0;
-      base <= '0;
       settle_count <= '0;
       dither_on <= 1'b0;
       block <= '0;
       atten <= '0;
-      accepted_atten <= '0;
       accepted_baseline <= 1'b0;
       first_accept <= 1'b0;
       retries <= '0;
@@ -281,8 +287,6 @@ module lct_seq (
       single <= 1'b0;
       stop_request <= 1'b0;
       apb_stop <= 1'b0;
-      clip <= 1'b0;
-      energy <= '0;
       capture_req <= 1'b0;
       pass_req <= 1'b0;
       solve_req <= 1'b0;
@@ -290,11 +294,9 @@ module lct_seq (
       iteration <= '0;
       accepted_slot <= '0;
       accepted_valid <= 1'b0;
-      accepted_energy <= '0;
       lambda_now <= '0;
       stop_reason <= '0;
       masked_now <= '0;
-      accepted_taps <= '0;
       iteration_event <= 1'b0;
       reject_event <= 1'b0;
     end else begin
@@ -310,13 +312,10 @@ module lct_seq (
           if (start_command) begin
             state <= SETTLE;
             busy <= 1'b1;
-            base <= command_load_taps ? tap_init : tap_word;
-            accepted_taps <= command_load_taps ? tap_init : tap_word;
             settle_count <= settle;
             dither_on <= 1'b0;
             block <= '0;
             atten <= atten_init;
-            accepted_atten <= atten_init;
             accepted_baseline <= 1'b0;
             first_accept <= 1'b1;
             retries <= '0;
@@ -328,7 +327,6 @@ module lct_seq (
             iteration <= '0;
             accepted_slot <= '0;
             accepted_valid <= 1'b0;
-            accepted_energy <= '0;
             lambda_now <= lambda_init;
             stop_reason <= '0;
             masked_now <= '0;
@@ -358,8 +356,6 @@ module lct_seq (
         CAPTURE: begin
           if (capture_ack) begin
             capture_req <= 1'b0;
-            clip <= capture_clip;
-            energy <= capture_energy;
             state <= CAPTURE_END;
           end
         end
@@ -367,9 +363,8 @@ module lct_seq (
         CAPTURE_END: begin
           if (!capture_ack) begin
             settle_count <= settle;
-            if (block == 4'd0 && clip && accepted_baseline && base != accepted_taps) begin
+            if (clipped_retune) begin
               // a clipped baseline after a retune counts as a rejected step
-              base <= accepted_taps;
               lambda_now <= lambda_raised;
               retries <= retries_next;
               reject_event <= ~reject_event;
@@ -392,9 +387,7 @@ module lct_seq (
                 atten <= atten + 3'd1;
                 state <= apb_stop ? PARK : SETTLE;
               end
-            end else if (block == 4'd0 && accepted_baseline && atten == accepted_atten
-                         && energy > accepted_energy) begin
-              base <= accepted_taps;
+            end else if (energy_rejected) begin
               lambda_now <= lambda_raised;
               retries <= retries_next;
               reject_event <= ~reject_event;
@@ -407,9 +400,6 @@ module lct_seq (
                 state <= SOLVE;
               end
             end else if (block == 4'd0) begin
-              accepted_taps <= base;
-              accepted_energy <= energy;
-              accepted_atten <= atten;
               accepted_baseline <= 1'b1;
               retries <= '0;
               first_accept <= 1'b0;
@@ -457,7 +447,6 @@ module lct_seq (
             if (solve_pivot_fail) begin
               stop_reason[3] <= 1'b1;
             end else begin
-              base <= retune_taps;
               iteration <= iteration + 16'd1;
               iteration_event <= ~iteration_event;
               retune_pending <= 1'b1;
@@ -495,6 +484,94 @@ module lct_seq (
         pass_req <= 1'b0;
         solve_req <= 1'b0;
       end
+    end
+  end
+
+  // capture result
+  // these gates open during reset for the same reason as the tap gate
+  logic result_clk;
+
+  assign result_load = state == CAPTURE && capture_ack;
+
+  lct_clock_gate u_result_gate (
+    .clk(div4_clk),
+    .enable(result_load || !rst_div4_n),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_div4_n) begin
+    if (!rst_div4_n) begin
+      clip <= 1'b0;
+      energy <= '0;
+    end else begin
+      clip <= capture_clip;
+      energy <= capture_energy;
+    end
+  end
+
+  // base taps
+  logic base_clk;
+
+  assign capture_done = state == CAPTURE_END && !capture_ack;
+  assign clipped_retune = block == 4'd0 && clip && accepted_baseline && base != accepted_taps;
+  assign energy_rejected = block == 4'd0 && accepted_baseline && atten == accepted_atten && energy > accepted_energy;
+  assign start_taps = command_load_taps ? tap_init : tap_word;
+  assign base_load = (state == IDLE && start_command)
+                     || (capture_done && (clipped_retune || (!clip && energy_rejected)))
+                     || (state == SOLVE && solve_ack && !solve_pivot_fail);
+
+  always_comb begin
+    if (state == IDLE) begin
+      base_next = start_taps;
+    end else if (state == SOLVE) begin
+      base_next = retune_taps;
+    end else begin
+      base_next = accepted_taps;
+    end
+  end
+
+  lct_clock_gate u_base_gate (
+    .clk(div4_clk),
+    .enable(base_load || !rst_div4_n),
+    .test_enable(scan_en),
+    .gated_clk(base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_div4_n) begin
+    if (!rst_div4_n) begin
+      base <= '0;
+    end else begin
+      base <= base_next;
+    end
+  end
+
+  // accepted baseline
+  logic accept_clk;
+
+  assign accept_load = (state == IDLE && start_command)
+                       || (capture_done && !clip && !energy_rejected && block == 4'd0);
+
+  lct_clock_gate u_accept_gate (
+    .clk(div4_clk),
+    .enable(accept_load || !rst_div4_n),
+    .test_enable(scan_en),
+    .gated_clk(accept_clk)
+  );
+
+  always_ff @(posedge accept_clk or negedge rst_div4_n) begin
+    if (!rst_div4_n) begin
+      accepted_taps <= '0;
+      accepted_energy <= '0;
+      accepted_atten <= '0;
+    end else if (state == IDLE) begin
+      accepted_taps <= start_taps;
+      accepted_energy <= '0;
+      accepted_atten <= atten_init;
+    end else begin
+      accepted_taps <= base;
+      accepted_energy <= energy;
+      accepted_atten <= atten;
     end
   end
 
