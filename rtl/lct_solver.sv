@@ -578,14 +578,37 @@ module lct_solver (
 
   assign pipeline_empty = !tag0[3] && !tag1[3] && !tag2[3];
 
+  // request, taken at the start of a solve
+  // the gate opens during reset, because a simulation from a random start sees the
+  // asynchronous reset only on its falling edge and would otherwise leave the request unset
+  logic request_load;
+  logic request_clk;
+
+  assign request_load = state == IDLE && solve_req && !solve_ack;
+
+  lct_clock_gate u_request_gate (
+    .clk         (div2_clk),
+    .enable      (request_load || !rst_div2_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_div2_n) begin
+    if (!rst_div2_n) begin
+      slot <= '0;
+      lambda <= '0;
+    end else begin
+      slot <= solve_slot;
+      lambda <= solve_lambda;
+    end
+  end
+
   // control
   always_ff @(posedge div2_clk or negedge rst_div2_n) begin
     if (!rst_div2_n) begin
       state <= IDLE;
       kind <= PIVOT;
       from_record <= 1'b0;
-      slot <= '0;
-      lambda <= '0;
       load_index <= '0;
       record_row <= '0;
       element_row <= '0;
@@ -601,8 +624,6 @@ module lct_solver (
         IDLE: begin
           if (solve_req && !solve_ack) begin
             from_record <= solve_from_record;
-            slot <= solve_slot;
-            lambda <= solve_lambda;
             state <= START;
           end
         end
