@@ -407,8 +407,10 @@ mark is lifted while the tree is built and the root trimmed, because both
 rewire the divider and gate clock pins.
 
 Clock gates (lct_clock_gate) are placed on the lane array, each lane group,
-the solver, the history store, the sequencer's tap registers and the
-register bank's configuration, status, read data, shadow, command and
+the correlator's result, pass count, task and read address registers, the
+capture energy and sample index, the solver and its request registers, the
+history store, the sequencer's tap, base, accepted and result registers, and
+the register bank's configuration, status, read data, shadow, command and
 diagnostic registers, with scan_en as their test enable. Trunks and the
 upper tree levels route on Metal4 and Metal5 at double width and spacing.
 After the tree is built a script measures each tree's latency at both
@@ -510,6 +512,54 @@ pulses only in the cycles below.
      - clk_div2
      - pending_read
      - on the clk_div2 edge after each history read
+   * - u_capture.u_index_gate
+     - clk_core
+     - begin_attempt or taken
+     - at the start of each capture attempt and once for each sample taken
+   * - u_capture.u_energy_gate
+     - clk_core
+     - begin_attempt or square_valid, or rst_core_n low
+     - at the start of each capture attempt, on the edge after each sample
+       taken into block 0, and during reset
+   * - u_corr.u_cycles_gate
+     - clk_core
+     - start or busy, or rst_core_n low
+     - on the edge that starts a pass and in every cycle of the pass, and
+       during reset
+   * - u_corr.u_task_gate
+     - clk_core
+     - start or task_valid
+     - on the edge that starts a pass and in each cycle of the task counter,
+       one cycle ahead of each issue
+   * - u_corr.u_address_gate
+     - clk_core
+     - read_next
+     - on the edge that starts a pass, in the priming step 3 and on every
+       second shift of the window until the last word is read
+   * - u_corr.u_result_gate
+     - clk_core
+     - not div2_last, or rst_core_n low
+     - on every clk_core edge that is not a clk_div2 edge, and during reset
+   * - u_solver.u_request_gate
+     - clk_div2
+     - request_load, or rst_div2_n low
+     - on the clk_div2 edge that starts a solve, and during reset
+   * - u_seq.u_result_gate
+     - clk_div4
+     - result_load, or rst_div4_n low
+     - once for each capture, on the edge that takes its acknowledge, and
+       during reset
+   * - u_seq.u_base_gate
+     - clk_div4
+     - base_load, or rst_div4_n low
+     - at a START or SINGLE command, at each rejected step (a clipped
+       baseline after a retune, or a baseline energy above the accepted
+       one) and at each solve without a pivot failure, and during reset
+   * - u_seq.u_accept_gate
+     - clk_div4
+     - accept_load, or rst_div4_n low
+     - at a START or SINGLE command and at each accepted baseline, and
+       during reset
    * - u_seq.u_tap_gate
      - clk_div4
      - tap_change, or rst_div4_n low
