@@ -79,10 +79,11 @@ CLOCK_TRIM_CELL   = sg13g2_buf_2
 CLOCK_TRIM_STEP   = 0.1
 # Each SRAM clock pin hangs on a branch of its own, with one buffer each CLOCK_SRAM_SPACING
 # microns, from the tree net that brings it nearest the mean of its clock's registers. A stage of
-# the 16 size over that spacing takes about CLOCK_SRAM_STAGE at the slow corner.
-CLOCK_SRAM_CELL   = sg13g2_buf_16
+# the 8 size over that spacing takes about CLOCK_SRAM_STAGE at the slow corner. The branches
+# run on every clock edge, and the 8 size took 0.4 mW less than the 16 size.
+CLOCK_SRAM_CELL   = sg13g2_buf_8
 CLOCK_SRAM_SPACING = 300
-CLOCK_SRAM_STAGE  = 0.13
+CLOCK_SRAM_STAGE  = 0.15
 # Hold into the SRAMs needs a margin to stand at sign-off, and setup a margin for the
 # extraction at the slow corner, which read 0.23 ns worse than the flow's own.
 HOLD_SLACK_MARGIN = 0.1
