@@ -480,8 +480,11 @@ tree reports and the layout at each run and found the cases below.
        0.210 / 0.222 ns), a step of the routed ECO that pads each port and
        gives setup back (0.259 / 0.236 ns, kept), and the port registers
        held to the west strip (worse, 0.208 / 0.215 ns in the flow's view,
-       and 0.2 ns more insertion delay).
-     - port slack under the hand-off constraints, run 036
+       and 0.2 ns more insertion delay). A register stage at the pins would
+       give the link a whole cycle, but it moves the capture alignment by a
+       cycle, so it belongs in a functional release with the testbench
+       unlocked, not in 1.2 or 1.3.
+     - port slack under the hand-off constraints, run 036 and the 1.3 runs
      - open
    * - 40
      - Mutant draw of seed 5: 24 of 30 caught over all modules, against the
@@ -499,9 +502,18 @@ tree reports and the layout at each run and found the cases below.
        limit, and the model does not judge a clipped dithered block under a
        STOP, as the RTL does.
      - low
-     - Not changed in 1.2.
-     - reading of the model against the RTL
-     - open
+     - Fixed in 1.3. The model dithers downward at the range end and
+       saturates retune targets at -512 and +511, judges a clipped dithered
+       block under a STOP, and the interface chapter (Stopping) gives the
+       stop reason of a judgement under a STOP in a table. START and SINGLE
+       clearing MASKED and STOP_REASON is stated under Tuning loop.
+     - model tests test_dither_turns_down_at_the_range_end,
+       test_retune_turns_and_saturates_steps,
+       test_stop_during_a_clipped_dithered_block,
+       test_clipped_dithered_block_at_last_attenuator_step and
+       test_stop_reason_of_a_judgement_under_a_stop; all but the last failed
+       on the 1.2 model
+     - closed
    * - 42
      - The APB crossing endpoints still carry 1,309 hold cells, 1,243 of
        them sg13g2_buf_1. In shift the pclk and clk_core trees meet only at
@@ -511,6 +523,69 @@ tree reports and the layout at each run and found the cases below.
        9,979 um² against 13,739 um² in 1.0 (hold cell report).
      - hold cell report, run 036
      - accepted
+   * - 43
+     - The block takes 38.3 mW on the workload run (run 036), against 32.5 mW
+       asked for by the chip. 2,085 flops take their clock directly and use
+       8.4 mW, and the 465 tree buffers in front of no gate 6.8 mW. Most of
+       them are register bank shadows, the status snapshot and words that
+       load once a command, a capture or a solve.
+     - high
+     - Release 1.3 puts 17 more clock gates in the RTL, each enabled by its
+       registers' load condition of 1.2, so that 1,508 flops and the leaf
+       buffers behind them stop between loads. The SRAM clock branches use
+       the 8 size.
+     - sign-off power with ``make power-breakdown``, runs 040 to 045
+     - closed
+   * - 44
+     - A new gate that passes an edge at which the 1.2 register did not load,
+       or misses one, changes the function or only the power, and the
+       testbench sees only the first.
+     - medium
+     - Each new gate's enable is the 1.2 load condition with every term. The
+       equivalence check proves each changed unit equal to its 1.2 RTL with
+       the gates taken as enables (``make gate-equiv``).
+     - ``make gate-equiv`` and its fault case
+     - closed
+   * - 45
+     - The interface chapter (Stopping) says that stop reasons 1 and 3 leave
+       the taps at W_acc after its settle, but the sequencer's PARK state
+       leaves as soon as the taps reach their words and counts no settle.
+       The model settles there.
+     - low
+     - Not changed in 1.3, whose function is that of 1.2. The RTL or the
+       chapter changes in a functional release. The testbench runs use
+       SETTLE 0 and cannot tell the two apart.
+     - reading of the RTL against the chapter
+     - open
+   * - 46
+     - The testbench expects a clip at attenuator step 7 to leave the taps at
+       the clipped block's words, and W_acc after a retry-limit stop. The
+       RTL returns to W after a clipped dithered block without a STOP, and
+       holds the judged baseline's words when the retry stop comes under a
+       STOP. No run reaches either case.
+     - low
+     - Not changed: the testbench is locked for 1.3. The model follows the
+       RTL and the interface chapter.
+     - reading of the testbench against the RTL
+     - open
+   * - 47
+     - The correlator's 44 accumulators (2,880 flops) are clocked in every
+       cycle of a pass, but take a non-zero addend in about 2 of every 11
+       cycles. Gating them by phase would save an estimated 1.5 to 2 mW.
+     - low
+     - Not done in 1.3, because a gate there would pass fewer edges than
+       the registers loaded in 1.2. It is left for a functional release.
+     - bound counters in the workload run of a trial testbench
+     - open
+   * - 48
+     - The shadow gate's enable reads command_code_apb, a pclk word held
+       across to clk_core, so a crossing now ends at a clock gate's enable.
+     - low
+     - The word is steady from the request to the acknowledge, as for the
+       shadow registers of 1.2. The crossing check is run on the 1.3 layout.
+     - sign-off crossings, 1.3 release run
+     - closed
+
 
 Mutant survivors
 ----------------

@@ -1,6 +1,6 @@
 include = ["signoff/lct_tuner.limits.toml", "signoff/lct_tuner.sources.toml", "signoff/lct_tuner.design.toml"]
 
-# release 1.2
+# release 1.3
 design = "design.json"
 
 # A release leaves the kit's extra DRC rules out above 10,000 cells, and they are the longest

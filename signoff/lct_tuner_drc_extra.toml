@@ -1,7 +1,7 @@
 include = ["signoff/lct_tuner.limits.toml", "signoff/lct_tuner.sources.toml", "signoff/lct_tuner.design.toml"]
 name = "lct_tuner"
 
-# release 1.2
+# release 1.3
 design = "design.json"
 
 [decks]
