@@ -1,0 +1,86 @@
+# equivalence of each changed unit with its release 1.2 RTL, clock gates taken as enables
+
+GATE_EQUIV_BASE    ?= 8738c59
+GATE_EQUIV_UNITS   ?= lct_regs_core lct_regs_apb lct_regs lct_capture lct_corr lct_seq lct_solver lct_history
+GATE_EQUIV_THREADS ?= 3
+GATE_EQUIV_FAULT   ?= tests/cases/gate_enable_fault.patch
+
+# Inputs lie one level below each unit's folder, with every link resolved, as the checker wants.
+GATE_EQUIV_DIR := $(shell realpath -m $(or $(GATE_EQUIV_FOLDER),build/gate_equiv))
+
+# one unit: GATE_EQUIV_UNIT, its sources under GATE_EQUIV_ROOT and its folder GATE_EQUIV_OUT
+GATE_EQUIV_ROOT ?= .
+GATE_EQUIV_OUT  ?= $(GATE_EQUIV_DIR)/$(GATE_EQUIV_UNIT)
+GATE_EQUIV_RTL   = $(addprefix $(GATE_EQUIV_ROOT)/,$(VERILOG_FILES))
+GATE_EQUIV_JOB   = $(PYTHON) tools/gate_equiv.py job --template tools/gate_equiv.yaml --top $(GATE_EQUIV_UNIT) \
+                   --liberty $(SLOW_LIB_FILES) --threads $(GATE_EQUIV_THREADS)
+
+.PHONY: gate-equiv gate-equiv-base gate-equiv-unit gate-equiv-fault
+
+gate-equiv: gate-equiv-base
+	@units=$$($(PYTHON) tools/gate_equiv.py changed $(GATE_EQUIV_BASE) $(GATE_EQUIV_UNITS)) || exit 1; \
+	if [ -z "$$units" ]; then echo "no unit differs from $(GATE_EQUIV_BASE)"; exit 0; fi; \
+	status=0; \
+	for unit in $$units; do \
+	  $(MAKE) --no-print-directory gate-equiv-unit GATE_EQUIV_UNIT=$$unit || status=1; \
+	done; \
+	exit $$status
+
+gate-equiv-base:
+	rm -rf $(GATE_EQUIV_DIR)/base
+	$(PYTHON) tools/gate_equiv.py extract $(GATE_EQUIV_BASE) $(GATE_EQUIV_DIR)/base
+
+# Two proofs a unit: the netlist of the RTL now against release 1.2 (base), which is the claim,
+# and the same netlist against the RTL now (now), which ties that claim to the RTL. Only exit 0
+# passes; exit 2 (no answer) fails like a difference.
+gate-equiv-unit:
+	@test -n "$(GATE_EQUIV_UNIT)" || { echo "GATE_EQUIV_UNIT is not set"; exit 1; }
+	@test -s $(GATE_EQUIV_DIR)/base/files || { echo "no release RTL, run make gate-equiv-base"; exit 1; }
+	rm -rf $(GATE_EQUIV_OUT)
+	mkdir -p $(GATE_EQUIV_OUT)/in
+
+	$(SYNTH) ref --top $(GATE_EQUIV_UNIT) $(addprefix --lib ,$(SLOW_LIB_FILES)) --threads $(GATE_EQUIV_THREADS) \
+	  --findings $(GATE_EQUIV_OUT)/in/base.findings -o $(GATE_EQUIV_OUT)/in/base.v $$(cat $(GATE_EQUIV_DIR)/base/files) \
+	  > $(GATE_EQUIV_OUT)/base_ref.log 2>&1
+	$(SYNTH) ref --top $(GATE_EQUIV_UNIT) $(addprefix --lib ,$(SLOW_LIB_FILES)) --threads $(GATE_EQUIV_THREADS) \
+	  --findings $(GATE_EQUIV_OUT)/in/now.findings -o $(GATE_EQUIV_OUT)/in/now.v $(GATE_EQUIV_RTL) \
+	  > $(GATE_EQUIV_OUT)/now_ref.log 2>&1
+
+	env GATE_EQUIV_OUT=$(GATE_EQUIV_OUT) GATE_EQUIV_UNIT=$(GATE_EQUIV_UNIT) GATE_EQUIV_THREADS=$(GATE_EQUIV_THREADS) \
+	  GATE_EQUIV_FILES="$(GATE_EQUIV_RTL)" $(SYNTH) tools/gate_equiv_synth.tcl > $(GATE_EQUIV_OUT)/synth.log 2>&1
+
+	$(PYTHON) tools/gate_equiv.py tie --top $(GATE_EQUIV_UNIT) --golden $(GATE_EQUIV_OUT)/in/base.v \
+	  $(GATE_EQUIV_OUT)/in/unit.v $(GATE_EQUIV_OUT)/in/unit_base.v scan_en
+	$(GATE_EQUIV_JOB) --golden $(GATE_EQUIV_OUT)/in/base.v --candidate $(GATE_EQUIV_OUT)/in/unit_base.v --name base \
+	  > $(GATE_EQUIV_OUT)/base.yaml
+	$(GATE_EQUIV_JOB) --golden $(GATE_EQUIV_OUT)/in/now.v --candidate $(GATE_EQUIV_OUT)/in/unit.v --name now \
+	  > $(GATE_EQUIV_OUT)/now.yaml
+
+	@for proof in base now; do \
+	  env -C $(GATE_EQUIV_OUT) $(EQUIV) --config $$proof.yaml > $(GATE_EQUIV_OUT)/$$proof.out 2>&1; \
+	  echo $$? > $(GATE_EQUIV_OUT)/$$proof.status; \
+	done
+	@for proof in base now; do \
+	  printf '%-14s %-4s exit %s  %s\n' $(GATE_EQUIV_UNIT) $$proof $$(cat $(GATE_EQUIV_OUT)/$$proof.status) \
+	    "$$(grep -h -o 'Verdict: [A-Z-]* (exit [0-9])' $(GATE_EQUIV_OUT)/$$proof.out | tail -n 1)"; \
+	done
+	@test "$$(cat $(GATE_EQUIV_OUT)/base.status)$$(cat $(GATE_EQUIV_OUT)/now.status)" = 00
+
+# The patch narrows one gate enable in a copy of the RTL. The copy must still match its own
+# netlist, and must differ from release 1.2 (exit 1), so neither a refused job nor no answer
+# counts as the fault being found.
+gate-equiv-fault: gate-equiv-base
+	rm -rf $(GATE_EQUIV_DIR)/fault
+	mkdir -p $(GATE_EQUIV_DIR)/fault
+	cp -r rtl $(GATE_EQUIV_DIR)/fault/rtl
+	patch -d $(GATE_EQUIV_DIR)/fault -p1 --no-backup-if-mismatch < $(GATE_EQUIV_FAULT)
+	@unit=$$(sed -n 's|^+++ [^/]*/rtl/\(lct_[a-z0-9_]*\)\.sv.*|\1|p' $(GATE_EQUIV_FAULT) | head -n 1); \
+	out=$(GATE_EQUIV_DIR)/fault/$$unit; \
+	$(MAKE) --no-print-directory gate-equiv-unit GATE_EQUIV_UNIT=$$unit GATE_EQUIV_ROOT=$(GATE_EQUIV_DIR)/fault \
+	  GATE_EQUIV_OUT=$$out; \
+	grep -h 'Found difference\|diagnosis' $$out/base.out | head -n 4; \
+	if [ "$$(cat $$out/base.status)$$(cat $$out/now.status)" = 10 ]; then \
+	  echo "fault found in $$unit"; \
+	else \
+	  echo "fault NOT found in $$unit"; exit 1; \
+	fi

@@ -1,0 +1,182 @@
+#!/usr/bin/env python3
+"""Inputs of the clock gate proof against a release."""
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+
+def git_show(revision, path):
+    result = subprocess.run(["git", "show", f"{revision}:{path}"], capture_output=True, text=True)
+    if result.returncode != 0:
+        return None
+    return result.stdout
+
+
+def design_files(text):
+    return json.loads(text)["files"]
+
+
+def extract(args):
+    listing = git_show(args.revision, "design.json")
+    if listing is None:
+        sys.exit(f"no design.json at {args.revision}")
+
+    folder = Path(args.folder)
+    paths = []
+    for name in design_files(listing):
+        text = git_show(args.revision, name)
+        if text is None:
+            sys.exit(f"{name} is listed at {args.revision} but not stored there")
+        target = folder / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        target.write_text(text)
+        paths.append(str(target))
+
+    (folder / "files").write_text(" ".join(paths) + "\n")
+
+
+# modules and packages named in a source, each found by its own file in rtl/
+def closure(unit, read):
+    seen = set()
+    pending = [unit]
+    while pending:
+        name = pending.pop()
+        if name in seen:
+            continue
+        text = read(f"rtl/{name}.sv")
+        if text is None:
+            continue
+        seen.add(name)
+        text = re.sub(r"//.*", "", text)
+        for word in set(re.findall(r"\b(lct_\w+)\b", text)):
+            if word != name and word not in seen:
+                pending.append(word)
+    return seen
+
+
+def changed(args):
+    def read_now(path):
+        file = Path(path)
+        return file.read_text() if file.exists() else None
+
+    def read_base(path):
+        return git_show(args.revision, path)
+
+    for unit in args.units:
+        if not Path(f"rtl/{unit}.sv").exists():
+            sys.exit(f"no rtl/{unit}.sv")
+        names = closure(unit, read_now) | closure(unit, read_base)
+        if any(read_now(f"rtl/{name}.sv") != read_base(f"rtl/{name}.sv") for name in sorted(names)):
+            print(unit)
+
+
+def ports(text, top):
+    header = re.search(r"^module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.M | re.S)
+    if not header:
+        sys.exit(f"module {top} not found")
+    names = [name.strip() for name in header.group(1).split(",")]
+    directions = {}
+    for match in re.finditer(r"^\s*(input|output)\s+(?:\[[^\]]+\]\s*)?(\w+)\s*;", text, re.M):
+        directions[match.group(2)] = match.group(1)
+    return header, names, directions
+
+
+# Where the release unit had no test enable, the netlist is compared with that input tied low in a
+# copy, because the checker refuses a port that only one side has.
+def tie(args):
+    text = Path(args.netlist).read_text()
+    header, names, directions = ports(text, args.top)
+    _, _, golden_directions = ports(Path(args.golden).read_text(), args.top)
+    if directions.get(args.port) != "input" or golden_directions.get(args.port) == "input":
+        Path(args.output).write_text(text)
+        return
+
+    kept = [name for name in names if name != args.port]
+    start, end = header.span(1)
+    text = text[:start] + ",\n    ".join(kept) + text[end:]
+
+    declaration = re.compile(r"^(\s*)input\s+" + re.escape(args.port) + r"\s*;", re.M)
+    text, count = declaration.subn(r"\1wire " + args.port + r";\n\1assign " + args.port + " = 1'b0;",
+                                   text, count=1)
+    if count != 1:
+        sys.exit(f"no plain input declaration of {args.port}")
+    Path(args.output).write_text(text)
+
+
+def job(args):
+    golden = Path(args.golden).read_text()
+    candidate = Path(args.candidate).read_text()
+    _, golden_ports, golden_directions = ports(golden, args.top)
+    _, candidate_ports, _ = ports(candidate, args.top)
+
+    inputs = [name for name in golden_ports if golden_directions.get(name) == "input"]
+    clocks = [name for name in inputs if name.endswith("_clk")]
+    resets = [name for name in inputs if re.fullmatch(r"rst_\w+_n", name)]
+    if not clocks or not resets:
+        sys.exit(f"{args.top}: no clock or no reset among the inputs")
+    constants = [name for name in ("scan_en", "scan_mode") if name in inputs]
+
+    fields = {
+        "@GOLDEN@": f"in/{Path(args.golden).name}",
+        "@CANDIDATE@": f"in/{Path(args.candidate).name}",
+        "@TOP@": args.top,
+        "@LIBERTY@": ", ".join(f"'{name}'" for name in args.liberty),
+        "@CLOCKS@": ", ".join(clocks),
+        "@RESETS@": ", ".join(f"{name}: 0" for name in resets),
+        "@CONSTANTS@": ", ".join(f"{name}: 0" for name in constants),
+        "@CONTROL_RULE@": "off" if len(clocks) > 1 else "on",
+        "@THREADS@": str(args.threads),
+        "@NAME@": args.name,
+    }
+    text = Path(args.template).read_text()
+    for key, value in fields.items():
+        text = text.replace(key, value)
+    if "@" in text:
+        sys.exit(f"unfilled field in {args.template}")
+    if sorted(golden_ports) != sorted(candidate_ports):
+        print(f"{args.top}: ports differ: {sorted(set(golden_ports) ^ set(candidate_ports))}", file=sys.stderr)
+    sys.stdout.write(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("extract")
+    command.add_argument("revision")
+    command.add_argument("folder")
+    command.set_defaults(run=extract)
+
+    command = commands.add_parser("changed")
+    command.add_argument("revision")
+    command.add_argument("units", nargs="+")
+    command.set_defaults(run=changed)
+
+    command = commands.add_parser("tie")
+    command.add_argument("--top", required=True)
+    command.add_argument("--golden", required=True)
+    command.add_argument("netlist")
+    command.add_argument("output")
+    command.add_argument("port")
+    command.set_defaults(run=tie)
+
+    command = commands.add_parser("job")
+    command.add_argument("--template", required=True)
+    command.add_argument("--top", required=True)
+    command.add_argument("--golden", required=True)
+    command.add_argument("--candidate", required=True)
+    command.add_argument("--liberty", nargs="+", required=True)
+    command.add_argument("--threads", type=int, default=3)
+    command.add_argument("--name", required=True)
+    command.set_defaults(run=job)
+
+    args = parser.parse_args()
+    args.run(args)
+
+
+if __name__ == "__main__":
+    main()
