@@ -237,3 +237,5 @@ clean:
 -include eco/eco.mk
 
 -include tools/equiv.mk
+
+-include tools/gate_equiv.mk
