@@ -4,6 +4,7 @@ GATE_EQUIV_BASE    ?= 8738c59
 GATE_EQUIV_UNITS   ?= lct_regs_core lct_regs_apb lct_regs lct_capture lct_corr lct_seq lct_solver lct_history
 GATE_EQUIV_THREADS ?= 3
 GATE_EQUIV_FAULT   ?= tests/cases/gate_enable_fault.patch
+GATE_EQUIV_PROOFS  ?= base now
 
 # Inputs lie one level below each unit's folder, with every link resolved, as the checker wants.
 GATE_EQUIV_DIR := $(shell realpath -m $(or $(GATE_EQUIV_FOLDER),build/gate_equiv))
@@ -15,7 +16,7 @@ GATE_EQUIV_RTL   = $(addprefix $(GATE_EQUIV_ROOT)/,$(VERILOG_FILES))
 GATE_EQUIV_JOB   = $(PYTHON) tools/gate_equiv.py job --template tools/gate_equiv.yaml --top $(GATE_EQUIV_UNIT) \
                    --liberty $(SLOW_LIB_FILES) --threads $(GATE_EQUIV_THREADS)
 
-.PHONY: gate-equiv gate-equiv-base gate-equiv-unit gate-equiv-fault
+.PHONY: gate-equiv gate-equiv-base gate-equiv-unit gate-equiv-fault gate-equiv-gates
 
 gate-equiv: gate-equiv-base
 	@units=$$($(PYTHON) tools/gate_equiv.py changed $(GATE_EQUIV_BASE) $(GATE_EQUIV_UNITS)) || exit 1; \
@@ -56,17 +57,17 @@ gate-equiv-unit:
 	$(GATE_EQUIV_JOB) --golden $(GATE_EQUIV_OUT)/in/now.v --candidate $(GATE_EQUIV_OUT)/in/unit.v --name now \
 	  > $(GATE_EQUIV_OUT)/now.yaml
 
-	@for proof in base now; do \
+	@for proof in $(GATE_EQUIV_PROOFS); do \
 	  env -C $(GATE_EQUIV_OUT) $(EQUIV) --config $$proof.yaml > $(GATE_EQUIV_OUT)/$$proof.out 2>&1; \
 	  echo $$? > $(GATE_EQUIV_OUT)/$$proof.status; \
-	done
-	@for proof in base now; do \
 	  printf '%-14s %-4s exit %s  %s\n' $(GATE_EQUIV_UNIT) $$proof $$(cat $(GATE_EQUIV_OUT)/$$proof.status) \
 	    "$$(grep -h -o 'Verdict: [A-Z-]* (exit [0-9])' $(GATE_EQUIV_OUT)/$$proof.out | tail -n 1)"; \
 	done
-	@test "$$(cat $(GATE_EQUIV_OUT)/base.status)$$(cat $(GATE_EQUIV_OUT)/now.status)" = 00
+	@for proof in $(GATE_EQUIV_PROOFS); do \
+	  test "$$(cat $(GATE_EQUIV_OUT)/$$proof.status)" = 0 || exit 1; \
+	done
 
-# The patch narrows one gate enable in a copy of the RTL. The copy must still match its own
+# The patch changes one gate enable in a copy of the RTL. The copy must still match its own
 # netlist, and must differ from release 1.2 (exit 1), so neither a refused job nor no answer
 # counts as the fault being found.
 gate-equiv-fault: gate-equiv-base
@@ -84,3 +85,38 @@ gate-equiv-fault: gate-equiv-base
 	else \
 	  echo "fault NOT found in $$unit"; exit 1; \
 	fi
+
+# Each new gate of each changed unit is tied shut (enable 0) and then open (enable 1) in a copy
+# of the RTL, and the release proof must find both. A gate that is not found open only repeats a
+# hold that its flops make by themselves, so it passes edges at which the release flops did not
+# load. A unit whose own proof fails is not judged by its gates.
+gate-equiv-gates: gate-equiv-base
+	@units=$$($(PYTHON) tools/gate_equiv.py changed $(GATE_EQUIV_BASE) $(GATE_EQUIV_UNITS)) || exit 1; \
+	rm -rf $(GATE_EQUIV_DIR)/gates; \
+	status=0; \
+	for unit in $$units; do \
+	  $(PYTHON) tools/gate_equiv.py gates $(GATE_EQUIV_BASE) $$unit $(GATE_EQUIV_UNITS) \
+	    > $(GATE_EQUIV_DIR)/base/$$unit.gates || exit 1; \
+	  test -s $(GATE_EQUIV_DIR)/base/$$unit.gates || continue; \
+	  $(MAKE) --no-print-directory gate-equiv-unit GATE_EQUIV_UNIT=$$unit GATE_EQUIV_OUT=$(GATE_EQUIV_DIR)/gates/$$unit/none \
+	    GATE_EQUIV_PROOFS=base < /dev/null > /dev/null 2>&1; \
+	  if [ "$$(cat $(GATE_EQUIV_DIR)/gates/$$unit/none/base.status 2>/dev/null)" != 0 ]; then \
+	    printf '%-14s %s\n' $$unit "the unit itself fails the release proof, so its gates are not judged"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  while read file gate; do \
+	    for enable in 0 1; do \
+	      root=$(GATE_EQUIV_DIR)/gates/$$unit/$${gate}_$$enable; \
+	      mkdir -p $$root; \
+	      cp -r rtl $$root/rtl; \
+	      $(PYTHON) tools/gate_equiv.py mutate $$root/$$file $$gate "1'b$$enable" || exit 1; \
+	      $(MAKE) --no-print-directory gate-equiv-unit GATE_EQUIV_UNIT=$$unit GATE_EQUIV_ROOT=$$root \
+	        GATE_EQUIV_OUT=$$root/out GATE_EQUIV_PROOFS=base < /dev/null > $$root/make.log 2>&1; \
+	      code=$$(cat $$root/out/base.status 2>/dev/null || echo none); \
+	      if [ "$$code" = 1 ]; then verdict=found; else verdict="NOT found"; status=1; fi; \
+	      printf '%-14s %-40s enable %s  exit %-4s  %s\n' $$unit "$$file $$gate" $$enable $$code "$$verdict"; \
+	    done; \
+	  done < $(GATE_EQUIV_DIR)/base/$$unit.gates; \
+	done; \
+	exit $$status

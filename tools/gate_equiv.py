@@ -74,6 +74,51 @@ def changed(args):
             print(unit)
 
 
+def gate_names(text):
+    text = re.sub(r"//.*", "", text) if text else ""
+    return re.findall(r"\blct_clock_gate\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*\(", text, re.S)
+
+
+# gates of the unit's sources that the release did not have, as file and instance, leaving out
+# those of other listed units inside it
+def gates(args):
+    def read_now(path):
+        file = Path(path)
+        return file.read_text() if file.exists() else None
+
+    for name in sorted(closure(args.unit, read_now)):
+        if name != args.unit and name in args.units:
+            continue
+        path = f"rtl/{name}.sv"
+        old = set(gate_names(git_show(args.revision, path)))
+        for gate in gate_names(read_now(path)):
+            if gate not in old:
+                print(f"{path} {gate}")
+
+
+# The enable of one gate instance is replaced, in every copy of a generate loop at once.
+def mutate(args):
+    file = Path(args.file)
+    text = file.read_text()
+    instances = list(re.finditer(r"\blct_clock_gate\s+(?:#\s*\(.*?\)\s*)?" + re.escape(args.gate) + r"\s*\(",
+                                 text, re.S))
+    if len(instances) != 1:
+        sys.exit(f"{args.file}: {len(instances)} instances named {args.gate}")
+    pin = re.compile(r"\.enable\s*\(").search(text, instances[0].end())
+    if not pin:
+        sys.exit(f"{args.file}: {args.gate} has no enable pin")
+
+    depth = 1
+    position = pin.end()
+    while depth:
+        if text[position] == "(":
+            depth += 1
+        elif text[position] == ")":
+            depth -= 1
+        position += 1
+    file.write_text(text[:pin.end()] + args.enable + text[position - 1:])
+
+
 def ports(text, top):
     header = re.search(r"^module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.M | re.S)
     if not header:
@@ -155,6 +200,18 @@ def main():
     command.add_argument("revision")
     command.add_argument("units", nargs="+")
     command.set_defaults(run=changed)
+
+    command = commands.add_parser("gates")
+    command.add_argument("revision")
+    command.add_argument("unit")
+    command.add_argument("units", nargs="*")
+    command.set_defaults(run=gates)
+
+    command = commands.add_parser("mutate")
+    command.add_argument("file")
+    command.add_argument("gate")
+    command.add_argument("enable")
+    command.set_defaults(run=mutate)
 
     command = commands.add_parser("tie")
     command.add_argument("--top", required=True)
