@@ -5,6 +5,7 @@ GATE_EQUIV_UNITS   ?= lct_regs_core lct_regs_apb lct_regs lct_capture lct_corr l
 GATE_EQUIV_THREADS ?= 3
 GATE_EQUIV_FAULT   ?= tests/cases/gate_enable_fault.patch
 GATE_EQUIV_PROOFS  ?= base now
+GATE_EQUIV_OPEN    ?= tests/cases/gate_open_reviewed.txt
 
 # Inputs lie one level below each unit's folder, with every link resolved, as the checker wants.
 GATE_EQUIV_DIR := $(shell realpath -m $(or $(GATE_EQUIV_FOLDER),build/gate_equiv))
@@ -89,7 +90,9 @@ gate-equiv-fault: gate-equiv-base
 # Each new gate of each changed unit is tied shut (enable 0) and then open (enable 1) in a copy
 # of the RTL, and the release proof must find both. A gate that is not found open only repeats a
 # hold that its flops make by themselves, so it passes edges at which the release flops did not
-# load. A unit whose own proof fails is not judged by its gates.
+# load. A gate may pass open where the release flops' own hold can't be seen either, and then a
+# reviewed line in GATE_EQUIV_OPEN gives the reason. A unit whose own proof fails is not judged
+# by its gates.
 gate-equiv-gates: gate-equiv-base
 	@units=$$($(PYTHON) tools/gate_equiv.py changed $(GATE_EQUIV_BASE) $(GATE_EQUIV_UNITS)) || exit 1; \
 	rm -rf $(GATE_EQUIV_DIR)/gates; \
@@ -114,7 +117,14 @@ gate-equiv-gates: gate-equiv-base
 	      $(MAKE) --no-print-directory gate-equiv-unit GATE_EQUIV_UNIT=$$unit GATE_EQUIV_ROOT=$$root \
 	        GATE_EQUIV_OUT=$$root/out GATE_EQUIV_PROOFS=base < /dev/null > $$root/make.log 2>&1; \
 	      code=$$(cat $$root/out/base.status 2>/dev/null || echo none); \
-	      if [ "$$code" = 1 ]; then verdict=found; else verdict="NOT found"; status=1; fi; \
+	      if [ "$$code" = 1 ]; then \
+	        verdict=found; \
+	      elif [ $$enable = 1 ] && [ "$$code" = 0 ] && $(PYTHON) tools/gate_equiv.py reviewed $(GATE_EQUIV_OPEN) $$unit $$gate $$file; then \
+	        verdict="not found, reviewed in $(GATE_EQUIV_OPEN)"; \
+	      else \
+	        verdict="NOT found"; \
+	        status=1; \
+	      fi; \
 	      printf '%-14s %-40s enable %s  exit %-4s  %s\n' $$unit "$$file $$gate" $$enable $$code "$$verdict"; \
 	    done; \
 	  done < $(GATE_EQUIV_DIR)/base/$$unit.gates; \

@@ -96,17 +96,14 @@ def gates(args):
                 print(f"{path} {gate}")
 
 
-# The enable of one gate instance is replaced, in every copy of a generate loop at once.
-def mutate(args):
-    file = Path(args.file)
-    text = file.read_text()
-    instances = list(re.finditer(r"\blct_clock_gate\s+(?:#\s*\(.*?\)\s*)?" + re.escape(args.gate) + r"\s*\(",
+def enable_span(text, gate, name):
+    instances = list(re.finditer(r"\blct_clock_gate\s+(?:#\s*\(.*?\)\s*)?" + re.escape(gate) + r"\s*\(",
                                  text, re.S))
     if len(instances) != 1:
-        sys.exit(f"{args.file}: {len(instances)} instances named {args.gate}")
+        sys.exit(f"{name}: {len(instances)} instances named {gate}")
     pin = re.compile(r"\.enable\s*\(").search(text, instances[0].end())
     if not pin:
-        sys.exit(f"{args.file}: {args.gate} has no enable pin")
+        sys.exit(f"{name}: {gate} has no enable pin")
 
     depth = 1
     position = pin.end()
@@ -116,7 +113,30 @@ def mutate(args):
         elif text[position] == ")":
             depth -= 1
         position += 1
-    file.write_text(text[:pin.end()] + args.enable + text[position - 1:])
+    return pin.end(), position - 1
+
+
+# The enable of one gate instance is replaced, in every copy of a generate loop at once.
+def mutate(args):
+    file = Path(args.file)
+    text = file.read_text()
+    start, end = enable_span(text, args.gate, args.file)
+    file.write_text(text[:start] + args.enable + text[end:])
+
+
+# A reviewed line holds unit, gate, the enable as reviewed and the reason, split by " | ". It
+# lapses when the enable in the RTL changes.
+def reviewed(args):
+    text = Path(args.file).read_text()
+    start, end = enable_span(text, args.gate, args.file)
+    enable = " ".join(text[start:end].split())
+    for line in Path(args.list).read_text().splitlines():
+        fields = [field.strip() for field in line.split(" | ")]
+        if len(fields) == 4 and fields[:2] == [args.unit, args.gate] and fields[3]:
+            if fields[2] == enable:
+                return
+            sys.exit(f"{args.unit} {args.gate}: reviewed for enable {fields[2]}, now {enable}")
+    sys.exit(f"{args.unit} {args.gate}: not reviewed")
 
 
 def ports(text, top):
@@ -212,6 +232,13 @@ def main():
     command.add_argument("gate")
     command.add_argument("enable")
     command.set_defaults(run=mutate)
+
+    command = commands.add_parser("reviewed")
+    command.add_argument("list")
+    command.add_argument("unit")
+    command.add_argument("gate")
+    command.add_argument("file")
+    command.set_defaults(run=reviewed)
 
     command = commands.add_parser("tie")
     command.add_argument("--top", required=True)
