@@ -6,6 +6,8 @@ GATE_EQUIV_THREADS ?= 3
 GATE_EQUIV_FAULT   ?= tests/cases/gate_enable_fault.patch
 GATE_EQUIV_PROOFS  ?= base now
 GATE_EQUIV_OPEN    ?= tests/cases/gate_open_reviewed.txt
+GATE_EQUIV_BUDGET  ?= 1200
+GATE_EQUIV_MUTANT_BUDGET ?= 300
 
 # Inputs lie one level below each unit's folder, with every link resolved, as the checker wants.
 GATE_EQUIV_DIR := $(shell realpath -m $(or $(GATE_EQUIV_FOLDER),build/gate_equiv))
@@ -15,7 +17,7 @@ GATE_EQUIV_ROOT ?= .
 GATE_EQUIV_OUT  ?= $(GATE_EQUIV_DIR)/$(GATE_EQUIV_UNIT)
 GATE_EQUIV_RTL   = $(addprefix $(GATE_EQUIV_ROOT)/,$(VERILOG_FILES))
 GATE_EQUIV_JOB   = $(PYTHON) tools/gate_equiv.py job --template tools/gate_equiv.yaml --top $(GATE_EQUIV_UNIT) \
-                   --liberty $(SLOW_LIB_FILES) --threads $(GATE_EQUIV_THREADS)
+                   --liberty $(SLOW_LIB_FILES) --threads $(GATE_EQUIV_THREADS) --budget $(GATE_EQUIV_BUDGET)
 
 .PHONY: gate-equiv gate-equiv-base gate-equiv-unit gate-equiv-fault gate-equiv-gates
 
@@ -91,8 +93,9 @@ gate-equiv-fault: gate-equiv-base
 # of the RTL, and the release proof must find both. A gate that is not found open only repeats a
 # hold that its flops make by themselves, so it passes edges at which the release flops did not
 # load. A gate may pass open where the release flops' own hold can't be seen either, and then a
-# reviewed line in GATE_EQUIV_OPEN gives the reason. A unit whose own proof fails is not judged
-# by its gates.
+# reviewed line in GATE_EQUIV_OPEN gives the reason. Where the proof gives no answer within
+# GATE_EQUIV_MUTANT_BUDGET, the unit's own testbench runs on the copy and must fail. A unit whose
+# own proof fails is not judged by its gates.
 gate-equiv-gates: gate-equiv-base
 	@units=$$($(PYTHON) tools/gate_equiv.py changed $(GATE_EQUIV_BASE) $(GATE_EQUIV_UNITS)) || exit 1; \
 	rm -rf $(GATE_EQUIV_DIR)/gates; \
@@ -113,12 +116,33 @@ gate-equiv-gates: gate-equiv-base
 	      root=$(GATE_EQUIV_DIR)/gates/$$unit/$${gate}_$$enable; \
 	      mkdir -p $$root; \
 	      cp -r rtl $$root/rtl; \
+	      budget=$(GATE_EQUIV_MUTANT_BUDGET); \
+	      if [ $$enable = 1 ] && $(PYTHON) tools/gate_equiv.py reviewed $(GATE_EQUIV_OPEN) $$unit $$gate $$file 2>/dev/null; then \
+	        budget=$(GATE_EQUIV_BUDGET); \
+	      fi; \
 	      $(PYTHON) tools/gate_equiv.py mutate $$root/$$file $$gate "1'b$$enable" || exit 1; \
 	      $(MAKE) --no-print-directory gate-equiv-unit GATE_EQUIV_UNIT=$$unit GATE_EQUIV_ROOT=$$root \
-	        GATE_EQUIV_OUT=$$root/out GATE_EQUIV_PROOFS=base < /dev/null > $$root/make.log 2>&1; \
+	        GATE_EQUIV_OUT=$$root/out GATE_EQUIV_PROOFS=base GATE_EQUIV_BUDGET=$$budget \
+	        < /dev/null > $$root/make.log 2>&1; \
 	      code=$$(cat $$root/out/base.status 2>/dev/null || echo none); \
+	      bench=tests/unit/$${unit}_tb.sv; \
 	      if [ "$$code" = 1 ]; then \
 	        verdict=found; \
+	      elif [ "$$code" = 2 ] && [ -f $$bench ]; then \
+	        mkdir -p $$root/tb $$root/tests/unit; \
+	        cp tb/kit_cells.sv $$root/tb; \
+	        cp $$bench $$root/tests/unit; \
+	        if ! $(MAKE) --no-print-directory -f tests/unit/unit.mk unit UNIT_BUILD=$$root/unit_rtl \
+	             UNIT_BENCHES=$${unit}_tb UNIT_THREADS=$(GATE_EQUIV_THREADS) < /dev/null > $$root/unit_rtl.log 2>&1; then \
+	          verdict="NOT found, no answer and the unit testbench fails on the RTL itself"; \
+	          status=1; \
+	        elif $(MAKE) --no-print-directory -f tests/unit/unit.mk unit UNIT_ROOT=$$root UNIT_BUILD=$$root/unit \
+	             UNIT_BENCHES=$${unit}_tb UNIT_THREADS=$(GATE_EQUIV_THREADS) < /dev/null > $$root/unit.log 2>&1; then \
+	          verdict="NOT found, no answer and the unit testbench passes"; \
+	          status=1; \
+	        else \
+	          verdict="found by the unit testbench after no answer"; \
+	        fi; \
 	      elif [ $$enable = 1 ] && [ "$$code" = 0 ] && $(PYTHON) tools/gate_equiv.py reviewed $(GATE_EQUIV_OPEN) $$unit $$gate $$file; then \
 	        verdict="not found, reviewed in $(GATE_EQUIV_OPEN)"; \
 	      else \

@@ -195,6 +195,7 @@ def job(args):
         "@CONSTANTS@": ", ".join(f"{name}: 0" for name in constants),
         "@CONTROL_RULE@": "off" if len(clocks) > 1 else "on",
         "@THREADS@": str(args.threads),
+        "@BUDGET@": str(args.budget),
         "@NAME@": args.name,
     }
     text = Path(args.template).read_text()
@@ -255,6 +256,7 @@ def main():
     command.add_argument("--candidate", required=True)
     command.add_argument("--liberty", nargs="+", required=True)
     command.add_argument("--threads", type=int, default=3)
+    command.add_argument("--budget", type=int, default=1200)
     command.add_argument("--name", required=True)
     command.set_defaults(run=job)
 
