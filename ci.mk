@@ -7,7 +7,7 @@ CI_STEPS       = ci-model ci-signoff-rtl ci-bench ci-unit ci-four-state ci-flow 
                  ci-layout ci-equiv ci-scan ci-path-groups
 CI_DIR         = build/ci
 
-.PHONY: ci ci-steps $(CI_STEPS)
+.PHONY: ci ci-steps $(CI_STEPS) ci-gate-equiv
 
 # Steps run side by side as far as their inputs allow: the RTL checks beside the flow, the early
 # check once the design is placed, and the layout checks together once the GDS is written. Each
@@ -92,9 +92,15 @@ ci-path-groups: ci-flow
 	$(MAKE) --no-print-directory -f tests/timing/timing.mk path-groups
 	$(ci_pass)
 
+# each unit changed since release 1.2 against its 1.2 RTL, clock gates taken as enables
+ci-gate-equiv:
+	$(MAKE) --no-print-directory gate-equiv
+	$(ci_pass)
+
 # the whole sign-off: every stage from a clean checkout, then the command beside the project's
 # own checks
-SIGNOFF_STEPS = ci-flow ci-views ci-eco ci-equiv ci-scan ci-path-groups ci-bench ci-unit ci-four-state signoff-command
+SIGNOFF_STEPS = ci-flow ci-views ci-eco ci-equiv ci-scan ci-path-groups ci-bench ci-unit ci-four-state ci-gate-equiv \
+                signoff-command
 
 .PHONY: signoff signoff-steps signoff-command
 
