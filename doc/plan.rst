@@ -426,11 +426,12 @@ taken out, since the mux stands beside the pin. The latency budget is
 derived under Floorplan.
 
 Each SRAM clock pin hangs on a branch of its own. The branch starts beside
-a tree buffer of the 8 or 16 size and has a buffer about every 300 um, and
-the script picks the tree net, and one or two more buffers where needed, so
-that the pin is reached at its clock's mean register arrival at the slow
-corner. It times each branch and builds it again from a corrected aim up to
-twice.
+a tree buffer of the 8 or 16 size and has an sg13g2_buf_8 about every
+300 um. The script picks the tree net, and one or two more buffers where
+needed, so that the pin is reached at its clock's mean register arrival at
+the slow corner. It times each branch and builds it again from a corrected
+aim up to twice. The branches run on every clock edge, because the memories
+have no clock gate, and the 8 size takes 0.4 mW less than the 16 size.
 
 Memory clocks and gated clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
