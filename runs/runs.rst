@@ -359,3 +359,66 @@ Overflow is the number of global-route gcell edges over capacity.
      - not a layout
      - not a layout
      - not a layout
+   * - 040
+     - 8738c59 with power recovery on the global routes (trial, not committed)
+     - routed, sign-off power and slack: 38.25 mW
+     - +0.242 (sign-off +0.349)
+     - 0
+     - +0.101 (sign-off)
+     - not recorded
+     - 0
+     - 2,974,334 design area (flow)
+   * - 041
+     - as run 040, SRAM clock branches of sg13g2_buf_8 (trial)
+     - routed, sign-off power: 37.84 mW
+     - +0.237
+     - 0
+     - +0.103 fast
+     - 215 after incremental routing
+     - 0
+     - 2,974,638 design area (flow)
+   * - 042
+     - de6ad83 (gated RTL, 1.2 flow)
+     - routed with views, sign-off power, slack and clocks: 30.08 mW
+     - +0.255 (sign-off +0.324)
+     - 0
+     - +0.092 fast (sign-off +0.111)
+     - not recorded
+     - 0
+     - 2,980,031 design area (flow)
+   * - 043
+     - 6306a3d with four tree trials (not committed)
+     - routed, sign-off power and clocks: 29.39, 30.06, 29.37, 29.39 mW
+     - +0.235, +0.207, +0.193, +0.235
+     - 0
+     - +0.106, +0.100, +0.108, +0.106 fast
+     - 471, 1,668, 66, 471 after incremental routing
+     - 0
+     - 2,959,087 / 3,015,996 / 2,961,781 / 2,959,087 design area (flow)
+   * - 044
+     - 197742d (branches of the 8 size, power recovery)
+     - routed with views: ADC outputs' setup 0.169 ns under the hand-off constraints
+     - +0.235
+     - 0
+     - +0.106 fast
+     - not recorded
+     - 0
+     - not recorded
+   * - 045
+     - 4bcd7af
+     - routed with views, sign-off power, slack, clocks, crossings, structure: 29.53 mW
+     - +0.268 (sign-off +0.317)
+     - 0
+     - +0.104 fast (sign-off +0.115)
+     - 2,799 edges over adjusted capacity
+     - 0
+     - 1,890,781 placed
+   * - 046
+     - d44a670
+     - whole sign-off --record on GDS, clean clone, SIGNOFF PASS
+     - +0.268 (sign-off +0.317)
+     - 0
+     - +0.104 fast (sign-off +0.115, all modes)
+     - 2,799 edges over adjusted capacity
+     - 0
+     - 1,890,781 placed
