@@ -41,11 +41,11 @@ generated clock's latency and the fast model's clock-to-output would take
 the slow corner's delays, which hides hold misses at the chip. The views
 must be written again after any change to the layout.
 
-Release 1.2 replaces release 1.1 at the chip with no change there. Its
+Release 1.3 replaces release 1.2 at the chip with no change there. Its
 outline, ports, pin shapes, pin layers and pin order, and its TopMetal1
-straps with their vias are those of 1.1: sign-off's frozen check passed all
-eight items against the final layout of 1.1 rebuilt from commit fd1e5e0
-(``make dropin``, run 038). The port budgets are unchanged.
+straps with their vias are those of 1.2: sign-off's frozen check passed all
+eight items against the final layout of 1.2 rebuilt from commit 8738c59
+(``make dropin``, run 049). The port budgets are unchanged.
 
 Outline
 -------
@@ -216,7 +216,7 @@ Clocks
 
 clk_core and pclk enter at the middle of the south edge. The latency in the
 table is the mean over the register clock pins of a clock, midway between
-the early and the late arrival (run 035). tap_clk is taken at its port. The
+the early and the late arrival (run 046). tap_clk is taken at its port. The
 extremes and the arrival differences between the synchronous clocks are in
 Exit criterion 1: clock latency.
 
@@ -227,23 +227,23 @@ Exit criterion 1: clock latency.
      - Slow (ns)
      - Fast (ns)
    * - clk_core
-     - 2.406
-     - 0.974
+     - 2.379
+     - 0.951
    * - clk_div2
-     - 2.526
-     - 1.017
+     - 2.394
+     - 0.977
    * - clk_div4
-     - 2.481
-     - 1.017
+     - 2.336
+     - 0.961
    * - tap_clk, at the port
-     - 2.653
-     - 1.080
+     - 2.458
+     - 1.000
    * - pclk
-     - 2.486
-     - 1.037
+     - 2.320
+     - 0.968
    * - scan_clk, shift mode
-     - 2.627
-     - 1.062
+     - 2.593
+     - 1.044
 
 tap_clk is clk_div4 forwarded, and tap_word and tap_load are timed against
 it at the east pins. pclk is asynchronous to clk_core, but its tree is
@@ -292,14 +292,14 @@ time the slow corner's hold against the fast latency, 1.4 ns too early.
      - Slow, early and late (ns)
      - Fast, early and late (ns)
    * - clk_core_external
-     - 2.257, 2.555
-     - 0.909, 1.039
+     - 2.230, 2.527
+     - 0.887, 1.015
    * - pclk_external
-     - 2.334, 2.638
-     - 0.970, 1.104
+     - 2.174, 2.466
+     - 0.903, 1.033
    * - scan_clk_external
-     - 2.462, 2.793
-     - 0.990, 1.134
+     - 2.429, 2.758
+     - 0.973, 1.116
 
 Note that a virtual clock times an output against its early latency for
 setup and its late latency for hold, as for any capture clock. The
@@ -320,8 +320,8 @@ ADC clock tree
 
 The ADC link budgets assume that the ADC's flops see clk_core with the
 latency of clk_core_external at both corners. The chip must balance the
-ADC's clock tree to 2.406 ns at the slow corner and 0.974 ns at the fast
-corner. The slack of the ADC link under the hand-off constraints (run 035,
+ADC's clock tree to 2.379 ns at the slow corner and 0.951 ns at the fast
+corner. The slack of the ADC link under the hand-off constraints (run 046,
 ``make -f tests/timing/timing.mk port-slack`` on the views) is what a
 mismatch can use.
 
@@ -332,20 +332,19 @@ mismatch can use.
      - Slow setup, hold (ns)
      - Fast setup, hold (ns)
    * - adc_data, adc_valid in
-     - 0.236, 0.711
-     - 1.247, 0.259
+     - 0.272, 0.675
+     - 1.260, 0.272
    * - adc_capture, adc_atten out
-     - 0.286, 0.790
-     - 1.282, 0.290
+     - 0.282, 0.819
+     - 1.278, 0.284
 
 An ADC clock that is late by some amount takes it from the input setup and
 the output hold slack, and an early one from the input hold and the output
-setup slack. The ADC's clock must therefore arrive within 0.259 ns before
-and 0.236 ns after the latency above, at each corner (0.35 and 0.07 ns in
-release 1.0, 0.257 and 0.245 ns in release 1.1). The late side falls short
-of the 0.25 ns aimed at, set by adc_valid (review row 39). The routed ECO
-stage brings each ADC port into the window with small delay cells and takes
-back hold cells of earlier stages where setup is short
+setup slack. The ADC's clock must therefore arrive within 0.272 ns before
+and 0.272 ns after the latency above, at each corner (0.35 and 0.07 ns in
+release 1.0, 0.257 and 0.245 ns in 1.1, 0.259 and 0.236 ns in 1.2). The
+routed ECO stage brings each ADC port into the window with small delay cells
+and takes back hold cells of earlier stages where setup is short
 (``flow/adc_window.tcl``).
 
 Supply straps and IR drop
@@ -356,9 +355,19 @@ of 75.6 um, VSS first at 13.6 um above the die's lower edge and VDD half a
 pitch above it, joined to every TopMetal1 strap that they cross. The static
 IR drop limit of 2% per rail is shared between the levels, because their
 drops add. The block's own drop, fed at those crossings, is 0.104% of the
-supply on VDD (run 035). The block keeps a share of 0.25%, which leaves room
+supply on VDD (run 046). The block keeps a share of 0.25%, which leaves room
 for spare cells and later changes, and the chip's grid from its pads down to
 the crossings must stay within the remaining 1.75% on each rail.
+
+Power
+~~~~~
+
+On the testbench's sustained workload the block takes 29.5 mW at the
+typical corner (1.2 V, 25 C) on sign-off's power check (run 046): 8.0 mW in
+the clock network, 14.3 mW in the flops, 6.3 mW in the logic and 0.9 mW in
+the SRAMs, of which 0.03 mW is leakage. The activity comes from a
+simulation without cell delays, so glitch power is not included. Release
+1.2 took 38.3 mW on the same run.
 
 Metal fill and density
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -377,7 +386,7 @@ setup and 0 for hold. The chip's route from the east pins to the taps,
 together with the taps' setup time, must fit in those 10 ns as a difference
 between data and clock. For hold, tap_clk may reach the taps later than
 tap_word by at most the hold slack at the pins less the taps' hold time
-(0.66 ns at the slow corner, 0.23 ns at the fast corner, run 035).
+(0.63 ns at the slow corner, 0.21 ns at the fast corner, run 046).
 
 Spare cells
 -----------
@@ -430,7 +439,7 @@ its tie cell, routes them and its output with the changed nets, and leaves
 the base layers as they are. The timing check lists the spare flops'
 clock pins as unclocked, which the path-group report accepts by name.
 
-In release 1.2 every spare is unused. The five registers of the REJECTED
+In releases 1.2 and 1.3 every spare is unused. The five registers of the REJECTED
 interrupt, which release 1.1 held in spare flops outside the scan chains,
 are synthesized from the RTL and stand in the chains with the rest. The 16
 chains hold 13,218 flops: 667 on the pclk tree, 10 chains of 846 or 847 on
