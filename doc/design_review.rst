@@ -483,8 +483,10 @@ tree reports and the layout at each run and found the cases below.
        and 0.2 ns more insertion delay). A register stage at the pins would
        give the link a whole cycle, but it moves the capture alignment by a
        cycle, so it belongs in a functional release with the testbench
-       unlocked, not in 1.2 or 1.3.
-     - port slack under the hand-off constraints, run 036 and the 1.3 runs
+       unlocked, not in 1.2 or 1.3. The 1.3 layout has 0.272 ns on each side
+       (run 046), from where its placement put adc_valid's register, which
+       no step of the flow holds.
+     - port slack under the hand-off constraints, runs 036 and 046
      - open
    * - 40
      - Mutant draw of seed 5: 24 of 30 caught over all modules, against the
@@ -534,7 +536,8 @@ tree reports and the layout at each run and found the cases below.
        registers' load condition of 1.2, so that 1,508 flops and the leaf
        buffers behind them stop between loads. The SRAM clock branches use
        the 8 size.
-     - sign-off power with ``make power-breakdown``, runs 040 to 045
+     - sign-off power with ``make power-breakdown``, runs 040 to 047
+       (29.53 mW)
      - closed
    * - 44
      - A new gate that passes an edge at which the 1.2 register did not load,
@@ -544,7 +547,8 @@ tree reports and the layout at each run and found the cases below.
      - Each new gate's enable is the 1.2 load condition with every term. The
        equivalence check proves each changed unit equal to its 1.2 RTL with
        the gates taken as enables (``make gate-equiv``).
-     - ``make gate-equiv`` and its fault case
+     - ``make gate-equiv``, ``make gate-equiv-gates`` and the fault case,
+       run 050
      - closed
    * - 45
      - The interface chapter (Stopping) says that stop reasons 1 and 3 leave
@@ -583,7 +587,7 @@ tree reports and the layout at each run and found the cases below.
      - low
      - The word is steady from the request to the acknowledge, as for the
        shadow registers of 1.2. The crossing check is run on the 1.3 layout.
-     - sign-off crossings, 1.3 release run
+     - sign-off crossings, runs 046 and 047
      - closed
 
 
@@ -595,6 +599,16 @@ testbench of commit 4bf94aa. Each draw reaches the control bar. The default
 draw and seeds 2, 3 and 4 reach 26 of 30 over all modules, and seed 5
 reaches 24. The survivors below change nothing that a zero-delay testbench
 can see at the ports, for the reason given.
+
+On the 1.3 RTL sign-off's default draw catches 27 of 30 over all modules
+and 19 of 20 in control logic (run 046). Its survivors are default 10 (a
+history macro's A_CLK inverted), default 11 (a lane gate's test enable held
+high at a read gate's SCE pin), default 21 (lct_seq.sv:379, dither_on
+set in the rejected branch) and default 105 (control, lct_seq.sv:312,
+start_command taken outside IDLE). The last two are the changes of default
+21 and 106 below, at the lines that they moved to, with the same reasons. The first two change only a clock
+pin, which the clock checks of the project's testbench are written for. They
+were not run there. The other draws were not run on the 1.3 RTL.
 
 .. list-table::
    :header-rows: 1
