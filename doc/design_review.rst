@@ -494,7 +494,8 @@ tree reports and the layout at each run and found the cases below.
      - low
      - The default draw and seeds 2 to 4 reach both bars after five
        testbench changes. No test that the specification supports was
-       found for the six survivors of seed 5.
+       found for the six survivors of seed 5. The 1.3 RTL gives the same
+       24 of 30 with the same six (run 050).
      - ``signoff run signoff/lct_tuner.toml --only mutants --seed 5``
      - open
    * - 41
@@ -608,7 +609,10 @@ set in the rejected branch) and default 105 (control, lct_seq.sv:312,
 start_command taken outside IDLE). The last two are the changes of default
 21 and 106 below, at the lines that they moved to, with the same reasons. The first two change only a clock
 pin, which the clock checks of the project's testbench are written for. They
-were not run there. The other draws were not run on the 1.3 RTL.
+were not run there. The draw of seed 5 catches 24 of 30 on the 1.3 RTL as on
+1.2, and its six survivors are those listed below for seed 5 (4, 8, 17, 18,
+23 and 24 there, 3, 8, 17, 18, 20 and 21 in the 1.3 draw). Seeds 2 to 4
+were not run on the 1.3 RTL.
 
 .. list-table::
    :header-rows: 1

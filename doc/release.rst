@@ -1,6 +1,171 @@
 lct_tuner releases
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 is a full rebuild of the block with the function of release 1.2
+and less power on the sustained workload. Seventeen clock gates are added in
+the RTL, each enabled by the load condition that its registers had in 1.2,
+so that 1,508 flops and the tree buffers behind them stop between loads: the
+register bank's configuration shadows, status snapshot, command, diagnostic
+and read data words, the correlator's result, pass count, task and address
+registers, the capture's energy sum and sample index, the sequencer's base,
+accepted and result words, and the solver's request. The SRAM clock branches
+use the 8 size instead of the 16 size. The testbench is that of 1.2 and is
+held by the lock. The outline, ports, pin shapes and order, the TopMetal1
+grid and the port budgets are those of 1.2, so 1.3 drops into the chip in
+place of 1.2. Run 047 ran ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit 69b9f32, beside the locked limits, and ended
+in::
+
+    SIGNOFF PASS lct_tuner: 31 passed; not applicable: frozen, levels, faults
+
+The record is ``runs/040_release_1v3.rst``, and the exit criteria are
+reported in ``runs/exit_clock_latency.rst`` and ``runs/exit_path_groups.rst``
+(run 046, the same layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit or target
+     - 1.2 (run 036)
+     - 1.3 (run 047)
+   * - power on the sustained workload
+     - 32.5 mW at most
+     - 38.30 mW
+     - 29.53 mW
+   * - clock, sequential, combinational, macro power
+     -
+     - 10.57, 20.00, 6.79, 0.94 mW
+     - 7.98, 14.33, 6.28, 0.94 mW
+   * - flops behind a gate, ungated
+     -
+     - 11,258, 2,085
+     - 12,766, 577
+   * - clock gates
+     -
+     - 38
+     - 55
+   * - clock tree buffers, behind gates and free-running
+     -
+     - 1,773, 465
+     - 2,037, 282
+   * - repair buffers (power)
+     -
+     - 29,237 (3.26 mW)
+     - 27,861 (3.00 mW)
+   * - hold cells, count and area
+     -
+     - 3,378, 32,231 um²
+     - 2,481, 27,925 um²
+   * - placed cells, utilization
+     -
+     - 125,532, 67.2%
+     - 122,045, 66.9%
+   * - setup slack, worst of func and shift at all corners
+     - 0 ns or more
+     - +0.329 ns
+     - +0.317 ns
+   * - hold slack, worst of func and shift at all corners
+     - 0 ns or more
+     - +0.098 ns
+     - +0.115 ns
+   * - insertion delay, slow: clk_core, clk_div2, clk_div4
+     - 2.7 ns at most
+     - 2.546, 2.641, 2.490 ns
+     - 2.514, 2.527, 2.378 ns
+   * - tap_clk at its port, slow
+     - 2.7 ns at most
+     - 2.653 ns
+     - 2.458 ns
+   * - arrival difference at exchanging flops, slow / fast
+     - 0.6 ns at most
+     - 0.247 / 0.086 ns
+     - 0.209 / 0.078 ns
+   * - skew within a domain, slow
+     - 0.6 ns at most
+     - 0.348 ns
+     - 0.324 ns
+   * - ADC clock window, early / late
+     - no narrower than 0.259 / 0.236 ns
+     - 0.259 / 0.236 ns
+     - 0.272 / 0.272 ns
+   * - static IR drop, VDD
+     - 2% at most
+     - 0.104%
+     - 0.113%
+   * - pass efficiency
+     - 0.98 or more
+     - 0.996
+     - 0.996
+   * - coverage, lines and branches
+     - 90% each
+     - 98.3%, 96.1%
+     - 98.3%, 96.1%
+   * - mutants caught, all and control (default draw)
+     - 26 of 30, 14 of 20
+     - 27, 19
+     - 27, 19
+   * - timing exceptions
+     -
+     - 18, 8,582 of 62,010 endpoints
+     - 18, 8,608 of 62,044 endpoints
+   * - CI on a clean clone
+     - 180 minutes at most
+     - 928 s (14 steps)
+     - 942 s (14 steps)
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: seventeen clock gates with scan_en as test enable, in the specification's
+  gate table (``doc/plan.rst``, Memory clocks and gated clocks). The phase
+  assertions of the register bank leave out edges taken in shift, where
+  every gate is open. Nothing else in the RTL changed.
+- Checks: ``make gate-equiv`` proves every changed unit equal to its 1.2 RTL
+  with the gates taken as enables, and runs in ``make signoff``.
+  ``make power-breakdown`` groups sign-off's instance power by kind and by
+  unit. The sequencer's unit testbench drives its inputs 1 ns after the
+  clock edge, as a flop would.
+- Flow: the SRAM clock branches use sg13g2_buf_8. Power recovery on the
+  global routes, two-size leaves, a wider skew bound and trunks without the
+  double rule were tried and dropped (``runs/040_release_1v3.rst``).
+- Model and documents: the model dithers downward at the range end,
+  saturates retune targets at both ends and judges a clipped dithered block
+  under a STOP, as the RTL does. The interface chapter gives the stop reason
+  of a judgement under a STOP, and says that START and SINGLE clear MASKED
+  and STOP_REASON. The four-state check drives pclk as the testbench does.
+- ``make dropin`` rebuilds release 1.2 from commit 8738c59, and the frozen
+  check of 1.3 against it passes all eight items (run 049).
+
+What was not checked in 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The gate proof holds scan_en and scan_mode at 0, so the gates are proved in
+  the functional mode only. lct_regs with its two clocks is proved more
+  weakly than its two sub-units, which are proved on their own. One gate
+  tied open (u_capture.u_index_gate) proves equal, which is accepted by a
+  reviewed line, and one (u_seq.u_base_gate) got no answer and is caught by
+  the sequencer's unit testbench instead.
+- Power comes from activity without cell delays, so glitch power is left
+  out, and only the workload run was measured.
+- Of the other mutant draws only seed 5 was run on the 1.3 RTL, with 24 of
+  30 caught as in 1.2 (review row 40). Two of the default draw's survivors change only a clock pin, which the
+  project's testbench clock checks are written for. They were not run on
+  these two mutants.
+- The ADC window of 0.272 ns on each side rests on this placement. The ADC
+  step of the ECO reads the outputs 0.14 ns stricter in setup and 0.06 ns in
+  hold than the flow's constraints, figures measured on the 1.2 layout's
+  hand-off constraints and not measured again.
+- The SRAM macros are black boxes to DRC and LVS, density and metal fill are
+  left to the chip, as in 1.2.
+- The testbench's predictions for two unreached cases disagree with the RTL,
+  and the PARK state counts no settle (review rows 45 and 46). Neither was
+  changed, because 1.3 keeps the function of 1.2 and its testbench.
+
 Release 1.2
 -----------
 

@@ -206,15 +206,122 @@ Most logic cells are renamed by synthesis and fall under the flow's row.
 Release runs
 ------------
 
-RELEASE_RUNS
+Run 046 ran ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+commit d44a670 and renewed ``runs/signoff.csv``::
+
+    SIGNOFF PASS lct_tuner: 30 passed; not applicable: frozen, levels, faults, record
+
+Run 047 ran ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit 69b9f32, which holds the renewed record and runs the gate proof among
+the project's steps, beside the locked limits and the locked testbench. Its
+final DEF equals that of run 046 and of the working build of run 045 byte
+for byte (md5 14231534af4993bbcd62149dfc339d22), and every project step
+passed::
+
+    PASS  slack        39 of 39 items passed, 538 s
+    PASS  power        4 of 4 items passed, 850 s
+    PASS  drc          3 of 3 items passed, 1484 s
+    PASS  mutants      2 of 2 items passed, 1641 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lct_tuner: 31 passed; not applicable: frozen, levels, faults
+    == ci-gate-equiv passed 385 s after start
+    == signoff-command passed 2396 s after start
+    0 failed
+
+Run 048 ran the kit's extra DRC rules on the GDS of that layout
+(``signoff run signoff/lct_tuner_drc_extra.toml --only drc -j 4``): 862
+rules, no marker, in 3,635 s. The SRAM macros are black boxes to it, and
+density was not checked.
+
+Run 049 is the drop-in check, ``signoff run signoff/lct_tuner_dropin.toml
+--only frozen``, on the same layout against the final DEF of 1.2. ``make
+dropin`` rebuilt that DEF from commit 8738c59 in a clean clone, and it
+equals release 1.2's byte for byte (md5
+eb96b89c403f4f098899276db6593609)::
+
+    PASS  frozen       8 of 8 items passed, 175 s
+            pass ports: 0 changes
+            pass pins: 0 changes
+            pass pin_order: 0 changes
+            pass outline: 0 changes
+            pass layer/TopVia1: 0 changes
+            pass layer/TopMetal1: 0 changes
+            pass layer/TopVia2: 0 changes
+            pass layer/TopMetal2: 0 changes
+
+Run 050 holds the RTL checks. ``make gate-equiv-gates`` took 32 minutes at
+three threads, and ``make gate-equiv-fault`` failed as it should::
+
+    lct_regs_core  rtl/lct_regs_core.sv u_shadow_gate       enable 0  exit 1     found
+    lct_regs_core  rtl/lct_regs_core.sv u_shadow_gate       enable 1  exit 1     found
+    lct_capture    rtl/lct_capture.sv u_index_gate          enable 1  exit 0     not found, reviewed in tests/cases/gate_open_reviewed.txt
+    lct_seq        rtl/lct_seq.sv u_base_gate               enable 1  exit 2     found by the unit testbench after no answer
+    lct_regs_core  base exit 1  Verdict: NOT-EQUIVALENT (exit 1)
+
+Sign-off's default mutant draw on the 1.3 RTL caught 27 of 30 and 19 of 20,
+as on 1.2. The draw of seed 5 caught 24 of 30, below the bar, with the six
+survivors that it left on 1.2 (review row 40).
 
 Before and after
 ----------------
 
-BEFORE_AFTER
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 036 (1.2)
+     - Run 047 (1.3)
+   * - power on the workload (mW)
+     - 38.30
+     - 29.53
+   * - clock, sequential, combinational, macro (mW)
+     - 10.57, 20.00, 6.79, 0.94
+     - 7.98, 14.33, 6.28, 0.94
+   * - flops behind a gate, ungated
+     - 11,258, 2,085
+     - 12,766, 577
+   * - clock tree buffers, behind gates and free-running
+     - 1,773, 465
+     - 2,037, 282
+   * - repair buffers
+     - 29,237
+     - 27,861
+   * - hold cells, count and area
+     - 3,378, 32,231 um²
+     - 2,481, 27,925 um²
+   * - placed cells
+     - 125,532
+     - 122,045
+   * - setup slack, sign-off (ns)
+     - +0.329
+     - +0.317
+   * - hold slack, sign-off (ns)
+     - +0.098
+     - +0.115
+   * - insertion delay, slow, clk_core / clk_div2 / clk_div4 (ns)
+     - 2.546 / 2.641 / 2.490
+     - 2.514 / 2.527 / 2.378
+   * - tap_clk at its port, slow (ns)
+     - 2.653
+     - 2.458
+   * - ADC clock window, early / late (ns)
+     - 0.259 / 0.236
+     - 0.272 / 0.272
+   * - IR drop, VDD (%)
+     - 0.104
+     - 0.113
+   * - CI, clean clone (s)
+     - 928 (14 steps)
+     - 942 s (14 steps)
 
 Not checked
 -----------
+
+The CI rehearsal ran ``.ci/run`` with an empty HOME on a clean clone of
+commit 78baa86 (14 of 14 steps in 942 s), not the machine's own CI; the
+commits after it change documents only. The gate proof is not a CI step,
+because it takes the 1.2 RTL from the repository's history; it runs in
+``make signoff``.
 
 The gate proof holds scan_en and scan_mode at 0, so it covers the
 functional mode only, and it proves u_regs as a whole with its two clocks

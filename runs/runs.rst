@@ -422,3 +422,39 @@ Overflow is the number of global-route gcell edges over capacity.
      - 2,799 edges over adjusted capacity
      - 0
      - 1,890,781 placed
+   * - 047
+     - 69b9f32
+     - whole sign-off --release on GDS, clean clone, SIGNOFF PASS (release 1.3)
+     - +0.268 (sign-off +0.317)
+     - 0
+     - +0.104 fast (sign-off +0.115, all modes)
+     - as run 046
+     - 0
+     - 1,890,781 placed
+   * - 048
+     - 4bcd7af (layout of run 045, the DEF of runs 046 and 047)
+     - the kit's extra DRC rules on the GDS, 862 rules, 3,635 s
+     - not timed
+     - not timed
+     - not timed
+     - as run 046
+     - 0
+     - as run 046
+   * - 049
+     - e4000cc (layout of run 045, the DEF of runs 046 and 047)
+     - frozen check against the 1.2 layout rebuilt from 8738c59, 8 of 8 items pass
+     - not timed
+     - not timed
+     - not timed
+     - as run 046
+     - as run 046
+     - as run 046
+   * - 050
+     - e4000cc
+     - clock gate proof against 1.2: every changed unit, each new gate shut and open, fault case; mutant draw of seed 5, 24 of 30
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
