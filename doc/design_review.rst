@@ -608,8 +608,10 @@ high at a read gate's SCE pin), default 21 (lct_seq.sv:379, dither_on
 set in the rejected branch) and default 105 (control, lct_seq.sv:312,
 start_command taken outside IDLE). The last two are the changes of default
 21 and 106 below, at the lines that they moved to, with the same reasons. The first two change only a clock
-pin, which the clock checks of the project's testbench are written for. They
-were not run there. The draw of seed 5 catches 24 of 30 on the 1.3 RTL as on
+pin. Each was written into a copy of the RTL, and every run of the
+project's testbench stopped at its clock checks (run 050): ``history memory
+clock rose 1 clk_core cycles after tap_clk, not with clk_div2`` and ``clock
+gate test enable is 1 while scan_en is low``. The draw of seed 5 catches 24 of 30 on the 1.3 RTL as on
 1.2, and its six survivors are those listed below for seed 5 (4, 8, 17, 18,
 23 and 24 there, 3, 8, 17, 18, 20 and 21 in the 1.3 draw). Seeds 2 to 4
 were not run on the 1.3 RTL.

@@ -153,9 +153,9 @@ What was not checked in 1.3
 - Power comes from activity without cell delays, so glitch power is left
   out, and only the workload run was measured.
 - Of the other mutant draws only seed 5 was run on the 1.3 RTL, with 24 of
-  30 caught as in 1.2 (review row 40). Two of the default draw's survivors change only a clock pin, which the
-  project's testbench clock checks are written for. They were not run on
-  these two mutants.
+  30 caught as in 1.2 (review row 40). Two of the default draw's survivors
+  change only a clock pin. Sign-off's bench leaves the clock checks out, and
+  the project's testbench stops at them on both (run 050).
 - The ADC window of 0.272 ns on each side rests on this placement. The ADC
   step of the ECO reads the outputs 0.14 ns stricter in setup and 0.06 ns in
   hold than the flow's constraints, figures measured on the 1.2 layout's

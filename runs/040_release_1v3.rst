@@ -259,7 +259,10 @@ three threads, and ``make gate-equiv-fault`` failed as it should::
     lct_regs_core  base exit 1  Verdict: NOT-EQUIVALENT (exit 1)
 
 Sign-off's default mutant draw on the 1.3 RTL caught 27 of 30 and 19 of 20,
-as on 1.2. The draw of seed 5 caught 24 of 30, below the bar, with the six
+as on 1.2. Its survivors 10 (u_history.u_store_0's clock inverted) and 11
+(the SCE pin of u_corr.g_block[6].u_read_gate held high) were written into
+copies of the RTL, and all twelve runs of the project's testbench stopped at
+its clock checks, at 103 ns and 3 ns. The draw of seed 5 caught 24 of 30, below the bar, with the six
 survivors that it left on 1.2 (review row 40).
 
 Before and after
