@@ -334,6 +334,7 @@ module lct_regs_tb;
 
   // minimum reset length of either reset, alone or together
   localparam realtime RESET_MIN = 20.0;
+  localparam realtime PRESET_LENGTH = 60.0;
 
   logic [31:0] value;
   logic error;
@@ -465,6 +466,22 @@ module lct_regs_tb;
     expect_register(12'h020, 32'h0ABC);
     expect_register(12'h024, 32'd5);
     expect_register(12'h0B8, 32'h02AF_00DE);
+
+    $display("%t %s", $realtime, "status read waiting through presetn");
+    // the read waits through presetn and completes ahead of the first report, so it must
+    // see the status fields at their reset values even though the core still holds other ones
+    fork
+      begin
+        #5;
+        presetn = 1'b0;
+        #(PRESET_LENGTH);
+        presetn = 1'b1;
+      end
+      read_register(12'h008, value, 1'b0);
+    join
+    check(value[23:4] == 20'd0, $sformatf("STATUS %h in the first access after presetn", value));
+    wait_not_busy();
+    expect_register(12'h008, 32'h005A_0A00);
 
     $display("%t %s", $realtime, "STOP ends a run");
     // STOP ends a run; single iteration
