@@ -309,6 +309,39 @@ module lct_seq_tb;
     reject_tracked = rst_div4_n;
   end
 
+  // base gate pulses and the start of a run
+  // The base gate may pass an edge only at a START or SINGLE, a rejected step or a solve without
+  // a pivot failure, which are the edges where busy rises or an event marker changes.
+  int base_pulses = 0;
+  bit base_tracked = 1'b0;
+  logic busy_before = 1'b0;
+  logic iteration_marker = 1'b0;
+  logic reject_marker = 1'b0;
+
+  always @(posedge dut.base_clk) begin
+    if (rst_div4_n) base_pulses++;
+  end
+
+  always @(posedge div4_clk) begin
+    #0.5;
+    if (rst_div4_n && base_tracked) begin
+      bit started;
+      bit expected;
+      started = busy && !busy_before;
+      expected = started || iteration_event !== iteration_marker || reject_event !== reject_marker;
+      check(base_pulses == int'(expected), $sformatf("base gate passed %0d edges in phase %0d, expected %0d",
+                                                     base_pulses, loop_phase, int'(expected)));
+      if (started) begin
+        check(masked_now == 8'h00, $sformatf("MASKED %h at the start of a run", masked_now));
+      end
+    end
+    base_pulses = 0;
+    busy_before = busy;
+    iteration_marker = iteration_event;
+    reject_marker = reject_event;
+    base_tracked = rst_div4_n;
+  end
+
   task automatic expect_rejections(string name, int count);
     check(reject_changes == count, $sformatf("%s: rejection marker changed %0d times, expected %0d", name, reject_changes, count));
     reject_changes = 0;
