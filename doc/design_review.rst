@@ -494,8 +494,14 @@ tree reports and the layout at each run and found the cases below.
      - low
      - The default draw and seeds 2 to 4 reach both bars after five
        testbench changes. No test that the specification supports was
-       found for the six survivors of seed 5. The 1.3 RTL gives the same
-       24 of 30 with the same six (run 050).
+       found for the six survivors of seed 5. On the 1.3 RTL (run 050)
+       seed 5 gives the same 24 of 30 with the same six, seeds 2 and 4
+       reach both bars, and seed 3 falls to 23 of 30 (control 19 of 20
+       passes). Three of its survivors sit in a new gate's enable or in
+       registers that the new gates clock during reset. Unit testbenches
+       now catch two of them, and the third has its reason (Mutant
+       survivors). The locked testbench, which sign-off runs, cannot take
+       the new checks.
      - ``signoff run signoff/lct_tuner.toml --only mutants --seed 5``
      - open
    * - 41
@@ -701,5 +707,82 @@ were not run on the 1.3 RTL.
        neither the scan capture check nor shift sees. Shift-mode timing does.
    * - seed 4 22
      - lct_seq.sv:310, MASKED kept across a START
-     - The interface chapter gives MASKED as the taps masked in the last
-       solve and does not say that START clears it, as the RTL does.
+     - The interface chapter of 1.2 did not say that START clears MASKED.
+       From 1.3 it does, and lct_seq_tb checks that MASKED reads 0 when a
+       run starts.
+
+The draws of seeds 2 to 4 on the 1.3 RTL (run 050) left the survivors
+below. Where a unit testbench now catches one, it was seen to fail on the
+mutant written into a copy of the RTL and to pass on the RTL itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Draw, number
+     - Place and change
+     - Reason, or the test that catches it
+   * - seed 3 7
+     - lct_seq.sv:521, base loaded on a rejection outside CAPTURE_END
+     - lct_seq_tb checks that the base gate passes a clk_div4 edge only
+       where busy rises or the iteration or rejection marker changes. The
+       mutant loads base while capture_ack is still high and again through
+       the re-solve, which loses the retune.
+   * - seed 3 1
+     - lct_regs_apb.sv:434, status_masked without reset
+     - lct_regs_tb reads STATUS with an access that waits through presetn.
+       It completes before the first report and must find every status
+       field at its reset value.
+   * - seed 3 5
+     - lct_regs_core.sv:203, tap_init shadow without reset
+     - The loop reads tap_init only at a START or SINGLE, and the clk_core
+       edge that raises command_req for that command loads it from
+       TAP_INIT. Its reset value never reaches the loop.
+   * - seed 2 33
+     - lct_seq.sv:147, no saturation at +511
+     - lct_seq_tb already catches it. The retunes of the first scenario and
+       the saturation scenario (500 + 100 to +511) wrap instead.
+   * - seed 2 97 (control)
+     - lct_regs_core.sv:164, command_ack_core left high after a command
+     - lct_regs_tb already catches it. A STOP to the running loop in the
+       second run is refused with pslverr.
+   * - seed 4 3
+     - lct_seq.sv:312, MASKED not cleared by START
+     - lct_seq_tb checks that MASKED reads 0 when a run starts, because
+       START and SINGLE clear it. This replaces the reason given for
+       seed 4 22 on release 1.2, since the interface chapter now says so.
+   * - seed 4 95 (control)
+     - lct_seq.sv:364, dither_on changed before capture_ack falls
+     - lct_seq_tb already stops on the dither_base assertion, since
+       dither_on rises at a retune baseline before accepted_taps takes the
+       new base. At the ports only the return of a dithered tap starts a
+       few clk_div4 cycles earlier, after the capture has ended, and the
+       specification leaves that cycle open.
+   * - seed 2 23
+     - lct_seq.sv:517, clipped_retune without the block 0 term
+     - Blocks above 0 are the dithered captures, during which base equals
+       accepted_taps (the dither_base assertion). The term never decides.
+   * - seed 3 3
+     - lct_solver.sv:782, kind[2] held at 0 in the element_col update
+     - The bit turns only STEP into PIVOT, and ELEMENT_WRITE changes
+       element_col only for LOWER. The mutant is equivalent.
+   * - seed 3 6
+     - lct_rsqrt.sv:115, rounding constant 0
+     - As for seed 3 5 on release 1.2. The line is unchanged, and the root
+       changes by less than 2^-20.
+   * - seed 3 14
+     - scan_clk inverted into the clk_core mux
+     - As for seed 3 14 of the 1.2 draws. Only the phase of the core
+       domains under scan_clk changes.
+   * - seed 3 23
+     - lct_solver.sv:565, pivot test t_re > 1
+     - As for seed 3 21 on release 1.2. It differs only for a pivot of
+       exactly 1 LSB.
+   * - seed 3 107 (control)
+     - lct_capture.sv:81, armed without reset
+     - As for seed 3 109 on release 1.2. Its next value is 0 while
+       capture_req is low, and capture_req stays low until clk_div4 has
+       left reset, well after the first clk_core edge.
+   * - seed 4 17, seed 4 26
+     - lct_solver.sv:301 and 303, saturation thresholds of the rounding
+     - As for seed 4 17 and 27 on release 1.2. The lines are unchanged.

@@ -152,8 +152,11 @@ What was not checked in 1.3
   the sequencer's unit testbench instead.
 - Power comes from activity without cell delays, so glitch power is left
   out, and only the workload run was measured.
-- Of the other mutant draws only seed 5 was run on the 1.3 RTL, with 24 of
-  30 caught as in 1.2 (review row 40). Two of the default draw's survivors
+- Of the other mutant draws on the 1.3 RTL, seeds 2 and 4 reach both bars,
+  seed 5 catches 24 of 30 as in 1.2, and seed 3 catches 23 of 30, below the
+  bar (review row 40). Two of seed 3's survivors in the new gates' logic
+  are caught by new unit testbench checks, which sign-off's bench does not
+  run. Two of the default draw's survivors
   change only a clock pin. Sign-off's bench leaves the clock checks out, and
   the project's testbench stops at them on both (run 050).
 - The ADC window of 0.272 ns on each side rests on this placement. The ADC
