@@ -262,8 +262,17 @@ Sign-off's default mutant draw on the 1.3 RTL caught 27 of 30 and 19 of 20,
 as on 1.2. Its survivors 10 (u_history.u_store_0's clock inverted) and 11
 (the SCE pin of u_corr.g_block[6].u_read_gate held high) were written into
 copies of the RTL, and all twelve runs of the project's testbench stopped at
-its clock checks, at 103 ns and 3 ns. The draw of seed 5 caught 24 of 30, below the bar, with the six
-survivors that it left on 1.2 (review row 40).
+its clock checks, at 103 ns and 3 ns. Seeds 2 and 4 reach both bars. Seed 5
+caught 24 of 30, below the bar, with the six survivors that it left on 1.2,
+and seed 3 caught 23 of 30 (27 on 1.2). Three of seed 3's survivors sit in a
+new gate's enable (u_seq.base_load) and in registers that the new gates
+clock during reset (u_regs.u_apb.status_masked, u_regs.u_core.tap_init).
+The sequencer's unit testbench now checks that the base gate pulses only at
+the events of the gate table (``base gate passed 1 edges in phase 2,
+expected 0`` on the mutant), and the register bank's checks a STATUS read
+that waits through presetn (``STATUS 005a0003 in the first access after
+presetn``). The shadow without reset has no effect that reaches the loop.
+Every survivor is listed in the design review.
 
 Before and after
 ----------------

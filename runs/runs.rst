@@ -451,7 +451,7 @@ Overflow is the number of global-route gcell edges over capacity.
      - as run 046
    * - 050
      - e4000cc
-     - clock gate proof against 1.2: every changed unit, each new gate shut and open, fault case; mutant draw of seed 5, 24 of 30
+     - clock gate proof against 1.2: every changed unit, each new gate shut and open, fault case; mutant draws of seeds 2 to 5 on the 1.3 RTL (2 and 4 pass, 3 23 of 30, 5 24 of 30)
      - not a layout
      - not a layout
      - not a layout
