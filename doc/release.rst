@@ -116,7 +116,7 @@ reported in ``runs/exit_clock_latency.rst`` and ``runs/exit_path_groups.rst``
    * - CI on a clean clone
      - 180 minutes at most
      - 928 s (14 steps)
-     - 942 s (14 steps)
+     - 898 s (14 steps)
 
 What changed
 ~~~~~~~~~~~~

@@ -324,14 +324,18 @@ Before and after
      - 0.113
    * - CI, clean clone (s)
      - 928 (14 steps)
-     - 942 s (14 steps)
+     - 898 s (14 steps)
 
 Not checked
 -----------
 
 The CI rehearsal ran ``.ci/run`` with an empty HOME on a clean clone of
-commit 78baa86 (14 of 14 steps in 942 s), not the machine's own CI; the
-commits after it change documents only. The gate proof is not a CI step,
+commit e6d6781 (14 of 14 steps in 898 s), not the machine's own CI; the
+commits after it change documents only. An earlier rehearsal of 78baa86
+passed 14 of 14 in 942 s, and one of e6d6781 failed seven layout steps when
+the machine's disk filled during the final stage (``No space left on
+device`` in ``flow/scale_spef.py``). Old build folders were removed and the
+rehearsal was run again. The gate proof is not a CI step,
 because it takes the 1.2 RTL from the repository's history; it runs in
 ``make signoff``.
 
