@@ -346,8 +346,10 @@ the next baseline.
 
 A clipped dithered block abandons the iteration in the same way as a clipped
 baseline that is not a retune (attenuator step raised, point cleared, stop at
-step 7), and the taps return to W. An abandoned iteration writes no record,
-runs no pass and does not count as an iteration.
+step 7), and the taps return to W, not to the clipped block's dithered words.
+This holds at step 7 too, where the loop stops with STOP_REASON bit 2. An
+abandoned iteration writes no record, runs no pass and does not count as an
+iteration.
 
 λ
 ~
@@ -381,10 +383,18 @@ TAP_NOW, ENERGY and ITERATION keep the accepted point.
      - at W_acc, after its settle
    * - bit 2
      - a block clipped at attenuator step 7
-     - at W
+     - at W, with no settle
    * - bit 3
      - the solver found a pivot that is not positive
      - at W_acc, after its settle
+
+Before it stops for bit 1, 2 or 3 the loop parks the taps. It moves them to
+their words at rest under the slew limit and, for bits 1 and 3, then waits
+SETTLE clk_div4 cycles with tap_word constant, as before a capture. BUSY falls
+and STOPPED is set only at the end of the park. Parking is part of stopping,
+so a STOP that reaches the loop while it parks changes nothing. A park takes
+at most 1,023 moves (SLEW 1) and SETTLE + 1 further clk_div4 cycles, which is
+66,559 cycles or about 1.66 ms at SETTLE 65,535.
 
 ITER_LIMIT = 0 runs until another cause stops the loop. SINGLE runs one
 iteration from a fresh start, so its step is applied but not judged.
@@ -394,6 +404,12 @@ progress is completed, including the restarts of a capture after adc_valid
 gaps, and no further capture, pass, solve or tap move is started. Note that a
 capture waiting for adc_valid holds the loop busy until the ADC delivers a
 complete block, and only rst_n ends it sooner.
+
+A solve or re-solve that the STOP meets is completed. If it finds a pivot
+that is not positive, the run ends with bit 3 and the taps are parked at
+W_acc and settled, as without the STOP. Otherwise the run ends with
+STOP_REASON 0 and the taps stay where they were when the STOP arrived. Taps
+that were moving back toward W_acc for a re-solve stop on the way.
 
 A block captured under a STOP is still judged, a baseline as in Accepting and
 rejecting a step and a dithered block for clipping alone. When that judgement
@@ -416,8 +432,10 @@ ends the run by its own rule, its cause is given in STOP_REASON instead of 0.
      - 0
      - as without the STOP (see Accepting and rejecting a step)
 
-In every case the taps stay at the words at which the block was captured,
-and an unclipped dithered block is not used.
+In every case of this table the taps stay at the words at which the block
+was captured, with no park. After a retry-limit stop under a STOP these are
+the rejected baseline's words W, not W_acc. An unclipped dithered block is
+not used.
 
 
 Registers
@@ -733,6 +751,17 @@ until it completes, so no other access can meet it on the APB side.
      - the baseline is still judged (see Stopping). A rejection raises λ
        and sets REJECTED, no step is solved again, and STOPPED is set when
        the loop goes idle
+   * - STOP while the loop parks the taps, for example with RETRY_LIMIT 0,
+       SETTLE 100 and SLEW 4, a rejected step with W 40 LSB from W_acc, and
+       STOP written on the REJECTED interrupt during the move or the settle
+     - no effect on the park. The taps reach W_acc after 10 moves, settle
+       for SETTLE cycles, and BUSY falls and STOPPED is set after that with
+       STOP_REASON bit 1. A park takes at most 66,559 clk_div4 cycles
+       (see Stopping)
+   * - STOP reaching the loop during a solve or re-solve that finds a
+       pivot that is not positive
+     - the run ends with bit 3, the taps are parked at W_acc and settled,
+       and STOPPED is set after the settle
    * - status report and a read of the same register
      - the read returns the old or the new value, whole. The order is free.
    * - access while rst_n alone is asserted

@@ -157,6 +157,8 @@ A STOP command ends the loop after the block in progress, with the taps held. Th
 
 A block that is captured while a STOP reaches the loop is still judged, and the loop stops after the judgement. For a baseline the attenuator step, λ, the retry count and the accepted point change as they would without the STOP. A dithered block that clips abandons the iteration, so the attenuator rises and the point is cleared, and an unclipped one is not used. No further block, solve or tap move follows. The stop reason is 0 unless the judgement itself stops the loop on the retry limit or on a clip at attenuator step 7. That cause's bit is then given, and the taps stay at the judged block's words.
 
+``run(stop_after_solves=N)`` lets a STOP reach the loop during the N-th solve, re-solves included. The solve is completed. A pivot failure still ends the run with bit 3, and the taps are parked at the accepted point and settled, because parking is part of stopping. Any other result is not applied, and the loop stops with reason 0. The model parks the taps in one step, so a STOP that arrives during a park cannot change it.
+
 Every rejected step sets REJECTED, a clipped retune as well as a higher energy, and so does the rejection that stops the loop on the retry limit or is judged under a STOP. The number of REJECTED events therefore equals the number of reject events. An abandoned iteration sets none.
 
 Test cases

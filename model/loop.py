@@ -123,6 +123,8 @@ class Tuner:
         self.div4_cycles = 0
         self.blocks = 0
         self.stop_after_blocks = None
+        self.stop_after_solves = None
+        self.solves = 0
         self.stopping = False
 
     def event(self, kind, irq=0, **detail):
@@ -225,6 +227,11 @@ class Tuner:
         self.masked = solution.masked
         self.event("solve", from_record=entries is None, slot=slot, lam=self.lam,
                    step=np.asarray(solution.step).tolist(), masked=solution.masked, pivot_fail=solution.pivot_fail)
+        self.solves += 1
+        if self.stop_after_solves is not None and self.solves >= self.stop_after_solves:
+            # a STOP during a solve takes effect after it. A pivot failure still parks the taps at
+            # the accepted point and settles them; any other result is not applied.
+            self.stopping = True
         return solution
 
     def finish(self, reason):
@@ -232,9 +239,11 @@ class Tuner:
         self.event("stop", IRQ_STOPPED, reason=reason)
         return self
 
-    def run(self, single=False, load_taps=True, stop_after_blocks=None, block_limit=20000):
+    def run(self, single=False, load_taps=True, stop_after_blocks=None, stop_after_solves=None, block_limit=20000):
         config = self.config
         self.stop_after_blocks = stop_after_blocks
+        self.stop_after_solves = stop_after_solves
+        self.solves = 0
         self.stopping = False
         target = np.array(config.tap_init, dtype=np.int64) if load_taps else self.tap_word.copy()
         self.accepted = target.copy()
@@ -303,10 +312,12 @@ class Tuner:
                     blocks = [(block.i, block.q) for block in [baseline, *dithered]]
                     solution = self.solve(correlation.correlate(blocks))
 
+                # parking is part of stopping, so the taps reach W_acc and settle under a STOP too
                 if solution.pivot_fail:
                     target = self.accepted.copy()
                     self.settle(target)
                     return self.finish(STOP_PIVOT)
+                self.check_stop()
 
                 step = np.asarray(solution.step, dtype=np.int64) * np.where(self.dither_down(), -1, 1)[:, None]
                 target = saturate_taps(self.accepted + step)

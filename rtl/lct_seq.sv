@@ -80,6 +80,7 @@ module lct_seq (
   logic tap_gated_clk;
   logic move_enable;
   logic at_target;
+  logic park_settle;
   logic [15:0] settle_count;
   logic dither_on;
   logic [7:0] dither_down;
@@ -208,9 +209,11 @@ module lct_seq (
     end
   end
 
-  assign move_enable = busy && !stop_request;
+  // parking is part of stopping, so its move goes on under a stop request
+  assign move_enable = busy && (!stop_request || state == PARK);
   assign tap_change = move_enable && (tap_next != tap_word);
   assign at_target = (tap_word == target);
+  assign park_settle = stop_reason[1] || stop_reason[3];
 
   // the gate also opens during reset, because a simulation from a random start sees the
   // asynchronous reset only on its falling edge and would otherwise leave the taps unset.
@@ -464,7 +467,11 @@ module lct_seq (
         end
 
         PARK: begin
-          if (at_target || stop_request) begin
+          if (!at_target) begin
+            settle_count <= settle;
+          end else if (park_settle && settle_count != 16'd0) begin
+            settle_count <= settle_count - 16'd1;
+          end else begin
             state <= IDLE;
             busy <= 1'b0;
           end
@@ -477,7 +484,7 @@ module lct_seq (
       endcase
 
       if (stop_request && (state == CAPTURE_END && !capture_ack || state == PASS_END && !pass_ack
-                           || state == SOLVE_END && !solve_ack)) begin
+                           || state == SOLVE_END && !solve_ack && !stop_reason[3])) begin
         state <= IDLE;
         busy <= 1'b0;
         capture_req <= 1'b0;

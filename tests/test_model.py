@@ -522,6 +522,40 @@ def test_pivot_fail_stops_on_accepted_taps():
     assert tuner.tap_word.tolist() == config.tap_init
 
 
+class ResolveFailingSolver(loop.FixedPointSolver):
+    def resolve(self, record, lam, config):
+        solution = super().resolve(record, lam, config)
+        return loop.Solution(solution.step, True, solution.masked, solution.record)
+
+
+@pytest.mark.parametrize("stop", [False, True])
+def test_pivot_fail_in_a_resolve_parks_under_a_stop(stop):
+    case = load_case("loop_lambda_max")
+    config = loop.Config(**case["config"])
+    full = loop.Tuner(DelayPlant(case["plant"]), config, ResolveFailingSolver()).run()
+    solves = full.kinds().count("solve")
+    assert full.kinds()[-4:] == ["reject", "solve", "settle", "stop"] and full.events[-3].detail["from_record"]
+
+    # a STOP during the failing re-solve still parks the taps at W_acc and settles them
+    tuner = loop.Tuner(DelayPlant(case["plant"]), config, ResolveFailingSolver())
+    tuner.run(stop_after_solves=solves if stop else None)
+    assert tuner.events == full.events
+    assert tuner.stop_reason == loop.STOP_PIVOT
+    assert tuner.kinds()[-3:] == ["solve", "settle", "stop"]
+    assert tuner.tap_word.tolist() == tuner.accepted.tolist()
+    assert tuner.div4_cycles == full.div4_cycles
+
+
+def test_stop_during_a_solve_applies_no_step():
+    case = load_case("loop_converge")
+    tuner = loop.Tuner(DelayPlant(case["plant"]), loop.Config()).run(stop_after_solves=1)
+
+    assert tuner.stop_reason == loop.STOP_COMMAND
+    assert tuner.kinds()[-2:] == ["solve", "stop"]
+    assert "retune" not in tuner.kinds() and tuner.iteration == 0
+    assert tuner.tap_word.tolist() == tuner.accepted.tolist()
+
+
 def test_stop_command_holds_taps():
     case = load_case("loop_converge")
     plant = DelayPlant(case["plant"])
