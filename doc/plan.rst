@@ -672,6 +672,19 @@ handshake, so the core cannot run on a copy older than its command, even
 after a reset of either side. Commands and status cross as four-phase
 handshakes. The APB side marks the loop busy on the START or SINGLE write
 itself, so a configuration write in the next access is already refused.
+
+The shadow gate's enable reads command_code_apb, a pclk word, so this
+crossing ends at a clock gate's enable rather than at a register. The APB
+side loads the word only on the edge that raises command_req, and only when
+command_req and the synchronized acknowledge are both low. The core reads the
+word only in COMMAND_LOAD with the synchronized request high, which is at
+least two clk_core edges after the word was loaded, and leaves COMMAND_LOAD on
+that edge. The word cannot change again until the core's acknowledge has
+risen, the request has fallen and the acknowledge has fallen once more, so it
+is steady in every cycle in which the gate's latch samples it. presetn clears
+the word at once, while the core still sees the request for up to two edges.
+The enable can then fall within a cycle, but only for a START that the reset
+cancels, whose shadows no run reads before the next START loads them again.
 After presetn it refuses commands and diagnostic reads until the core's first
 status report shows whether the loop is still running.
 
