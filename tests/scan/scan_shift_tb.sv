@@ -16,6 +16,7 @@ module scan_shift_tb;
   localparam int CYCLES = longest() + TAIL;
 
   logic scan_clk = 1'b0;
+  logic scan_en = 1'b1;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
@@ -33,7 +34,7 @@ module scan_shift_tb;
     .pwrite      (1'b0),
     .rst_n       (1'b1),
     .scan_clk    (scan_clk),
-    .scan_en     (1'b1),
+    .scan_en     (scan_en),
     .scan_mode   (1'b1),
     .tap_clk     (),
     .tap_load    (),
@@ -45,6 +46,16 @@ module scan_shift_tb;
     .scan_in     (scan_in),
     .scan_out    (scan_out),
     .tap_word    ()
+  );
+
+  // clock gates in shift
+  int gates_watched = 0;
+  int gates_failed = 0;
+  longint gate_edges = 0;
+
+  bind sg13g2_slgcp_1 scan_gate_check u_scan_check (
+    .clock       (CLK),
+    .gated_clock (GCLK)
   );
 
   bit sent [CHAINS][CYCLES];
@@ -75,6 +86,7 @@ module scan_shift_tb;
 
   initial begin
     int failed;
+    bit gates_passed;
 
     failed = 0;
     // shift
@@ -87,6 +99,15 @@ module scan_shift_tb;
       #(HALF_PERIOD) scan_clk = 1'b1;
       #(HALF_PERIOD) scan_clk = 1'b0;
     end
+
+    // gates
+    gates_passed = gates_watched == CLOCK_GATES && gates_failed == 0;
+    if (gates_passed)
+      $display("%0d clock gates watched, %0d rising clock edges with scan_en high, none missed",
+               gates_watched, gate_edges);
+    else
+      $display("FAIL clock gates: %0d of the netlist's %0d watched, %0d missed an edge with scan_en high",
+               gates_watched, CLOCK_GATES, gates_failed);
 
     // compare
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -125,6 +146,7 @@ module scan_shift_tb;
     end
 
     if (failed) $fatal(1, "%0d of %0d scan chains failed to shift", failed, CHAINS);
+    if (!gates_passed) $fatal(1, "clock gates do not pass every edge in shift");
     $display("all %0d scan chains shift, %0d cycles", CHAINS, CYCLES);
     $finish;
   end
