@@ -7,7 +7,7 @@ CI_STEPS       = ci-model ci-signoff-rtl ci-bench ci-unit ci-four-state ci-flow 
                  ci-layout ci-equiv ci-scan ci-path-groups
 CI_DIR         = build/ci
 
-.PHONY: ci ci-steps $(CI_STEPS) ci-gate-equiv
+.PHONY: ci ci-steps $(CI_STEPS) ci-gate-equiv ci-gate-equiv-gates
 
 # Steps run side by side as far as their inputs allow: the RTL checks beside the flow, the early
 # check once the design is placed, and the layout checks together once the GDS is written. Each
@@ -92,15 +92,22 @@ ci-path-groups: ci-flow
 	$(MAKE) --no-print-directory -f tests/timing/timing.mk path-groups
 	$(ci_pass)
 
-# each unit changed since release 1.2 against its 1.2 RTL, clock gates taken as enables
+# each unit changed since release 1.2 against its 1.2 RTL, clock gates taken as enables, and a unit
+# whose function changed against that RTL with its kept patch
 ci-gate-equiv:
 	$(MAKE) --no-print-directory gate-equiv
+	$(ci_pass)
+
+# Each new gate tied shut and then open. It takes about 31 minutes, so it runs in a folder of its
+# own beside the unit proofs and ends ahead of the sign-off command.
+ci-gate-equiv-gates:
+	$(MAKE) --no-print-directory gate-equiv-gates GATE_EQUIV_FOLDER=build/gate_equiv_gates
 	$(ci_pass)
 
 # the whole sign-off: every stage from a clean checkout, then the command beside the project's
 # own checks
 SIGNOFF_STEPS = ci-flow ci-views ci-eco ci-equiv ci-scan ci-path-groups ci-bench ci-unit ci-four-state ci-gate-equiv \
-                signoff-command
+                ci-gate-equiv-gates signoff-command
 
 .PHONY: signoff signoff-steps signoff-command
 
@@ -108,7 +115,7 @@ signoff:
 	rm -rf build/signoff_steps
 	mkdir -p build/signoff_steps
 	touch build/signoff_steps/start
-	-$(MAKE) --no-print-directory -k -j 5 --output-sync=target signoff-steps THREADS=8 CI_DIR=build/signoff_steps
+	-$(MAKE) --no-print-directory -k -j 6 --output-sync=target signoff-steps THREADS=8 CI_DIR=build/signoff_steps
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if [ -f build/signoff_steps/$$step.passed ]; then echo "== $$step passed $$(cat build/signoff_steps/$$step.passed)"; \
