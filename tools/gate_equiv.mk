@@ -2,6 +2,11 @@
 
 GATE_EQUIV_BASE    ?= 8738c59
 GATE_EQUIV_UNITS   ?= lct_regs_core lct_regs_apb lct_regs lct_capture lct_corr lct_seq lct_solver lct_history
+
+# Units whose function changes after release 1.2, each as UNIT:PATCH. The patch carries the change
+# onto the release source, and the unit is proved against that patched release only.
+GATE_EQUIV_PATCHES ?= lct_seq:tests/cases/seq_park_settle.patch
+
 GATE_EQUIV_THREADS ?= 3
 GATE_EQUIV_FAULT   ?= tests/cases/gate_enable_fault.patch
 GATE_EQUIV_PROOFS  ?= base now
@@ -16,10 +21,12 @@ GATE_EQUIV_DIR := $(shell realpath -m $(or $(GATE_EQUIV_FOLDER),build/gate_equiv
 GATE_EQUIV_ROOT ?= .
 GATE_EQUIV_OUT  ?= $(GATE_EQUIV_DIR)/$(GATE_EQUIV_UNIT)
 GATE_EQUIV_RTL   = $(addprefix $(GATE_EQUIV_ROOT)/,$(VERILOG_FILES))
+GATE_EQUIV_PATCH = $(patsubst $(GATE_EQUIV_UNIT):%,%,$(filter $(GATE_EQUIV_UNIT):%,$(GATE_EQUIV_PATCHES)))
+GATE_EQUIV_REF   = $(GATE_EQUIV_DIR)/$(if $(GATE_EQUIV_PATCH),base_$(GATE_EQUIV_UNIT),base)
 GATE_EQUIV_JOB   = $(PYTHON) tools/gate_equiv.py job --template tools/gate_equiv.yaml --top $(GATE_EQUIV_UNIT) \
                    --liberty $(SLOW_LIB_FILES) --threads $(GATE_EQUIV_THREADS) --budget $(GATE_EQUIV_BUDGET)
 
-.PHONY: gate-equiv gate-equiv-base gate-equiv-unit gate-equiv-fault gate-equiv-gates
+.PHONY: gate-equiv gate-equiv-base gate-equiv-unit gate-equiv-fault gate-equiv-gates gate-equiv-unpatched
 
 gate-equiv: gate-equiv-base
 	@units=$$($(PYTHON) tools/gate_equiv.py changed $(GATE_EQUIV_BASE) $(GATE_EQUIV_UNITS)) || exit 1; \
@@ -30,21 +37,32 @@ gate-equiv: gate-equiv-base
 	done; \
 	exit $$status
 
+# A patch that no longer applies exactly, without fuzz, stops the proof.
 gate-equiv-base:
-	rm -rf $(GATE_EQUIV_DIR)/base
+	rm -rf $(GATE_EQUIV_DIR)/base $(GATE_EQUIV_DIR)/base_*
 	$(PYTHON) tools/gate_equiv.py extract $(GATE_EQUIV_BASE) $(GATE_EQUIV_DIR)/base
+	@for entry in $(GATE_EQUIV_PATCHES); do \
+	  unit=$${entry%%:*}; \
+	  patch=$${entry#*:}; \
+	  test -d $(GATE_EQUIV_DIR)/base_$$unit || \
+	    $(PYTHON) tools/gate_equiv.py extract $(GATE_EQUIV_BASE) $(GATE_EQUIV_DIR)/base_$$unit || exit 1; \
+	  echo "$$unit: release $(GATE_EQUIV_BASE) with $$patch"; \
+	  patch -d $(GATE_EQUIV_DIR)/base_$$unit -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
 
 # Two proofs a unit: the netlist of the RTL now against release 1.2 (base), which is the claim,
 # and the same netlist against the RTL now (now), which ties that claim to the RTL. Only exit 0
 # passes; exit 2 (no answer) fails like a difference.
 gate-equiv-unit:
 	@test -n "$(GATE_EQUIV_UNIT)" || { echo "GATE_EQUIV_UNIT is not set"; exit 1; }
-	@test -s $(GATE_EQUIV_DIR)/base/files || { echo "no release RTL, run make gate-equiv-base"; exit 1; }
+	@test -s $(GATE_EQUIV_REF)/files || { echo "no release RTL in $(GATE_EQUIV_REF), run make gate-equiv-base"; exit 1; }
 	rm -rf $(GATE_EQUIV_OUT)
 	mkdir -p $(GATE_EQUIV_OUT)/in
+	@echo "$(GATE_EQUIV_UNIT) reference: release $(GATE_EQUIV_BASE)$(if $(GATE_EQUIV_PATCH), with $(GATE_EQUIV_PATCH))" \
+	  | tee $(GATE_EQUIV_OUT)/reference
 
 	$(SYNTH) ref --top $(GATE_EQUIV_UNIT) $(addprefix --lib ,$(SLOW_LIB_FILES)) --threads $(GATE_EQUIV_THREADS) \
-	  --findings $(GATE_EQUIV_OUT)/in/base.findings -o $(GATE_EQUIV_OUT)/in/base.v $$(cat $(GATE_EQUIV_DIR)/base/files) \
+	  --findings $(GATE_EQUIV_OUT)/in/base.findings -o $(GATE_EQUIV_OUT)/in/base.v $$(cat $(GATE_EQUIV_REF)/files) \
 	  > $(GATE_EQUIV_OUT)/base_ref.log 2>&1
 	$(SYNTH) ref --top $(GATE_EQUIV_UNIT) $(addprefix --lib ,$(SLOW_LIB_FILES)) --threads $(GATE_EQUIV_THREADS) \
 	  --findings $(GATE_EQUIV_OUT)/in/now.findings -o $(GATE_EQUIV_OUT)/in/now.v $(GATE_EQUIV_RTL) \
@@ -88,6 +106,24 @@ gate-equiv-fault: gate-equiv-base
 	else \
 	  echo "fault NOT found in $$unit"; exit 1; \
 	fi
+
+# Each unit of GATE_EQUIV_PATCHES is proved once against the plain release, which must find its
+# functional change (exit 1) while its own RTL still matches (exit 0), so the patch is seen to be
+# what the release proof needs.
+gate-equiv-unpatched: gate-equiv-base
+	@test -n "$(GATE_EQUIV_PATCHES)" || { echo "GATE_EQUIV_PATCHES lists no unit"; exit 1; }
+	@status=0; \
+	for unit in $(sort $(foreach entry,$(GATE_EQUIV_PATCHES),$(firstword $(subst :, ,$(entry))))); do \
+	  out=$(GATE_EQUIV_DIR)/unpatched/$$unit; \
+	  $(MAKE) --no-print-directory gate-equiv-unit GATE_EQUIV_UNIT=$$unit GATE_EQUIV_PATCHES= GATE_EQUIV_OUT=$$out; \
+	  grep -h 'Found difference\|diagnosis' $$out/base.out | head -n 4; \
+	  if [ "$$(cat $$out/base.status)$$(cat $$out/now.status)" = 10 ]; then \
+	    echo "functional change found in $$unit without its patch"; \
+	  else \
+	    echo "functional change NOT found in $$unit without its patch"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Each new gate of each changed unit is tied shut (enable 0) and then open (enable 1) in a copy
 # of the RTL, and the release proof must find both. A gate that is not found open only repeats a
