@@ -379,6 +379,7 @@ module lct_tuner_tb;
   int dac_q [TAPS];
   logic [159:0] dac_word = '0;
   int tap_loads = 0;
+  real last_load_ns = 0.0;
 
   function automatic int field_i(input logic [159:0] word, input int k);
     logic [9:0] value;
@@ -580,11 +581,13 @@ module lct_tuner_tb;
   real attempt_start_ns = 0.0;
   longint attempt_energy = 0;
   bit attempt_clip = 0;
+  real attempt_end_ns = 0.0;
 
   // loop prediction from what the ports show
   bit loop_armed = 0;
   bit apb_reset_pending = 0;
   bit stop_commanded = 0;
+  real stop_sent_ns = -1.0;
   bit pred_valid = 0;
   bit pred_record = 0;
   bit pred_first = 1;
@@ -613,6 +616,7 @@ module lct_tuner_tb;
   bit expect_pivot_fail = 0;
   int pred_records = 0;
   int solve_lambda_pred = 0;
+  logic [159:0] last_rejected_taps = '0;
 
   // configuration copied by the last START or SINGLE
   int run_dither = 32;
@@ -642,6 +646,19 @@ module lct_tuner_tb;
     return 0;
   endfunction
 
+  // A STOP written this long before the last sample of a block has reached the loop when the
+  // block is judged. One written later may reach it before or after the judgement.
+  localparam real STOP_REACH_NS = 200.0;
+  localparam int STOP_NOT_SENT = 0;
+  localparam int STOP_BEFORE_JUDGEMENT = 1;
+  localparam int STOP_UNKNOWN = 2;
+
+  function automatic int stop_reach();
+    if (!stop_commanded || stop_sent_ns < 0.0) return STOP_NOT_SENT;
+    if (stop_sent_ns < attempt_end_ns - STOP_REACH_NS) return STOP_BEFORE_JUDGEMENT;
+    return STOP_UNKNOWN;
+  endfunction
+
   task automatic stop_predicted(input int reason);
     pred_stop = 1;
     pred_stop_reason = reason;
@@ -660,8 +677,10 @@ module lct_tuner_tb;
     abandons++;
     if (pred_atten == 7) begin
       stop_predicted(STOP_CLIP);
-      pred_final_known = 1;
-      pred_final = attempt_taps;
+
+      // the park returns a dithered tap to W, and under a STOP the taps stay where the block was taken
+      pred_final_known = attempt_block == 0 || stop_reach() != STOP_UNKNOWN;
+      pred_final = attempt_block > 0 && stop_reach() == STOP_NOT_SENT ? reference_taps : attempt_taps;
     end else begin
       pred_atten++;
       expected_block = 0;
@@ -679,6 +698,7 @@ module lct_tuner_tb;
         abandon_predicted();
       end else if (clip || worse) begin
         rejections++;
+        last_rejected_taps = attempt_taps;
         if (clip) clip_rejections++;
         pred_lambda = pred_lambda * 4;
         if (pred_lambda < run_lambda_min) pred_lambda = run_lambda_min;
@@ -686,8 +706,10 @@ module lct_tuner_tb;
         pred_retries++;
         if (pred_retries > run_retry_limit) begin
           stop_predicted(STOP_RETRIES);
-          pred_final_known = 1;
-          pred_final = pred_accepted;
+
+          // parked at W_acc, or under a STOP left at the rejected baseline's words
+          pred_final_known = stop_reach() != STOP_UNKNOWN;
+          pred_final = stop_reach() == STOP_NOT_SENT ? pred_accepted : attempt_taps;
         end else begin
           solve_lambda_pred = pred_lambda;
           retune_predicted();
@@ -789,6 +811,7 @@ module lct_tuner_tb;
     bit clip = 0;
     attempt_active = 0;
     attempts_completed++;
+    attempt_end_ns = $realtime;
     for (int n = 0; n < BLOCK; n++) begin
       i_value = int'($signed(attempt_samples[n][23:12]));
       q_value = int'($signed(attempt_samples[n][11:0]));
@@ -863,6 +886,7 @@ module lct_tuner_tb;
         dac_q[k] = field_q(word_before, k);
       end
       tap_loads++;
+      last_load_ns = $realtime;
       update_coefficients();
     end
     word_cycle = word_before;
@@ -899,6 +923,7 @@ module lct_tuner_tb;
   task automatic command(input logic [31:0] value, input bit expect_error, input string what);
     if (value & COMMAND_STOP) count_rejected = 0;
     write_reg(CONTROL, value, expect_error, what);
+    if ((value & COMMAND_STOP) && !last_error && !last_aborted && stop_sent_ns < 0.0) stop_sent_ns = last_end_time;
   endtask
 
   task automatic arm_prediction(input bit single, input bit load_taps);
@@ -919,6 +944,7 @@ module lct_tuner_tb;
     loop_armed = 1;
     apb_reset_pending = 0;
     stop_commanded = 0;
+    stop_sent_ns = -1.0;
     pred_valid = 0;
     pred_record = 0;
     pred_first = 1;
@@ -1077,7 +1103,7 @@ module lct_tuner_tb;
       expect_reg(TAP_NOW + 12'(4 * k), 32'h03FF_03FF, tap_register(field_i(pred_accepted, k), field_q(pred_accepted, k)),
                  $sformatf("%s: TAP_NOW[%0d]", what, k));
     if (tap_word !== dac_word) fail($sformatf("%s: tap_word differs from the taps last loaded", what));
-    if (pred_final_known && dac_word !== pred_final) fail($sformatf("%s: taps not returned to the accepted ones", what));
+    if (pred_final_known && dac_word !== pred_final) fail($sformatf("%s: taps at rest %s", what, tap_difference(dac_word, pred_final)));
     $display("%s: %0d accepted, %0d rejected (%0d clipped), %0d abandoned, %0d iterations, lambda %04h, atten %0d, energy %0d",
              what, accepts, rejections, clip_rejections, abandons, pred_iteration, pred_lambda, pred_atten, pred_energy);
     if (count_rejected) begin
@@ -1087,6 +1113,145 @@ module lct_tuner_tb;
     end
     count_rejected = 0;
     loop_armed = 0;
+  endtask
+
+  function automatic string tap_difference(input logic [159:0] taps, input logic [159:0] reference);
+    for (int k = 0; k < TAPS; k++)
+      if (taps[20 * k +: 20] !== reference[20 * k +: 20])
+        return $sformatf("have tap %0d at (%0d, %0d), expected (%0d, %0d)", k, field_i(taps, k), field_q(taps, k),
+                         field_i(reference, k), field_q(reference, k));
+    return "match";
+  endfunction
+
+  // End of a run that parks the taps, with STOPPED cleared before its start. STATUS and IRQ_STATUS
+  // are read in turn until BUSY has fallen and STOPPED is set. With a settle, neither may come before
+  // SETTLE clk_div4 cycles after the last tap move or after the last capture, pass or solve that
+  // STATUS showed, less a report's delay, and STATUS must show the park. Both must come within
+  // SETTLE + 2 cycles and a report's delay of the later of the two. Without a settle both follow the
+  // last capture or tap move within that delay. A STOP can be written on the REJECTED interrupt, in
+  // the settle after the park's move, or in the solve, and it must then be seen to meet that step.
+  localparam int PARK_NO_STOP = 0;
+  localparam int PARK_STOP_ON_REJECTED = 1;
+  localparam int PARK_STOP_IN_SETTLE = 2;
+  localparam int PARK_STOP_IN_SOLVE = 3;
+  localparam int REPORT_DELAY_PCLK = 24;
+
+  task automatic watch_park(input int settle, input bit settled, input int stop_at, input real timeout_us, input string what);
+    logic [31:0] data;
+    real div4_ns;
+    real report_ns;
+    real work_ns = -1.0;
+    real park_ns = -1.0;
+    real idle_ns = -1.0;
+    real stopped_ns = -1.0;
+    real stop_ns = -1.0;
+    real earliest;
+    real latest;
+    real deadline;
+    int phase = 0;
+    int loads_at_idle = 0;
+    int loads_at_stop = 0;
+    bit solve_after_stop = 0;
+    bit first_read = 1;
+    bit send;
+    string step_name;
+    div4_ns = 4.0 * period_ns;
+    report_ns = real'(REPORT_DELAY_PCLK) * 2.0 * pclk_half_ns;
+    deadline = $realtime + timeout_us * 1000.0;
+    while ((idle_ns < 0.0 || stopped_ns < 0.0) && $realtime < deadline) begin
+      read_reg(STATUS, data);
+      phase = int'(data[6:4]);
+      if (data[0] && phase >= 2 && phase <= 4) begin
+        work_ns = last_end_time;
+        park_ns = -1.0;
+        if (stop_ns >= 0.0 && phase == 4) solve_after_stop = 1;
+      end
+      if (data[0] && phase == 1 && work_ns >= 0.0 && park_ns < 0.0) park_ns = last_end_time;
+      if (!data[0] && idle_ns < 0.0) begin
+        idle_ns = last_end_time;
+        loads_at_idle = tap_loads;
+      end
+      read_reg(IRQ_STATUS, data);
+      if (data[0] && first_read) fail($sformatf("%s: STOPPED already set when the watch starts", what));
+      if (data[0] && stopped_ns < 0.0) stopped_ns = last_end_time;
+      first_read = 0;
+
+      send = 0;
+      if (stop_ns < 0.0 && idle_ns < 0.0) begin
+        case (stop_at)
+          PARK_STOP_ON_REJECTED: send = irq === 1'b1;
+          PARK_STOP_IN_SETTLE: send = pred_stop && pred_final_known && dac_word === pred_final && tap_word === dac_word &&
+                                      $realtime > last_load_ns + 10.0 * div4_ns;
+          PARK_STOP_IN_SOLVE: send = pred_stop && phase == 4;
+          default: send = 0;
+        endcase
+      end
+      if (send) begin
+        command(COMMAND_STOP, 1'b0, {what, ": STOP"});
+        stop_commanded = 1;
+        stop_ns = last_end_time;
+        loads_at_stop = tap_loads;
+      end
+    end
+    if (idle_ns < 0.0 || stopped_ns < 0.0) begin
+      fail($sformatf("%s: BUSY still set or STOPPED clear after %0.0f us", what, timeout_us));
+      return;
+    end
+    $display("%s: park seen at %0.0f ns, last tap load %0.0f ns, STOP %0.0f ns, BUSY clear %0.0f ns, STOPPED %0.0f ns",
+             what, park_ns, last_load_ns, stop_ns, idle_ns, stopped_ns);
+
+    // the step that the STOP met
+    if (stop_at != PARK_NO_STOP && stop_ns < 0.0) fail($sformatf("%s: the STOP was never written", what));
+    if (stop_at == PARK_STOP_ON_REJECTED && stop_ns >= 0.0 && last_load_ns < stop_ns + 6.0 * div4_ns)
+      fail($sformatf("%s: the taps stopped moving %0.0f ns after the STOP, %0d loads after it", what,
+                     last_load_ns - stop_ns, loads_at_idle - loads_at_stop));
+    if (stop_at == PARK_STOP_IN_SETTLE && stop_ns >= 0.0 && (loads_at_idle != loads_at_stop || idle_ns < stop_ns + 6.0 * div4_ns))
+      fail($sformatf("%s: the STOP at %0.0f ns did not meet the settle", what, stop_ns));
+    if (stop_at == PARK_STOP_IN_SOLVE && stop_ns >= 0.0 && !solve_after_stop)
+      fail($sformatf("%s: STATUS did not show the solve after the STOP", what));
+
+    // when BUSY fell and STOPPED was set
+    step_name = "park";
+    if (settled) step_name = "settle";
+    if (settled) begin
+      if (park_ns < 0.0) fail($sformatf("%s: STATUS never showed the park", what));
+      earliest = last_load_ns - div4_ns - period_ns + real'(settle) * div4_ns;
+      if (work_ns - report_ns + real'(settle) * div4_ns > earliest) earliest = work_ns - report_ns + real'(settle) * div4_ns;
+      latest = (work_ns > last_load_ns ? work_ns : last_load_ns) + real'(settle + 2) * div4_ns + report_ns;
+    end else begin
+      earliest = 0.0;
+      latest = (attempt_end_ns > last_load_ns ? attempt_end_ns : last_load_ns) + 3.0 * div4_ns + report_ns;
+    end
+    if (idle_ns < earliest || stopped_ns < earliest)
+      fail($sformatf("%s: BUSY clear at %0.0f ns and STOPPED at %0.0f ns, before a settle of %0d clk_div4 cycles ends at %0.0f ns",
+                     what, idle_ns, stopped_ns, settle, earliest));
+    if (idle_ns > latest || stopped_ns > latest)
+      fail($sformatf("%s: BUSY clear at %0.0f ns and STOPPED at %0.0f ns, after the %0s was due to end at %0.0f ns", what,
+                     idle_ns, stopped_ns, step_name, latest));
+    if (tap_loads != loads_at_idle) fail($sformatf("%s: %0d tap loads after BUSY fell", what, tap_loads - loads_at_idle));
+  endtask
+
+  // The baseline rejected last was taken at sat(W_acc + step), the step being that of the accepted
+  // record, negated for a tap dithered downward
+  task automatic check_retune(input string what);
+    logic [191:0] row;
+    logic [31:0] data;
+    logic [159:0] target;
+    int step;
+    int value;
+    read_reg(ITERATION, data);
+    history_row(int'(data[20:16]), 11, row);
+    for (int k = 0; k < TAPS; k++)
+      for (int part = 0; part < 2; part++) begin
+        step = int'($signed(row[22 * k + 11 * part +: 11]));
+        if (field_i(pred_accepted, k) + run_dither > TAP_LIMIT) step = -step;
+        value = (part == 0 ? field_i(pred_accepted, k) : field_q(pred_accepted, k)) + step;
+        if (value > TAP_LIMIT) value = TAP_LIMIT;
+        if (value < -TAP_LIMIT - 1) value = -TAP_LIMIT - 1;
+        target[20 * k + 10 * part +: 10] = 10'(value);
+      end
+    if (last_rejected_taps !== target)
+      fail($sformatf("%s: rejected baseline taps %s", what, tap_difference(last_rejected_taps, target)));
   endtask
 
   task automatic check_convergence(input string what);
@@ -2295,18 +2460,46 @@ module lct_tuner_tb;
     if (abandons < 2) fail($sformatf("clipping: only %0d clipped baselines", abandons));
     check_convergence("clipping");
 
-    // leakage that clips at every step: the loop stops at step 7 with nothing recorded
+    // leakage that clips at every step: the loop stops at step 7 with nothing recorded, and with
+    // no settle after the clipped baseline
     normal_leakage(2.5 * 128.0);
     write_reg(ATTEN_INIT, 5, 1'b0, "ATTEN_INIT");
     write_reg(ITER_LIMIT, 0, 1'b0, "ITER_LIMIT");
+    write_reg(SETTLE, 100, 1'b0, "SETTLE");
+    write_reg(IRQ_STATUS, IRQ_ALL, 1'b0, "IRQ_STATUS clear");
     start_loop(0, 1);
     wait_attempt(0, 60.0);
     loads = tap_loads;
-    wait_idle(100.0);
+    watch_park(100, 0, PARK_NO_STOP, 100.0, "attenuator saturation");
     check_stopped_loop("attenuator saturation");
     if (pred_stop_reason != STOP_CLIP) fail("attenuator saturation: bench did not predict the clip stop");
     if (tap_loads != loads) fail("attenuator saturation: taps moved after the first baseline");
     if (abandons != 3) fail($sformatf("attenuator saturation: %0d clipped baselines, expected 3", abandons));
+
+    // Leakage that clips at step 7 only while a tap is dithered by 256. The loop stops with bit 2
+    // at the first dithered block and the park returns that tap to W with no settle. Under a STOP
+    // written during that block's capture the taps stay at its words.
+    write_reg(ATTEN_INIT, 7, 1'b0, "ATTEN_INIT");
+    write_reg(DITHER, 256, 1'b0, "DITHER");
+    for (int c = 0; c < 2; c++) begin
+      string what;
+      what = c == 0 ? "clipped dithered block at step 7" : "STOP during a clipped dithered block at step 7";
+      make_leakage(0.4 * 128.0, 8, zero_taps, zero_taps);
+      write_reg(IRQ_STATUS, IRQ_ALL, 1'b0, "IRQ_STATUS clear");
+      start_loop(0, 1);
+      if (c == 1) begin
+        wait_attempt(1, 60.0);
+        command(COMMAND_STOP, 1'b0, {what, ": STOP"});
+        stop_commanded = 1;
+      end
+      watch_park(100, 0, PARK_NO_STOP, 100.0, what);
+      check_stopped_loop(what);
+      if (pred_stop_reason != STOP_CLIP || accepts != 1 || abandons != 1 || attempt_block != 1)
+        fail($sformatf("%s: bench predicts stop %0d after %0d accepted and %0d abandoned, last block %0d", what,
+                       pred_stop_reason, accepts, abandons, attempt_block));
+      if (c == 0 && dac_word !== run_tap_init) fail($sformatf("%s: taps at rest %s", what, tap_difference(dac_word, run_tap_init)));
+      if (c == 1 && dac_word !== attempt_taps) fail($sformatf("%s: taps at rest %s", what, tap_difference(dac_word, attempt_taps)));
+    end
   endtask
 
   task automatic test_retune_clip();
@@ -2388,21 +2581,33 @@ module lct_tuner_tb;
 
     // Without noise the dead tap's column is exactly zero. Unmasked and undamped it gives a zero
     // pivot, and the loop stops at the accepted taps with the failure in the record.
+    // The stop parks the taps at W_acc, where they already are, and settles them for SETTLE 100.
+    // START clears the MASKED bits of the run before.
     noise_on = 0;
     write_reg(MASK_THRESHOLD, 0, 1'b0, "MASK_THRESHOLD");
     write_reg(LAMBDA_INIT, 0, 1'b0, "LAMBDA_INIT");
     write_reg(LAMBDA_MIN, 0, 1'b0, "LAMBDA_MIN");
-    configure(512, 2, 0);
+    configure(512, 100, 0);
     expect_pivot_fail = 1;
+    write_reg(IRQ_STATUS, IRQ_ALL, 1'b0, "IRQ_STATUS clear");
     start_loop(0, 0);
-    wait_idle(300.0);
+    expect_masked_cleared("START after a run with masked taps");
+    watch_park(100, 1, PARK_NO_STOP, 300.0, "pivot failure");
     check_stopped_loop("pivot failure");
     if (pred_stop_reason != STOP_PIVOT) fail("pivot failure: bench did not predict the pivot stop");
     expect_reg(STATUS, 32'h00FF_0000, 32'h0, "MASKED with no threshold");
     read_reg(ITERATION, data);
     check_history(int'(data[20:16]));
+
+    // a STOP that meets the failing solve changes nothing
+    write_reg(IRQ_STATUS, IRQ_ALL, 1'b0, "IRQ_STATUS clear");
+    start_loop(0, 0);
+    watch_park(100, 1, PARK_STOP_IN_SOLVE, 300.0, "STOP during a solve with a pivot failure");
+    check_stopped_loop("STOP during a solve with a pivot failure");
+    if (pred_stop_reason != STOP_PIVOT) fail("STOP during a solve with a pivot failure: bench did not predict the pivot stop");
     expect_pivot_fail = 0;
     noise_on = 1;
+    configure(512, 2, 0);
 
     // every tap below the threshold: MASKED sets all its bits and the step is zero
     write_reg(MASK_THRESHOLD, 32'hFFFF_FFFF, 1'b0, "MASK_THRESHOLD");
@@ -2414,6 +2619,38 @@ module lct_tuner_tb;
     expect_reg(STATUS, 32'h00FF_0000, 32'h00FF_0000, "MASKED with every tap below the threshold");
     read_reg(ITERATION, data);
     check_history(int'(data[20:16]));
+
+    // a STATUS read that waits through presetn completes before the first status report, so it
+    // finds every field at its reset value and not the MASKED bits of the run
+    side_done = 0;
+    fork
+      begin
+        wait (presetn === 1'b0);
+        apb_transfer(1'b0, STATUS, 32'h0, side_data, side_error);
+        side_done = 1;
+      end
+    join_none
+    pulse_reset(0, 1, 0.0);
+    wait (side_done);
+    if (side_error || side_data !== 32'h0000_0003)
+      fail($sformatf("STATUS read waiting through presetn returns %08h, pslverr %b", side_data, side_error));
+    wait_busy_clear("presetn after every tap masked");
+    expect_reg(STATUS, 32'h00FF_0000, 32'h00FF_0000, "MASKED after presetn on an idle loop");
+  endtask
+
+  // STATUS read until the loop captures: once the core has taken the START, MASKED reads 0
+  task automatic expect_masked_cleared(input string what);
+    logic [31:0] data;
+    int phase = 0;
+    for (int j = 0; j < 400 && phase != 2; j++) begin
+      read_reg(STATUS, data);
+      phase = int'(data[6:4]);
+      if (phase != 0 && data[23:16] != 8'h00) begin
+        fail($sformatf("%s: STATUS %08h in phase %0d", what, data, phase));
+        return;
+      end
+    end
+    if (phase != 2) fail($sformatf("%s: no capture seen in STATUS", what));
   endtask
 
   // REJECTED interrupt
@@ -2570,6 +2807,37 @@ module lct_tuner_tb;
     configure(512, 0, 0);
     write_reg(SLEW, 1023, 1'b0, "SLEW");
     foreach (offsets[j]) stop_at_judgement(offsets[j]);
+    retry_stop_under_stop();
+  endtask
+
+  // A STOP written halfway through the worse baseline, with RETRY_LIMIT 0 and SETTLE 100. The
+  // judgement still rejects the step and stops the loop with bit 1, and the taps stay at the
+  // rejected baseline's words with no park.
+  task automatic retry_stop_under_stop();
+    string what;
+    int baselines;
+    real deadline;
+    what = "retry-limit stop under a STOP";
+    configure(512, 100, 0);
+    write_reg(SLEW, 4, 1'b0, "SLEW");
+    write_reg(IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE");
+    start_wrong_step(0.3, 0, 0);
+    baselines = baselines_started;
+    deadline = $realtime + 300000.0;
+    while (!(baselines_started >= baselines + 2 && attempt_active && attempt_n > BLOCK / 2) && $realtime < deadline)
+      @(posedge clk_core);
+    if (baselines_started < baselines + 2) begin
+      fail({what, ": no second baseline"});
+      return;
+    end
+    command(COMMAND_STOP, 1'b0, {what, ": STOP"});
+    stop_commanded = 1;
+    watch_park(100, 0, PARK_NO_STOP, 100.0, what);
+    check_stopped_loop(what);
+    if (pred_stop_reason != STOP_RETRIES || rejections != 1)
+      fail($sformatf("%s: bench predicts stop %0d after %0d rejected", what, pred_stop_reason, rejections));
+    if (dac_word !== last_rejected_taps) fail($sformatf("%s: taps at rest %s", what, tap_difference(dac_word, last_rejected_taps)));
+    expect_reg(IRQ_STATUS, IRQ_ALL, IRQ_ALL, {what, ": IRQ_STATUS"});
   endtask
 
   task automatic test_rejected();
@@ -2603,9 +2871,11 @@ module lct_tuner_tb;
       fail($sformatf("rejected by energy: bench predicts stop %0d after %0d rejected (%0d clipped)", pred_stop_reason,
                      rejections, clip_rejections));
 
-    // the step of the re-solve, unpacked from the accepted record at the raised lambda
+    // the step of the re-solve, unpacked from the accepted record at the raised lambda, and the
+    // second rejected baseline taken at W_acc plus that step
     read_reg(ITERATION, data);
     check_history(int'(data[20:16]));
+    check_retune("rejected by energy");
 
     // irq follows IRQ_STATUS and IRQ_ENABLE one pclk cycle later, with REJECTED alone
     expect_reg(IRQ_STATUS, IRQ_ALL, IRQ_ALL, "IRQ_STATUS after a rejection that stopped the loop");
@@ -2629,6 +2899,7 @@ module lct_tuner_tb;
     if (pred_stop_reason != STOP_RETRIES || rejections != 1 || clip_rejections != 1)
       fail($sformatf("clipped retune: bench predicts stop %0d after %0d rejected (%0d clipped)", pred_stop_reason,
                      rejections, clip_rejections));
+    check_retune("clipped retune");
     expect_reg(IRQ_STATUS, IRQ_ALL, IRQ_ALL, "IRQ_STATUS after a clipped retune");
 
     // Clears of REJECTED every second pclk cycle through a run of rejected steps. A clear that
@@ -2720,6 +2991,28 @@ module lct_tuner_tb;
     expect_no_interrupt(30, "rst_n after a rejection");
     expect_quiet(4.0, "rst_n after a rejection");
     expect_no_interrupt(10, "rst_n after a rejection");
+    park_after_rejection();
+  endtask
+
+  // A rejection over RETRY_LIMIT 0 parks the taps at W_acc with SLEW 4 and settles them for SETTLE
+  // 100, with no STOP, with a STOP written on the REJECTED interrupt while they move, and with one
+  // written in the settle. A STOP changes nothing in a park.
+  task automatic park_after_rejection();
+    string names [3] = '{"park after a rejection", "STOP on REJECTED during the park's move",
+                         "STOP during the park's settle"};
+    configure(512, 100, 0);
+    write_reg(SLEW, 4, 1'b0, "SLEW");
+    write_reg(IRQ_ENABLE, IRQ_REJECTED, 1'b0, "IRQ_ENABLE");
+    for (int c = 0; c < 3; c++) begin
+      start_wrong_step(0.3, 0, 0);
+      watch_park(100, 1, c, 400.0, names[c]);
+      check_stopped_loop(names[c]);
+      if (pred_stop_reason != STOP_RETRIES || rejections != 1)
+        fail($sformatf("%s: bench predicts stop %0d after %0d rejected", names[c], pred_stop_reason, rejections));
+      expect_reg(IRQ_STATUS, IRQ_ALL, IRQ_ALL, {names[c], ": IRQ_STATUS"});
+      check_retune(names[c]);
+    end
+    write_reg(IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE");
   endtask
 
   // Shift mode is entered and left with the functional clocks stopped. scan_clk then drives every
