@@ -1,6 +1,7 @@
 // Sign-off's bench may not reach into the design, so only tb/bench.mk compiles these checks
-// beside the testbench. They bind to the kit's memory and clock gate models rather than to RTL
-// paths, so that they stay in place on a flattened netlist.
+// beside the testbench. The clock checks bind to the kit's memory and clock gate models rather
+// than to RTL paths, so that they stay in place on a flattened netlist. The command word check
+// binds to the register bank.
 
 // cycle counts falling edges of clk_core, so it holds one value through each rising edge
 module lct_clock_reference (
@@ -120,6 +121,27 @@ module lct_gate_clock_check (
 
 endmodule
 
+// The shadow gate's enable decodes command_code_apb, a pclk word, in clk_core. The bank loads the
+// word only when it launches a command, which it does only once the core has dropped its
+// acknowledge, so the core's synchronized request is low whenever the word changes. presetn clears
+// the word at any time and is left out, as the core then aborts the load on apb_reset_core.
+module lct_command_word_check (
+  input wire rst_core_n,
+  input wire rst_apb_n,
+  input wire command_req_sync,
+  input wire [1:0] command_code_apb
+);
+
+  always @(command_code_apb) begin
+    if (lct_tuner_tb.dut.u_clock_reference.reset_seen && rst_core_n === 1'b1 && rst_apb_n === 1'b1) begin
+      command_word: assert (command_req_sync === 1'b0)
+        else $error("%m: command_code_apb changed to %0d while the core's synchronized command request is high",
+                    command_code_apb);
+    end
+  end
+
+endmodule
+
 bind lct_tuner lct_clock_reference u_clock_reference (
   .clk_core(clk_core),
   .rst_n(rst_n),
@@ -144,4 +166,11 @@ bind sg13g2_slgcp_1 lct_gate_clock_check u_clock_check (
   .clock(CLK),
   .test_enable(SCE),
   .gated_clock(GCLK)
+);
+
+bind lct_regs lct_command_word_check u_command_word_check (
+  .rst_core_n(rst_core_n),
+  .rst_apb_n(rst_apb_n),
+  .command_req_sync(command_req_sync),
+  .command_code_apb(command_code_apb)
 );
