@@ -323,18 +323,19 @@ module lct_regs_tb;
     check(waits > 2, $sformatf("diag read with only %0d wait states", waits));
   endtask
 
-  task automatic reset_both(realtime length);
+  // shortest rst_n and presetn of the interface chapter, used alone and together
+  localparam realtime RESET_MIN = 80.0;
+  localparam realtime PRESET_MIN = 60.0;
+
+  task automatic reset_both();
     rst_n = 1'b0;
     presetn = 1'b0;
-    #(length);
-    rst_n = 1'b1;
+    #(PRESET_MIN);
     presetn = 1'b1;
+    #(RESET_MIN - PRESET_MIN);
+    rst_n = 1'b1;
     repeat (8) @(posedge pclk);
   endtask
-
-  // minimum reset length of either reset, alone or together
-  localparam realtime RESET_MIN = 20.0;
-  localparam realtime PRESET_LENGTH = 60.0;
 
   logic [31:0] value;
   logic error;
@@ -345,7 +346,7 @@ module lct_regs_tb;
 
   initial begin
     #1;
-    reset_both(RESET_MIN);
+    reset_both();
     wait_not_busy();
 
     // identity and reset values
@@ -474,7 +475,7 @@ module lct_regs_tb;
       begin
         #5;
         presetn = 1'b0;
-        #(PRESET_LENGTH);
+        #(PRESET_MIN);
         presetn = 1'b1;
       end
       read_register(12'h008, value, 1'b0);
@@ -529,7 +530,7 @@ module lct_regs_tb;
 
     // the marker now differs from its reset value, which no first report after a reset may take as an event
     presetn = 1'b0;
-    #(RESET_MIN);
+    #(PRESET_MIN);
     presetn = 1'b1;
     write_register(12'h010, 32'h7, 1'b0);
     wait_not_busy();
@@ -594,7 +595,7 @@ module lct_regs_tb;
     repeat (20) @(posedge pclk);
     commands_before = commands_seen;
     presetn = 1'b0;
-    #(RESET_MIN);
+    #(PRESET_MIN);
     presetn = 1'b1;
     while (busy) begin
       read_register(12'h104, value, 1'b1);
@@ -713,9 +714,10 @@ module lct_regs_tb;
             reset_time = $realtime;
             if (which != 1) rst_n = 1'b0;
             if (which != 0) presetn = 1'b0;
-            #(RESET_MIN);
-            rst_n = 1'b1;
+            #(which == 0 ? RESET_MIN : PRESET_MIN);
             presetn = 1'b1;
+            if (which == 2) #(RESET_MIN - PRESET_MIN);
+            rst_n = 1'b1;
           end
         join
         repeat (2) @(posedge pclk);
