@@ -380,6 +380,7 @@ module lct_tuner_tb;
   logic [159:0] dac_word = '0;
   int tap_loads = 0;
   real last_load_ns = 0.0;
+  longint last_load_cycle = -1;
 
   function automatic int field_i(input logic [159:0] word, input int k);
     logic [9:0] value;
@@ -621,6 +622,7 @@ module lct_tuner_tb;
   // configuration copied by the last START or SINGLE
   int run_dither = 32;
   int run_slew = 16;
+  int run_settle = 8;
   int run_lambda_min = 16;
   int run_lambda_max = 16384;
   int run_retry_limit = 4;
@@ -761,7 +763,38 @@ module lct_tuner_tb;
     end
   endtask
 
+  // Settle before a capture. The loop waits SETTLE clk_div4 cycles with the taps constant before it
+  // asks for a block, which starts at the first period boundary after the ask. The tap word changes
+  // five clk_core cycles before the bench sees it loaded. Before a dithered block the settle starts
+  // with the move to the dithered word, and the ask reaches the capture unit within
+  // SETTLE_ASK_CYCLES of the end of the settle. A baseline after a retune of zero can follow a pass
+  // and a solve with no move, so it gets only the lower bound.
+  localparam int SETTLE_ASK_CYCLES = 8;
+  longint last_attempt_cycle = -1;
+  longint arm_cycle = 0;
+
+  task automatic check_settle_start(input bit dithered);
+    longint move_cycle;
+    longint ask_cycle;
+    longint first_boundary;
+    longint offset;
+    move_cycle = last_load_cycle - 5;
+    ask_cycle = last_load_cycle + 4 * longint'(run_settle) + SETTLE_ASK_CYCLES;
+    offset = (ask_cycle - phase_reference) % longint'(run_period);
+    if (offset < 0) offset += longint'(run_period);
+    first_boundary = offset == 0 ? ask_cycle : ask_cycle + longint'(run_period) - offset;
+    if (cycle - 1 < move_cycle + 4 * longint'(run_settle))
+      fail($sformatf("capture of block %0d started %0d clk_core cycles after the taps moved, SETTLE %0d", attempt_block,
+                     cycle - 1 - move_cycle, run_settle));
+    else if (dithered && cycle - 1 > first_boundary)
+      fail($sformatf("capture of block %0d started %0d clk_core cycles after the taps moved, SETTLE %0d, period %0d",
+                     attempt_block, cycle - 1 - move_cycle, run_settle, run_period));
+  endtask
+
   task automatic begin_attempt();
+    bit settle_due;
+    settle_due = loop_armed && phase_known && restart_due < 0 && last_load_cycle > last_attempt_cycle && last_load_cycle > arm_cycle;
+    last_attempt_cycle = cycle;
     attempt_active = 1;
     attempt_n = 0;
     attempt_gap = 0;
@@ -786,6 +819,7 @@ module lct_tuner_tb;
     if (restart_due >= 0 && cycle != restart_due)
       fail($sformatf("capture restarted %0d cycles after the first period boundary that followed its gap", cycle - restart_due));
     restart_due = -1;
+    if (settle_due) check_settle_start(attempt_block > 0);
     attempts_started++;
     attempt_blocks_seen[attempt_block]++;
     if (attempt_block > 0) begin
@@ -887,6 +921,7 @@ module lct_tuner_tb;
       end
       tap_loads++;
       last_load_ns = $realtime;
+      last_load_cycle = cycle;
       update_coefficients();
     end
     word_cycle = word_before;
@@ -933,6 +968,8 @@ module lct_tuner_tb;
     run_period = period;
     run_dither = int'(expected[DITHER]);
     run_slew = int'(expected[SLEW]);
+    run_settle = int'(expected[SETTLE]);
+    arm_cycle = cycle;
     run_lambda_min = int'(expected[LAMBDA_MIN]);
     run_lambda_max = int'(expected[LAMBDA_MAX]);
     run_retry_limit = int'(expected[RETRY_LIMIT]);
@@ -1231,14 +1268,14 @@ module lct_tuner_tb;
     if (tap_loads != loads_at_idle) fail($sformatf("%s: %0d tap loads after BUSY fell", what, tap_loads - loads_at_idle));
   endtask
 
-  // The baseline rejected last was taken at sat(W_acc + step), the step being that of the accepted
-  // record, negated for a tap dithered downward
-  task automatic check_retune(input string what);
+  // retune words sat(W_acc + step), the step being that of the accepted record, negated for a tap
+  // dithered downward
+  task automatic retune_target(output logic [159:0] target, output int saturated);
     logic [191:0] row;
     logic [31:0] data;
-    logic [159:0] target;
     int step;
     int value;
+    saturated = 0;
     read_reg(ITERATION, data);
     history_row(int'(data[20:16]), 11, row);
     for (int k = 0; k < TAPS; k++)
@@ -1246,10 +1283,18 @@ module lct_tuner_tb;
         step = int'($signed(row[22 * k + 11 * part +: 11]));
         if (field_i(pred_accepted, k) + run_dither > TAP_LIMIT) step = -step;
         value = (part == 0 ? field_i(pred_accepted, k) : field_q(pred_accepted, k)) + step;
+        if (value > TAP_LIMIT || value < -TAP_LIMIT - 1) saturated++;
         if (value > TAP_LIMIT) value = TAP_LIMIT;
         if (value < -TAP_LIMIT - 1) value = -TAP_LIMIT - 1;
         target[20 * k + 10 * part +: 10] = 10'(value);
       end
+  endtask
+
+  // the baseline rejected last was taken at the retune words of the accepted record
+  task automatic check_retune(input string what);
+    logic [159:0] target;
+    int saturated;
+    retune_target(target, saturated);
     if (last_rejected_taps !== target)
       fail($sformatf("%s: rejected baseline taps %s", what, tap_difference(last_rejected_taps, target)));
   endtask
@@ -2548,6 +2593,26 @@ module lct_tuner_tb;
     if (dithers_up[1] != 0 || dithers_down[1] == 0) fail("range end: tap 1 was not always dithered downward");
     if (dithers_up[4] == 0 || dithers_down[4] == 0) fail("range end: tap 4 was not dithered both ways");
     if (dithers_down[6] != 0) fail("range end: tap 6 was dithered downward");
+
+    // a SINGLE whose step takes tap 3 past +511 leaves it saturated there, at the new W
+    begin
+      logic [159:0] target;
+      int saturated;
+      for (int k = 0; k < TAPS; k++) begin
+        init_i[k] = 0;
+        init_q[k] = 0;
+      end
+      init_i[3] = 480;
+      make_leakage(0.7, 150, init_i, init_q);
+      place_ideal(3, 620, -30);
+      set_tap_init(init_i, init_q);
+      start_loop(1, 1);
+      wait_idle(300.0);
+      check_stopped_loop("step past +511");
+      retune_target(target, saturated);
+      if (saturated == 0) fail("step past +511: no retune word saturated");
+      if (dac_word !== target) fail($sformatf("step past +511: taps at rest %s", tap_difference(dac_word, target)));
+    end
   endtask
 
   task automatic test_masking();
