@@ -2594,23 +2594,22 @@ module lct_tuner_tb;
     if (dithers_up[4] == 0 || dithers_down[4] == 0) fail("range end: tap 4 was not dithered both ways");
     if (dithers_down[6] != 0) fail("range end: tap 6 was dithered downward");
 
-    // a SINGLE whose step takes tap 3 past +511 leaves it saturated there, at the new W
+    // a SINGLE whose step takes every word from +480 past +511 leaves them saturated there
     begin
       logic [159:0] target;
       int saturated;
       for (int k = 0; k < TAPS; k++) begin
-        init_i[k] = 0;
-        init_q[k] = 0;
+        init_i[k] = 480;
+        init_q[k] = 480;
       end
-      init_i[3] = 480;
       make_leakage(0.7, 150, init_i, init_q);
-      place_ideal(3, 620, -30);
+      for (int k = 0; k < TAPS; k++) place_ideal(k, 620, 620);
       set_tap_init(init_i, init_q);
       start_loop(1, 1);
       wait_idle(300.0);
       check_stopped_loop("step past +511");
       retune_target(target, saturated);
-      if (saturated == 0) fail("step past +511: no retune word saturated");
+      if (saturated != 2 * TAPS) fail($sformatf("step past +511: %0d retune words saturated, expected every one", saturated));
       if (dac_word !== target) fail($sformatf("step past +511: taps at rest %s", tap_difference(dac_word, target)));
     end
   endtask
