@@ -501,8 +501,19 @@ tree reports and the layout at each run and found the cases below.
        registers that the new gates clock during reset. Unit testbenches
        now catch two of them, and the third has its reason (Mutant
        survivors). The locked testbench, which sign-off runs, cannot take
-       the new checks.
-     - ``signoff run signoff/lct_tuner.toml --only mutants --seed 5``
+       the new checks. Release 1.4 opens the testbench. The checks of the
+       unit testbenches for seed 3's survivors are made at the ports: the
+       baseline rejected last must lie at sat(W_acc + step) of the accepted
+       record, a STATUS read that waits through presetn must return
+       0x00000003, and MASKED must read 0 once the core has taken a START.
+       A dithered block must start at the first period boundary after its
+       settle, and a SINGLE that takes every tap word past +511 must leave
+       them saturated (seed 2). On the 1.4 RTL (run RUN_DRAWS) the default
+       draw gives 27 and 19, seed 2 29 and 19, seed 3 25 and 18, seed 4 28
+       and 19, and seed 5 24 and 19. Seeds 3 and 5 stay below 26 of 30,
+       with the survivors and reasons listed below.
+     - ``signoff run signoff/lct_tuner.toml --only mutants --seed N``,
+       run RUN_DRAWS
      - open
    * - 41
      - The model saturates I at +511 where the interface chapter (Iteration)
@@ -555,7 +566,9 @@ tree reports and the layout at each run and found the cases below.
        equivalence check proves each changed unit equal to its 1.2 RTL with
        the gates taken as enables (``make gate-equiv``).
      - ``make gate-equiv``, ``make gate-equiv-gates`` and the fault case,
-       run 050
+       run 050; in ``make signoff`` from 1.4 (row 52), and the scan shift
+       run checks every gate cell with scan_en high (55 gates, 53,625
+       edges) with its fault case ``scan-gate-fault``
      - closed
    * - 45
      - The interface chapter (Stopping) says that stop reasons 1 and 3 leave
@@ -563,11 +576,16 @@ tree reports and the layout at each run and found the cases below.
        leaves as soon as the taps reach their words and counts no settle.
        The model settles there.
      - low
-     - Not changed in 1.3, whose function is that of 1.2. The RTL or the
-       chapter changes in a functional release. The testbench runs use
-       SETTLE 0 and cannot tell the two apart.
-     - reading of the RTL against the chapter
-     - open
+     - Fixed in 1.4. PARK counts SETTLE for bits 1 and 3 and ends only at
+       the target and after the settle, so BUSY falls and STOPPED is set
+       after it. Bit 2 returns to W with no settle. The testbench reads
+       STATUS and IRQ_STATUS until the loop stops and checks the time
+       against the last tap move and the park seen in STATUS.PHASE, and
+       the taps at rest.
+     - testbench runs rejected (park after a rejection), masking (pivot
+       failure, SETTLE 100) and clipping (attenuator saturation, bit 2
+       with no settle). The first two fail on the 1.3 RTL.
+     - closed
    * - 46
      - The testbench expects a clip at attenuator step 7 to leave the taps at
        the clipped block's words, and W_acc after a retry-limit stop. The
@@ -575,10 +593,19 @@ tree reports and the layout at each run and found the cases below.
        holds the judged baseline's words when the retry stop comes under a
        STOP. No run reaches either case.
      - low
-     - Not changed: the testbench is locked for 1.3. The model follows the
-       RTL and the interface chapter.
-     - reading of the testbench against the RTL
-     - open
+     - Fixed in the 1.4 testbench, with no RTL change. A clip at step 7 on
+       a dithered block predicts W, and a retry-limit stop under a STOP
+       predicts the rejected baseline's words. Where the STOP was written
+       less than 200 ns before the block's last sample, either outcome is
+       allowed and the words at rest are not predicted. The interface
+       chapter (Accepting and rejecting a step, Stopping) states both
+       cases.
+     - testbench runs clipping (clipped dithered block at step 7, with and
+       without a STOP), stop_judgement (retry-limit stop under a STOP) and
+       rejected (park after a rejection). All pass on the 1.3 and 1.4 RTL
+       and fail on their mutants, and the first and third fail with the
+       1.3 predictions (row 53)
+     - closed
    * - 47
      - The correlator's 44 accumulators (2,880 flops) are clocked in every
        cycle of a pass, but take a non-zero addend in about 2 of every 11
@@ -593,13 +620,172 @@ tree reports and the layout at each run and found the cases below.
        across to clk_core, so a crossing now ends at a clock gate's enable.
      - low
      - The word is steady from the request to the acknowledge, as for the
-       shadow registers of 1.2. The crossing check is run on the 1.3 layout.
-     - sign-off crossings, runs 046 and 047
+       shadow registers of 1.2. The clock structure chapter (Crossings with
+       pclk) gives the handshake that holds it, and the presetn case. An
+       assertion in the testbench's clock checks fails when the word changes
+       while the core's synchronized request is high. It was seen to fail
+       on a copy whose bank loads the word at each CONTROL write. A bank
+       that launches a command without waiting for the acknowledge does
+       not trip it, because the core sees the request fall before the
+       bank's next pclk edge.
+     - sign-off crossings, runs 046 and RUN_REC; the command_word
+       assertion in every run of ``make -f tb/bench.mk bench``
      - closed
+   * - 51
+     - A STOP written on the REJECTED interrupt of a rejection that also
+       passes the retry limit reaches the loop in PARK. With RETRY_LIMIT 0,
+       SETTLE 100, SLEW 4 and W 40 LSB from W_acc, the 1.3 move enable drops
+       under the stop request and PARK leaves on it, so BUSY falls with
+       bit 1 while the taps are short of W_acc or not settled. Dropping the
+       exit alone would hang, because the frozen taps never reach W_acc.
+     - medium
+     - Parking is part of stopping: the move and the settle go on under a
+       stop request, and PARK ends only at the target and after the
+       settle, at most 66,559 clk_div4 cycles. A pivot failure in a solve
+       or re-solve under a STOP ends with bit 3 and parks at W_acc. The
+       interface chapter (Stopping, Requests that meet) and the model
+       follow.
+     - testbench runs rejected (STOP on REJECTED during the park's move,
+       STOP during the park's settle) and masking (STOP during a solve with
+       a pivot failure), which fail on the 1.3 RTL; model tests
+       test_pivot_fail_in_a_resolve_parks_under_a_stop and
+       test_stop_during_a_solve_applies_no_step
+     - closed
+   * - 52
+     - The clock gate proof compares each unit with its 1.2 source. A unit
+       whose function changes in 1.4 (lct_seq) no longer equals it, so its
+       gates would go unproved, and a gate of it tied open, which only
+       wastes power, would not be found.
+     - medium
+     - A unit whose function changes is proved against its 1.2 source with
+       the release's change applied as a kept patch
+       (``tests/cases/seq_park_settle.patch``), in the unit proof and in
+       every copy with a gate tied shut or open. Without the patch the
+       lct_seq proof fails at busy. Both proofs are steps of ``make
+       signoff``.
+     - ``make gate-equiv``, ``make gate-equiv-gates`` (lct_seq's gates shut
+       and open, each found, u_base_gate open by the unit testbench after
+       no answer), ``make gate-equiv-unpatched``, runs RUN_REC and RUN_REL
+     - closed
+   * - 53
+     - A new run that passes on the 1.3 RTL shows nothing about the change
+       that it was written for. The part of the 1.4 testbench that
+       corrects predictions passes on 1.3 by design.
+     - low
+     - Each such run was seen to fail on a named mutant (PARK staying on
+       the dithered words, parking under a STOP, parking at W after a
+       retry stop), and where the predictions changed, with the 1.3
+       predictions. STOP during a clipped dithered block at step 7 fails
+       only on its mutant, because 1.3 already predicted the dithered
+       words there.
+     - testbench runs clipping, stop_judgement and rejected on mutated
+       copies of the RTL and of the testbench, listed in the run record of
+       release 1.4
+     - closed
+   * - 54
+     - The unit testbench check written for seed 3's mutant 1 (the status
+       copy of MASKED without reset) fails on a source copy without that
+       reset line, but sign-off's mutant survives it. The status gate opens
+       during presetn, so the flop loads 0 while pclk runs, and the mutant
+       has no effect at the ports.
+     - low
+     - None in the RTL. The survivor keeps that reason (Mutant
+       survivors). The bench's STATUS read through presetn stays, since it
+       fails on a bank that loses the reset and the gate's reset opening.
+     - ``signoff run signoff/lct_tuner.toml --only mutants --seed 3``, run
+       RUN_DRAWS
+     - open
 
 
 Mutant survivors
 ----------------
+
+On the 1.4 RTL and testbench (run RUN_DRAWS) the draws give the figures
+of row 40. Their survivors are below. Reasons marked "as before" are those
+of the same change in the tables further down. None was run through the
+equivalence checker, so "no effect at any port" rests on the reasoning
+given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Draw, number
+     - Place and change
+     - Reason, or the test that catches it
+   * - default 10, 11
+     - a history macro's A_CLK inverted; a lane gate's test enable held
+       high at a read gate's SCE pin
+     - Caught by the clock checks of ``make -f tb/bench.mk bench``, which
+       sign-off's bench leaves out: ``history memory clock rose 1 clk_core
+       cycles after tap_clk, not with clk_div2`` and ``clock gate test
+       enable is 1 while scan_en is low``.
+   * - default 21, default 106 (control)
+     - lct_seq.sv:382, dither_on set in the rejected branch;
+       lct_seq.sv:315, start_command taken outside IDLE
+     - as before
+   * - seed 2 23
+     - lct_seq.sv:524, clipped_retune without the block 0 term
+     - as before
+   * - seed 2 97 (control)
+     - lct_regs_core.sv:164, command_ack_core left high after a command
+     - Caught by lct_regs_tb (a STOP to the running loop is refused), not
+       by the bench.
+   * - seed 3 1
+     - lct_regs_apb.sv:434, status_masked never reset
+     - No effect at any port. The status gate opens during presetn and
+       CORE_RESET reads 1, so the flop loads 0 while pclk runs in the
+       reset (row 54).
+   * - seed 3 6
+     - lct_regs_core.sv:203, tap_init shadow never reset
+     - as for seed 3 5 of the 1.3 draws
+   * - seed 3 7, seed 5 8
+     - lct_rsqrt.sv:115, rounding constant; lct_rsqrt.sv:160, a digit
+       product bit held at 0
+     - The root changes by less than 2^-20, far inside the step check of
+       the solver chapter. Seed 5 8 is a miss: no check that the
+       specification supports tells it apart.
+   * - seed 3 14
+     - scan_clk inverted into the clk_core mux
+     - as before
+   * - seed 3 24
+     - lct_solver.sv:565, pivot test t_re > 1
+     - as before
+   * - seed 3 95, seed 4 95 (control)
+     - lct_seq.sv:501 and 367, result loaded or CAPTURE_END left before
+       capture_ack falls
+     - capture_energy and capture_clip are held while capture_ack is high,
+       and capture_ack has fallen before the next clk_div4 edge.
+   * - seed 3 107 (control)
+     - lct_capture.sv:81, armed never reset
+     - as before
+   * - seed 4 17, seed 4 25
+     - lct_solver.sv:301 and 303, saturation thresholds of the rounding
+     - as before
+   * - seed 5 3
+     - lct_regs_core.sv:112, diag_armed inverted
+     - No effect at any port. It matters only if the bank's diagnostic
+       request is still high when rst_n ends, and at the 80 ns minimum the
+       bank has already ended the read and dropped the request.
+   * - seed 5 5
+     - lct_seq.sv:367, CAPTURE_END acts before capture_ack falls
+     - as for seed 4 96 of the earlier draws
+   * - seed 5 17
+     - lct_solver.sv:486, four phases for each pivot term
+     - A miss. Only the solve gets longer, by about two phases for each of
+       the 28 pivot terms, and the solver chapter gives its length only as
+       about 2,200 cycles.
+   * - seed 5 18, seed 5 20
+     - lct_solver.sv:328, zero-shift test; lct_solver.sv:315, shift clamp
+       at 53 in place of 37
+     - No effect at any port. Shifts outside -23 to about +20 occur only
+       with every tap masked, and masked entries are stored as zero.
+   * - seed 5 98 (control)
+     - lct_regs_apb.sv:408, status_armed inverted
+     - Not established. The change lets the bank take a status report
+       that was in flight across presetn. Such a report reads the same
+       loop state as the next one unless the loop stops between them, and
+       no run places presetn in that window.
 
 The mutant check was run with its default draw and with seeds 2 to 5 on the
 testbench of commit 4bf94aa. Each draw reaches the control bar. The default
