@@ -86,16 +86,78 @@ proc pad_port {port} {
     if {[get_property $port direction] eq "output"} {
       set box [[lindex [[[ord::get_db_block] findBTerm [get_full_name $port]] getBPins] 0] getBBox]
       set location [list [expr {[$box xMin] / double($dbu) + 5}] [expr {[$box yMin] / double($dbu)}]]
-      insert_buffer -buffer_cell $cell -net [get_name [get_nets -of_objects $port]] -buffer_name $name -net_name $name \
-        -location $location
+      set inserted [insert_buffer -buffer_cell $cell -net [get_name [get_nets -of_objects $port]] -buffer_name $name \
+        -net_name $name -location $location]
     } else {
       set load [get_property [port_path $port min fast] endpoint]
       set place [[[ord::get_db_block] findInst [get_full_name [$load instance]]] getLocation]
-      insert_buffer -buffer_cell $cell -load_pins $load -buffer_name $name -net_name $name \
-        -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]]
+      set inserted [insert_buffer -buffer_cell $cell -load_pins $load -buffer_name $name -net_name $name \
+        -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]]]
     }
     incr added
     puts $adc_log [format "%-14s %4s %-22s %8.3f %8.3f" [get_full_name $port] add $cell $hold $setup]
+
+    # A cell whose measured cost is above its estimate, as on a long wire, is taken out again.
+    lassign [port_slacks $port] hold_after setup_after
+    if {min($hold_after, $setup_after) <= min($hold, $setup)} {
+      if {[llength $inserted] != 1 || [[ord::get_db_block] findInst [lindex $inserted 0]] eq "NULL"} {
+        error "adc window: no cell named [lindex $inserted 0] to take out"
+      }
+      remove_buffers $inserted
+      puts $adc_log [format "%-14s %4s %-22s %8.3f %8.3f" [get_full_name $port] undo $cell $hold_after $setup_after]
+      return
+    }
+  }
+}
+
+# An output register on the 1 size drives its wire with a slow edge, whose delay grows about three
+# times from the fast corner to the slow one and costs the window, so it takes the 2 size.
+foreach port [get_ports {adc_capture adc_atten*}] {
+  set register [get_full_name [[get_property [port_path $port max slow] startpoint] instance]]
+  set master [[[[ord::get_db_block] findInst $register] getMaster] getName]
+  if {[regsub {_1$} $master {_2} stronger]} {
+    replace_cell $register $stronger
+    puts $adc_log [format "%-14s %4s %-22s" [get_full_name $port] size $stronger]
+  }
+}
+
+# A cell step moves hold by 0.04 ns or more, which can leave a port short of its balance. The
+# cells between the port and its register are then sized one at a time, keeping each size that
+# raises the smaller of hold and setup. Sizing keeps every net, so the extracted wires still hold.
+proc trim_port {port} {
+  global adc_log
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+  for {set round 0} {$round < 4} {incr round} {
+    set improved 0
+    foreach inst [chain_cells $port] {
+      lassign [port_slacks $port] hold setup
+      if {$hold >= $::window && $setup >= $::window} {
+        return
+      }
+      set original [[$inst getMaster] getName]
+      set best $original
+      set best_window [expr {min($hold, $setup)}]
+      foreach size $sizes {
+        if {$size eq $original} {
+          continue
+        }
+        replace_cell [$inst getName] $size
+        lassign [port_slacks $port] hold setup
+        if {min($hold, $setup) > $best_window + 0.001} {
+          set best $size
+          set best_window [expr {min($hold, $setup)}]
+        }
+      }
+      replace_cell [$inst getName] $best
+      if {$best ne $original} {
+        set improved 1
+        lassign [port_slacks $port] hold setup
+        puts $adc_log [format "%-14s %4s %-22s %8.3f %8.3f" [get_full_name $port] size "[$inst getName] $best" $hold $setup]
+      }
+    }
+    if {!$improved} {
+      return
+    }
   }
 }
 
@@ -126,6 +188,7 @@ foreach port [get_ports {adc_data* adc_valid adc_capture adc_atten*}] {
       pad_port $port
     }
   }
+  trim_port $port
   lassign [port_slacks $port] hold setup
   puts $adc_log [format "%-14s %4s %-22s %8.3f %8.3f" [get_full_name $port] end - $hold $setup]
 }
