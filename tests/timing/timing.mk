@@ -109,3 +109,32 @@ port-slack:
 	  $(TIMER_RUN) tests/timing/port_slack.tcl > $(TIMING_DIR)/port_slack_$$corner.log 2>&1 & \
 	done; wait
 	printf 'corner\tports\tsetup\thold\n' | cat - $(TIMING_DIR)/port_slack_slow.tsv $(TIMING_DIR)/port_slack_fast.tsv
+
+# The ADC clock window under the hand-off constraints: setup and hold of the ADC inputs and
+# outputs at both corners, each at least the floor of the integration notes (ADC clock tree).
+ADC_WINDOW_FLOOR ?= 0.272
+ADC_WINDOW_DIR   ?= $(TIMING_DIR)/adc_window
+ADC_WINDOW_VIEWS ?= $(PORT_SLACK_VIEWS)
+
+.PHONY: adc-window adc-window-fault
+
+adc-window:
+	mkdir -p $(ADC_WINDOW_DIR)
+	rm -f $(ADC_WINDOW_DIR)/slow.tsv $(ADC_WINDOW_DIR)/fast.tsv
+	for corner in slow fast; do \
+	  TIMING_CORNER=$$corner ADC_WINDOW_SDC=$(ADC_WINDOW_VIEWS)/lct_tuner_func_$$corner.sdc \
+	  ADC_WINDOW_OUT=$(ADC_WINDOW_DIR)/$$corner.tsv \
+	  $(TIMER_RUN) tests/timing/adc_window.tcl > $(ADC_WINDOW_DIR)/$$corner.log 2>&1 & \
+	done; wait
+	$(PYTHON) tests/timing/adc_window.py $(ADC_WINDOW_FLOOR) $(ADC_WINDOW_DIR)/slow.tsv $(ADC_WINDOW_DIR)/fast.tsv
+
+# The check must fail on a slow view whose ADC budgets are 0.2 ns longer.
+adc-window-fault:
+	mkdir -p $(ADC_WINDOW_DIR)/fault
+	sed -e 's/^\(set_\(input\|output\)_delay\) 4\.1000 \(.*clk_core_external.*adc_\)/\1 4.3000 \3/' \
+	  $(ADC_WINDOW_VIEWS)/lct_tuner_func_slow.sdc > $(ADC_WINDOW_DIR)/fault/lct_tuner_func_slow.sdc
+	cp $(ADC_WINDOW_VIEWS)/lct_tuner_func_fast.sdc $(ADC_WINDOW_DIR)/fault/
+	! $(MAKE) --no-print-directory -f tests/timing/timing.mk adc-window ADC_WINDOW_VIEWS=$(ADC_WINDOW_DIR)/fault \
+	  ADC_WINDOW_DIR=$(ADC_WINDOW_DIR)/fault/run > $(ADC_WINDOW_DIR)/fault/check.log 2>&1
+	grep -q "^slow    input   setup .*FAIL below" $(ADC_WINDOW_DIR)/fault/check.log
+	grep -q "^slow    output  setup .*FAIL below" $(ADC_WINDOW_DIR)/fault/check.log
