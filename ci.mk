@@ -3,8 +3,8 @@
 SIGNOFF       ?= signoff
 SIGNOFF_CFG    = signoff/lct_tuner.toml
 LAYOUT_CHECKS  = rebuilt,structure,crossings,placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics
-CI_STEPS       = ci-model ci-signoff-rtl ci-bench ci-unit ci-four-state ci-flow ci-floorplan ci-views ci-early ci-eco \
-                 ci-layout ci-equiv ci-scan ci-path-groups
+CI_STEPS       = ci-model ci-signoff-rtl ci-bench ci-unit ci-four-state ci-flow ci-floorplan ci-views ci-adc-window ci-early \
+                 ci-eco ci-layout ci-equiv ci-scan ci-path-groups
 CI_DIR         = build/ci
 
 .PHONY: ci ci-steps $(CI_STEPS) ci-gate-equiv ci-gate-equiv-gates
@@ -64,6 +64,11 @@ ci-views: $(VIEWS)
 	$(MAKE) --no-print-directory check-views
 	$(ci_pass)
 
+# the ADC clock window on the hand-off views, against the floor or the pending list's best figure
+ci-adc-window: $(VIEWS)
+	$(MAKE) --no-print-directory -f tests/timing/timing.mk adc-window
+	$(ci_pass)
+
 ci-early: $(PLACED)
 	$(SIGNOFF) run signoff/lct_tuner.toml --early $(RESULTS_DIR)/5_place.def --out build/signoff_early -j 2
 	$(ci_pass)
@@ -106,8 +111,8 @@ ci-gate-equiv-gates:
 
 # the whole sign-off: every stage from a clean checkout, then the command beside the project's
 # own checks
-SIGNOFF_STEPS = ci-flow ci-views ci-eco ci-equiv ci-scan ci-path-groups ci-bench ci-unit ci-four-state ci-gate-equiv \
-                ci-gate-equiv-gates signoff-command
+SIGNOFF_STEPS = ci-flow ci-views ci-adc-window ci-eco ci-equiv ci-scan ci-path-groups ci-bench ci-unit ci-four-state \
+                ci-gate-equiv ci-gate-equiv-gates signoff-command
 
 .PHONY: signoff signoff-steps signoff-command
 

@@ -115,6 +115,7 @@ port-slack:
 ADC_WINDOW_FLOOR ?= 0.272
 ADC_WINDOW_DIR   ?= $(TIMING_DIR)/adc_window
 ADC_WINDOW_VIEWS ?= $(PORT_SLACK_VIEWS)
+ADC_WINDOW_PENDING ?= signoff/pending
 
 .PHONY: adc-window adc-window-fault
 
@@ -126,9 +127,11 @@ adc-window:
 	  ADC_WINDOW_OUT=$(ADC_WINDOW_DIR)/$$corner.tsv \
 	  $(TIMER_RUN) tests/timing/adc_window.tcl > $(ADC_WINDOW_DIR)/$$corner.log 2>&1 & \
 	done; wait
-	$(PYTHON) tests/timing/adc_window.py $(ADC_WINDOW_FLOOR) $(ADC_WINDOW_DIR)/slow.tsv $(ADC_WINDOW_DIR)/fast.tsv
+	$(PYTHON) tests/timing/adc_window.py --pending $(ADC_WINDOW_PENDING) $(ADC_WINDOW_FLOOR) \
+	  $(ADC_WINDOW_DIR)/slow.tsv $(ADC_WINDOW_DIR)/fast.tsv
 
-# The check must fail on a slow view whose ADC budgets are 0.2 ns longer.
+# The check must fail on a slow view whose ADC budgets are 0.2 ns longer, below the pending list's
+# best figure too.
 adc-window-fault:
 	mkdir -p $(ADC_WINDOW_DIR)/fault
 	sed -e 's/^\(set_\(input\|output\)_delay\) 4\.1000 \(.*clk_core_external.*adc_\)/\1 4.3000 \3/' \
