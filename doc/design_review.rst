@@ -481,9 +481,10 @@ tree reports and the layout at each run and found the cases below.
        gives setup back (0.259 / 0.236 ns, kept), and the port registers
        held to the west strip (worse, 0.208 / 0.215 ns in the flow's view,
        and 0.2 ns more insertion delay). A register stage at the pins would
-       give the link a whole cycle, but it moves the capture alignment by a
-       cycle, so it belongs in a functional release with the testbench
-       unlocked, not in 1.2 or 1.3. The 1.3 layout has 0.272 ns on each side
+       not give the link a whole cycle: the added cycle lies behind the
+       first register, which keeps the port's 2.15 ns and its derate, and
+       the stage loses the wire between pin and register (run 034: 0.208 /
+       0.215 ns). The 1.3 layout has 0.272 ns on each side
        (run 046), from where its placement put adc_valid's register, which
        no step of the flow holds.
      - port slack under the hand-off constraints, runs 036 and 046
@@ -631,6 +632,48 @@ tree reports and the layout at each run and found the cases below.
      - sign-off crossings, runs 046 and RUN_REC; the command_word
        assertion in every run of ``make -f tb/bench.mk bench``
      - closed
+   * - 49
+     - The window step aimed at a figure with no bound on what a port can
+       reach. A delay cell that adds d of hold at the fast corner costs
+       about k·d of setup at the slow one (k from 2.65 to 2.95 for the ECO's
+       own cells, runs 025, 033 and 046), so each port's best window is
+       (A + k·B) / (1 + k) of its unpadded slacks: 0.297 to 0.316 ns on the
+       inputs of run 046 and 0.283 ns on adc_capture, 0.26 ns for adc_valid
+       in run 033. Wire gives hold at 1.32, but its driver's delay runs at
+       3.07 to 3.15.
+     - medium
+     - The ceiling and its terms are derived in the specification (Port
+       budgets, ADC clock window). Port registers held 300 um or 40 um from
+       their pins by a placement step lowered the window (0.243 / 0.217 ns
+       and 0.276 / 0.252 ns with clk_div2 at 3.148 ns), so no distance is
+       held. A wider window needs a smaller derate on the ADC's own tree
+       (0.425 ns of the 1.91 ns that the two sides share), which is a
+       change of requirement and is left as an open question for the chip.
+     - ``make -f tests/timing/timing.mk adc-window`` on the views, runs
+       RUN_ADC and RUN_REL
+     - open
+   * - 50
+     - The ECO read the ADC outputs with offsets measured on run 035 and
+       aimed at 0.27 ns, under the 0.272 ns floor. The offsets are each
+       output register's clock reconvergence credit against the reference
+       register (0.143 / 0.060 ns on adc_atten and 0.119 / 0.050 ns on
+       adc_capture in run 046). No check read the window on the views. On
+       the 1.4 RTL the step of 1.3 left adc_atten[1] at 0.160 ns of setup,
+       because its register of the 1 size drove the pin wire and a buffer
+       at the pin cost twice its estimate.
+     - medium
+     - The ECO aims at 0.29 ns, gives the output registers the 2 size,
+       takes out a cell whose measured cost exceeds its gain, and sizes the
+       cells between port and register towards balance. ``make -f
+       tests/timing/timing.mk adc-window`` reads all four ADC paths at both
+       corners on the hand-off views in CI and sign-off, and passes below
+       the floor only at the best figure that ``signoff/pending`` lists.
+       The ECO still reads the outputs with the offsets of run 046, not with
+       the views' virtual clocks, and its reading before routing misses the
+       wire of its own cells (0.291 against 0.258 ns on adc_data[17]).
+     - ``adc-window`` and its fault case ``adc-window-fault``, runs RUN_ADC
+       and RUN_REL
+     - open
    * - 51
      - A STOP written on the REJECTED interrupt of a rejection that also
        passes the retry limit reaches the loop in PARK. With RETRY_LIMIT 0,

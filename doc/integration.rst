@@ -301,16 +301,15 @@ time the slow corner's hold against the fast latency, 1.4 ns too early.
      - 2.429, 2.758
      - 0.973, 1.116
 
-Note that a virtual clock times an output against its early latency for
-setup and its late latency for hold, as for any capture clock. The
-reference register in the project's constraints is read the other way
-round. The hand-off constraints are therefore stricter at the outputs by the
-spread between early and late, which is 0.30 ns on the ADC outputs at the
-slow corner. On run 035 the ADC inputs agreed with the project's
-constraints within 2 ps, and the outputs were 0.14 ns stricter in setup at
-the slow corner and 0.06 ns in hold at the fast corner. The flow's
-reference registers lay within 3 ps of their clock's mean at both corners
-in both modes.
+The project's constraints and the hand-off constraints count from the same
+early and late latency. They differ at the outputs because the project's
+reference register shares the clock root and trunk with each output
+register, and the timer credits the derate on that common part back to the
+check. The virtual clock shares no path with the block, so the hand-off
+constraints are stricter at the ADC outputs by that credit, up to 0.143 ns
+in setup at the slow corner and 0.060 ns in hold at the fast corner
+(run 046). The ADC inputs agreed within 2 ps. The flow's reference registers
+lay within 3 ps of their clock's mean at both corners in both modes.
 
 Chip obligations
 ----------------

@@ -869,6 +869,165 @@ Port budgets
 The port budgets count from the clock at the port registers' mean arrival,
 and the ADC's flops see a tree that matches the block's insertion delay.
 
+ADC clock window
+^^^^^^^^^^^^^^^^
+
+The chip balances the ADC's clock tree to the block's mean register arrival,
+which the hand-off constraints name clk_core_external. The window is how far
+the ADC's clock may arrive early or late against it with both budgets met. A
+late clock takes its lateness from the input setup slack at the slow corner
+and the output hold slack at the fast corner, and an early one from the
+input hold and the output setup slack. The floor is 0.272 ns on each side at
+both corners, which release 1.3 reached.
+
+For an input, the setup slack at the slow corner and the hold slack at the
+fast corner are::
+
+    A = (T - O) - u_s - s_s - t_su - D_s
+    B =         - u_h - s_f - t_h  + D_f
+
+T - O is the 2.15 ns between the period and the budget, and u_s and u_h the
+setup and hold uncertainty (0.24 ns together). s is the spread between the
+virtual clock's late and early latency, which the 5% derate sets, less the
+port register's own offset from the mean. t_su and t_h are the register's
+setup and hold time, and D the delay between pin and register at each
+corner. For an output the register's clock-to-output takes the place of t_su
+and t_h. Delay between pin and register moves slack from A to B. A cell that
+adds d of hold at the fast corner costs about k·d of setup at the slow one,
+so A + k·B stays the same however the port is padded, and the widest window
+is where both sides are equal::
+
+    W = (A + k·B) / (1 + k)
+
+The terms for adc_valid on the layout of run 046, with no delay between pin
+and register, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+   * - period less budget
+     - 2.150
+     - 0
+   * - uncertainty
+     - -0.190
+     - -0.050
+   * - virtual clock, late against early
+     - -0.297
+     - -0.128
+   * - port register against the mean
+     - +0.053
+     - +0.004
+   * - register setup and hold time
+     - -0.324
+     - +0.091
+   * - A and B
+     - 1.392
+     - -0.083
+
+k is read from the ECO's own steps. Six cells on adc_data[8] cost 1.14 ns of
+setup for 0.431 ns of hold (2.65, run 025). On adc_valid sg13g2_buf_1 cost
+0.098 ns for 0.036 ns (2.72) and sg13g2_dlygate4sd1_1 0.708 ns for 0.254 ns
+(2.79, run 033). In run 046 sg13g2_buf_1 took 2.6 to 2.7, the port delay cell
+sg13g2_dlygate4sd3_1 2.68 and sg13g2_dlygate4sd1_1 2.95. With k from 2.65 to
+2.8 the ceiling of adc_valid is 0.32 to 0.305 ns. Because A + k·B holds
+through the padding, each port's ceiling can be read off its padded slacks.
+
+.. list-table:: ceiling by port, k = 2.7
+   :header-rows: 1
+
+   * - Run
+     - Ports
+     - Register to pin (um)
+     - Ceiling (ns)
+   * - 033
+     - adc_valid
+     - 1,000
+     - 0.26
+   * - 046
+     - adc_data, adc_valid
+     - 11 to 254
+     - 0.297 to 0.316
+   * - 046
+     - adc_capture
+     - 411
+     - 0.283
+   * - 046
+     - adc_atten
+     - 1,567 to 1,756
+     - 0.295 to 0.312
+
+adc_capture sets the lowest ceiling because its register also drives the
+capture control, 86 fF at the slow corner, and its clock-to-output of
+0.596 ns slow against 0.210 ns fast is a delay at a ratio of 2.85. A wider
+window can come only from the terms above. The derate on the virtual clock
+alone takes 0.425 ns, and its change would be a change of the requirement. A
+register stage at the pins does not widen the window, because the first
+register keeps the port's 2.15 ns and its derate. It also loses the pin
+wire (run 034: 0.208 and 0.215 ns in the flow's view, with 0.2 ns more
+insertion delay).
+
+Wire between pin and register gives hold at a lower ratio than a cell, but
+only through its own delay. That follows the extracted capacitance (1.12
+against 0.88) and the derate, not the supply and temperature of the cells:
+the 1.55 mm net from adc_atten[1]'s register took 0.056 ns at the slow
+corner against 0.043 ns at the fast one (1.32, run 046). The delay of its
+driver into the wire's capacitance, and of the next cell on the slow edge,
+are cell delays at ratios above k. A delay element of ratio r that adds d_f
+at the fast corner raises W by d_f·(k - r)/(1 + k). The wire's own delay,
+about 18 ps·L² at the fast corner for L mm, raises the ceiling by about
+6.6·L² ps, and its driver's, about 27 ps·L for a sg13g2_buf_8 at 3.07,
+lowers it by about 2.7·L ps. A weaker driver loses more: with 300 um of wire
+on its own output, adc_atten[1]'s register took 0.655 ns slow against
+0.208 ns fast (3.15), and its pin buffer 0.313 against 0.082 ns on the slow
+edge (3.8). Wire widens the window only beyond about 0.4 mm, by 4 ps at 1 mm
+and 11 ps at 1.5 mm. Every input bit toggles with the ADC data, and each
+millimetre of its wire (about 105 fF) takes about 6 uW at the typical corner
+for data that changes every other cycle, 0.15 mW for the 25 input bits.
+
+The clock tree sets a term as well. The virtual clock's spread is about 10%
+of the mean latency at each corner, so each 0.1 ns of insertion delay at the
+slow corner takes about 5 ps off the ceiling. Port registers held 40 um from
+their pins, in the strip along the west edge, raised the mean clk_core
+latency from 2.379 to 2.559 ns at the slow corner, as in run 034, and the
+delay cells that the ECO put beside them moved once routed in the crowded
+strip (adc_data[21]: setup 0.301 ns before routing, 0.198 ns after).
+
+The floorplan therefore holds no distance. A placement step that held each
+port register 300 um of wire from its pin, in the pin channel facing the
+pins, kept the tree of run 046 but made the outputs drive that wire from the
+register or a buffer at ratios above k (ceilings 0.247 to 0.265 ns). Held
+40 um from the pins, in the west strip, the registers raised the insertion
+delay as in run 034 (clk_div2 3.148 ns at the slow corner in one build). The
+builds are listed in the run record of release 1.4. Placement leaves the
+registers where their loads pull them, and the ECO brings each port to its
+balance.
+
+The routed ECO (``flow/adc_window.tcl``) first gives each output port
+register the 2 size, because a register of the 1 size drives its wire with a
+slow edge whose delay runs at a ratio above 3. It then adds one small delay
+cell at a time, at the input register or in front of the output pin, until
+hold reaches ``ADC_WINDOW``, and takes a cell out again when its measured cost
+exceeds its gain, as on a long wire. The cells between each port and its
+register are then sized one at a time towards the port's balance. Sizing
+keeps every net, so the extracted wires still hold for the reading.
+``ADC_WINDOW`` is 0.29 ns, the floor with 18 ps for the wires that routing
+adds to the new cells. The ECO reads the outputs with the offsets of run 046
+(0.14 ns in setup and 0.06 ns in hold), not with the hand-off virtual clocks
+of the layout.
+
+Built this way on the 1.4 RTL the window is 0.275 ns early (adc_atten[1],
+output hold at the fast corner) and 0.258 ns late (adc_data[17], input setup
+at the slow corner). The ceilings of the ports on that layout, read off the
+views with k = 2.7, are 0.283 to 0.312 ns. The ECO read adc_data[17] at 0.291 ns of setup. Its delay cells
+gain wire when legalization moves them from the register, which the reading
+before routing cannot see, because a net that a new cell splits loses its
+extracted wire in the timer. The window stays below the floor and is listed
+as pending.
+
+
 Spare cells
 ~~~~~~~~~~~
 
