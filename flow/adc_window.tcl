@@ -121,15 +121,27 @@ foreach port [get_ports {adc_capture adc_atten*}] {
   }
 }
 
+# the port's own register, at the input's end or the output's start
+proc port_register {port} {
+  if {[get_property $port direction] eq "input"} {
+    set pin [get_property [port_path $port max slow] endpoint]
+  } else {
+    set pin [get_property [port_path $port max slow] startpoint]
+  }
+  return [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+}
+
 # A cell step moves hold by 0.04 ns or more, which can leave a port short of its balance. The
 # cells between the port and its register are then sized one at a time, keeping each size that
 # raises the smaller of hold and setup. Sizing keeps every net, so the extracted wires still hold.
 proc trim_port {port} {
   global adc_log
-  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+  set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+  set register_sizes {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
   for {set round 0} {$round < 4} {incr round} {
     set improved 0
-    foreach inst [chain_cells $port] {
+    foreach inst [concat [chain_cells $port] [list [port_register $port]]] {
+      set sizes [expr {[string match {sg13g2_sdfrbpq_*} [[$inst getMaster] getName]] ? $register_sizes : $buffer_sizes}]
       lassign [port_slacks $port] hold setup
       if {$hold >= $::window && $setup >= $::window} {
         return
@@ -194,3 +206,17 @@ foreach port [get_ports {adc_data* adc_valid adc_capture adc_atten*}] {
 }
 close $adc_log
 puts "adc window: $added cells"
+
+# second reading, on the routed ECO's extraction
+proc adc_window_resize {} {
+  global adc_log
+  set adc_log [open $::reports/adc_window.rpt a]
+  foreach port [get_ports {adc_data* adc_valid adc_capture adc_atten*}] {
+    lassign [port_slacks $port] hold setup
+    puts $adc_log [format "%-14s %4s %-22s %8.3f %8.3f" [get_full_name $port] read - $hold $setup]
+    trim_port $port
+    lassign [port_slacks $port] hold setup
+    puts $adc_log [format "%-14s %4s %-22s %8.3f %8.3f" [get_full_name $port] last - $hold $setup]
+  }
+  close $adc_log
+}

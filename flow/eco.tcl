@@ -17,41 +17,58 @@ set hold_misses [llength [find_timing_paths -path_delay min -scenes fast -group_
   -slack_max $::env(ECO_HOLD_MARGIN)]]
 puts "eco: $setup_misses setup endpoints miss, $hold_misses hold endpoints under the margin"
 
-set before {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# cells whose master or place changed since a snapshot
+proc cell_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $state
 }
 
+# nets of new, resized or moved cells lose their wires and are routed again
+proc route_changes {before} {
+  detailed_placement
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $::reports/eco_drc.rpt -verbose 1 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+}
+
+set before [cell_state]
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 source flow/adc_window.tcl
-detailed_placement
+route_changes $before
 
-# nets of new, resized or moved cells lose their wires and are routed again
-set touched {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
-global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+# The ADC window is read again on the extraction of the routed cells, whose wires the first
+# reading could not see, and corrected by sizes alone, which keep every net.
+time_extracted 8_eco_first
+read_constraints eco
+set before [cell_state]
+global_route -start_incremental
+adc_window_resize
+route_changes $before
 
 write_db $results/8_eco.odb
 write_def $results/8_eco.def
