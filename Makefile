@@ -191,11 +191,11 @@ $(VIEW_DIR)/lct_tuner_shift_%.lib: $(FINAL) $(VIEW_DIR)/model_shift.sdc flow/vie
 	VIEW_MODE=shift VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_shift_$*.log 2>&1
 
 # constraints, one mode and corner a session
-$(VIEW_DIR)/lct_tuner_func_%.sdc: $(FINAL) $(SDC_FILE) flow/sdc_view.tcl
+$(VIEW_DIR)/lct_tuner_func_%.sdc: $(FINAL) $(SDC_FILE) flow/sdc_view.tcl flow/virtual_clocks.tcl
 	mkdir -p $(VIEW_DIR)
 	VIEW_MODE=func VIEW_CORNER=$* VIEW_SDC=$(SDC_FILE) $(PNR_RUN) flow/sdc_view.tcl > $(LOG_DIR)/sdc_func_$*.log 2>&1
 
-$(VIEW_DIR)/lct_tuner_shift_%.sdc: $(FINAL) $(SHIFT_SDC_FILE) flow/sdc_view.tcl
+$(VIEW_DIR)/lct_tuner_shift_%.sdc: $(FINAL) $(SHIFT_SDC_FILE) flow/sdc_view.tcl flow/virtual_clocks.tcl
 	mkdir -p $(VIEW_DIR)
 	VIEW_MODE=shift VIEW_CORNER=$* VIEW_SDC=$(SHIFT_SDC_FILE) $(PNR_RUN) flow/sdc_view.tcl > $(LOG_DIR)/sdc_shift_$*.log 2>&1
 
