@@ -3,8 +3,8 @@
 # takes that window from the ADC ports' setup slack at the slow corner and hold slack at the fast
 # one. Each port short of ADC_WINDOW on the hold side gets a small delay cell at a time, at the
 # capture register's input or in front of the output pin, while its setup keeps the window too.
-# The hand-off constraints read the outputs against the ADC clock's early and late latency, which
-# is stricter than the flow's mean by ADC_OUTPUT_HOLD_OFFSET and ADC_OUTPUT_SETUP_OFFSET.
+# Each port is read in the scenes of the hand-off constraints, external_slow and external_fast,
+# whose virtual clocks the ECO takes from this layout as the views do.
 set window $::env(ADC_WINDOW)
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set adc_log [open $reports/adc_window.rpt w]
@@ -49,13 +49,8 @@ proc chain_cells {port} {
 }
 
 proc port_slacks {port} {
-  set output [expr {[get_property $port direction] eq "output"}]
-  set hold [get_property [port_path $port min fast] slack]
-  set setup [get_property [port_path $port max slow] slack]
-  if {$output} {
-    set hold [expr {$hold - $::env(ADC_OUTPUT_HOLD_OFFSET)}]
-    set setup [expr {$setup - $::env(ADC_OUTPUT_SETUP_OFFSET)}]
-  }
+  set hold [get_property [port_path $port min external_fast] slack]
+  set setup [get_property [port_path $port max external_slow] slack]
   return [list $hold $setup]
 }
 

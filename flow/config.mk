@@ -90,12 +90,8 @@ HOLD_SLACK_MARGIN = 0.1
 # The routed timing ECO aims at 0.05 ns of hold, since its extraction agrees with sign-off's.
 ECO_HOLD_MARGIN   = 0.05
 # The ADC clock window must keep 0.272 ns each side at both corners on the hand-off views, and
-# the ECO aims 18 ps above that for the wires that routing adds to its cells. The hand-off
-# constraints read the outputs' setup 0.14 ns and their hold 0.06 ns stricter than the flow's
-# mean, by the clock reconvergence credit of the output registers (run 046).
+# the ECO aims 18 ps above that for the wires that routing adds to its cells.
 ADC_WINDOW        = 0.29
-ADC_OUTPUT_SETUP_OFFSET = 0.14
-ADC_OUTPUT_HOLD_OFFSET  = 0.06
 SETUP_SLACK_MARGIN = 0.25
 
 # routing

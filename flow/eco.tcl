@@ -58,12 +58,40 @@ set before [cell_state]
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# hand-off constraints of this layout
+# The ADC window is read in scenes of the hand-off constraints, whose virtual clocks take this
+# layout's register arrival as the views do.
+source flow/virtual_clocks.tcl
+write_sdc -mode func $results/8_eco_func.sdc
+set file [open $results/8_eco_func.sdc]
+set lines [split [read $file] "\n"]
+close $file
+foreach {corner bound} {slow max fast min} {
+  set latencies {}
+  foreach clock [referenced_clocks $lines] {
+    lassign [external_latency $clock $corner] early late registers
+    dict set latencies $clock [list $early $late]
+    puts "eco: ${clock}_external at the $corner corner, early [format %.4f $early], late [format %.4f $late] ns"
+  }
+  set file [open $results/8_eco_external_$corner.sdc w]
+  puts -nonewline $file [join [external_constraints $lines $latencies $corner] "\n"]
+  close $file
+  read_sdc -mode external_$corner $results/8_eco_external_$corner.sdc
+  define_scene external_$corner -mode external_$corner -liberty $::env(LAYOUT_[string toupper $corner]_LIB_FILES)
+  read_spef -corner external_$corner $results/7_route_$bound.spef
+}
+set_mode func
+
 source flow/adc_window.tcl
 route_changes $before
 
 # The ADC window is read again on the extraction of the routed cells, whose wires the first
 # reading could not see, and corrected by sizes alone, which keep every net.
 time_extracted 8_eco_first
+foreach {corner bound} {slow max fast min} {
+  read_spef -corner external_$corner $results/8_eco_first_$bound.spef
+}
 read_constraints eco
 set before [cell_state]
 global_route -start_incremental
