@@ -487,8 +487,11 @@ tree reports and the layout at each run and found the cases below.
        0.215 ns). The 1.3 layout has 0.272 ns on each side
        (run 046), from where its placement put adc_valid's register, which
        no step of the flow holds.
-     - port slack under the hand-off constraints, runs 036 and 046
-     - open
+     - port slack under the hand-off constraints, runs 036 and 046; from
+       1.4 ``make -f tests/timing/timing.mk adc-window`` in CI and sign-off,
+       which holds 0.282 ns early and 0.278 ns late (runs 058 and 060, rows
+       49 and 50)
+     - closed
    * - 40
      - Mutant draw of seed 5: 24 of 30 caught over all modules, against the
        bar of 26 (control 17 of 20 passes). Its survivors are listed below.
@@ -509,12 +512,12 @@ tree reports and the layout at each run and found the cases below.
        0x00000003, and MASKED must read 0 once the core has taken a START.
        A dithered block must start at the first period boundary after its
        settle, and a SINGLE that takes every tap word past +511 must leave
-       them saturated (seed 2). On the 1.4 RTL (run RUN_DRAWS) the default
+       them saturated (seed 2). On the 1.4 RTL (run 063) the default
        draw gives 27 and 19, seed 2 29 and 19, seed 3 25 and 18, seed 4 28
        and 19, and seed 5 24 and 19. Seeds 3 and 5 stay below 26 of 30,
        with the survivors and reasons listed below.
      - ``signoff run signoff/lct_tuner.toml --only mutants --seed N``,
-       run RUN_DRAWS
+       run 063
      - open
    * - 41
      - The model saturates I at +511 where the interface chapter (Iteration)
@@ -629,7 +632,7 @@ tree reports and the layout at each run and found the cases below.
        that launches a command without waiting for the acknowledge does
        not trip it, because the core sees the request fall before the
        bank's next pclk edge.
-     - sign-off crossings, runs 046 and RUN_REC; the command_word
+     - sign-off crossings, runs 046 and 059; the command_word
        assertion in every run of ``make -f tb/bench.mk bench``
      - closed
    * - 49
@@ -645,13 +648,16 @@ tree reports and the layout at each run and found the cases below.
      - The ceiling and its terms are derived in the specification (Port
        budgets, ADC clock window). Port registers held 300 um or 40 um from
        their pins by a placement step lowered the window (0.243 / 0.217 ns
-       and 0.276 / 0.252 ns with clk_div2 at 3.148 ns), so no distance is
-       held. A wider window needs a smaller derate on the ADC's own tree
-       (0.425 ns of the 1.91 ns that the two sides share), which is a
-       change of requirement and is left as an open question for the chip.
+       and 0.276 / 0.252 ns with clk_div2 at 3.148 ns, runs 052 to 055),
+       so no distance is held, and the ECO balances each port where
+       placement puts it. The 1.4 layout's ceilings are 0.283 to 0.312 ns.
+       A window wider than the ceilings needs a smaller derate on the ADC's
+       own tree (0.425 ns of the 1.91 ns that the two sides share), which
+       is a change of requirement and is left as an open question for the
+       chip.
      - ``make -f tests/timing/timing.mk adc-window`` on the views, runs
-       RUN_ADC and RUN_REL
-     - open
+       051 to 058 and 060
+     - closed
    * - 50
      - The ECO read the ADC outputs with offsets measured on run 035 and
        aimed at 0.27 ns, under the 0.272 ns floor. The offsets are each
@@ -662,18 +668,20 @@ tree reports and the layout at each run and found the cases below.
        because its register of the 1 size drove the pin wire and a buffer
        at the pin cost twice its estimate.
      - medium
-     - The ECO aims at 0.29 ns, gives the output registers the 2 size,
-       takes out a cell whose measured cost exceeds its gain, and sizes the
-       cells between port and register towards balance. ``make -f
-       tests/timing/timing.mk adc-window`` reads all four ADC paths at both
-       corners on the hand-off views in CI and sign-off, and passes below
-       the floor only at the best figure that ``signoff/pending`` lists.
-       The ECO still reads the outputs with the offsets of run 046, not with
-       the views' virtual clocks, and its reading before routing misses the
-       wire of its own cells (0.291 against 0.258 ns on adc_data[17]).
-     - ``adc-window`` and its fault case ``adc-window-fault``, runs RUN_ADC
-       and RUN_REL
-     - open
+     - The ECO times the ports in scenes of the hand-off constraints with
+       the virtual clocks of the layout, aims at 0.29 ns (the floor and
+       18 ps), gives the output registers the 2 size, takes out a cell
+       whose measured cost exceeds its gain, sizes the cells and the
+       register towards balance, and reads the window again on its routed
+       extraction with sizes alone, because its first reading misses the
+       wire of its own cells (0.291 against 0.258 ns on adc_data[17], run
+       056). ``make -f tests/timing/timing.mk adc-window`` reads all four
+       ADC paths at both corners on the views in CI and sign-off, and
+       passes below the floor only at a best figure that
+       ``signoff/pending`` lists.
+     - ``adc-window`` and its fault case ``adc-window-fault``, runs 056 to
+       058 and 060
+     - closed
    * - 51
      - A STOP written on the REJECTED interrupt of a rejection that also
        passes the retry limit reaches the loop in PARK. With RETRY_LIMIT 0,
@@ -708,7 +716,7 @@ tree reports and the layout at each run and found the cases below.
        signoff``.
      - ``make gate-equiv``, ``make gate-equiv-gates`` (lct_seq's gates shut
        and open, each found, u_base_gate open by the unit testbench after
-       no answer), ``make gate-equiv-unpatched``, runs RUN_REC and RUN_REL
+       no answer), ``make gate-equiv-unpatched``, runs 059 and 060
      - closed
    * - 53
      - A new run that passes on the 1.3 RTL shows nothing about the change
@@ -736,14 +744,14 @@ tree reports and the layout at each run and found the cases below.
        survivors). The bench's STATUS read through presetn stays, since it
        fails on a bank that loses the reset and the gate's reset opening.
      - ``signoff run signoff/lct_tuner.toml --only mutants --seed 3``, run
-       RUN_DRAWS
+       063
      - open
 
 
 Mutant survivors
 ----------------
 
-On the 1.4 RTL and testbench (run RUN_DRAWS) the draws give the figures
+On the 1.4 RTL and testbench (run 063) the draws give the figures
 of row 40. Their survivors are below. Reasons marked "as before" are those
 of the same change in the tables further down. None was run through the
 equivalence checker, so "no effect at any port" rests on the reasoning

@@ -1000,33 +1000,35 @@ port register 300 um of wire from its pin, in the pin channel facing the
 pins, kept the tree of run 046 but made the outputs drive that wire from the
 register or a buffer at ratios above k (ceilings 0.247 to 0.265 ns). Held
 40 um from the pins, in the west strip, the registers raised the insertion
-delay as in run 034 (clk_div2 3.148 ns at the slow corner in one build). The
-builds are listed in the run record of release 1.4. Placement leaves the
-registers where their loads pull them, and the ECO brings each port to its
-balance.
+delay as in run 034 (clk_div2 3.148 ns at the slow corner in run 053).
+Placement leaves the registers where their loads pull them, and the routed
+ECO brings each port to its balance.
 
-The routed ECO (``flow/adc_window.tcl``) first gives each output port
-register the 2 size, because a register of the 1 size drives its wire with a
-slow edge whose delay runs at a ratio above 3. It then adds one small delay
-cell at a time, at the input register or in front of the output pin, until
-hold reaches ``ADC_WINDOW``, and takes a cell out again when its measured cost
+The ECO (``flow/adc_window.tcl``) reads each port in two scenes of the
+hand-off constraints, written from the layout as the views are, whose
+virtual clocks take the layout's own register arrival
+(``flow/virtual_clocks.tcl``). It first gives each output port register the
+2 size, because a register of the 1 size drives its wire with a slow edge
+whose delay runs at a ratio above 3. It then adds one small delay cell at a
+time, at the input register or in front of the output pin, until hold
+reaches ``ADC_WINDOW``, and takes a cell out again when its measured cost
 exceeds its gain, as on a long wire. The cells between each port and its
-register are then sized one at a time towards the port's balance. Sizing
-keeps every net, so the extracted wires still hold for the reading.
-``ADC_WINDOW`` is 0.29 ns, the floor with 18 ps for the wires that routing
-adds to the new cells. The ECO reads the outputs with the offsets of run 046
-(0.14 ns in setup and 0.06 ns in hold), not with the hand-off virtual clocks
-of the layout.
+register, and the register itself, are then sized one at a time towards
+the port's balance. After the ECO's cells are routed, the window is read
+again on their extraction and corrected by sizes alone, which keep every
+net, and the changed cells are routed once more. The first reading cannot
+see the wires of its own cells, because a net that a new cell splits loses
+its extracted wire in the timer, and routing moved single ports by up to
+33 ps (adc_data[17], 0.291 ns of setup read before routing, 0.258 ns after,
+run 056). ``ADC_WINDOW`` is 0.29 ns, the floor with 18 ps of margin.
 
-Built this way on the 1.4 RTL the window is 0.275 ns early (adc_atten[1],
-output hold at the fast corner) and 0.258 ns late (adc_data[17], input setup
-at the slow corner). The ceilings of the ports on that layout, read off the
-views with k = 2.7, are 0.283 to 0.312 ns. The ECO read adc_data[17] at 0.291 ns of setup. Its delay cells
-gain wire when legalization moves them from the register, which the reading
-before routing cannot see, because a net that a new cell splits loses its
-extracted wire in the timer. The window stays below the floor and is listed
-as pending.
-
+On the 1.4 RTL the hand-off views give 0.282 ns early and 0.278 ns late
+(run 058). The step of 1.3, with the output offsets of run 035, gave
+0.160 ns early and 0.276 ns late on the same placement (run 051), because
+adc_atten[1]'s register of the 1 size drove its pin wire and a buffer at the
+pin cost twice its estimate. ``make -f tests/timing/timing.mk adc-window``
+reads the four ADC paths at both corners on the views and fails below the
+floor.
 
 Spare cells
 ~~~~~~~~~~~
