@@ -41,11 +41,17 @@ generated clock's latency and the fast model's clock-to-output would take
 the slow corner's delays, which hides hold misses at the chip. The views
 must be written again after any change to the layout.
 
-Release 1.3 replaces release 1.2 at the chip with no change there. Its
-outline, ports, pin shapes, pin layers and pin order, and its TopMetal1
-straps with their vias are those of 1.2: sign-off's frozen check passed all
-eight items against the final layout of 1.2 rebuilt from commit 8738c59
-(``make dropin``, run 049). The port budgets are unchanged.
+Release 1.4 replaces release 1.3 at the chip with no change to the
+outline, ports, pin shapes, pin layers and pin order, or to the TopMetal1
+straps with their vias: sign-off's frozen check passed all eight items
+against the final layout of 1.3 rebuilt from commit 69b9f32 (``make
+dropin``, run 062). The port budgets are unchanged. What changes for the
+chip is the clock latency of the new layout, so the ADC's clock tree must be
+balanced to the new figures below (ADC clock tree), and the timing models
+and constraints must be taken again. The ADC clock window is 0.282 ns early
+and 0.278 ns late. At the ports the function changes only in how the loop
+stops (interface chapter, Stopping): BUSY falls after the settle for stop
+reasons 1 and 3, and a STOP no longer cuts a park short.
 
 Outline
 -------
@@ -216,7 +222,7 @@ Clocks
 
 clk_core and pclk enter at the middle of the south edge. The latency in the
 table is the mean over the register clock pins of a clock, midway between
-the early and the late arrival (run 046). tap_clk is taken at its port. The
+the early and the late arrival (run 059). tap_clk is taken at its port. The
 extremes and the arrival differences between the synchronous clocks are in
 Exit criterion 1: clock latency.
 
@@ -227,23 +233,23 @@ Exit criterion 1: clock latency.
      - Slow (ns)
      - Fast (ns)
    * - clk_core
-     - 2.379
-     - 0.951
+     - 2.287
+     - 0.942
    * - clk_div2
-     - 2.394
-     - 0.977
+     - 2.409
+     - 0.983
    * - clk_div4
-     - 2.336
-     - 0.961
+     - 2.431
+     - 0.986
    * - tap_clk, at the port
-     - 2.458
-     - 1.000
+     - 2.667
+     - 1.060
    * - pclk
-     - 2.320
-     - 0.968
+     - 2.392
+     - 1.002
    * - scan_clk, shift mode
-     - 2.593
-     - 1.044
+     - 2.513
+     - 1.029
 
 tap_clk is clk_div4 forwarded, and tap_word and tap_load are timed against
 it at the east pins. pclk is asynchronous to clk_core, but its tree is
@@ -292,14 +298,14 @@ time the slow corner's hold against the fast latency, 1.4 ns too early.
      - Slow, early and late (ns)
      - Fast, early and late (ns)
    * - clk_core_external
-     - 2.230, 2.527
-     - 0.887, 1.015
+     - 2.142, 2.431
+     - 0.878, 1.006
    * - pclk_external
-     - 2.174, 2.466
-     - 0.903, 1.033
+     - 2.242, 2.542
+     - 0.935, 1.068
    * - scan_clk_external
-     - 2.429, 2.758
-     - 0.973, 1.116
+     - 2.352, 2.673
+     - 0.958, 1.100
 
 The project's constraints and the hand-off constraints count from the same
 early and late latency. They differ at the outputs because the project's
@@ -319,10 +325,10 @@ ADC clock tree
 
 The ADC link budgets assume that the ADC's flops see clk_core with the
 latency of clk_core_external at both corners. The chip must balance the
-ADC's clock tree to 2.379 ns at the slow corner and 0.951 ns at the fast
-corner. The slack of the ADC link under the hand-off constraints (run 046,
-``make -f tests/timing/timing.mk port-slack`` on the views) is what a
-mismatch can use.
+ADC's clock tree to 2.287 ns at the slow corner and 0.942 ns at the fast
+corner (2.379 and 0.951 ns for 1.3). The slack of the ADC link under the
+hand-off constraints (run 059, ``make -f tests/timing/timing.mk
+port-slack`` on the views) is what a mismatch can use.
 
 .. list-table::
    :header-rows: 1
@@ -331,20 +337,22 @@ mismatch can use.
      - Slow setup, hold (ns)
      - Fast setup, hold (ns)
    * - adc_data, adc_valid in
-     - 0.272, 0.675
-     - 1.260, 0.272
+     - 0.278, 0.749
+     - 1.259, 0.282
    * - adc_capture, adc_atten out
-     - 0.282, 0.819
-     - 1.278, 0.284
+     - 0.293, 0.855
+     - 1.278, 0.283
 
 An ADC clock that is late by some amount takes it from the input setup and
 the output hold slack, and an early one from the input hold and the output
-setup slack. The ADC's clock must therefore arrive within 0.272 ns before
-and 0.272 ns after the latency above, at each corner (0.35 and 0.07 ns in
-release 1.0, 0.257 and 0.245 ns in 1.1, 0.259 and 0.236 ns in 1.2). The
-routed ECO stage brings each ADC port into the window with small delay cells
-and takes back hold cells of earlier stages where setup is short
-(``flow/adc_window.tcl``).
+setup slack. The ADC's clock must therefore arrive within 0.282 ns before
+and 0.278 ns after the latency above, at each corner (0.35 and 0.07 ns in
+release 1.0, 0.257 and 0.245 ns in 1.1, 0.259 and 0.236 ns in 1.2, 0.272
+and 0.272 ns in 1.3). The routed ECO stage brings each ADC port to its
+balance in scenes of the hand-off constraints (``flow/adc_window.tcl``,
+derived in the specification under Port budgets), and ``make -f
+tests/timing/timing.mk adc-window`` fails a build whose views give less
+than 0.272 ns on either side.
 
 Supply straps and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,7 +393,7 @@ setup and 0 for hold. The chip's route from the east pins to the taps,
 together with the taps' setup time, must fit in those 10 ns as a difference
 between data and clock. For hold, tap_clk may reach the taps later than
 tap_word by at most the hold slack at the pins less the taps' hold time
-(0.63 ns at the slow corner, 0.21 ns at the fast corner, run 046).
+(0.75 ns at the slow corner, 0.25 ns at the fast corner, run 059).
 
 Spare cells
 -----------

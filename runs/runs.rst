@@ -458,3 +458,84 @@ Overflow is the number of global-route gcell edges over capacity.
      - not a layout
      - not a layout
      - not a layout
+   * - 051
+     - 196ec46 (1.4 RTL, flow of 1.3)
+     - GDS and views; ADC window on the views 0.160 early / 0.276 late
+     - +0.255
+     - 0
+     - +0.103 fast
+     - routed
+     - 0
+     - as run 059
+   * - 052
+     - adc-window branch on 37f355e (not merged)
+     - GDS and views; port registers 300 um from the pins, ECO in hand-off scenes, window 0.253 / 0.162
+     - +0.163
+     - 0
+     - +0.105 fast
+     - routed
+     - 0
+     - not read
+   * - 053
+     - adc-window branch (not merged)
+     - GDS and views; port registers 40 um from the pins, window 0.276 / 0.252, clk_div2 insertion 3.148 ns
+     - +0.170
+     - 0
+     - +0.112 fast
+     - routed
+     - 0
+     - not read
+   * - 054
+     - adc-window branch (not merged)
+     - ECO; 40 um in the timing-driven placement only, 0.198 ns late at the ECO, stopped before the views
+     - +0.198
+     - 0
+     - +0.096 fast
+     - routed
+     - 0
+     - not read
+   * - 055
+     - adc-window branch, c9c814d (not merged)
+     - GDS and views; 300 um with a buffer driving each output wire, window 0.243 / 0.217
+     - +0.218
+     - 0
+     - +0.107 fast
+     - routed
+     - 0
+     - not read
+   * - 056
+     - b254efb
+     - GDS and views from run 051's routes; ECO sizing and measured cells, window 0.275 / 0.258
+     - +0.255
+     - 0
+     - +0.103 fast
+     - as run 051
+     - 0
+     - as run 059
+   * - 057
+     - 1cd1851
+     - GDS and views from run 051's routes; second ECO reading, window 0.281 / 0.268
+     - +0.255
+     - 0
+     - +0.102 fast
+     - as run 051
+     - 0
+     - as run 059
+   * - 058
+     - 7289a51
+     - GDS and views from run 051's routes; ECO in hand-off scenes, window 0.282 / 0.278
+     - +0.255
+     - 0
+     - +0.102 fast
+     - as run 051
+     - 0
+     - as run 059
+   * - 059
+     - 7289a51
+     - whole sign-off --record on GDS, working build of run 058
+     - SETUP059
+     - 0
+     - HOLD059
+     - as run 051
+     - 0
+     - AREA059
