@@ -361,17 +361,18 @@ The chip's supply reaches the block through flat TopMetal2 straps at a pitch
 of 75.6 um, VSS first at 13.6 um above the die's lower edge and VDD half a
 pitch above it, joined to every TopMetal1 strap that they cross. The static
 IR drop limit of 2% per rail is shared between the levels, because their
-drops add. The block's own drop, fed at those crossings, is 0.104% of the
-supply on VDD (run 046). The block keeps a share of 0.25%, which leaves room
+drops add. The block's own drop, fed at those crossings, is 0.085% of the
+supply on VDD (1.02 mV) and 0.053% on VSS, from sign-off's ir check of run
+059. The block keeps a share of 0.25%, which leaves room
 for spare cells and later changes, and the chip's grid from its pads down to
 the crossings must stay within the remaining 1.75% on each rail.
 
 Power
 ~~~~~
 
-On the testbench's sustained workload the block takes 29.5 mW at the
-typical corner (1.2 V, 25 C) on sign-off's power check (run 046): 8.0 mW in
-the clock network, 14.3 mW in the flops, 6.3 mW in the logic and 0.9 mW in
+On the testbench's sustained workload the block takes 29.6 mW at the
+typical corner (1.2 V, 25 C) on sign-off's power check (run 059): 7.9 mW in
+the clock network, 14.3 mW in the flops, 6.5 mW in the logic and 0.9 mW in
 the SRAMs, of which 0.03 mW is leakage. The activity comes from a
 simulation without cell delays, so glitch power is not included. Release
 1.2 took 38.3 mW on the same run.

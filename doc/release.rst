@@ -1,6 +1,167 @@
 lct_tuner releases
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 is a full rebuild of the block with one change of function: the
+sequencer parks the taps as part of stopping. For stop reasons 1 and 3 it
+waits SETTLE clk_div4 cycles after the taps reach W_acc, so BUSY falls and
+STOPPED is set only after the settle. The park's move and settle go on
+under a STOP, and a pivot failure in a solve under a STOP parks at W_acc
+(interface chapter, Stopping and Requests that meet). The testbench is open
+again: it checks the park's timing and words, corrects two predictions that
+the RTL and the interface chapter did not support, and takes the unit
+testbenches' checks for earlier mutant survivors to the ports. The ADC clock
+window is held by the routed ECO, which times each ADC port in scenes of the
+hand-off constraints, with a check of the views in CI and sign-off. The
+outline, ports, pin shapes and order, the TopMetal1 grid and the port
+budgets are those of 1.3, so 1.4 drops into the chip in place of 1.3. Run
+060 ran ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+978763d, beside the locked limits, and ended in::
+
+    SIGNOFF PASS lct_tuner: 31 passed; not applicable: frozen, levels, faults
+
+The record is ``runs/051_release_1v4.rst``, and the exit criteria are
+reported in ``runs/exit_clock_latency.rst`` and ``runs/exit_path_groups.rst``
+(run 059, the same layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit or target
+     - 1.3 (run 046)
+     - 1.4 (run 059)
+   * - power on the sustained workload
+     - 30.1 mW at most
+     - 29.53 mW
+     - 29.64 mW
+   * - clock, sequential, combinational, macro power
+     -
+     - 7.98, 14.33, 6.28, 0.94 mW
+     - 7.93, 14.26, 6.50, 0.94 mW
+   * - setup slack, worst of func and shift at all corners
+     - 0 ns or more
+     - +0.317 ns
+     - +0.327 ns
+   * - hold slack, worst of func and shift at all corners
+     - 0 ns or more
+     - +0.115 ns
+     - +0.085 ns
+   * - insertion delay, slow: clk_core, clk_div2, clk_div4
+     - 2.7 ns at most
+     - 2.514, 2.527, 2.378 ns
+     - 2.442, 2.524, 2.458 ns
+   * - tap_clk at its port, slow
+     - 2.7 ns at most
+     - 2.458 ns
+     - 2.667 ns
+   * - arrival difference at exchanging flops, slow / fast
+     - 0.6 ns at most
+     - 0.209 / 0.078 ns
+     - 0.233 / 0.076 ns
+   * - skew within a domain, slow
+     - 0.6 ns at most
+     - 0.324 ns
+     - 0.276 ns
+   * - ADC clock window, early / late, on the hand-off views
+     - 0.272 ns each side at both corners
+     - 0.272 / 0.272 ns
+     - 0.282 / 0.278 ns
+   * - static IR drop, VDD and VSS
+     - 2% at most
+     - 0.113% on VDD
+     - 0.085%, 0.053%
+   * - placed cells, synthesized cells
+     -
+     - 122,045, 102,772
+     - 124,464, 103,532
+   * - hold cells, count and area
+     -
+     - 2,481, 27,925 um²
+     - 3,359, 36,045 um²
+   * - pass efficiency
+     - 0.98 or more
+     - 0.996
+     - 0.996
+   * - coverage, lines and branches
+     - 90% each
+     - 98.3%, 96.1%
+     - 98.3%, 96.1%
+   * - mutants caught, all and control (default draw)
+     - 26 of 30, 14 of 20
+     - 27, 19
+     - 27, 19
+   * - mutant draws of seeds 2, 3, 4 and 5, all of 30
+     - 26 of 30 each
+     - 27, 23, 28, 24 (run 050)
+     - 29, 25, 28, 24 (run 063)
+   * - timing exceptions
+     -
+     - 18, 8,608 of 62,044 endpoints
+     - 18, 8,608 of 62,044 endpoints
+   * - CI on a clean clone
+     - 180 minutes at most
+     - 898 s (14 steps)
+     - 1,343 s (15 steps, beside run 060)
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: the PARK state of ``rtl/lct_seq.sv`` counts the settle for bits 1 and
+  3, keeps moving under a stop request and ends only at its target, and a
+  pivot failure under a STOP parks instead of stopping at once. The change
+  is kept as ``tests/cases/seq_park_settle.patch``. Nothing else in the RTL
+  changed.
+- Interface chapter and model: the longest park (66,559 clk_div4 cycles),
+  the outcome of a pivot failure in a solve under a STOP, a STOP during a
+  park, and the words at rest after a clip at step 7 and after a retry-limit
+  stop under a STOP. The model lets a STOP reach a solve.
+- Testbench: park checks in the rejected, masking and clipping runs, new
+  cases for a clipped dithered block at step 7 and a retry-limit stop under
+  a STOP, and port checks for earlier survivors (rejected baseline at
+  sat(W_acc + step), STATUS through presetn, MASKED at a START, capture
+  after the settle, saturation past +511). An assertion in the clock checks
+  holds the word that the shadow gate's enable reads. The register unit
+  testbench uses the interface chapter's minimum reset lengths.
+- Clock gate proof: lct_seq is proved against its 1.2 source with the kept
+  patch, in the unit proof and in each per-gate copy, and the per-gate
+  proofs run in ``make signoff``. The scan shift run checks that every gate
+  passes each clock edge while scan_en is high.
+- Flow: the routed ECO times the ADC ports in scenes of the hand-off
+  constraints, sizes the output port registers and the cells between each
+  port and its register towards balance, and reads the window again after
+  routing (specification, Port budgets). ``make -f tests/timing/timing.mk
+  adc-window`` checks the views in CI and sign-off. Port registers held at
+  a set distance from their pins were tried and dropped (runs 052 to 055).
+- ``make dropin`` rebuilds release 1.3 from commit 69b9f32, byte for byte
+  equal to run 046's DEF, and the frozen check of 1.4 against it passes all
+  eight items (run 062).
+
+What was not checked in 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Mutant draws of seeds 3 and 5 catch 25 and 24 of 30, below the bar of 26
+  (review row 40). Two of their survivors are misses with no check that the
+  specification supports, and the reasons "no effect at any port" of the
+  others rest on reasoning, not on the equivalence checker.
+- The ADC window rests on the ECO's second reading. No register distance is
+  held, because the attempts lowered the window (review row 49), and a
+  wider window than the ports' ceilings needs a smaller derate on the ADC's
+  tree, which is left to the chip as an open question.
+- Hold cells rose from 2,481 to 3,359 (0.13 mW), most of them on the APB
+  crossing in shift mode (review row 42) and on ordinary paths of the new
+  placement. They were not reduced.
+- u_seq.u_base_gate tied open still gets no answer from the proof and is
+  caught by the sequencer's unit testbench. The row 48 assertion does not
+  catch a bank that launches a command without waiting for the acknowledge.
+- Power comes from activity without cell delays, and the SRAM macros are
+  black boxes to DRC and LVS; density and metal fill are left to the chip,
+  as in 1.3. The correlator's accumulators stay ungated by phase (review
+  row 47).
+
 Release 1.3
 -----------
 

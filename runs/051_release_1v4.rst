@@ -135,3 +135,129 @@ above the floor at both corners::
     ADC clock window: 0.282 ns early, 0.278 ns late
     PASS adc window: 0 of 8 below 0.272 ns
 
+Record and release
+------------------
+
+Run 059 ran ``make signoff SIGNOFF_FLAGS=--record`` on the working build of
+run 058 (commit 7289a51) and renewed ``runs/signoff.csv``. Every project step
+passed, the per-gate clock gate proofs among them (2,071 s beside the
+sign-off command's 2,063 s)::
+
+    PASS  slack        39 of 39 items passed, 813 s
+    PASS  power        4 of 4 items passed, 1595 s
+    PASS  mutants      2 of 2 items passed, 1896 s
+    PASS  ir           2 of 2 items passed, 2011 s
+    SIGNOFF PASS lct_tuner: 30 passed; not applicable: frozen, levels, faults, record
+
+Run 060 ran ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit 978763d, which holds the renewed record::
+
+    PASS  slack        39 of 39 items passed, 706 s
+    PASS  power        4 of 4 items passed, 1055 s
+    PASS  ir           2 of 2 items passed, 1618 s
+    PASS  mutants      2 of 2 items passed, 1881 s
+    PASS  drc          3 of 3 items passed, 1948 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lct_tuner: 31 passed; not applicable: frozen, levels, faults
+    == ci-adc-window passed 742 s after start
+    == ci-gate-equiv-gates passed 2142 s after start
+    == signoff-command passed 2715 s after start
+    0 failed
+
+Its final DEF equals that of run 059 byte for byte (md5
+84c2d9a3133ee608d4ceecaf51c82f00).
+
+Run 061 ran the kit's extra DRC rules on the GDS of run 059
+(``signoff run signoff/lct_tuner_drc_extra.toml --only drc -j 4``): 862
+rules, no marker, in 3,780 s. The SRAM macros are black boxes to it, and
+density was not checked.
+
+Run 062 is the drop-in check against the final DEF of 1.3, which ``make
+dropin`` rebuilt from commit 69b9f32 in a clean clone, byte for byte equal
+to run 046's (md5 14231534af4993bbcd62149dfc339d22)::
+
+    PASS  frozen       8 of 8 items passed, 207 s
+
+Run 063 holds the mutant draws on the 1.4 RTL with the final testbench
+(commit 1298ee8 on the main line): default 27 of 30 and 19 of 20, seed 2 29
+and 19, seed 3 25 and 18, seed 4 28 and 19, seed 5 24 and 19. Seeds 3 and 5
+stay below 26 of 30. Their survivors are listed in the design review with
+their reasons. Coverage is 98.3% of lines and 96.1% of branches.
+
+The clock gate proof (run 059) proved every changed unit, lct_seq against
+its 1.2 source with ``tests/cases/seq_park_settle.patch``, and found every
+new gate shut and open except u_capture.u_index_gate open (reviewed) and
+u_seq.u_base_gate open (no answer, caught by the unit testbench). Without
+the patch the lct_seq proof fails at busy (``make gate-equiv-unpatched``).
+The scan shift run watched 55 clock gates over 53,625 edges with scan_en
+high, and its fault case, u_seq.u_tap_gate with the test enable tied low,
+fails at 40.0 ns.
+
+Run 064 is the CI rehearsal, ``.ci/run`` with an empty HOME on a clean clone
+of commit 978763d: 15 of 15 steps passed in 1,343 s, while run 060 ran beside it.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 046 (1.3)
+     - Run 059 (1.4)
+   * - setup slack, sign-off (ns)
+     - +0.317
+     - +0.327
+   * - hold slack, sign-off (ns)
+     - +0.115
+     - +0.085
+   * - power on the workload (mW)
+     - 29.53
+     - 29.64
+   * - insertion delay, slow, clk_core / clk_div2 / clk_div4 (ns)
+     - 2.514 / 2.527 / 2.378
+     - 2.442 / 2.524 / 2.458
+   * - tap_clk at its port, slow (ns)
+     - 2.458
+     - 2.667
+   * - ADC input setup, slow / hold, fast (ns)
+     - 0.272 / 0.272
+     - 0.278 / 0.282
+   * - ADC output setup, slow / hold, fast (ns)
+     - 0.282 / 0.284
+     - 0.293 / 0.283
+   * - ADC window, early / late (ns)
+     - 0.272 / 0.272
+     - 0.282 / 0.278
+   * - placed cells, synthesized cells
+     - 122,045, 102,772
+     - 124,464, 103,532
+   * - hold cells, count and area
+     - 2,481, 27,925 um²
+     - 3,359, 36,045 um²
+   * - IR drop, VDD (%)
+     - 0.113
+     - 0.085
+   * - coverage, lines and branches
+     - 98.3%, 96.1%
+     - 98.3%, 96.1%
+   * - mutants of 30, default and seeds 2 to 5
+     - 27, 27, 23, 28, 24
+     - 27, 29, 25, 28, 24
+   * - CI, clean clone
+     - 898 s (14 steps)
+     - 1,343 s (15 steps, beside run 060)
+
+The hold cells rose by 878, about 0.13 mW. The APB crossing, whose pclk
+and clk_core trees meet only at the scan_clk pin in shift, took 1,046 of
+them. The rest sit on ordinary paths of the new placement and were not
+reduced.
+
+Not checked
+-----------
+
+The mutant survivors' reasons "no effect at any port" were not run through
+the equivalence checker. The ECO's second reading holds the window on this
+layout; a layout whose ports need more than sizing after routing would fall
+back to the first reading's cells, which the check then fails. No register
+distance from the pins is held. Power comes from a run without cell delays.

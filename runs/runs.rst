@@ -533,9 +533,54 @@ Overflow is the number of global-route gcell edges over capacity.
    * - 059
      - 7289a51
      - whole sign-off --record on GDS, working build of run 058
-     - SETUP059
+     - +0.255 (sign-off +0.327)
      - 0
-     - HOLD059
+     - +0.102 fast (sign-off +0.085, all modes)
      - as run 051
      - 0
-     - AREA059
+     - 1,902,554 placed
+   * - 060
+     - 978763d
+     - whole sign-off --release on GDS, clean clone, SIGNOFF PASS (release 1.4)
+     - +0.255 (sign-off +0.327)
+     - 0
+     - +0.102 fast (sign-off +0.085, all modes)
+     - as run 051
+     - 0
+     - 1,902,554 placed
+   * - 061
+     - 978763d (layout of run 059)
+     - the kit's extra DRC rules on the GDS, 862 rules, no marker, 3,780 s
+     - not timed
+     - not timed
+     - not timed
+     - as run 059
+     - 0
+     - as run 059
+   * - 062
+     - 978763d (layout of run 059)
+     - frozen check against the 1.3 layout rebuilt from 69b9f32, 8 of 8 items pass
+     - not timed
+     - not timed
+     - not timed
+     - as run 059
+     - as run 059
+     - as run 059
+   * - 063
+     - 1298ee8
+     - mutant draws on the 1.4 RTL and testbench: default 27 and 19, seeds 2 to 5 29, 25, 28, 24 of 30 (3 and 5 below 26)
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+   * - 064
+     - 978763d
+     - CI rehearsal with an empty HOME on a clean clone, 15 of 15 steps in 1,343 s
+     - +0.255
+     - 0
+     - +0.102 fast
+     - as run 051
+     - 0
+     - as run 059
