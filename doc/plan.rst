@@ -406,7 +406,7 @@ mux outputs, and repair would otherwise treat them as long signal nets. The
 mark is lifted while the tree is built and the root trimmed, because both
 rewire the divider and gate clock pins.
 
-Clock gates (lct_clock_gate) are placed on the lane array, each lane group,
+Clock gates (lct_clock_gate) are placed on each of the 11 accumulator groups, each lane group,
 the correlator's result, pass count, task and read address registers, the
 capture energy and sample index, the solver and its request registers, the
 history store, the sequencer's tap, base, accepted and result registers, and
@@ -500,11 +500,16 @@ pulses only in the cycles below.
      - shift
      - in the priming steps 6 and 7, and in each issue cycle whose task group
        passes the last entry
-   * - u_corr.u_array_gate and u_corr.g_lane[l].u_lane.u_gate
+   * - u_corr.g_lane[l].u_lane.u_gate
      - clk_core
      - busy
      - in every cycle of a pass, from its start to the last accumulator
        update
+   * - u_corr.g_accumulate[g].u_accumulate_gate (g = 0 to 10)
+     - clk_core
+     - busy and (priming or an accumulate phase of group g)
+     - in the eight priming cycles and in the cycles in which a lane holds
+       an entry of group g, 520 times a pass (see Accumulator gates)
    * - u_solver.u_work_gate
      - clk_div2
      - state != IDLE
@@ -605,6 +610,105 @@ pulses only in the cycles below.
      - once for each diagnostic read, on the edge that drops diag_req and
        takes the read word
 
+Accumulator gates
+~~~~~~~~~~~~~~~~~
+
+At the built LANES of 8, GROUP = gcd(44, 8) = 4 and a pass has 11 accumulate
+phases. In issue cycle c the lanes take the group of tasks whose base is
+8c mod 44, so the bases run 0, 8, 16, 24, 32, 40, 4, 12, 20, 28, 36 and
+repeat. Phase p is the cycle, five cycles after issue, in which the sums of
+the task group with base 4p are updated (accumulate_phase[p] high). The 2,816
+issue cycles hold each phase exactly 256 times, and the last issue cycle
+(base 36) fills all eight lanes with entries 36 to 43, so at 8 lanes no lane
+is left idle in it.
+
+Entry e is fed by lanes e mod 4 and e mod 4 + 4. Lane l holds entry e in the
+phase ⌊((e − l) mod 44) / 4⌋, which is ⌊e / 4⌋ for the first lane and
+⌊e / 4⌋ − 1 (mod 11) for the second. Outside these two phases the entry's
+addend is zero and its sums load their own value. The four entries with one
+value of ⌊e / 4⌋ therefore share a gate, whose enable covers both phases and
+the priming cycles that clear the sums. The enable is ANDed with busy, so it
+can open only where the gate it replaces was open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 30 12 32
+
+   * - Gate g
+     - Entries
+     - Real-only (diagonal) entries
+     - Flops
+     - Phases with a non-zero addend
+   * - 0
+     - 0 to 3
+     - 0
+     - 252
+     - 0, 10
+   * - 1
+     - 4 to 7
+     -
+     - 288
+     - 1, 0
+   * - 2
+     - 8 to 11
+     - 8
+     - 252
+     - 2, 1
+   * - 3
+     - 12 to 15
+     - 15
+     - 252
+     - 3, 2
+   * - 4
+     - 16 to 19
+     -
+     - 288
+     - 4, 3
+   * - 5
+     - 20 to 23
+     - 21
+     - 252
+     - 5, 4
+   * - 6
+     - 24 to 27
+     - 26
+     - 252
+     - 6, 5
+   * - 7
+     - 28 to 31
+     - 30
+     - 252
+     - 7, 6
+   * - 8
+     - 32 to 35
+     - 33, 35
+     - 216
+     - 8, 7
+   * - 9
+     - 36 to 39
+     -
+     - 288
+     - 9, 8
+   * - 10
+     - 40 to 43
+     -
+     - 288
+     - 10, 9
+
+A complex entry has 72 flops and a diagonal one 36, so the gates hold the
+2,880 accumulator flops. Each gate passes 8 priming edges and 2 × 256 phase
+edges, 520 in a pass, against one edge in every busy cycle for the single
+gate of release 1.4. The unit testbench of lct_corr counts the edges of each
+gate over a pass at LANES 8 and compares them with 520.
+
+A grouping by phase is not local. The entries of one phase are fed by all
+eight lanes, and the flops of one gate sit beside four lane pairs. Each gate
+is placed at the centre of its flops after global placement, on the clk_core
+tree, and the tree builder gives each gate a subtree of its own. The enable
+comes from the 11 accumulate_phase registers, priming and busy through one
+AND-OR stage, so the path has most of the 6.25 ns cycle less the gate's
+clock lead over its flops.
+
 Assertions bound to every instance of the two macro models and of the gate
 cell check these statements. At each macro A_CLK must rise only with
 clk_core and, at the history macros, an even number of clk_core cycles after
@@ -640,7 +744,11 @@ muxes are plain muxes. The glitch-free clock switch of the reference
 it needs the outgoing clock running to release and adds unscannable flops to
 the clock path. All flops are scan flops in one of 16 chains, each inside
 one clock domain, balanced by flop count, and none ending on a
-synchronizer's first stage. In scan_mode the reset synchronizers pass the
+synchronizer's first stage. Within a chain the flops behind one clock gate
+stay together, because a link between two gated subtrees is timed in shift
+across branches that split above both gates and needs hold cells there. On
+the placement of release 1.4 this ordering took the links between different
+gates from 2,219 to 108 and the estimated chain length from 278 to 269 mm. In scan_mode the reset synchronizers pass the
 reset pins through. Shift runs at 25 MHz. With scan_mode high and scan_en
 low, every domain runs on scan_clk and each flop takes its functional input,
 which is the capture cycle of a scan test. This is not a functional mode, and
