@@ -321,15 +321,30 @@ module lct_corr
   end
 
   // accumulators, each fed by the lanes that can hold its entry
-  logic array_clk;
+  // Entries e with one value of e / GROUP share a gate. Their lanes issue at bases
+  // (e - l) mod 44, so the group takes addends only in the phases of this mask.
+  function automatic logic [PHASES-1:0] group_phases(int group);
+    logic [PHASES-1:0] phases;
+    phases = '0;
+    for (int step = 0; step < LANES / GROUP; step++) begin
+      phases[(group - step + PHASES) % PHASES] = 1'b1;
+    end
+    return phases;
+  endfunction
+
+  logic [PHASES-1:0] accumulate_clk;
   logic [71:0] entry_data [64];
 
-  lct_clock_gate u_array_gate (
-    .clk(core_clk),
-    .enable(busy),
-    .test_enable(scan_en),
-    .gated_clk(array_clk)
-  );
+  for (genvar g = 0; g < PHASES; g++) begin : g_accumulate
+    localparam logic [PHASES-1:0] PHASE_MASK = group_phases(g);
+
+    lct_clock_gate u_accumulate_gate (
+      .clk(core_clk),
+      .enable(busy && (priming || (accumulate_phase & PHASE_MASK) != '0)),
+      .test_enable(scan_en),
+      .gated_clk(accumulate_clk[g])
+    );
+  end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     localparam bit DIAGONAL = entry_row(e) == entry_column(e);
@@ -351,7 +366,7 @@ module lct_corr
       end
     end
 
-    always_ff @(posedge array_clk) begin
+    always_ff @(posedge accumulate_clk[e / GROUP]) begin
       if (priming) begin
         sum_re <= 36'd0;
       end else begin
@@ -364,7 +379,7 @@ module lct_corr
     end else begin : g_complex
       logic [35:0] sum_im;
 
-      always_ff @(posedge array_clk) begin
+      always_ff @(posedge accumulate_clk[e / GROUP]) begin
         if (priming) begin
           sum_im <= 36'd0;
         end else begin
