@@ -116,3 +116,18 @@ class Design:
             seen += 1
         return None
 
+    def clock_gate(self, inst, pin="CLK"):
+        """The clock gate nearest above a clock pin, or None where the pin is clocked from its root."""
+        for _ in range(64):
+            source = self.driver(self.net_of.get((inst, pin)))
+            if source is None or source[0] == "PIN":
+                return None
+            inst = source[0]
+            master = self.components[inst]["master"]
+            if master.startswith(CLOCK_THROUGH["CLK"]):
+                return inst
+            if not master.startswith(CLOCK_THROUGH["A"]):
+                return None
+            pin = "A"
+        return None
+

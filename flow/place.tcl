@@ -29,6 +29,26 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 estimate_parasitics -placement
 repair_design
 
+# Each clock gate goes to the centre of the flops that it clocks, so that its subtree is no
+# wider than its flops. The placer pulls it towards the enable's source instead.
+foreach gate [[ord::get_db_block] getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set sinks [lsearch -all -inline -not -exact [[[$gate findITerm GCLK] getNet] getITerms] [$gate findITerm GCLK]]
+  if {![llength $sinks]} {
+    error "clock gate [$gate getName] clocks nothing"
+  }
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  $gate setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+}
+
 # spare cells for metal-only changes, after repair and before legalization
 source flow/spares.tcl
 

@@ -77,7 +77,46 @@ def serpentine(units, design):
         comp = design.components[unit[-1]]
         band = int(comp["y"] // BAND)
         return band, comp["x"] if band % 2 == 0 else -comp["x"]
-    return [flop for unit in sorted(units, key=key) for flop in unit]
+    return sorted(units, key=key)
+
+
+def place_of(unit, design):
+    comp = design.components[unit[-1]]
+    return comp["x"], comp["y"]
+
+
+def nearest_first(units, start, design):
+    """Units in nearest-neighbour order from a start point."""
+    left = list(units)
+    order = []
+    x, y = start
+    while left:
+        index = min(range(len(left)), key=lambda i: abs(place_of(left[i], design)[0] - x) + abs(place_of(left[i], design)[1] - y))
+        unit = left.pop(index)
+        order.append(unit)
+        x, y = place_of(unit, design)
+    return order
+
+
+# A link between flops behind different gates is timed in shift across two branches that split
+# above the gates, where the derate acts on both, so such links need hold cells. Within a chain
+# the flops of each gate therefore stay together, taken gate by gate in the chain's
+# serpentine order and each gate's flops nearest first.
+def by_gate(units, design, gate_of):
+    ordered = serpentine(units, design)
+    groups = defaultdict(list)
+    first = {}
+    for position, unit in enumerate(ordered):
+        gate = gate_of[unit[0]]
+        groups[gate].append(unit)
+        first.setdefault(gate, position)
+    chain = []
+    at = place_of(ordered[0], design)
+    for gate in sorted(groups, key=lambda g: first[g]):
+        part = nearest_first(groups[gate], at, design)
+        chain += part
+        at = place_of(part[-1], design)
+    return [flop for unit in chain for flop in unit]
 
 
 def main():
@@ -117,9 +156,11 @@ def main():
     counts = {domain: sum(len(u) for u in group) + len(dividers[domain]) for domain, group in units.items()}
     chains_per_domain = share_chains(counts, total)
 
+    gate_of = {flop: design.clock_gate(flop) for flop in domains}
+
     chains = []
     for domain in sorted(units):
-        groups = [serpentine(group, design) for group in split(units[domain], chains_per_domain[domain], design)]
+        groups = [by_gate(group, design, gate_of) for group in split(units[domain], chains_per_domain[domain], design)]
         shortest = min(groups, key=len)
         shortest[-1:-1] = sorted(dividers[domain])
         chains += [(domain, group) for group in groups]
@@ -132,9 +173,12 @@ def main():
                 out.write(f"scan_link {{{before}}} {{{after}}}{buffered}\n")
             out.write(f"scan_tail {{{flops[-1]}}} {{scan_out[{index}]}}\n")
 
-    print(f"{'chain':>5} {'flops':>6}  clock root")
+    print(f"{'chain':>5} {'flops':>6} {'gates':>6} {'crossings':>9} {'length_um':>10}  clock root")
     for index, (domain, flops) in enumerate(chains):
-        print(f"{index:5d} {len(flops):6d}  {domain}")
+        crossings = sum(gate_of[a] != gate_of[b] for a, b in zip(flops, flops[1:]))
+        length = sum(abs(design.components[a]["x"] - design.components[b]["x"])
+                     + abs(design.components[a]["y"] - design.components[b]["y"]) for a, b in zip(flops, flops[1:]))
+        print(f"{index:5d} {len(flops):6d} {len({gate_of[f] for f in flops}):6d} {crossings:9d} {length:10.0f}  {domain}")
     print(f"flops {len(domains)}, synchronizer first stages {len(pairs)}")
     print(f"divider flops at chain ends: {', '.join(sorted(f for group in dividers.values() for f in group))}")
     for first, second in sorted(pairs.items()):
