@@ -134,7 +134,7 @@ $(FINAL): $(ECO) flow/final.tcl flow/shift_mode.tcl flow/report.tcl
 $(REPORTS_DIR)/hold_cells.rpt: $(FINAL) flow/hold_report.py
 	$(PYTHON) flow/hold_report.py $(RESULTS_DIR)/final.v --output $@
 
-# sign-off's instance power grouped by kind and by unit
+# sign-off's instance power grouped by kind, by unit and by clock gate
 POWER_TABLE ?= build/signoff/$(DESIGN_NAME)/power/instances.tsv
 
 .PHONY: power-breakdown

@@ -114,6 +114,139 @@ def classify(netlist, power):
     return kinds
 
 
+def clock_sinks(netlist, nets):
+    # clock pins below the nets, up to the next gate, and the buffers on the way to them
+    parent = {}
+    sinks = []
+    seen = set()
+    pending = [(net, None) for net in nets]
+    while pending:
+        net, above = pending.pop()
+        if net in seen:
+            raise NetlistError(f"clock net {net} is reached twice")
+        seen.add(net)
+        for load, pin in netlist.loads.get(net, []):
+            if load == "port":
+                continue
+            master = netlist.master[load]
+            if master == "assign":
+                pending.append((netlist.pins[load]["X"], above))
+            elif master.startswith(CLOCK_GATES):
+                if pin == "CLK":
+                    sinks.append((load, above))
+            elif master.startswith(FLOPS + SRAMS):
+                if pin == next(clock for clock in CLOCK_PINS if clock in netlist.pins[load]):
+                    sinks.append((load, above))
+            elif pin == "A" and master.startswith(CLOCK_THROUGH["A"]):
+                parent[load] = above
+                pending.append((netlist.pins[load].get("X") or netlist.pins[load]["Y"], load))
+
+    # buffers that reach no clock pin, such as those of the tap_clk output, are not tree
+    buffers = set()
+    for _, above in sinks:
+        while above is not None and above not in buffers:
+            buffers.add(above)
+            above = parent[above]
+    return [sink for sink, _ in sinks], buffers
+
+
+def clock_roots(netlist):
+    roots = defaultdict(set)
+    for name, master in netlist.master.items():
+        if not master.startswith(FLOPS + SRAMS + CLOCK_GATES):
+            continue
+        net = netlist.pins[name][next(pin for pin in CLOCK_PINS if pin in netlist.pins[name])]
+        for _ in range(64):
+            source = netlist.driver.get(net)
+            if source is None:
+                roots["undriven"].add(net)
+                break
+            if source[0] == "port":
+                roots[f"port {source[1]}"].add(net)
+                break
+            source = source[0]
+            master = netlist.master[source]
+            if master == "assign" or master.startswith(CLOCK_THROUGH["A"]):
+                net = netlist.pins[source]["A"]
+            elif master.startswith(CLOCK_GATES):
+                break
+            elif master.startswith(("sg13g2_tielo", "sg13g2_tiehi")):
+                roots["tied off"].add(net)
+                break
+            else:
+                roots[re.sub(r"\.u_cell$", "", source)].add(net)
+                break
+        else:
+            raise NetlistError(f"clock of {name} runs through more than 64 cells")
+    return roots
+
+
+def by_gate(netlist, power, by_kind, width):
+    # the divider flops count under clock muxes and dividers, as in power by kind
+    missing = set()
+
+    def group(names):
+        names = [name for name in names if not name.startswith("u_clocks.")]
+        missing.update(name for name in names if name not in power)
+        return len(names), sum(power[name][4] for name in names if name in power)
+
+    def line(label, flops, tree, gate=None):
+        gate_text = f"{'':>9}" if gate is None else f"{gate * 1e3:>9.3f}"
+        total = flops[1] + tree[1] + (gate or 0.0)
+        return (f"{label:{width}}{flops[0]:>8d}{flops[1] * 1e3:>9.3f}{tree[0]:>8d}{tree[1] * 1e3:>9.3f}"
+                f"{gate_text}{total * 1e3:>9.3f}")
+
+    head = f"{'':{width}}{'flops':>8}{'mW':>9}{'tree':>8}{'mW':>9}{'gate':>9}{'total':>9}"
+    lines = ["", "power by clock gate (mW)", head]
+
+    # behind each gate
+    gates = sorted(name for name, master in netlist.master.items()
+                   if master.startswith(CLOCK_GATES) and not name.startswith("u_clocks."))
+    rows = []
+    for gate in gates:
+        sinks, buffers = clock_sinks(netlist, [netlist.pins[gate]["GCLK"]])
+        flops = group(sink for sink in sinks if netlist.master[sink].startswith(FLOPS))
+        tree = group(buffers)
+        cell = group([gate])
+        rows.append((re.sub(r"\.u_cell$", "", gate), flops, tree, cell))
+    rows.sort(key=lambda item: -(item[1][1] + item[2][1] + item[3][1]))
+    for label, flops, tree, cell in rows:
+        lines.append(line(label, flops, tree, cell[1]))
+    sums = [tuple(map(sum, zip(*(item[column] for item in rows)))) for column in (1, 2, 3)]
+    lines.append(line(f"behind {len(rows)} gates", sums[0], sums[1], sums[2][1]))
+
+    # without a gate, by root clock
+    lines += ["", f"{'without a gate, by root':{width}}{'flops':>8}{'mW':>9}{'tree':>8}{'mW':>9}{'':>9}{'total':>9}"]
+    roots = []
+    for label, nets in sorted(clock_roots(netlist).items()):
+        sinks, buffers = clock_sinks(netlist, nets)
+        flops = group(sink for sink in sinks if netlist.master[sink].startswith(FLOPS))
+        roots.append((label, flops, group(buffers)))
+    roots.sort(key=lambda item: -(item[1][1] + item[2][1]))
+    for label, flops, tree in roots:
+        lines.append(line(label, flops, tree))
+    free = [tuple(map(sum, zip(*(item[column] for item in roots)))) for column in (1, 2)]
+    lines.append(line(f"from {len(roots)} roots", free[0], free[1]))
+
+    # reconciliation with power by kind
+    lines += ["", "power by clock gate against power by kind",
+              f"{'':{width}}{'cells':>8}{'by kind':>9}{'mW':>9}{'by kind':>9}"]
+    failures = []
+    for kind, (count, value) in (("flops, gated", sums[0]), ("clock tree, behind gates", sums[1]), ("clock gates", sums[2]),
+                                 ("flops, ungated", free[0]), ("clock tree, free-running", free[1])):
+        kind_count, kind_sums = by_kind.get(kind, (0, [0.0] * 4))
+        agrees = count == kind_count and abs(value - kind_sums[3]) <= 1e-9
+        lines.append(f"{kind:{width}}{count:>8d}{kind_count:>9d}{value * 1e3:>9.3f}{kind_sums[3] * 1e3:>9.3f}"
+                     f"  {'ok' if agrees else 'DIFFERS'}")
+        if not agrees:
+            failures.append(f"{kind}: {count} cells and {value * 1e3:.3f} mW by gate, "
+                            f"{kind_count} and {kind_sums[3] * 1e3:.3f} mW by kind")
+    if missing:
+        failures.append(f"{len(missing)} clock cells of the netlist are not in the power table, "
+                        f"such as {sorted(missing)[0]}")
+    return lines, failures
+
+
 def register_group(name):
     name = re.sub(r"\$_\w+$", "", name)
     name = re.sub(r"\[\d+\]", "[*]", name)
@@ -173,11 +306,13 @@ def report(arguments):
     lines += ["", f"ungated registers, the {arguments.top} largest (mW)"]
     for group, (count, value) in sorted(ungated.items(), key=lambda item: -item[1][1])[:arguments.top]:
         lines.append(f"  {group:70}{count:>6d}{value * 1e3:>9.3f}")
-    return lines
+
+    gate_lines, failures = by_gate(netlist, power, by_kind, width)
+    return lines + gate_lines, failures
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Group sign-off's instance power by kind and by unit.")
+    parser = argparse.ArgumentParser(description="Group sign-off's instance power by kind, by unit and by clock gate.")
     parser.add_argument("power", help="instance power table of the power check (instances.tsv)")
     parser.add_argument("netlist", help="final netlist of the same layout")
     parser.add_argument("--lef", action="append", help="cell and macro LEF (repeatable; default SC_LEF and ADDITIONAL_LEFS)")
@@ -185,7 +320,7 @@ def main():
     parser.add_argument("--output", help="write the tables here instead of standard output")
     arguments = parser.parse_args()
     try:
-        lines = report(arguments)
+        lines, failures = report(arguments)
     except NetlistError as error:
         print(f"FAIL {error}")
         sys.exit(1)
@@ -195,6 +330,12 @@ def main():
             out.write(text)
     else:
         sys.stdout.write(text)
+
+    # a split by gate that does not add up to the kinds is no measurement
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
