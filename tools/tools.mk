@@ -9,6 +9,13 @@ THREADS ?= 6
 
 export THREADS
 
+# laypnr's hold repair also pads endpoints that already meet the margin, which OpenROAD's does
+# not. On the 1.4 layout that padding was two thirds of the cells that the global route and ECO
+# repairs added, for the same worst hold slack, so those repairs stop at the margin.
+HOLD_REPAIR_ARGS ?= -hold_missed_only
+
+export HOLD_REPAIR_ARGS
+
 # time and peak memory of each stage go beside its log
 TIMED    = /usr/bin/time -f '%e s, %M kB peak' -o $(LOG_DIR)/$(notdir $@).time
 
