@@ -87,8 +87,9 @@ CLOCK_SRAM_STAGE  = 0.15
 # Hold into the SRAMs needs a margin to stand at sign-off, and setup a margin for the
 # extraction at the slow corner, which read 0.23 ns worse than the flow's own.
 HOLD_SLACK_MARGIN = 0.1
-# The routed timing ECO aims at 0.05 ns of hold, since its extraction agrees with sign-off's.
-ECO_HOLD_MARGIN   = 0.05
+# The routed timing ECO keeps the earlier stages' hold margin, because sign-off has read up to
+# 17 ps less hold than the flow (+0.085 against +0.102 ns on release 1.4).
+ECO_HOLD_MARGIN   = 0.1
 # The ADC clock window must keep 0.272 ns each side at both corners on the hand-off views, and
 # the ECO aims 18 ps above that for the wires that routing adds to its cells.
 ADC_WINDOW        = 0.29

@@ -57,7 +57,7 @@ proc route_changes {before} {
 set before [cell_state]
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 
 # hand-off constraints of this layout
 # The ADC window is read in scenes of the hand-off constraints, whose virtual clocks take this
