@@ -134,6 +134,15 @@ $(FINAL): $(ECO) flow/final.tcl flow/shift_mode.tcl flow/report.tcl
 $(REPORTS_DIR)/hold_cells.rpt: $(FINAL) flow/hold_report.py
 	$(PYTHON) flow/hold_report.py $(RESULTS_DIR)/final.v --output $@
 
+# and by the stage that inserted them, the endpoints' launch and capture trees in each mode and
+# the endpoints' units, from the worst hold path of every endpoint in the four scenes
+.PHONY: hold-paths
+hold-paths: $(FINAL) flow/hold_paths.tcl flow/hold_report.py
+	$(PNR_RUN) flow/hold_paths.tcl > $(LOG_DIR)/hold_paths.log 2>&1
+	$(PYTHON) flow/hold_report.py $(RESULTS_DIR)/final.v --paths $(REPORTS_DIR)/hold_paths.tsv \
+	  --stage cts=$(RESULTS_DIR)/6_cts.def --stage global_route=$(RESULTS_DIR)/7_1_global_route.def \
+	  --stage eco=$(RESULTS_DIR)/8_eco.def --output $(REPORTS_DIR)/hold_paths.rpt
+
 # sign-off's instance power grouped by kind, by unit and by clock gate
 POWER_TABLE ?= build/signoff/$(DESIGN_NAME)/power/instances.tsv
 

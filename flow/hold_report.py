@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import os
 import re
 import sys
@@ -273,6 +274,51 @@ def table(title, rows, columns, counts):
     return lines
 
 
+def stage_names(stages):
+    first = {}
+    for stage in stages:
+        name, _, path = stage.partition("=")
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise NetlistError(f"cannot read {path}: {error.strerror}")
+        for hold in re.findall(r"^\s*- (hold\d+) ", text, re.M):
+            first.setdefault(hold, name)
+    return first
+
+
+def unit_of(endpoint):
+    if "/" not in endpoint:
+        return "ports"
+    parts = endpoint.rsplit("/", 1)[0].split(".")
+    return ".".join(parts[:2]) if parts[0] == "u_regs" and len(parts) > 1 else parts[0]
+
+
+# Each cell goes with the tightest of the worst hold paths that pass it, in func and in shift.
+# A mode whose tightest check is within 5 ps of the other's counts as both.
+def path_groups(path):
+    worst = defaultdict(dict)
+    try:
+        rows = list(csv.DictReader(open(path), delimiter="\t"))
+    except OSError as error:
+        raise NetlistError(f"cannot read {path}: {error.strerror}")
+    for row in rows:
+        mode = "shift" if row["scene"].startswith("shift") else "func"
+        for hold in row["hold_cells"].split(","):
+            if mode not in worst[hold] or float(row["slack"]) < float(worst[hold][mode]["slack"]):
+                worst[hold][mode] = row
+    groups = {}
+    for hold, modes in worst.items():
+        slacks = {mode: float(row["slack"]) for mode, row in modes.items()}
+        if len(slacks) == 2 and abs(slacks["func"] - slacks["shift"]) <= 0.005:
+            mode = "both"
+        else:
+            mode = min(slacks, key=slacks.get)
+        row = modes["func" if mode == "both" else mode]
+        groups[hold] = (mode, f"{row['launch_tree']} -> {row['capture_tree']}", unit_of(row["endpoint"]))
+    return groups
+
+
 def report(arguments):
     lefs = arguments.lef or (os.environ.get("SC_LEF", "") + " " + os.environ.get("ADDITIONAL_LEFS", "")).split()
     if not lefs:
@@ -287,10 +333,12 @@ def report(arguments):
     if not holds:
         raise NetlistError(f"no hold cells in {arguments.netlist}")
     counts = Counter()
+    classes = {}
     for hold in holds:
         if not netlist.passes(hold):
             raise NetlistError(f"{hold} is a {netlist.master[hold]}, not a buffer or delay cell")
-        counts[(netlist.master[hold], classify(netlist, hold))] += 1
+        classes[hold] = classify(netlist, hold)
+        counts[(netlist.master[hold], classes[hold])] += 1
     kinds = sorted({kind for kind, _ in counts})
     lines = [f"netlist {arguments.netlist}", ""]
     lines += table("hold cells", kinds, list(CLASSES), counts)
@@ -319,6 +367,25 @@ def report(arguments):
         lines += table("port buffers", ports, kinds, delays)
     else:
         lines.append("port buffers: no delay cells")
+
+    # stage that inserted each cell
+    if arguments.stage:
+        first = stage_names(arguments.stage)
+        stages = [stage.partition("=")[0] for stage in arguments.stage]
+        by_stage = Counter((first.get(hold, "later"), classes[hold]) for hold in holds)
+        rows = stages + (["later"] if any(hold not in first for hold in holds) else [])
+        lines += [""] + table("stage", rows, list(CLASSES), by_stage)
+
+    # endpoint clocks and units, from the worst hold paths
+    if arguments.paths:
+        groups = path_groups(arguments.paths)
+        missing = ("-", "not on a worst path", "not on a worst path")
+        pairs = Counter((groups.get(hold, missing)[1], groups.get(hold, missing)[0]) for hold in holds)
+        rows = sorted({pair for pair, _ in pairs}, key=lambda pair: -sum(pairs[(pair, mode)] for mode in ("func", "shift", "both", "-")))
+        lines += [""] + table("launch -> capture", rows, ["func", "shift", "both", "-"], pairs)
+        units = Counter((groups.get(hold, missing)[2], classes[hold]) for hold in holds)
+        rows = sorted({unit for unit, _ in units}, key=lambda unit: -sum(units[(unit, column)] for column in CLASSES))
+        lines += [""] + table("endpoint unit", rows, list(CLASSES), units)
     return lines
 
 
@@ -327,6 +394,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--lef", action="append", help="cell and macro LEF (repeatable; default SC_LEF and ADDITIONAL_LEFS)")
     parser.add_argument("--output", help="write the table here instead of standard output")
+    parser.add_argument("--stage", action="append", help="NAME=DEF of a stage, in flow order (repeatable)")
+    parser.add_argument("--paths", help="worst hold paths with their hold cells, from flow/hold_paths.tcl")
     arguments = parser.parse_args()
     try:
         lines = report(arguments)
