@@ -80,43 +80,17 @@ def serpentine(units, design):
     return sorted(units, key=key)
 
 
-def place_of(unit, design):
-    comp = design.components[unit[-1]]
-    return comp["x"], comp["y"]
-
-
-def nearest_first(units, start, design):
-    """Units in nearest-neighbour order from a start point."""
-    left = list(units)
-    order = []
-    x, y = start
-    while left:
-        index = min(range(len(left)), key=lambda i: abs(place_of(left[i], design)[0] - x) + abs(place_of(left[i], design)[1] - y))
-        unit = left.pop(index)
-        order.append(unit)
-        x, y = place_of(unit, design)
-    return order
-
-
 # A link between flops behind different gates is timed in shift across two branches that split
 # above the gates, where the derate acts on both, so such links need hold cells. Within a chain
-# the flops of each gate therefore stay together, taken gate by gate in the chain's
-# serpentine order and each gate's flops nearest first.
+# the flops of each gate therefore stay together, gate after gate in the order in which the
+# serpentine meets them, and each gate's flops in serpentine order. A nearest-first order within
+# a gate left long links at the ends of its tours, which pulled the solver's flops apart in the
+# timed placement and gave the clk_div2 tree a level more (0.3 ns).
 def by_gate(units, design, gate_of):
-    ordered = serpentine(units, design)
     groups = defaultdict(list)
-    first = {}
-    for position, unit in enumerate(ordered):
-        gate = gate_of[unit[0]]
-        groups[gate].append(unit)
-        first.setdefault(gate, position)
-    chain = []
-    at = place_of(ordered[0], design)
-    for gate in sorted(groups, key=lambda g: first[g]):
-        part = nearest_first(groups[gate], at, design)
-        chain += part
-        at = place_of(part[-1], design)
-    return [flop for unit in chain for flop in unit]
+    for unit in serpentine(units, design):
+        groups[gate_of[unit[0]]].append(unit)
+    return [flop for group in groups.values() for unit in group for flop in unit]
 
 
 def main():
