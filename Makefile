@@ -134,7 +134,7 @@ $(FINAL): $(ECO) flow/final.tcl flow/shift_mode.tcl flow/report.tcl
 $(REPORTS_DIR)/hold_cells.rpt: $(FINAL) flow/hold_report.py
 	$(PYTHON) flow/hold_report.py $(RESULTS_DIR)/final.v --output $@
 
-# and by the stage that inserted them, the endpoints' launch and capture trees in each mode and
+# hold cells by the stage that inserted them, the endpoints' launch and capture trees in each mode and
 # the endpoints' units, from the worst hold path of every endpoint in the four scenes
 .PHONY: hold-paths
 hold-paths: $(FINAL) flow/hold_paths.tcl flow/hold_report.py

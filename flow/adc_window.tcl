@@ -57,49 +57,59 @@ proc port_slacks {port} {
 # Small delay cells go in one at a time until hold reaches the window, as long as each leaves the
 # smaller of the port's hold and setup slack larger. A cell's setup cost at the slow corner is
 # about 2.5 times its hold gain at the fast one, where sg13g2_buf_1 gives about 0.04 ns and
-# sg13g2_dlygate4sd1_1 about 0.08 ns.
+# sg13g2_dlygate4sd1_1 about 0.08 ns. A cell whose measured cost is above its estimate, as on a
+# long wire or a port's load, is taken out again and the next cell is tried. At an output pin the
+# stronger buffers add nearly as much hold as sg13g2_buf_1 and cost less setup on the pin's load.
 proc pad_port {port} {
   global window dbu adc_log added
   for {set step 0} {$step < 8} {incr step} {
     lassign [port_slacks $port] hold setup
     set need [expr {$window - $hold}]
-    set cell ""
-    set choices {sg13g2_buf_1 0.04 0.10}
+    if {$need <= 0} {
+      return
+    }
+    set choices {sg13g2_buf_1 0.04 0.10 sg13g2_buf_2 0.04 0.08 sg13g2_buf_4 0.04 0.06}
     if {$need > 0.06} {
       set choices [concat {sg13g2_dlygate4sd1_1 0.08 0.24} $choices]
     }
-    foreach {candidate gain cost} $choices {
-      if {min($hold + $gain, $setup - $cost) > min($hold, $setup)} {
-        set cell $candidate
+    set kept 0
+    foreach {cell gain cost} $choices {
+      if {min($hold + $gain, $setup - $cost) <= min($hold, $setup)} {
+        continue
+      }
+      set name "adc_window_$added"
+      if {[get_property $port direction] eq "output"} {
+        set box [[lindex [[[ord::get_db_block] findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+        set location [list [expr {[$box xMin] / double($dbu) + 5}] [expr {[$box yMin] / double($dbu)}]]
+        set inserted [insert_buffer -buffer_cell $cell -net [get_name [get_nets -of_objects $port]] -buffer_name $name \
+          -net_name $name -location $location]
+      } else {
+        set load [get_property [port_path $port min fast] endpoint]
+        set place [[[ord::get_db_block] findInst [get_full_name [$load instance]]] getLocation]
+        set inserted [insert_buffer -buffer_cell $cell -load_pins $load -buffer_name $name -net_name $name \
+          -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]]]
+      }
+      incr added
+      puts $adc_log [format "%-14s %4s %-22s %8.3f %8.3f" [get_full_name $port] add $cell $hold $setup]
+
+      lassign [port_slacks $port] hold_after setup_after
+      if {min($hold_after, $setup_after) > min($hold, $setup)} {
+        set kept 1
         break
       }
-    }
-    if {$need <= 0 || $cell eq ""} {
-      return
-    }
-    set name "adc_window_$added"
-    if {[get_property $port direction] eq "output"} {
-      set box [[lindex [[[ord::get_db_block] findBTerm [get_full_name $port]] getBPins] 0] getBBox]
-      set location [list [expr {[$box xMin] / double($dbu) + 5}] [expr {[$box yMin] / double($dbu)}]]
-      set inserted [insert_buffer -buffer_cell $cell -net [get_name [get_nets -of_objects $port]] -buffer_name $name \
-        -net_name $name -location $location]
-    } else {
-      set load [get_property [port_path $port min fast] endpoint]
-      set place [[[ord::get_db_block] findInst [get_full_name [$load instance]]] getLocation]
-      set inserted [insert_buffer -buffer_cell $cell -load_pins $load -buffer_name $name -net_name $name \
-        -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]]]
-    }
-    incr added
-    puts $adc_log [format "%-14s %4s %-22s %8.3f %8.3f" [get_full_name $port] add $cell $hold $setup]
 
-    # A cell whose measured cost is above its estimate, as on a long wire, is taken out again.
-    lassign [port_slacks $port] hold_after setup_after
-    if {min($hold_after, $setup_after) <= min($hold, $setup)} {
-      if {[llength $inserted] != 1 || [[ord::get_db_block] findInst [lindex $inserted 0]] eq "NULL"} {
-        error "adc window: no cell named [lindex $inserted 0] to take out"
+      # insert_buffer gives a name with -net and the timer's instance with -load_pins
+      set taken [lindex $inserted 0]
+      if {[llength $inserted] == 1 && [[ord::get_db_block] findInst $taken] eq "NULL"} {
+        catch {set taken [get_full_name $taken]}
       }
-      remove_buffers $inserted
+      if {[llength $inserted] != 1 || [[ord::get_db_block] findInst $taken] eq "NULL"} {
+        error "adc window: no cell named $taken to take out"
+      }
+      remove_buffers [list $taken]
       puts $adc_log [format "%-14s %4s %-22s %8.3f %8.3f" [get_full_name $port] undo $cell $hold_after $setup_after]
+    }
+    if {!$kept} {
       return
     }
   }

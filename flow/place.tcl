@@ -26,13 +26,16 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 } else {
   global_placement -density $::env(PLACE_DENSITY)
 }
+
 estimate_parasitics -placement
 repair_design
 
-# Each clock gate goes to the centre of the flops that it clocks, so that its subtree is no
-# wider than its flops. The placer pulls it towards the enable's source instead.
+# Each accumulator gate goes to the centre of the flops that it clocks, so that its subtree is
+# no wider than its flops. The placer pulls it towards the enable's source instead. The other
+# gates stay where the placer puts them: at the centre of their flops, the history and solver
+# gates lengthened the clk_div2 tree by 0.5 ns, and the root trim carried that to every tree.
 foreach gate [[ord::get_db_block] getInsts] {
-  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+  if {![string match {u_corr.g_accumulate*.u_accumulate_gate.u_cell} [$gate getName]]} {
     continue
   }
   set sinks [lsearch -all -inline -not -exact [[[$gate findITerm GCLK] getNet] getITerms] [$gate findITerm GCLK]]
