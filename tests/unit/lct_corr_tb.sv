@@ -1,11 +1,16 @@
 `timescale 1ns / 1ps
 
 module lct_corr_tb #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 );
 
   localparam int ISSUE_CYCLES = (512 * 44 + LANES - 1) / LANES;
   localparam int FILL = 12;
+
+  // Edge counts hold for the built LANES of 8: 11 accumulate gates, each open in the eight priming
+  // cycles and in two phases that come 256 times a pass.
+  localparam int PHASES = 11;
+  localparam int ACCUMULATE_EDGES = 8 + 2 * 256;
 
   logic         core_clk = 1'b0;
   logic         rst_core_n = 1'b0;
@@ -69,6 +74,41 @@ module lct_corr_tb #(
   end
 
   int unsigned errors;
+
+  // gate edges, counted from the edge that takes the request to the edge that raises pass_ack
+  logic        counting = 1'b0;
+  int unsigned accumulate_edges [PHASES];
+  int unsigned stray_edges [PHASES];
+  int unsigned lane_edges [LANES];
+  int unsigned busy_cycles;
+
+  for (genvar g = 0; g < PHASES; g++) begin : g_accumulate_edges
+    always @(posedge dut.accumulate_clk[g]) begin
+      if (counting) begin
+        accumulate_edges[g]++;
+      end else if (rst_core_n) begin
+        stray_edges[g]++;
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_edges
+    always @(posedge dut.g_lane[l].u_lane.lane_clk) begin
+      if (counting) begin
+        lane_edges[l]++;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (counting && dut.busy) begin
+      busy_cycles++;
+    end
+  end
+
+  function automatic string accumulate_gate(int g);
+    return $sformatf("g_accumulate[%0d].u_accumulate_gate", g);
+  endfunction
 
   task automatic check(input bit condition, input string message);
     if (!condition) begin
@@ -158,13 +198,50 @@ module lct_corr_tb #(
     end
   endtask
 
+  task automatic check_stray_edges();
+    for (int g = 0; g < PHASES; g++) begin
+      check(stray_edges[g] == 0, $sformatf("%s passed %0d edges outside a pass", accumulate_gate(g), stray_edges[g]));
+      stray_edges[g] = 0;
+    end
+  endtask
+
+  task automatic check_edges(input int pass);
+    string counts;
+    counts = "";
+    for (int g = 0; g < PHASES; g++) begin
+      counts = {counts, $sformatf(" %0d", accumulate_edges[g])};
+      check(accumulate_edges[g] == ACCUMULATE_EDGES,
+        $sformatf("%s passed %0d edges in pass %0d, expected %0d", accumulate_gate(g), accumulate_edges[g], pass,
+          ACCUMULATE_EDGES));
+    end
+    $display("FIGURE accumulate_edges%s (gates 0 to %0d, pass %0d)", counts, PHASES - 1, pass);
+
+    counts = "";
+    for (int l = 0; l < LANES; l++) begin
+      counts = {counts, $sformatf(" %0d", lane_edges[l])};
+      check(lane_edges[l] == busy_cycles,
+        $sformatf("g_lane[%0d].u_lane.u_gate passed %0d edges in pass %0d, busy for %0d cycles", l, lane_edges[l], pass,
+          busy_cycles));
+    end
+    $display("FIGURE lane_edges%s (lanes 0 to %0d, pass %0d)", counts, LANES - 1, pass);
+    $display("FIGURE busy_cycles %0d (pass %0d)", busy_cycles, pass);
+  endtask
+
+  int unsigned passes;
+
   task automatic run_pass(input int pattern);
     int unsigned cycles;
     logic [35:0] got_re;
     logic [35:0] got_im;
     fill(pattern);
     reference();
+    passes++;
     @(negedge core_clk);
+    check_stray_edges();
+    accumulate_edges = '{default: 0};
+    lane_edges = '{default: 0};
+    busy_cycles = 0;
+    counting = 1'b1;
     pass_req = 1'b1;
     cycles = 0;
     while (!pass_ack) begin
@@ -174,8 +251,10 @@ module lct_corr_tb #(
         $fatal(1, "pass did not finish");
       end
     end
+    counting = 1'b0;
     $display("FIGURE pass_cycles %0d (lanes %0d, issue cycles %0d)", pass_cycles, LANES, ISSUE_CYCLES);
     check(pass_cycles == 16'(ISSUE_CYCLES + FILL), $sformatf("pass_cycles %0d, expected %0d", pass_cycles, ISSUE_CYCLES + FILL));
+    check_edges(passes);
     @(negedge core_clk);
     pass_req = 1'b0;
     while (pass_ack) begin
@@ -205,8 +284,13 @@ module lct_corr_tb #(
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
+    if (LANES != 8) begin
+      $fatal(1, "edge counts are given for LANES 8, not %0d", LANES);
+    end
     errors = 0;
+    passes = 0;
     settling = '0;
+    stray_edges = '{default: 0};
     repeat (3) @(negedge core_clk);
     rst_core_n = 1'b1;
     repeat (5) @(negedge core_clk);
@@ -215,6 +299,8 @@ module lct_corr_tb #(
     run_pass(2);
     run_pass(3);
     run_pass(0);
+    repeat (20) @(negedge core_clk);
+    check_stray_edges();
     if (errors == 0) begin
       $display("TEST PASS");
     end else begin
