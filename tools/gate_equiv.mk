@@ -7,6 +7,9 @@ GATE_EQUIV_UNITS   ?= lct_regs_core lct_regs_apb lct_regs lct_capture lct_corr l
 # onto the release source, and the unit is proved against that patched release only.
 GATE_EQUIV_PATCHES ?= lct_seq:tests/cases/seq_park_settle.patch
 
+# Units are built at the parameters that the block gives them, on both sides of each proof.
+GATE_EQUIV_PARAMETERS ?= lct_corr:LANES=8 lct_regs:LANES=8 lct_regs_apb:LANES=8
+
 GATE_EQUIV_THREADS ?= 3
 GATE_EQUIV_FAULT   ?= tests/cases/gate_enable_fault.patch
 GATE_EQUIV_PROOFS  ?= base now
@@ -23,6 +26,7 @@ GATE_EQUIV_OUT  ?= $(GATE_EQUIV_DIR)/$(GATE_EQUIV_UNIT)
 GATE_EQUIV_RTL   = $(addprefix $(GATE_EQUIV_ROOT)/,$(VERILOG_FILES))
 GATE_EQUIV_PATCH = $(patsubst $(GATE_EQUIV_UNIT):%,%,$(filter $(GATE_EQUIV_UNIT):%,$(GATE_EQUIV_PATCHES)))
 GATE_EQUIV_REF   = $(GATE_EQUIV_DIR)/$(if $(GATE_EQUIV_PATCH),base_$(GATE_EQUIV_UNIT),base)
+GATE_EQUIV_PARAMS = $(patsubst $(GATE_EQUIV_UNIT):%,%,$(filter $(GATE_EQUIV_UNIT):%,$(GATE_EQUIV_PARAMETERS)))
 GATE_EQUIV_JOB   = $(PYTHON) tools/gate_equiv.py job --template tools/gate_equiv.yaml --top $(GATE_EQUIV_UNIT) \
                    --liberty $(SLOW_LIB_FILES) --threads $(GATE_EQUIV_THREADS) --budget $(GATE_EQUIV_BUDGET)
 
@@ -58,18 +62,20 @@ gate-equiv-unit:
 	@test -s $(GATE_EQUIV_REF)/files || { echo "no release RTL in $(GATE_EQUIV_REF), run make gate-equiv-base"; exit 1; }
 	rm -rf $(GATE_EQUIV_OUT)
 	mkdir -p $(GATE_EQUIV_OUT)/in
-	@echo "$(GATE_EQUIV_UNIT) reference: release $(GATE_EQUIV_BASE)$(if $(GATE_EQUIV_PATCH), with $(GATE_EQUIV_PATCH))" \
+	@echo "$(GATE_EQUIV_UNIT) reference: release $(GATE_EQUIV_BASE)$(if $(GATE_EQUIV_PATCH), with $(GATE_EQUIV_PATCH))," \
+	  "$(if $(GATE_EQUIV_PARAMS),parameters $(GATE_EQUIV_PARAMS),default parameters) on both sides" \
 	  | tee $(GATE_EQUIV_OUT)/reference
 
-	$(SYNTH) ref --top $(GATE_EQUIV_UNIT) $(addprefix --lib ,$(SLOW_LIB_FILES)) --threads $(GATE_EQUIV_THREADS) \
-	  --findings $(GATE_EQUIV_OUT)/in/base.findings -o $(GATE_EQUIV_OUT)/in/base.v $$(cat $(GATE_EQUIV_REF)/files) \
-	  > $(GATE_EQUIV_OUT)/base_ref.log 2>&1
-	$(SYNTH) ref --top $(GATE_EQUIV_UNIT) $(addprefix --lib ,$(SLOW_LIB_FILES)) --threads $(GATE_EQUIV_THREADS) \
-	  --findings $(GATE_EQUIV_OUT)/in/now.findings -o $(GATE_EQUIV_OUT)/in/now.v $(GATE_EQUIV_RTL) \
-	  > $(GATE_EQUIV_OUT)/now_ref.log 2>&1
+	$(SYNTH) ref --top $(GATE_EQUIV_UNIT) $(addprefix -G ,$(GATE_EQUIV_PARAMS)) $(addprefix --lib ,$(SLOW_LIB_FILES)) \
+	  --threads $(GATE_EQUIV_THREADS) --findings $(GATE_EQUIV_OUT)/in/base.findings -o $(GATE_EQUIV_OUT)/in/base.v \
+	  $$(cat $(GATE_EQUIV_REF)/files) > $(GATE_EQUIV_OUT)/base_ref.log 2>&1
+	$(SYNTH) ref --top $(GATE_EQUIV_UNIT) $(addprefix -G ,$(GATE_EQUIV_PARAMS)) $(addprefix --lib ,$(SLOW_LIB_FILES)) \
+	  --threads $(GATE_EQUIV_THREADS) --findings $(GATE_EQUIV_OUT)/in/now.findings -o $(GATE_EQUIV_OUT)/in/now.v \
+	  $(GATE_EQUIV_RTL) > $(GATE_EQUIV_OUT)/now_ref.log 2>&1
 
 	env GATE_EQUIV_OUT=$(GATE_EQUIV_OUT) GATE_EQUIV_UNIT=$(GATE_EQUIV_UNIT) GATE_EQUIV_THREADS=$(GATE_EQUIV_THREADS) \
-	  GATE_EQUIV_FILES="$(GATE_EQUIV_RTL)" $(SYNTH) tools/gate_equiv_synth.tcl > $(GATE_EQUIV_OUT)/synth.log 2>&1
+	  GATE_EQUIV_FILES="$(GATE_EQUIV_RTL)" GATE_EQUIV_PARAMETERS="$(GATE_EQUIV_PARAMS)" \
+	  $(SYNTH) tools/gate_equiv_synth.tcl > $(GATE_EQUIV_OUT)/synth.log 2>&1
 
 	$(PYTHON) tools/gate_equiv.py tie --top $(GATE_EQUIV_UNIT) --golden $(GATE_EQUIV_OUT)/in/base.v \
 	  $(GATE_EQUIV_OUT)/in/unit.v $(GATE_EQUIV_OUT)/in/unit_base.v scan_en

@@ -13,7 +13,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $env(GATE_EQUIV_UNIT) $env(GATE_EQUIV_FILES)
+set parameters {}
+foreach parameter $env(GATE_EQUIV_PARAMETERS) {
+  lappend parameters -parameter $parameter
+}
+read_rtl -top $env(GATE_EQUIV_UNIT) {*}$parameters $env(GATE_EQUIV_FILES)
 link_design $env(GATE_EQUIV_UNIT)
 
 synthesize -stages $out_dir/in/stages
