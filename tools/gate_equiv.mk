@@ -11,11 +11,14 @@ GATE_EQUIV_PATCHES ?= lct_seq:tests/cases/seq_park_settle.patch
 GATE_EQUIV_PARAMETERS ?= lct_corr:LANES=8 lct_regs:LANES=8 lct_regs_apb:LANES=8
 
 GATE_EQUIV_THREADS ?= 3
-GATE_EQUIV_FAULT   ?= tests/cases/gate_enable_fault.patch
+GATE_EQUIV_FAULT   ?= tests/cases/gate_enable_fault.patch tests/cases/accumulate_phase_fault.patch
 GATE_EQUIV_PROOFS  ?= base now
 GATE_EQUIV_OPEN    ?= tests/cases/gate_open_reviewed.txt
 GATE_EQUIV_BUDGET  ?= 1200
 GATE_EQUIV_MUTANT_BUDGET ?= 300
+# An open copy whose reviewed line names a testbench as its cover is judged by that testbench
+# unless the proof finds it, so it needs no more than a mutant's budget.
+GATE_EQUIV_COVER_BUDGET ?= $(GATE_EQUIV_MUTANT_BUDGET)
 
 # Inputs lie one level below each unit's folder, with every link resolved, as the checker wants.
 GATE_EQUIV_DIR := $(shell realpath -m $(or $(GATE_EQUIV_FOLDER),build/gate_equiv))
@@ -94,24 +97,29 @@ gate-equiv-unit:
 	  test "$$(cat $(GATE_EQUIV_OUT)/$$proof.status)" = 0 || exit 1; \
 	done
 
-# The patch changes one gate enable in a copy of the RTL. The copy must still match its own
-# netlist, and must differ from release 1.2 (exit 1), so neither a refused job nor no answer
-# counts as the fault being found.
+# Each patch changes one gate enable in a copy of the RTL of its own. The copy must still match
+# its own netlist, and must differ from release 1.2 (exit 1), so neither a refused job nor no
+# answer counts as the fault being found.
 gate-equiv-fault: gate-equiv-base
 	rm -rf $(GATE_EQUIV_DIR)/fault
-	mkdir -p $(GATE_EQUIV_DIR)/fault
-	cp -r rtl $(GATE_EQUIV_DIR)/fault/rtl
-	patch -d $(GATE_EQUIV_DIR)/fault -p1 --no-backup-if-mismatch < $(GATE_EQUIV_FAULT)
-	@unit=$$(sed -n 's|^+++ [^/]*/rtl/\(lct_[a-z0-9_]*\)\.sv.*|\1|p' $(GATE_EQUIV_FAULT) | head -n 1); \
-	out=$(GATE_EQUIV_DIR)/fault/$$unit; \
-	$(MAKE) --no-print-directory gate-equiv-unit GATE_EQUIV_UNIT=$$unit GATE_EQUIV_ROOT=$(GATE_EQUIV_DIR)/fault \
-	  GATE_EQUIV_OUT=$$out; \
-	grep -h 'Found difference\|diagnosis' $$out/base.out | head -n 4; \
-	if [ "$$(cat $$out/base.status)$$(cat $$out/now.status)" = 10 ]; then \
-	  echo "fault found in $$unit"; \
-	else \
-	  echo "fault NOT found in $$unit"; exit 1; \
-	fi
+	@status=0; \
+	for fault in $(GATE_EQUIV_FAULT); do \
+	  root=$(GATE_EQUIV_DIR)/fault/$$(basename $$fault .patch); \
+	  mkdir -p $$root; \
+	  cp -r rtl $$root/rtl; \
+	  patch -d $$root -p1 --no-backup-if-mismatch < $$fault || exit 1; \
+	  unit=$$(sed -n 's|^+++ [^/]*/rtl/\(lct_[a-z0-9_]*\)\.sv.*|\1|p' $$fault | head -n 1); \
+	  out=$$root/$$unit; \
+	  $(MAKE) --no-print-directory gate-equiv-unit GATE_EQUIV_UNIT=$$unit GATE_EQUIV_ROOT=$$root GATE_EQUIV_OUT=$$out; \
+	  grep -h 'Found difference\|diagnosis' $$out/base.out | head -n 4; \
+	  if [ "$$(cat $$out/base.status)$$(cat $$out/now.status)" = 10 ]; then \
+	    echo "fault found in $$unit ($$fault)"; \
+	  else \
+	    echo "fault NOT found in $$unit ($$fault)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Each unit of GATE_EQUIV_PATCHES is proved once against the plain release, which must find its
 # functional change (exit 1) while its own RTL still matches (exit 0), so the patch is seen to be
@@ -132,15 +140,46 @@ gate-equiv-unpatched: gate-equiv-base
 	exit $$status
 
 # Each new gate of each changed unit is tied shut (enable 0) and then open (enable 1) in a copy
-# of the RTL, and the release proof must find both. A gate that is not found open only repeats a
-# hold that its flops make by themselves, so it passes edges at which the release flops did not
-# load. A gate may pass open where the release flops' own hold can't be seen either, and then a
-# reviewed line in GATE_EQUIV_OPEN gives the reason. Where the proof gives no answer within
-# GATE_EQUIV_MUTANT_BUDGET, the unit's own testbench runs on the copy and must fail. A unit whose
-# own proof fails is not judged by its gates.
+# of the RTL, and the release proof must find both. A gate in a generate loop is tied in one copy
+# at a time, for each index that synthesis built at the unit's parameters. A gate that is not found
+# open only repeats a hold that its flops make by themselves, so it passes edges at which the
+# release flops did not load. A gate may pass open where the release flops' own hold can't be seen
+# either, and then a reviewed line in GATE_EQUIV_OPEN gives the reason. Where that line names a unit
+# testbench as the gate's cover, the testbench must fail on the open copy and name the gate. Where
+# the proof gives no answer within GATE_EQUIV_MUTANT_BUDGET, the unit's own testbench runs on the
+# copy and must fail. A testbench judges copies only after it has passed on the RTL itself. A unit
+# whose own proof fails is not judged by its gates.
 gate-equiv-gates: gate-equiv-base
 	@units=$$($(PYTHON) tools/gate_equiv.py changed $(GATE_EQUIV_BASE) $(GATE_EQUIV_UNITS)) || exit 1; \
 	rm -rf $(GATE_EQUIV_DIR)/gates; \
+	run_bench() { \
+	  mkdir -p $$1/tb $$1/tests/unit; \
+	  cp tb/kit_cells.sv $$1/tb; \
+	  cp $$2 $$1/tests/unit; \
+	  $(MAKE) --no-print-directory -f tests/unit/unit.mk unit UNIT_ROOT=$$1 UNIT_BUILD=$$1/unit \
+	    UNIT_BENCHES=$$(basename $$2 .sv) UNIT_THREADS=$(GATE_EQUIV_THREADS) < /dev/null > $$1/unit.log 2>&1; \
+	}; \
+	judge_bench() { \
+	  rtl_root=$(GATE_EQUIV_DIR)/gates/$$unit/rtl_$$(basename $$1 .sv); \
+	  if [ ! -f $$rtl_root/status ]; then \
+	    mkdir -p $$rtl_root; \
+	    cp -r rtl $$rtl_root/rtl; \
+	    run_bench $$rtl_root $$1; \
+	    echo $$? > $$rtl_root/status; \
+	  fi; \
+	  if [ "$$(cat $$rtl_root/status)" != 0 ]; then \
+	    verdict="NOT found, $$1 fails on the RTL itself"; \
+	    status=1; \
+	  elif run_bench $$root $$1; then \
+	    verdict="NOT found ($$2), $$1 passes"; \
+	    status=1; \
+	  elif [ -n "$$3" ] && ! grep '^ERROR' $$root/unit/$$(basename $$1 .sv)/run.log | grep -qF "$$3 "; then \
+	    verdict="NOT found ($$2), $$1 fails but names no check of $$3"; \
+	    status=1; \
+	  else \
+	    verdict="found by $$1 ($$2)"; \
+	  fi; \
+	}; \
 	status=0; \
 	for unit in $$units; do \
 	  $(PYTHON) tools/gate_equiv.py gates $(GATE_EQUIV_BASE) $$unit $(GATE_EQUIV_UNITS) \
@@ -153,45 +192,46 @@ gate-equiv-gates: gate-equiv-base
 	    status=1; \
 	    continue; \
 	  fi; \
+	  $(PYTHON) tools/gate_equiv.py gates $(GATE_EQUIV_BASE) $$unit $(GATE_EQUIV_UNITS) \
+	    --netlist $(GATE_EQUIV_DIR)/gates/$$unit/none/in/unit.v > $(GATE_EQUIV_DIR)/base/$$unit.gates || exit 1; \
 	  while read file gate; do \
 	    for enable in 0 1; do \
-	      root=$(GATE_EQUIV_DIR)/gates/$$unit/$${gate}_$$enable; \
+	      start=$$(date +%s); \
+	      root=$(GATE_EQUIV_DIR)/gates/$$unit/$$(echo "$$gate" | sed 's/\[\([0-9]*\)\]/_\1/g; s/\./_/g')_$$enable; \
 	      mkdir -p $$root; \
 	      cp -r rtl $$root/rtl; \
 	      budget=$(GATE_EQUIV_MUTANT_BUDGET); \
-	      if [ $$enable = 1 ] && $(PYTHON) tools/gate_equiv.py reviewed $(GATE_EQUIV_OPEN) $$unit $$gate $$file 2>/dev/null; then \
+	      cover=; \
+	      reviewed=no; \
+	      if [ $$enable = 1 ] && cover=$$($(PYTHON) tools/gate_equiv.py reviewed $(GATE_EQUIV_OPEN) $$unit "$$gate" $$file 2> $$root/reviewed.err); then \
+	        reviewed=yes; \
 	        budget=$(GATE_EQUIV_BUDGET); \
+	        test -z "$$cover" || budget=$(GATE_EQUIV_COVER_BUDGET); \
 	      fi; \
-	      $(PYTHON) tools/gate_equiv.py mutate $$root/$$file $$gate "1'b$$enable" || exit 1; \
+	      $(PYTHON) tools/gate_equiv.py mutate $$root/$$file "$$gate" "1'b$$enable" || exit 1; \
 	      $(MAKE) --no-print-directory gate-equiv-unit GATE_EQUIV_UNIT=$$unit GATE_EQUIV_ROOT=$$root \
 	        GATE_EQUIV_OUT=$$root/out GATE_EQUIV_PROOFS=base GATE_EQUIV_BUDGET=$$budget \
 	        < /dev/null > $$root/make.log 2>&1; \
 	      code=$$(cat $$root/out/base.status 2>/dev/null || echo none); \
-	      bench=tests/unit/$${unit}_tb.sv; \
 	      if [ "$$code" = 1 ]; then \
 	        verdict=found; \
-	      elif [ "$$code" = 2 ] && [ -f $$bench ]; then \
-	        mkdir -p $$root/tb $$root/tests/unit; \
-	        cp tb/kit_cells.sv $$root/tb; \
-	        cp $$bench $$root/tests/unit; \
-	        if ! $(MAKE) --no-print-directory -f tests/unit/unit.mk unit UNIT_BUILD=$$root/unit_rtl \
-	             UNIT_BENCHES=$${unit}_tb UNIT_THREADS=$(GATE_EQUIV_THREADS) < /dev/null > $$root/unit_rtl.log 2>&1; then \
-	          verdict="NOT found, no answer and the unit testbench fails on the RTL itself"; \
-	          status=1; \
-	        elif $(MAKE) --no-print-directory -f tests/unit/unit.mk unit UNIT_ROOT=$$root UNIT_BUILD=$$root/unit \
-	             UNIT_BENCHES=$${unit}_tb UNIT_THREADS=$(GATE_EQUIV_THREADS) < /dev/null > $$root/unit.log 2>&1; then \
-	          verdict="NOT found, no answer and the unit testbench passes"; \
-	          status=1; \
-	        else \
-	          verdict="found by the unit testbench after no answer"; \
-	        fi; \
-	      elif [ $$enable = 1 ] && [ "$$code" = 0 ] && $(PYTHON) tools/gate_equiv.py reviewed $(GATE_EQUIV_OPEN) $$unit $$gate $$file; then \
+	      elif [ "$$code" = 0 ] && [ -n "$$cover" ]; then \
+	        judge_bench $$cover "equal to the release, its cover" "$$gate"; \
+	      elif [ "$$code" = 2 ] && [ -n "$$cover" ]; then \
+	        judge_bench $$cover "no answer, its cover" "$$gate"; \
+	      elif [ "$$code" = 2 ] && [ -f tests/unit/$${unit}_tb.sv ]; then \
+	        judge_bench tests/unit/$${unit}_tb.sv "no answer" ""; \
+	      elif [ $$enable = 1 ] && [ "$$code" = 0 ] && [ $$reviewed = yes ]; then \
 	        verdict="not found, reviewed in $(GATE_EQUIV_OPEN)"; \
 	      else \
 	        verdict="NOT found"; \
+	        if [ $$enable = 1 ] && [ -s $$root/reviewed.err ]; then \
+	          verdict="NOT found, $$(cat $$root/reviewed.err)"; \
+	        fi; \
 	        status=1; \
 	      fi; \
-	      printf '%-14s %-40s enable %s  exit %-4s  %s\n' $$unit "$$file $$gate" $$enable $$code "$$verdict"; \
+	      printf '%-14s %-52s enable %s  exit %-4s %5d s  %s\n' $$unit "$$file $$gate" $$enable $$code \
+	        $$(( $$(date +%s) - start )) "$$verdict"; \
 	    done; \
 	  done < $(GATE_EQUIV_DIR)/base/$$unit.gates; \
 	done; \

@@ -79,29 +79,95 @@ def gate_names(text):
     return re.findall(r"\blct_clock_gate\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*\(", text, re.S)
 
 
-# gates of the unit's sources that the release did not have, as file and instance, leaving out
-# those of other listed units inside it
+# comments blanked, so that offsets still hold
+def code_of(text):
+    return re.sub(r"//[^\n]*|/\*.*?\*/", lambda match: re.sub(r"[^\n]", " ", match.group(0)), text, flags=re.S)
+
+
+def instance_start(text, gate, name):
+    instances = list(re.finditer(r"\blct_clock_gate\s+(?:#\s*\(.*?\)\s*)?" + re.escape(gate) + r"\s*\(",
+                                 code_of(text), re.S))
+    if len(instances) != 1:
+        sys.exit(f"{name}: {len(instances)} instances named {gate}")
+    return instances[0]
+
+
+# generate blocks around a position, outermost first, as (label, genvar) with no genvar outside a loop
+def enclosing_blocks(text, position, name):
+    code = code_of(text)
+    stack = []
+    for match in re.finditer(r"\b(begin|end)\b(?:\s*:\s*(\w+))?", code[:position]):
+        if match.group(1) == "end":
+            if stack:
+                stack.pop()
+            continue
+        loop = re.search(r"\bfor\s*\(\s*(?:genvar\s+)?(\w+)\s*=[^;]*;[^;]*;[^)]*\)\s*$", code[:match.start()])
+        stack.append((match.group(2), loop.group(1) if loop else None))
+    for label, _ in stack:
+        if not label:
+            sys.exit(f"{name}: a gate at offset {position} lies in a generate block without a label")
+    return stack
+
+
+def split_path(path):
+    parts = path.split(".")
+    blocks = []
+    for part in parts[:-1]:
+        match = re.fullmatch(r"(\w+)(?:\[(\d+)\])?", part)
+        if not match:
+            sys.exit(f"{path}: {part} is not a block name")
+        blocks.append((match.group(1), match.group(2)))
+    return blocks, parts[-1]
+
+
+# One line for each copy of a gate, as its block path in the source file. Without a netlist an index
+# is shown as *, and with one the indices are those of the gate cells that synthesis built.
+def gate_copies(text, gate, name, netlist):
+    blocks = enclosing_blocks(text, instance_start(text, gate, name).start(), name)
+    if not any(genvar for _, genvar in blocks):
+        return [".".join([label for label, _ in blocks] + [gate])]
+    if netlist is None:
+        return [".".join([label + ("[*]" if genvar else "") for label, genvar in blocks] + [gate])]
+
+    pattern = r"\\(?:\S*\.)?" + r"\.".join(
+        [re.escape(label) + (r"\[(\d+)\]" if genvar else "") for label, genvar in blocks] + [re.escape(gate)]) + r"\."
+    found = set()
+    for match in re.finditer(pattern, netlist):
+        found.add(tuple(int(index) for index in match.groups()))
+    if not found:
+        sys.exit(f"{name}: no cell of {gate} in the netlist")
+
+    copies = []
+    for indices in sorted(found):
+        remaining = list(indices)
+        parts = [label + (f"[{remaining.pop(0)}]" if genvar else "") for label, genvar in blocks]
+        copies.append(".".join(parts + [gate]))
+    return copies
+
+
+# gates of the unit's sources that the release did not have, as file and copy, leaving out those of
+# other listed units inside it
 def gates(args):
     def read_now(path):
         file = Path(path)
         return file.read_text() if file.exists() else None
 
+    netlist = Path(args.netlist).read_text() if args.netlist else None
     for name in sorted(closure(args.unit, read_now)):
         if name != args.unit and name in args.units:
             continue
         path = f"rtl/{name}.sv"
+        text = read_now(path)
         old = set(gate_names(git_show(args.revision, path)))
-        for gate in gate_names(read_now(path)):
+        for gate in gate_names(text):
             if gate not in old:
-                print(f"{path} {gate}")
+                for copy in gate_copies(text, gate, path, netlist):
+                    print(f"{path} {copy}")
 
 
 def enable_span(text, gate, name):
-    instances = list(re.finditer(r"\blct_clock_gate\s+(?:#\s*\(.*?\)\s*)?" + re.escape(gate) + r"\s*\(",
-                                 text, re.S))
-    if len(instances) != 1:
-        sys.exit(f"{name}: {len(instances)} instances named {gate}")
-    pin = re.compile(r"\.enable\s*\(").search(text, instances[0].end())
+    instance = instance_start(text, gate, name)
+    pin = re.compile(r"\.enable\s*\(").search(code_of(text), instance.end())
     if not pin:
         sys.exit(f"{name}: {gate} has no enable pin")
 
@@ -116,26 +182,49 @@ def enable_span(text, gate, name):
     return pin.end(), position - 1
 
 
-# The enable of one gate instance is replaced, in every copy of a generate loop at once.
+# The enable of one copy of a gate is replaced. Inside a generate loop the new enable holds only
+# where the genvars equal the copy's indices, and the other copies keep theirs.
 def mutate(args):
     file = Path(args.file)
     text = file.read_text()
-    start, end = enable_span(text, args.gate, args.file)
-    file.write_text(text[:start] + args.enable + text[end:])
+    path, gate = split_path(args.gate)
+    start, end = enable_span(text, gate, args.file)
+    blocks = enclosing_blocks(text, start, args.file)
+    if [label for label, _ in blocks] != [label for label, _ in path]:
+        sys.exit(f"{args.file}: {args.gate} does not match the blocks around {gate}")
+
+    terms = []
+    for (label, genvar), (_, index) in zip(blocks, path):
+        if bool(genvar) != (index is not None):
+            sys.exit(f"{args.file}: {args.gate} gives no index for loop {label}, or one for a plain block")
+        if genvar:
+            terms.append(f"{genvar} == {index}")
+    enable = args.enable
+    if terms:
+        enable = f"({' && '.join(terms)}) ? {args.enable} : ({text[start:end]})"
+    file.write_text(text[:start] + enable + text[end:])
 
 
 # A reviewed line holds unit, gate, the enable as reviewed and the reason, split by " | ". It
-# lapses when the enable in the RTL changes.
+# lapses when the enable in the RTL changes. A fifth field "cover: CHECK in BENCH" names the unit
+# testbench that must fail on the open copy, and its path is printed.
 def reviewed(args):
     text = Path(args.file).read_text()
-    start, end = enable_span(text, args.gate, args.file)
+    _, gate = split_path(args.gate)
+    start, end = enable_span(text, gate, args.file)
     enable = " ".join(text[start:end].split())
     for line in Path(args.list).read_text().splitlines():
         fields = [field.strip() for field in line.split(" | ")]
-        if len(fields) == 4 and fields[:2] == [args.unit, args.gate] and fields[3]:
-            if fields[2] == enable:
-                return
+        if len(fields) not in (4, 5) or fields[:2] != [args.unit, args.gate] or not fields[3]:
+            continue
+        if fields[2] != enable:
             sys.exit(f"{args.unit} {args.gate}: reviewed for enable {fields[2]}, now {enable}")
+        if len(fields) == 5:
+            cover = re.fullmatch(r"cover: .+ in (tests/unit/\w+_tb\.sv)", fields[4])
+            if not cover or not Path(cover.group(1)).is_file():
+                sys.exit(f"{args.unit} {args.gate}: cover {fields[4]} names no unit testbench")
+            print(cover.group(1))
+        return
     sys.exit(f"{args.unit} {args.gate}: not reviewed")
 
 
@@ -226,6 +315,7 @@ def main():
     command.add_argument("revision")
     command.add_argument("unit")
     command.add_argument("units", nargs="*")
+    command.add_argument("--netlist")
     command.set_defaults(run=gates)
 
     command = commands.add_parser("mutate")
