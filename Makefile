@@ -257,3 +257,5 @@ clean:
 -include tools/equiv.mk
 
 -include tools/gate_equiv.mk
+
+-include tools/survivor_equiv.mk
