@@ -17,8 +17,9 @@ GATE_EQUIV_OPEN    ?= tests/cases/gate_open_reviewed.txt
 GATE_EQUIV_BUDGET  ?= 1200
 GATE_EQUIV_MUTANT_BUDGET ?= 300
 # An open copy whose reviewed line names a testbench as its cover is judged by that testbench
-# unless the proof finds it, so it needs no more than a mutant's budget.
-GATE_EQUIV_COVER_BUDGET ?= $(GATE_EQUIV_MUTANT_BUDGET)
+# unless the proof finds it. The accumulator gates tied open got no answer within 1,200 s, so
+# their proofs stop at 60 s and the edge count decides.
+GATE_EQUIV_COVER_BUDGET ?= 60
 
 # Inputs lie one level below each unit's folder, with every link resolved, as the checker wants.
 GATE_EQUIV_DIR := $(shell realpath -m $(or $(GATE_EQUIV_FOLDER),build/gate_equiv))
