@@ -103,7 +103,7 @@ ci-gate-equiv:
 	$(MAKE) --no-print-directory gate-equiv
 	$(ci_pass)
 
-# Each new gate tied shut and then open. It takes about 31 minutes, so it runs in a folder of its
+# Each new gate tied shut and then open. It takes about 51 minutes, so it runs in a folder of its
 # own beside the unit proofs and ends ahead of the sign-off command.
 ci-gate-equiv-gates:
 	$(MAKE) --no-print-directory gate-equiv-gates GATE_EQUIV_FOLDER=build/gate_equiv_gates

@@ -745,10 +745,13 @@ it needs the outgoing clock running to release and adds unscannable flops to
 the clock path. All flops are scan flops in one of 16 chains, each inside
 one clock domain, balanced by flop count, and none ending on a
 synchronizer's first stage. Within a chain the flops behind one clock gate
-stay together, because a link between two gated subtrees is timed in shift
-across branches that split above both gates and needs hold cells there. On
-the placement of release 1.4 this ordering took the links between different
-gates from 2,219 to 108 and the estimated chain length from 278 to 269 mm. In scan_mode the reset synchronizers pass the
+stay together, gate after gate in the order in which the chain's serpentine
+meets them, and each gate's flops in serpentine order. A link between two
+gated subtrees is timed in shift across branches that split above both
+gates, where the derate acts on both, and needs hold cells there. On the
+first placement of release 1.5 this ordering takes the links between
+different gates from 3,511 to 185, and the chains' length from 281 to 464 mm
+(estimated from the cell positions). In scan_mode the reset synchronizers pass the
 reset pins through. Shift runs at 25 MHz. With scan_mode high and scan_en
 low, every domain runs on scan_clk and each flop takes its functional input,
 which is the capture cycle of a scan test. This is not a functional mode, and
@@ -863,6 +866,15 @@ holds the die to it as a goal.
 
 Placement from west to east
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placer finds the arrangement below from the data flow alone. The first
+placement, which orders the scan chains and from which the timed placement
+starts, runs with the flops behind clock gates taken off their gated clock
+nets. Such a net ties hundreds of flops together until the tree replaces it.
+With these nets in the wire length, the accumulator gates of release 1.5
+turned the arrangement round (solver under the history column, accumulators
+in the south-east corner, lanes to the south), and every clock tree came out
+a level deeper.
 
 1. A standard-cell strip along the west edge holds the ADC pins, the port
    registers and the capture control.
