@@ -161,6 +161,22 @@ class Netlist:
             seen.add(source)
             instance = source
 
+    # clock gate above a register's clock pin, or its tree's root where no gate is in between
+    def clock_gate(self, instance):
+        net = self.pins[instance][self.clock_pin(instance)]
+        for _ in range(64):
+            source = self.driver.get(net)
+            if source is None or source[0] == "port":
+                break
+            source, pin = source
+            if self.master[source].startswith(CLOCK_GATES):
+                return source.removesuffix(".u_cell")
+            through = [input_pin for input_pin, prefixes in CLOCK_THROUGH.items() if self.master[source].startswith(prefixes)]
+            if not through:
+                break
+            net = self.pins[source][through[0]]
+        return f"{self.clock_tree(instance)} root"
+
     def clock_tree(self, instance):
         net = self.pins[instance][self.clock_pin(instance)]
         if net in self.tree_of_net:
@@ -367,6 +383,28 @@ def report(arguments):
         lines += table("port buffers", ports, kinds, delays)
     else:
         lines.append("port buffers: no delay cells")
+
+    # Hold cells on scan links, by the clock gates of the two flops that the link joins. A link
+    # between two gates is timed in shift across branches that split above both gates.
+    links = Counter()
+    gates = Counter()
+    for hold in holds:
+        start, _ = netlist.backward(hold)
+        ends = [(instance, pin) for instance, pin in netlist.forward(hold) if pin == "SCD"]
+        if not ends or start == "port" or netlist.clock_pin(start) is None:
+            continue
+        launch = netlist.clock_gate(start)
+        capture = netlist.clock_gate(ends[0][0])
+        kind = "same gate" if launch == capture else "between gates"
+        links[(kind, classes[hold])] += 1
+        gates[(capture, kind)] += 1
+    lines.append("")
+    if links:
+        lines += table("scan links", ["same gate", "between gates"], list(CLASSES), links)
+        rows = sorted({gate for gate, _ in gates}, key=lambda gate: -sum(gates[(gate, kind)] for kind in ("same gate", "between gates")))
+        lines += [""] + table("scan links by gate", rows, ["same gate", "between gates"], gates)
+    else:
+        lines.append("scan links: no hold cells")
 
     # stage that inserted each cell
     if arguments.stage:
