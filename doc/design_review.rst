@@ -543,9 +543,12 @@ tree reports and the layout at each run and found the cases below.
        them sg13g2_buf_1. In shift the pclk and clk_core trees meet only at
        the scan_clk pin, so the 5% derate acts on their whole length.
      - low
-     - Accepted. The cells are small: the crossing's hold cells take
-       9,979 um² against 13,739 um² in 1.0 (hold cell report).
-     - hold cell report, run 036
+     - Accepted in 1.2. In 1.4 the crossing's cells rose to 1,046 (540 in
+       1.3), because the router's hold repair pads endpoints that already
+       meet its margin and more crossing endpoints sat just above it (row
+       61). In 1.5 the repairs stop at the margin, and the crossing keeps
+       571 cells (7,931 um²).
+     - hold cell report and ``make hold-paths``, runs 059, 066 and 075
      - accepted
    * - 43
      - The block takes 38.3 mW on the workload run (run 036), against 32.5 mW
@@ -615,10 +618,15 @@ tree reports and the layout at each run and found the cases below.
        cycle of a pass, but take a non-zero addend in about 2 of every 11
        cycles. Gating them by phase would save an estimated 1.5 to 2 mW.
      - low
-     - Not done in 1.3, because a gate there would pass fewer edges than
-       the registers loaded in 1.2. It is left for a functional release.
-     - bound counters in the workload run of a trial testbench
-     - open
+     - Release 1.5 puts them behind 11 gates, one for each group of four
+       entries, opened by busy and the group's two accumulate phases or
+       priming (Specification, Accumulator gates). Each gate passes 520
+       edges a pass against 2,828. The group took 3.949 mW on the 1.4
+       layout (run 065) and @ACC15@ mW on 1.5 (run 076).
+     - unit testbench of lct_corr (edge count of each gate), ``make
+       gate-equiv`` and ``make gate-equiv-gates`` at LANES 8, sign-off
+       power with ``make power-breakdown``, runs 065 and 076
+     - closed
    * - 48
      - The shadow gate's enable reads command_code_apb, a pclk word held
        across to clk_core, so a crossing now ends at a clock gate's enable.
@@ -745,6 +753,174 @@ tree reports and the layout at each run and found the cases below.
        fails on a bank that loses the reset and the gate's reset opening.
      - ``signoff run signoff/lct_tuner.toml --only mutants --seed 3``, run
        063
+     - open
+
+
+Findings of release 1.5
+-----------------------
+
+The plan of release 1.5 and its layout runs (065 to 076) gave the cases
+below. Rows 55 to 59 are faults of the plan, found before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 55
+     - The proof of lct_corr synthesized it at its default of 16 lanes, and
+       its unit testbench ran at 16 too, so the lct_corr proofs of 1.3 and
+       1.4 were made on a block that is not built. An enable written for 8
+       lanes would fail the proof, and one too wide for 8 would pass both
+       checks unseen.
+     - medium
+     - The proof takes the built parameters on both sides
+       (GATE_EQUIV_PARAMETERS, LANES 8 for lct_corr, lct_regs and
+       lct_regs_apb), and each unit's reference file names them. The unit
+       testbench of lct_corr runs at LANES 8 and stops at any other value.
+       The lct_corr proofs are rerun at 8.
+     - ``make gate-equiv``, ``make gate-equiv-gates``, ``make
+       gate-equiv-fault`` (a phase missing from gate 5 found at LANES 8),
+       run 076
+     - closed
+   * - 56
+     - A gate's subtree cannot stay inside a lane group. The entries of one
+       phase are fed by all eight lanes, and one gate's flops sit beside
+       four lane pairs.
+     - low
+     - Each accumulator gate is placed at the centre of its flops before
+       legalization. Its 216 to 288 flops span about 1,000 by 700 um, so
+       each gate has a subtree as wide as the accumulator area, and the
+       11 gates stand within about 100 um of each other.
+     - tree report and power breakdown by gate, runs 075 and 076
+     - closed
+   * - 57
+     - The scan chains ordered flops by position alone. With the phase
+       groups mixed at every lane site, most links would join flops of two
+       gates, timed in shift across branches that split above both gates,
+       and need hold cells.
+     - medium
+     - Within a chain each gate's flops stay together, in serpentine order.
+       Links between gates fall from 3,511 to 185 on the first placement.
+       Hold cells on scan links fall from 514 (488 between gates) in 1.4 to
+       64 (13 between gates).
+     - hold cell report (scan links), scan shift simulation, runs 059 and
+       075
+     - closed
+   * - 58
+     - The per-gate proof tied all copies of a generate loop at once, did
+       not tie a gate whose instance name release 1.2 already had
+       (u_array_gate), and ran no check on a gate tied open that proves
+       equal.
+     - medium
+     - The new gates have new names. Each generate index is tied on its
+       own, from the indices of the synthesized netlist. A gate tied open
+       whose reviewed line names a testbench as its cover is judged by that
+       testbench, which must fail and name the gate. Each of the 11 gates
+       tied shut is found by the proof. Tied open, each gets no answer
+       from the proof and is found by the edge count of the lct_corr unit
+       testbench (2,831 edges a pass against 520). The step has not been
+       seen to fail on a covered gate whose testbench passes.
+     - ``make gate-equiv-gates``, ``tests/cases/gate_open_reviewed.txt``,
+       run 076
+     - closed
+   * - 59
+     - The power breakdown grouped flops only by unit and tree buffers only
+       by kind, so it could not separate the accumulators. The 1.4 record
+       gave 0.13 mW for the 878 added hold cells, which is the power of
+       all 3,359 of them.
+     - low
+     - The breakdown has a section by clock gate (flops, tree buffers and
+       the gate behind each gate, and the ungated flops and tree of each
+       root), reconciled with the kind rows. The 878 cells took 0.048 mW
+       (1.4 against 1.3). The run record of 1.5 gives the corrected figure.
+     - ``make power-breakdown``, seen to fail on a power table with one row
+       dropped, runs 065 and 076
+     - closed
+   * - 60
+     - The placer settles the units in one of several arrangements. The
+       accumulator gates alone turned it round (solver under the history
+       column, accumulators in the south-east corner), and every clock
+       tree came out a level deeper, with clk_div2 at 2.84 to 3.07 ns of
+       insertion (runs 067 and 068). Regions for five units made the logic
+       that they did not hold overflow global routing (run 071).
+     - high
+     - The first placement runs with the flops behind clock gates taken off
+       their gated clock nets, which the tree replaces. The arrangement of
+       the plan returns (solver south-east, sequencer and register bank
+       south).
+     - unit positions after placement, tree report, runs 072 and 075
+     - closed
+   * - 61
+     - The router's hold repair also pads endpoints that already meet its
+       margin. In 1.4 it added 946 cells at the ECO for one endpoint under
+       the margin, and more endpoints sat just above it because the pclk
+       and clk_div4 trees landed later against clk_core.
+     - medium
+     - The global-route and ECO hold repairs stop at their margin, and the
+       ECO keeps the 0.1 ns margin of the earlier stages. Hold cells fall
+       from 3,359 to 1,678 (2,481 in 1.3).
+     - hold cell report, ``make hold-paths``, runs 066 and 075
+     - closed
+   * - 62
+     - The root trim balances the trees' slow-corner means within one
+       buffer step, so the sign of the offsets at the crossings (pclk and
+       clk_div4 against clk_core, at the fast corner and in shift) depends
+       on the placement, and with it the number of hold cells there.
+     - low
+     - None in 1.5. A trim that also reads the fast-corner and shift
+       offsets at the crossings is untried.
+     - ``make hold-paths``, run 066
+     - open
+   * - 63
+     - The ADC window step named the inserted cell wrongly when it took one
+       out after an input (the timer's instance in place of its name), and
+       the first layout of 1.5 stopped there (run 067). It also ended a
+       port at the first cell that cost more than its gain.
+     - medium
+     - Fixed: the cell is named by its instance, and the next cell is tried
+       (sizes 1, 2 and 4 at an output pin). The window is still not held on
+       the 1.5 layout: 0.228 ns early and 0.225 ns late against 0.272
+       (adc_capture setup, adc_atten[0] hold), because every cell at
+       adc_atten[0]'s pin cost about three times its hold gain. It stands
+       in ``signoff/pending`` with that figure.
+     - ``make -f tests/timing/timing.mk adc-window``, runs 075 and 076
+     - open
+   * - 64
+     - Other groups are clocked while their inputs cannot change: the
+       solver's storage behind u_solver.u_work_gate (1,920 flops, about
+       1.84 mW with its tree), u_corr.u_result_gate (0.398 mW, open on
+       every edge that is not a clk_div2 edge) and the sequencer's 71
+       configuration copies on clk_div4 (0.124 mW).
+     - low
+     - None in 1.5. Each would need a schedule of its own in the
+       specification and its own proof.
+     - power breakdown by gate and the workload's activity, run 065
+     - open
+   * - 65
+     - Ordering each gate's flops nearest-first left long closing links,
+       which pulled the solver's flops apart in the timed placement and
+       gave the clk_div2 tree a level more (0.3 ns, run 072).
+     - medium
+     - Each gate's flops are taken in serpentine order. The trees of 1.5
+       are still about 0.1 ns later than those of 1.4 (clk_div2 at most
+       2.615 ns against 2.524). The chains are longer (464 against 281 mm),
+       which is the likely cause, but it was not isolated further.
+     - tree report, runs 073 and 074 (with and without the ordering)
+     - open
+   * - 66
+     - The per-gate proof now takes about 51 minutes, the longest step of
+       ``make signoff``, because each of the 11 open accumulator copies
+       runs the proof to its budget before the testbench.
+     - low
+     - The proof of a covered open copy stops at 60 s. Running copies side
+       by side is untried.
+     - ``make gate-equiv-gates``, run 076
      - open
 
 

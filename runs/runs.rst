@@ -584,3 +584,102 @@ Overflow is the number of global-route gcell edges over capacity.
      - as run 051
      - 0
      - as run 059
+   * - 065
+     - 81e2b53
+     - rebuild of 1.4 in a clean clone (final DEF as run 059) and sign-off's power check alone, 29.636 mW; breakdown by clock gate
+     - as run 059
+     - as run 059
+     - as run 059
+     - as run 059
+     - as run 059
+     - as run 059
+   * - 066
+     - 69b9f32
+     - rebuild of 1.3 in a clean clone (final DEF as run 046) for the hold cell comparison, 2,481 hold cells
+     - as run 046
+     - as run 046
+     - as run 046
+     - as run 046
+     - as run 046
+     - as run 046
+   * - 067
+     - working tree at 4a9645f (accumulator gates, scan by gate nearest-first, every gate at its flops' centre)
+     - detailed route; the ECO stopped in the ADC window step
+     - -0.518 (route)
+     - -9.39
+     - +0.117 fast
+     - 34 gcell edges left
+     - not checked
+     - not recorded
+   * - 068
+     - working tree at 79793a0 (only the accumulator gates at their centre, window step mended)
+     - GDS; clk_core / clk_div2 / clk_div4 insertion 2.790 / 2.841 / 2.691, units turned round
+     - +0.186
+     - 0
+     - +0.108 fast
+     - not recorded
+     - not checked
+     - not recorded
+   * - 069
+     - working tree at d10ae7f (regions for four units kept through the tree)
+     - tree built, clk_core latency 3.63 ns mean; stopped
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - 070
+     - working tree at d10ae7f (regions taken off before legalization)
+     - tree built, insertion 2.642 / 2.654 / 2.595 at the tree; stopped at global route
+     - +0.46 (tree)
+     - 0
+     - +0.1 fast (tree)
+     - not recorded
+     - not routed
+     - not recorded
+   * - 071
+     - working tree at d10ae7f (regions for five units)
+     - global route failed, 44% of the die over capacity
+     - not timed
+     - not timed
+     - not timed
+     - 43,166 gcell edges short
+     - not routed
+     - not recorded
+   * - 072
+     - working tree at d10ae7f (gated clock nets off in the first placement, no regions)
+     - GDS; insertion 2.601 / 2.758 / 2.653, window 0.255
+     - +0.157
+     - 0
+     - +0.062 fast
+     - not recorded
+     - not checked
+     - not recorded
+   * - 073
+     - working tree at d10ae7f (as 072, each gate's flops in serpentine order)
+     - GDS; insertion 2.623 / 2.615 / 2.469, window 0.228 / 0.225, 1,678 hold cells
+     - +0.235
+     - 0
+     - +0.101 fast
+     - 0
+     - not checked
+     - not recorded
+   * - 074
+     - working tree at d10ae7f (as 072, scan chains in serpentine order alone)
+     - GDS; insertion 2.487 / 2.533 / 2.458, window down to 0.269
+     - +0.249
+     - 0
+     - +0.100 fast
+     - 0
+     - not checked
+     - not recorded
+   * - 075
+     - e396ee6
+     - GDS and views of the 1.5 record layout (flow of run 073 at 8 threads), final DEF md5 41a07922...
+     - +0.235
+     - 0
+     - +0.101 fast
+     - 0
+     - 0
+     - @AREA15@ placed
