@@ -2,6 +2,7 @@
 
 SURVIVOR_LIST    ?= tests/cases/survivors/survivors.txt
 SURVIVOR_CONTROL ?= tests/cases/survivors/control_irq.patch
+SURVIVOR_SAME    ?= tests/cases/survivors/control_same.patch
 SURVIVOR_THREADS ?= 3
 SURVIVOR_BUDGET  ?= 600
 
@@ -72,13 +73,13 @@ survivor-equiv-one:
 	@grep -h -o 'Verdict: [A-Z-]* (exit [0-9])' $(SURVIVOR_OUT)/eqcheck.out | tail -n 1
 	@grep -h 'Found difference for\|diagnosis: points that differ' $(SURVIVOR_OUT)/eqcheck.out | head -n 2
 
-# The control inverts irq in a copy of the RTL. The setup must find it (exit 1), so a refused job
-# or no answer is never taken for a difference found.
+# Two controls: the copy with irq inverted must differ (exit 1), so a refused job or no answer is
+# never taken for a difference found, and the copy with a comment changed must be proved equal
+# (exit 0), so the setup itself adds no difference.
 survivor-equiv-control:
 	$(MAKE) --no-print-directory survivor-equiv-one SURVIVOR_NAME=control SURVIVOR_UNIT=$(DESIGN_NAME) \
 	  SURVIVOR_PATCH=$(SURVIVOR_CONTROL)
-	@if [ "$$(cat $(SURVIVOR_DIR)/control/status)" = 1 ]; then \
-	  echo "control found: $(SURVIVOR_CONTROL)"; \
-	else \
-	  echo "control NOT found: exit $$(cat $(SURVIVOR_DIR)/control/status)"; exit 1; \
-	fi
+	$(MAKE) --no-print-directory survivor-equiv-one SURVIVOR_NAME=same SURVIVOR_UNIT=$(DESIGN_NAME) \
+	  SURVIVOR_PATCH=$(SURVIVOR_SAME)
+	@echo "control: exit $$(cat $(SURVIVOR_DIR)/control/status), expected 1; same: exit $$(cat $(SURVIVOR_DIR)/same/status), expected 0"
+	@test "$$(cat $(SURVIVOR_DIR)/control/status)$$(cat $(SURVIVOR_DIR)/same/status)" = 10
