@@ -639,9 +639,14 @@ tree reports and the layout at each run and found the cases below.
        on a copy whose bank loads the word at each CONTROL write. A bank
        that launches a command without waiting for the acknowledge does
        not trip it, because the core sees the request fall before the
-       bank's next pclk edge.
+       bank's next pclk edge. The testbench is locked, so lct_regs_tb
+       checks the launch instead: the bank's request may rise only while
+       the synchronized acknowledge is low. The unit testbench passed on
+       such a bank before the check and fails at it now.
      - sign-off crossings, runs 046 and 059; the command_word
-       assertion in every run of ``make -f tb/bench.mk bench``
+       assertion in every run of ``make -f tb/bench.mk bench``; the
+       command_launch check of lct_regs_tb and its fault case ``make -f
+       tests/unit/unit.mk unit-launch-fault``
      - closed
    * - 49
      - The window step aimed at a figure with no bound on what a port can
@@ -748,9 +753,10 @@ tree reports and the layout at each run and found the cases below.
        during presetn, so the flop loads 0 while pclk runs, and the mutant
        has no effect at the ports.
      - low
-     - None in the RTL. The survivor keeps that reason (Mutant
-       survivors). The bench's STATUS read through presetn stays, since it
-       fails on a bank that loses the reset and the gate's reset opening.
+     - None in the RTL. The survivor keeps that reason, which the
+       equivalence run could not prove in 600 s (Mutant survivors). The
+       bench's STATUS read through presetn stays, since it fails on a bank
+       that loses the reset and the gate's reset opening.
      - ``signoff run signoff/lct_tuner.toml --only mutants --seed 3``, run
        063
      - open
@@ -929,9 +935,10 @@ Mutant survivors
 
 On the 1.4 RTL and testbench (run 063) the draws give the figures
 of row 40. Their survivors are below. Reasons marked "as before" are those
-of the same change in the tables further down. None was run through the
-equivalence checker, so "no effect at any port" rests on the reasoning
-given.
+of the same change in the tables further down. Each reason that is, or rests
+on, no effect at the ports was put to the equivalence checker (Equivalence
+runs of the survivors, below). None of them was proved, so each is a miss
+with the result of its run.
 
 .. list-table::
    :header-rows: 1
@@ -948,12 +955,12 @@ given.
        cycles after tap_clk, not with clk_div2`` and ``clock gate test
        enable is 1 while scan_en is low``.
    * - default 21, default 106 (control)
-     - lct_seq.sv:382, dither_on set in the rejected branch;
-       lct_seq.sv:315, start_command taken outside IDLE
-     - as before
+     - lct_seq.sv:382, dither_on set in every CAPTURE_END branch below the
+       clip test; lct_seq.sv:315, record_count cleared in every IDLE cycle
+     - as before. A miss: no answer from the equivalence run.
    * - seed 2 23
      - lct_seq.sv:524, clipped_retune without the block 0 term
-     - as before
+     - as before. A miss: no answer from the equivalence run.
    * - seed 2 97 (control)
      - lct_regs_core.sv:164, command_ack_core left high after a command
      - Caught by lct_regs_tb (a STOP to the running loop is refused), not
@@ -962,10 +969,11 @@ given.
      - lct_regs_apb.sv:434, status_masked never reset
      - No effect at any port. The status gate opens during presetn and
        CORE_RESET reads 1, so the flop loads 0 while pclk runs in the
-       reset (row 54).
+       reset (row 54). A miss: no answer from the equivalence run.
    * - seed 3 6
      - lct_regs_core.sv:203, tap_init shadow never reset
-     - as for seed 3 5 of the 1.3 draws
+     - as for seed 3 5 of the 1.3 draws. A miss: no answer from the
+       equivalence run.
    * - seed 3 7, seed 5 8
      - lct_rsqrt.sv:115, rounding constant; lct_rsqrt.sv:160, a digit
        product bit held at 0
@@ -979,13 +987,15 @@ given.
      - lct_solver.sv:565, pivot test t_re > 1
      - as before
    * - seed 3 95, seed 4 95 (control)
-     - lct_seq.sv:501 and 367, result loaded or CAPTURE_END left before
+     - lct_seq.sv:501, the result loaded whenever capture_ack is high;
+       lct_seq.sv:367, dither_on updated in CAPTURE_END before
        capture_ack falls
      - capture_energy and capture_clip are held while capture_ack is high,
-       and capture_ack has fallen before the next clk_div4 edge.
+       and capture_ack has fallen before the next clk_div4 edge. A miss: no
+       answer from the equivalence run, for both.
    * - seed 3 107 (control)
      - lct_capture.sv:81, armed never reset
-     - as before
+     - as before. A miss: no answer from the equivalence run.
    * - seed 4 17, seed 4 25
      - lct_solver.sv:301 and 303, saturation thresholds of the rounding
      - as before
@@ -993,10 +1003,14 @@ given.
      - lct_regs_core.sv:112, diag_armed inverted
      - No effect at any port. It matters only if the bank's diagnostic
        request is still high when rst_n ends, and at the 80 ns minimum the
-       bank has already ended the read and dropped the request.
+       bank has already ended the read and dropped the request. A miss:
+       the equivalence run finds a difference at a capture memory's
+       address pin.
    * - seed 5 5
-     - lct_seq.sv:367, CAPTURE_END acts before capture_ack falls
-     - as for seed 4 96 of the earlier draws
+     - lct_seq.sv:367, retries updated in CAPTURE_END before capture_ack
+       falls
+     - as for seed 4 96 of the earlier draws. A miss: no answer from the
+       equivalence run.
    * - seed 5 17
      - lct_solver.sv:486, four phases for each pivot term
      - A miss. Only the solve gets longer, by about two phases for each of
@@ -1006,13 +1020,124 @@ given.
      - lct_solver.sv:328, zero-shift test; lct_solver.sv:315, shift clamp
        at 53 in place of 37
      - No effect at any port. Shifts outside -23 to about +20 occur only
-       with every tap masked, and masked entries are stored as zero.
+       with every tap masked, and masked entries are stored as zero. A
+       miss: no answer from the equivalence run, for both.
    * - seed 5 98 (control)
      - lct_regs_apb.sv:408, status_armed inverted
      - Not established. The change lets the bank take a status report
        that was in flight across presetn. Such a report reads the same
        loop state as the next one unless the loop stops between them, and
        no run places presetn in that window.
+
+Equivalence runs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each survivor above whose reason is, or rests on, no effect at the ports is
+kept as a patch in ``tests/cases/survivors``, with the unit that it is
+proved as. ``make survivor-equiv`` applies each patch to a copy of the RTL,
+synthesizes the unit from the copy and compares it with the same unit of the
+RTL itself. The comparison is sequential equivalence from reset, with
+scan_en and scan_mode at 0 and 600 s for each run. After the first ticks the
+resets are free inputs, so a run also covers resets in any cycle and shorter
+than the specified minimum. The memories are compared at their pins like
+ports.
+
+A survivor whose reason rests only on registers of its own unit is proved as
+that unit. Its change can leave the unit only at the unit's ports, whatever
+the other units drive, so equality there would hold at the block's ports. A
+reason that rests on another unit, on the clock phases or on the resets
+needs lct_tuner. ``make survivor-equiv-control`` checks the setup on the
+top: a copy with irq inverted is found (exit 1, 183 s), and a copy with only
+a comment changed is proved equal (exit 0, 19 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 34 16
+
+   * - Draw, number
+     - Place
+     - Unit proved
+     - Why that unit
+     - Result, time
+   * - default 21
+     - lct_seq.sv:382
+     - lct_seq
+     - block and dither_on are lct_seq's own
+     - no answer, 468 s
+   * - default 106 (control)
+     - lct_seq.sv:315
+     - lct_tuner
+     - record_count leaves lct_seq as solve_slot, which the solver reads
+       only under a request
+     - no answer, 515 s
+   * - seed 2 23
+     - lct_seq.sv:524
+     - lct_seq
+     - base and accepted_taps are lct_seq's own
+     - no answer, 485 s
+   * - seed 3 1
+     - lct_regs_apb.sv:434
+     - lct_tuner
+     - rests on CORE_RESET and the reset synchronizers of lct_resets
+     - no answer, 579 s
+   * - seed 3 6
+     - lct_regs_core.sv:203
+     - lct_tuner
+     - tap_init leaves the bank at once, and only the loop's use of it
+       hides it
+     - no answer, 578 s
+   * - seed 3 95 (control)
+     - lct_seq.sv:501
+     - lct_tuner
+     - rests on lct_capture holding its result while capture_ack is high
+     - no answer, 581 s
+   * - seed 3 107 (control)
+     - lct_capture.sv:81
+     - lct_tuner
+     - rests on capture_req from lct_seq and the order of the resets
+     - no answer, 555 s
+   * - seed 4 95 (control)
+     - lct_seq.sv:367
+     - lct_tuner
+     - rests on the phase of capture_ack against clk_div4
+     - no answer, 519 s
+   * - seed 5 3
+     - lct_regs_core.sv:112
+     - lct_tuner
+     - rests on the bank's request and the length of rst_n
+     - differs, 528 s
+   * - seed 5 5
+     - lct_seq.sv:367
+     - lct_tuner
+     - rests on the phase of capture_ack against clk_div4
+     - no answer, 527 s
+   * - seed 5 18
+     - lct_solver.sv:328
+     - lct_solver
+     - the shift comes from the solver's own scale registers and masks
+     - no answer, 560 s
+   * - seed 5 20
+     - lct_solver.sv:315
+     - lct_solver
+     - the shift comes from the solver's own scale registers and masks
+     - no answer, 574 s
+
+A run without an answer gives up its search for a relation between the
+registers before the budget ends. Seed 2 23 was run once more with 1,800 s
+and gave no answer after 1,187 s. The difference for seed 5 3 appears in
+frame 432 at an address pin of capture memory 0, with both resets held only
+at the start. The run stops at the first difference, so it does not show
+whether the change also reaches a port of the block. On lct_regs_core alone
+the mutant differs at once, where the diagnostic request is still high when
+the core's reset ends, which is the case that its reason sets aside.
+
+The other survivors were not run, because their reasons do not claim that
+nothing changes at the ports. Default 10 and 11 and seed 2 97 are caught by
+checks. The rsqrt survivors (seed 3 7 and seed 5 8) change the root, seed 3
+24 and seed 4 17 and 25 differ for some operands, and seed 5 17 makes the
+solve longer. Seed 3 14 acts only in scan mode, which the runs hold off, so
+a proof would say nothing about it, and the reason for seed 5 98 is not
+established.
 
 The mutant check was run with its default draw and with seeds 2 to 5 on the
 testbench of commit 4bf94aa. Each draw reaches the control bar. The default
