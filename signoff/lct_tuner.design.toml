@@ -13,6 +13,16 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# scan outputs
+# This entry stands first, since a chain may end on a flop that a later entry names as the source of
+# a crossing, and that entry would then take scan_out as its destination.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out is read only in shift mode, so in functional mode the end of a pclk chain reaching it carries no data"
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -63,14 +73,6 @@ reason = "the status snapshot is held from the status request until its acknowle
 scheme = "qualified"
 from = ["u_regs.u_apb.diag_memory", "u_regs.u_apb.diag_addr", "u_regs.u_apb.diag_slice", "u_regs.u_core.diag_data_core"]
 reason = "the diagnostic address is held with its request and the read word with its acknowledge, and each side loads them only on the synchronized level"
-
-# scan outputs
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out is read only in shift mode, so in functional mode the end of a pclk chain reaching it carries no data"
 
 # scan goes in after the floorplan
 [[inserted]]
