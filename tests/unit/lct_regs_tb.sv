@@ -182,6 +182,17 @@ module lct_regs_tb;
     end
   end
 
+  // command handshake at the bank
+  // The command word check of the testbench sees a change only while the core's synchronized
+  // request is high, so it misses a bank that raises its request before the previous acknowledge
+  // has fallen. The launch is checked here on the bank's own clock.
+  command_launch: assert property (@(posedge apb_clk) disable iff (!rst_apb_n)
+    $rose(dut.command_req_apb) |-> !$past(dut.command_ack_sync))
+    else begin
+      errors++;
+      $error("command request raised while the previous command's acknowledge is still high");
+    end
+
   // memory responders
   function automatic logic [47:0] capture_word(logic [3:0] memory, logic [8:0] address);
     return {4'hC, memory, 7'd0, address[7:0], 1'b1, 24'(32'hA50000 + address * 3)};

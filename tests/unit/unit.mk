@@ -43,3 +43,28 @@ unit:
 	  esac; \
 	done; \
 	exit $$status
+
+# The bank in a copy of the RTL raises its command request while the previous acknowledge is still
+# high. The target passes only when lct_regs_tb fails on that copy with the handshake check's
+# message, after it has passed on the RTL itself.
+UNIT_FAULT_DIR   ?= build/unit_fault
+UNIT_FAULT_PATCH ?= tests/cases/command_launch_fault.patch
+UNIT_FAULT_TEXT  ?= command request raised while the previous command's acknowledge is still high
+
+.PHONY: unit-launch-fault
+
+unit-launch-fault:
+	rm -rf $(UNIT_FAULT_DIR)
+	mkdir -p $(UNIT_FAULT_DIR)/tree/tb $(UNIT_FAULT_DIR)/tree/tests/unit
+	cp -r $(UNIT_ROOT)/rtl $(UNIT_FAULT_DIR)/tree/rtl
+	cp $(UNIT_ROOT)/tb/kit_cells.sv $(UNIT_FAULT_DIR)/tree/tb
+	cp $(UNIT_ROOT)/tests/unit/lct_regs_tb.sv $(UNIT_FAULT_DIR)/tree/tests/unit
+	patch -d $(UNIT_FAULT_DIR)/tree -p1 --fuzz=0 --no-backup-if-mismatch < $(UNIT_FAULT_PATCH)
+	$(MAKE) --no-print-directory -f tests/unit/unit.mk unit UNIT_BENCHES=lct_regs_tb UNIT_BUILD=$(UNIT_FAULT_DIR)/clean
+	@if $(MAKE) --no-print-directory -f tests/unit/unit.mk unit UNIT_BENCHES=lct_regs_tb \
+	     UNIT_ROOT=$(UNIT_FAULT_DIR)/tree UNIT_BUILD=$(UNIT_FAULT_DIR)/fault; then \
+	  echo "lct_regs_tb passes on $(UNIT_FAULT_PATCH)"; exit 1; \
+	fi
+	@grep -q "$(UNIT_FAULT_TEXT)" $(UNIT_FAULT_DIR)/fault/lct_regs_tb/run.log || \
+	  { echo "lct_regs_tb fails on $(UNIT_FAULT_PATCH), but not at the handshake check"; exit 1; }
+	@echo "lct_regs_tb fails on $(UNIT_FAULT_PATCH) at the handshake check"
