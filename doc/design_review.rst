@@ -515,9 +515,11 @@ tree reports and the layout at each run and found the cases below.
        them saturated (seed 2). On the 1.4 RTL (run 063) the default
        draw gives 27 and 19, seed 2 29 and 19, seed 3 25 and 18, seed 4 28
        and 19, and seed 5 24 and 19. Seeds 3 and 5 stay below 26 of 30,
-       with the survivors and reasons listed below.
+       with the survivors and reasons listed below. On the 1.5 RTL (run
+       080) the seeds give 29, 24, 28 and 23 of 30, and the default draw
+       27 of 30 and 19 of 20 (run 076).
      - ``signoff run signoff/lct_tuner.toml --only mutants --seed N``,
-       run 063
+       runs 063 and 080
      - open
    * - 41
      - The model saturates I at +511 where the interface chapter (Iteration)
@@ -622,7 +624,7 @@ tree reports and the layout at each run and found the cases below.
        entries, opened by busy and the group's two accumulate phases or
        priming (Specification, Accumulator gates). Each gate passes 520
        edges a pass against 2,828. The group took 3.949 mW on the 1.4
-       layout (run 065) and @ACC15@ mW on 1.5 (run 076).
+       layout (run 065) and 1.020 mW on 1.5 (run 076).
      - unit testbench of lct_corr (edge count of each gate), ``make
        gate-equiv`` and ``make gate-equiv-gates`` at LANES 8, sign-off
        power with ``make power-breakdown``, runs 065 and 076
@@ -1028,6 +1030,37 @@ with the result of its run.
        that was in flight across presetn. Such a report reads the same
        loop state as the next one unless the loop stops between them, and
        no run places presetn in that window.
+
+Draws on the 1.5 RTL
+~~~~~~~~~~~~~~~~~~~~
+
+On the 1.5 RTL with the locked testbench, the default draw (run 076) gives
+27 of 30 and 19 of 20 with the survivors of 1.4 (default 10, 11, 21 and
+106). The seeds (run 080) give 29 and 18 (seed 2), 24 and 19 (seed 3), 28
+and 19 (seed 4) and 23 and 19 (seed 5). Because the gates change the
+correlator's mutation sites, the numbering of some draws moves. Their
+survivors are those of the table above, except the three below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Draw, number
+     - Place and change
+     - Reason, or the test that catches it
+   * - seed 2 112 (control)
+     - lct_corr.sv:343, accumulator gate 7 enabled for the whole pass
+     - The function is that of 1.4, so only the gate's edge count tells it
+       apart. The edge count of the lct_corr unit testbench fails on each
+       accumulator gate tied open (run 076), which passes more edges than
+       this mutant, but the mutant itself was not run there.
+   * - seed 3 3
+     - lct_solver.sv:782, bit 2 of kind held at 0 in the test for row 7
+     - Not established. A miss: no reason was found, and the change was
+       not put to the equivalence checker.
+   * - seed 5 27
+     - lct_regs_core.sv:203, the slew shadow never reset
+     - as for seed 3 6. A miss, as that one.
 
 Equivalence runs of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,157 @@
 lct_tuner releases
 ==================
 
+Release 1.5
+-----------
+
+Release 1.5 is a full rebuild of the block with no change of function. The
+correlator's 44 accumulators, which took their clock from one gate that was
+open in every cycle of a pass, sit behind 11 gates that open only in the
+cycles in which a lane can hold one of their entries (specification,
+Accumulator gates), 520 edges a pass against 2,828. The scan chains keep
+the flops of each gate together, and the layout's hold repairs stop at
+their margin. The testbench is that of 1.4 and is locked. The outline,
+ports, pin shapes and order, the TopMetal1 grid and the port budgets are
+those of 1.4, so 1.5 drops into the chip in place of 1.4. Run 077 ran
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+95ee690, beside the locked limits and testbench, and ended in::
+
+    SIGNOFF PASS lct_tuner: 31 passed; not applicable: frozen, levels, faults
+
+The record is ``runs/065_release_1v5.rst``, and the exit criteria are
+reported in ``runs/exit_clock_latency.rst`` and ``runs/exit_path_groups.rst``
+(run 075, the same layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit or target
+     - 1.4 (run 059)
+     - 1.5 (run 076)
+   * - power on the sustained workload
+     - 28.2 mW at most
+     - 29.64 mW
+     - 26.21 mW
+   * - clock, sequential, combinational, macro power
+     -
+     - 7.96, 14.22, 6.52, 0.94 mW
+     - 6.92, 12.00, 6.35, 0.94 mW
+   * - setup slack, worst of func and shift at all corners
+     - 0 ns or more
+     - +0.327 ns
+     - +0.308 ns
+   * - hold slack, worst of func and shift at all corners
+     - 0 ns or more
+     - +0.085 ns
+     - +0.110 ns
+   * - insertion delay, slow: clk_core, clk_div2, clk_div4
+     - 2.7 ns at most
+     - 2.442, 2.524, 2.458 ns
+     - 2.623, 2.615, 2.469 ns
+   * - tap_clk at its port, slow
+     - 2.7 ns at most
+     - 2.667 ns
+     - 2.649 ns
+   * - arrival difference at exchanging flops, slow / fast
+     - 0.6 ns at most
+     - 0.233 / 0.076 ns
+     - 0.258 / 0.091 ns
+   * - skew within a domain, slow
+     - 0.6 ns at most
+     - 0.276 ns
+     - 0.301 ns
+   * - ADC clock window, early / late, on the hand-off views
+     - 0.272 ns each side at both corners
+     - 0.282 / 0.278 ns
+     - 0.228 / 0.225 ns (missed, pending)
+   * - static IR drop, VDD and VSS
+     - 2% at most
+     - 0.085%, 0.053%
+     - 0.130%, 0.057%
+   * - placed cells, synthesized cells
+     -
+     - 124,464, 103,532
+     - 122,464, 102,971
+   * - hold cells, count and area
+     - 2,481 at most
+     - 3,359, 36,045 um²
+     - 1,678, 22,751 um²
+   * - pass efficiency
+     - 0.98 or more
+     - 0.996
+     - 0.996
+   * - coverage, lines and branches
+     - 90% each
+     - 98.3%, 96.1%
+     - 98.3%, 96.1%
+   * - mutants caught, all and control (default draw)
+     - 26 of 30, 14 of 20
+     - 27, 19
+     - 27, 19
+   * - mutant draws of seeds 2, 3, 4 and 5, all of 30
+     - recorded
+     - 29, 25, 28, 24 (run 063)
+     - 29, 24, 28, 23 (run 080)
+   * - timing exceptions
+     -
+     - 18, 8,608 of 62,044 endpoints
+     - 18, 8,610 of 62,064 endpoints
+   * - CI on a clean clone
+     - 180 minutes at most
+     - 1,343 s (15 steps, beside run 060)
+     - 1,393 s (15 steps, beside run 077)
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: in ``rtl/lct_corr.sv`` the accumulators of each group of four
+  entries take their clock from ``g_accumulate[g].u_accumulate_gate``,
+  enabled by busy and the group's two accumulate phases or priming. The
+  array gate is gone. Nothing else in the RTL changed.
+- Specification: the accumulators' schedule at LANES 8, the grouping, the
+  edges a gate passes, the gates' placement and enable path, the scan order
+  by gate and the first placement without gated clock nets.
+- Clock gate proof: every unit is synthesized at its built parameters
+  (lct_corr at LANES 8), each generate index is tied on its own, and a gate
+  tied open whose proof gives no answer is judged by its unit testbench,
+  which counts the edges of each accumulator gate over a pass against 520.
+  The register bank's unit testbench checks that the bank raises a command
+  request only after the previous acknowledge has fallen.
+- Flow: the first placement runs with the flops behind clock gates taken
+  off their gated clock nets, the accumulator gates are placed at the
+  centre of their flops, the scan chains keep each gate's flops together,
+  the global-route and ECO hold repairs stop at their margin, and the ADC
+  window step tries the next cell after one that costs more than its gain.
+- Reports: the power breakdown has a section by clock gate, the hold cell
+  report counts the cells on scan links by gate, and ``make hold-paths``
+  gives the hold cells by stage, trees and mode.
+- The crossing entry for the scan outputs stands first, since chain 0 now
+  ends on a configuration register.
+- ``make dropin`` rebuilds release 1.4 from commit 81e2b53, and the frozen
+  check of 1.5 against it passes all eight items (run 079).
+
+What was not checked in 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ADC clock window is 0.228 ns early and 0.225 ns late, below the 0.272
+  ns of 1.3 and 1.4. It stands in ``signoff/pending`` with that figure and
+  its cause (review row 63). No register distance from the pins is held.
+- None of the twelve mutant survivors whose reason was "no effect at any
+  port" was proved equal by the equivalence checker (eleven no answer, one
+  difference), so each is a listed miss. Seeds 3 and 5 catch 24 and 23 of 30, below the bar of 26 (review row 40).
+- The per-gate proof's cover check has not been seen to fail on a covered
+  gate whose testbench passes, and the step takes about 51 minutes.
+- The trees are about 0.1 ns later than in 1.4, probably because of the
+  longer scan chains, and the offsets at the crossings still depend on the
+  placement (review rows 62 and 65).
+- The solver's storage (about 1.84 mW), the correlator's result word and
+  the sequencer's configuration copies are clocked while their inputs
+  cannot change, and stay ungated (review row 64).
+- Power comes from activity without cell delays, and the SRAM macros are
+  black boxes to DRC and LVS; density and metal fill are left to the chip.
+
 Release 1.4
 -----------
 

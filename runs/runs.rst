@@ -682,4 +682,58 @@ Overflow is the number of global-route gcell edges over capacity.
      - +0.101 fast
      - 0
      - 0
-     - @AREA15@ placed
+     - 1,883,400 placed
+   * - 076
+     - 0b11279 (layout of run 075)
+     - whole sign-off --record on GDS, working build of run 075; crossings failed (scan_out[0] taken by the held-data entry), 29 passed
+     - +0.235 (sign-off +0.308)
+     - 0
+     - +0.101 fast (sign-off +0.110, all modes)
+     - 0
+     - 0
+     - 1,883,400 placed
+   * - 077
+     - 95ee690
+     - whole sign-off --release on GDS, clean clone, SIGNOFF PASS (release 1.5)
+     - +0.235 (sign-off +0.308)
+     - 0
+     - +0.101 fast (sign-off +0.110, all modes)
+     - 0
+     - 0
+     - 1,883,400 placed
+   * - 078
+     - layout of run 075
+     - the kit's extra DRC rules on the GDS, not finished when this was written
+     - not timed
+     - not timed
+     - not timed
+     - as run 075
+     - not finished
+     - as run 075
+   * - 079
+     - layout of run 075
+     - frozen check against the 1.4 layout rebuilt from 81e2b53, 8 of 8 items pass
+     - not timed
+     - not timed
+     - not timed
+     - as run 075
+     - as run 075
+     - as run 075
+   * - 080
+     - bbfc337
+     - mutant draws on the 1.5 RTL and the locked testbench: seeds 2 to 5 29, 24, 28, 23 of 30 (3 and 5 below 26)
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+   * - 081
+     - 95ee690
+     - CI rehearsal with an empty HOME on a clean clone, 15 of 15 steps in 1,393 s
+     - +0.235
+     - 0
+     - +0.101 fast
+     - 0
+     - 0
+     - as run 075
