@@ -103,8 +103,8 @@ ci-gate-equiv:
 	$(MAKE) --no-print-directory gate-equiv
 	$(ci_pass)
 
-# Each new gate tied shut and then open. It takes about 51 minutes, so it runs in a folder of its
-# own beside the unit proofs and ends ahead of the sign-off command.
+# Each new gate tied shut and then open. It takes about 56 minutes, the longest step of the
+# sign-off, so it runs in a folder of its own beside the unit proofs and the sign-off command.
 ci-gate-equiv-gates:
 	$(MAKE) --no-print-directory gate-equiv-gates GATE_EQUIV_FOLDER=build/gate_equiv_gates
 	$(ci_pass)

@@ -922,9 +922,10 @@ below. Rows 55 to 59 are faults of the plan, found before the layout.
      - tree report, runs 073 and 074 (with and without the ordering)
      - open
    * - 66
-     - The per-gate proof now takes about 51 minutes, the longest step of
-       ``make signoff``, because each of the 11 open accumulator copies
-       runs the proof to its budget before the testbench.
+     - The per-gate proof now takes about 56 minutes (3,372 s in run
+       077), the longest step of ``make signoff``, because each of the 11
+       open accumulator copies runs the proof to its budget before the
+       testbench.
      - low
      - The proof of a covered open copy stops at 60 s. Running copies side
        by side is untried.

@@ -142,7 +142,7 @@ What was not checked in 1.5
   port" was proved equal by the equivalence checker (eleven no answer, one
   difference), so each is a listed miss. Seeds 3 and 5 catch 24 and 23 of 30, below the bar of 26 (review row 40).
 - The per-gate proof's cover check has not been seen to fail on a covered
-  gate whose testbench passes, and the step takes about 51 minutes.
+  gate whose testbench passes, and the step takes about 56 minutes.
 - The trees are about 0.1 ns later than in 1.4, probably because of the
   longer scan chains, and the offsets at the crossings still depend on the
   placement (review rows 62 and 65).
