@@ -2415,14 +2415,18 @@ module lct_tuner_tb;
 
     // STOP early in the solve, while it reads the diagonals against MASK_THRESHOLD. The solve
     // completes on the copy that its START carried, and a STOP command must not alter that copy.
+    // Its step is not applied, so the iteration count does not rise and ITERATION is not set.
+    write_reg(IRQ_STATUS, IRQ_ALL, 1'b0, "IRQ_STATUS clear");
     start_loop(0, 1);
     phase = 0;
     for (int j = 0; j < 20000 && phase != 4; j++) read_status(busy, core_reset, phase);
     if (phase != 4) fail("solve never seen before the STOP");
     command(COMMAND_STOP, 1'b0, "STOP during the solve");
     stop_commanded = 1;
+    pred_iteration--;
     wait_idle(100.0);
     check_stopped_loop("STOP during the solve");
+    expect_reg(IRQ_STATUS, IRQ_ITERATION, 32'h0, "ITERATION after STOP during the solve");
     expect_reg(STATUS, 32'h00FF_0000, 32'h0, "MASKED after STOP during the solve");
     read_reg(ITERATION, data);
     check_history(int'(data[20:16]));
