@@ -257,8 +257,9 @@ which tap_word has changed and low otherwise.
 
 When the loop moves the taps to a new target, each I and Q word moves toward
 its target by SLEW per clk_div4 cycle, or by the remaining distance where that
-is smaller, all words at once, until all words have reached their targets. The loop then waits SETTLE clk_div4 cycles with
-tap_word constant before it asks for the next capture.
+is smaller, all words at once, until all words have reached their targets.
+The loop then waits SETTLE clk_div4 cycles after the one with tap_load high,
+with tap_word constant, before it asks for the next capture.
 
 tap_word resets to 0 and tap_load to low. The taps keep the words they last
 latched through a reset, and the block does not know them. After rst_n the
@@ -403,7 +404,9 @@ A STOP takes effect at the next block boundary. A capture, pass or solve in
 progress is completed, including the restarts of a capture after adc_valid
 gaps, and no further capture, pass, solve or tap move is started. Note that a
 capture waiting for adc_valid holds the loop busy until the ADC delivers a
-complete block, and only rst_n ends it sooner.
+complete block, and only rst_n ends it sooner. A STOP that reaches the loop
+during a tap move or settle other than a park, the last settle of a SINGLE or
+ITER_LIMIT run included, ends the run there with STOP_REASON 0.
 
 A solve or re-solve that the STOP meets is completed. If it finds a pivot
 that is not positive, the run ends with bit 3 and the taps are parked at
@@ -463,11 +466,11 @@ Registers are 32 bits wide at byte addresses. Bits that are not listed read
      - CONTROL
      - WO
      - 0
-     - [0] START, [1] SINGLE, [2] STOP, [4] LOAD_TAPS
+     - [0] START, [1] SINGLE, [2] STOP, [4] LOAD_TAPS, reads 0
    * - 0x008
      - STATUS
      - RO
-     - 0x00000002
+     - 0x00000003
      - [0] BUSY, [1] CORE_RESET, [6:4] PHASE, [11:8] STOP_REASON,
        [23:16] MASKED
    * - 0x00C
@@ -485,7 +488,8 @@ Registers are 32 bits wide at byte addresses. Bits that are not listed read
      - RO
      - 0
      - [15:0] iterations since the start, [20:16] accepted slot (0 while
-       [24] is 0), [24] accepted slot valid
+       [24] is 0), [24] accepted slot valid, cleared in the core only by
+       START, SINGLE and rst_n
    * - 0x018
      - PASS_CYCLES
      - RO
@@ -496,7 +500,8 @@ Registers are 32 bits wide at byte addresses. Bits that are not listed read
      - ENERGY
      - RO
      - 0
-     - [31:0] accepted baseline energy, saturated
+     - [31:0] accepted baseline energy, saturated, 0 from START or SINGLE
+       until the first accepted baseline
    * - 0x020
      - LAMBDA_NOW
      - RO
@@ -571,7 +576,8 @@ Registers are 32 bits wide at byte addresses. Bits that are not listed read
      - TAP_NOW[k]
      - RO
      - 0
-     - [9:0] I, [25:16] Q, accepted taps (k = 0 to 7)
+     - [9:0] I, [25:16] Q, accepted taps (k = 0 to 7), the run's start taps
+       W from START or SINGLE until the first accepted baseline
    * - 0x100
      - DIAG_ADDR
      - RW
@@ -587,12 +593,13 @@ CAPABILITY[7:0] gives the LANES value of the build, and its reset value above
 is for LANES = 8. STATUS.PHASE is 0 idle, 1 tap move or settle, 2 capture,
 3 pass and 4 solve. STATUS.MASKED has one bit for each tap masked in the last
 solve of the run. Tap words in TAP_INIT and TAP_NOW are two's complement and
-the bits above each 10-bit field read 0.
+the bits above each 10-bit field read 0. An abandoned iteration leaves ENERGY
+and TAP_NOW as they were.
 
 The configuration registers are TX_PERIOD to ATTEN_INIT, TAP_INIT and
-DIAG_ADDR (0x040 to 0x09C and 0x100). The status registers are STATUS[0] and
-[11:4], ITERATION to ATTEN_NOW and TAP_NOW. They are copied from the core
-continuously, a few pclk cycles behind it.
+DIAG_ADDR (0x040 to 0x09C and 0x100). The status registers are STATUS[0],
+[11:4] and [23:16], ITERATION to ATTEN_NOW and TAP_NOW. They are copied from
+the core continuously, a few pclk cycles behind it.
 
 
 APB behaviour
@@ -692,7 +699,8 @@ exceeds RETRY_LIMIT. A STOP that reaches the loop while a baseline is being
 judged does not cancel the judgement, so a rejection of that baseline raises
 λ, counts a retry and sets REJECTED before the loop goes idle. Neither reset
 sets a bit, and the first status report after a reset only loads the status
-registers.
+registers. An event less than one status report before rst_n is asserted may
+or may not set its bit.
 
 ITERATION and REJECTED reach the APB side through the status report. The
 core keeps two event markers, one that changes with each iteration and one
@@ -800,7 +808,10 @@ pass the reset pins through.
        writes are accepted. A DIAG_DATA read in flight ends with pslverr.
    * - presetn alone
      - the loop, if running, finishes its current iteration through the
-       retune and settle, then stops with the taps held
+       retune and settle, then stops with the taps held. If the iteration is
+       abandoned below attenuator step 7, the run ends there instead, with
+       the attenuator raised, the taps back at W and no settle. A STOP still
+       in its handshake may reach the loop or be dropped.
      - registers return to reset values, pready low, irq low, accesses wait.
        After the release BUSY reads 1 until the loop has stopped.
    * - both

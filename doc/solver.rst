@@ -166,10 +166,11 @@ A pivot p_j that is not positive after rounding stops the solve. The solver
 sets solve_pivot_fail, returns a zero step and writes the record with
 that step and the flag.
 
-A saturated y or x component can occur only when λ is near 0 and the
-matrix is nearly singular (a condition number of about 10^5 in the test
-case). The solver then sets the saturation bit of the record and finishes
-the solve. The step is not reliable in that case.
+The saturation bit of the record is set when either saturation in forming
+a y or x element takes effect, that of t or that of t · r. This can
+occur only when λ is near 0 and the matrix is nearly singular (a condition
+number of about 10^5 in the test case). The solver still finishes the solve,
+but the step is not reliable in that case.
 
 Reciprocal square root
 ----------------------
@@ -410,7 +411,8 @@ upward. A complex entry is {im[23:0], re[23:0]}.
      - baseline energy (record_energy)
    * -
      - [105:90]
-     - iteration (record_iteration)
+     - iteration (record_iteration, the count of completed iterations when
+       the solve starts)
    * - 11
      - [175:0]
      - step, as on solve_step
