@@ -440,6 +440,69 @@ was captured, with no park. After a retry-limit stop under a STOP these are
 the rejected baseline's words W, not W_acc. An unclipped dithered block is
 not used.
 
+Latencies
+~~~~~~~~~
+
+A START, SINGLE or STOP written while no earlier command is in its handshake
+is taken by the loop on a rising edge of clk_div4 more than 45 ns and at most
+76.25 ns after the end of the APB access. The bound follows from the
+synchronizer depth and the phase rule of the divided clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - Step
+     - Clock
+     - Edges
+     - Time
+   * - bank launches the command from its queue
+     - pclk
+     - 1
+     - 20 ns
+   * - first synchronizer flop in the core captures the request, allowing
+       one edge lost to metastability
+     - clk_core
+     - 2
+     - 12.5 ns
+   * - second synchronizer flop
+     - clk_core
+     - 1
+     - 6.25 ns
+   * - command handshake in the core takes the request
+     - clk_core
+     - 1
+     - 6.25 ns
+   * - request to the loop raised at the end of a cycle with div2_last low
+       (phase rule)
+     - clk_core
+     - 2
+     - 12.5 ns
+   * - next rising edge of clk_div4, at which the loop takes the command
+     - clk_core
+     - 3
+     - 18.75 ns
+   * - total, at most
+     -
+     -
+     - 76.25 ns
+
+In the shortest case no edge is lost, the request to the loop is raised on
+the first edge allowed and clk_div4 rises on the next clk_core edge, so the
+loop takes the command on the fifth clk_core edge after the launch, more than
+45 ns after the access.
+
+The loop is in its first settle from the edge that takes a START or SINGLE.
+If W differs from tap_word, tap_word and tap_load change on the next
+clk_div4 edge. After the edge that takes a STOP, the loop starts no tap move
+other than a park and asks for no capture. A move or a capture request can
+still be made on that edge itself, and such a capture is completed.
+
+The loop asks for a capture on the clk_div4 edge that ends a settle. The
+capture unit takes the request on the next clk_core edge, and adc_capture
+rises at the first period boundary that is at least two clk_core edges after
+the clk_div4 edge, which is 2 to TX_PERIOD + 1 clk_core edges after it.
+
 
 Registers
 ---------

@@ -228,7 +228,7 @@ controller and the handshake outputs run on the ungated clock.
    * - Load of the 44 results (52 reads, two of them for Jᴴr)
      - 260
    * - Factorization, 8 pivots and 28 entries of L
-     - about 1,250
+     - 1,236
    * - Forward and back substitution
      - 464
    * - Step
@@ -236,10 +236,13 @@ controller and the handshake outputs run on the ungated clock.
    * - History, per row
      - 4 plus the store's answer
 
-The latency from solve_req to solve_ack is about 2,200 cycles for a new
-record (27.5 µs) and 1,900 for a solve from a record. The unit testbench,
-whose store answers within three cycles, measured at most 2,184 and 1,881.
-A failed pivot ends the solve early.
+With the block's own store, solve_ack rises on the 2,140th rising edge of
+clk_div2 after solve_req rises for a new record (26.75 µs), and on the
+1,851st for a solve from a record (23.14 µs). The count does not depend on
+the data, and a failed pivot ends the solve earlier. That store raises
+history_ack on the second edge after history_req rises and lowers it on the
+first edge after history_req falls. A slower store adds its extra cycles at
+each of the 16 accesses of a new record or the 12 of a solve from a record.
 
 Ports
 -----
