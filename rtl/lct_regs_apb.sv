@@ -68,6 +68,8 @@ module lct_regs_apb #(
   logic status_capture;
   logic snapshot_seen;
 
+  logic [1:0] reset_seen;
+  logic word_clear;
   logic command_busy;
   logic [1:0] fresh_count;
   logic queue_valid;
@@ -219,17 +221,25 @@ module lct_regs_apb #(
   assign control_write = write_done && word == 10'h001;
   assign diag_read = decode && !pwrite && !access_error && word == 10'h041;
 
-  // the configuration gate also opens during reset, because a simulation from a random start sees the
-  // asynchronous reset only on its falling edge and would otherwise leave these registers unset.
+  // word clear
+  // The core may still sample the command and configuration words for up to five clk_core edges
+  // after presetn falls, so presetn clears them on the third or fourth pclk edge of the reset
+  // rather than at once. The first flop takes the asynchronous assertion as a synchronizer would.
+  always_ff @(posedge apb_clk) begin
+    reset_seen <= {reset_seen[0], !rst_apb_n};
+  end
+
+  assign word_clear = reset_seen[1] && !rst_apb_n;
+
   lct_clock_gate u_config_gate (
     .clk(apb_clk),
-    .enable(config_write || !rst_apb_n),
+    .enable(config_write || word_clear),
     .test_enable(scan_en),
     .gated_clk(config_clk)
   );
 
-  always_ff @(posedge config_clk or negedge rst_apb_n) begin
-    if (!rst_apb_n) begin
+  always_ff @(posedge config_clk) begin
+    if (word_clear) begin
       tx_period <= 16'd512;
       dither <= 9'd32;
       slew <= 10'd16;
@@ -342,8 +352,6 @@ module lct_regs_apb #(
   always_ff @(posedge apb_clk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
       command_req <= 1'b0;
-      command_code <= '0;
-      command_load_taps <= 1'b0;
       queue_valid <= 1'b0;
       queue_code <= '0;
       queue_load_taps <= 1'b0;
@@ -357,19 +365,20 @@ module lct_regs_apb #(
     end else begin
       if (command_req && command_ack_sync) begin
         command_req <= 1'b0;
-        fresh_count <= 2'd2;
       end else if (command_launch) begin
         command_req <= 1'b1;
-        command_code <= queue_code;
-        command_load_taps <= queue_load_taps;
         queue_valid <= 1'b0;
+      end
+
+      if (command_req && command_ack_sync && command_code != CODE_STOP) begin
+        fresh_count <= 2'd2;
       end else if (status_capture && fresh_count != 2'd0) begin
         fresh_count <= fresh_count - 2'd1;
       end
 
-      // the first snapshot after an acknowledge may have been taken before it, so the
-      // command stays busy until the second one.
-      if (status_capture && fresh_count == 2'd1 && !command_req && !queue_valid) begin
+      // the first snapshot after a run's acknowledge may have been taken before it, so the
+      // run stays busy until the second one. A STOP's acknowledge does not restart the count.
+      if (status_capture && fresh_count == 2'd1) begin
         command_busy <= 1'b0;
       end
 
@@ -382,6 +391,16 @@ module lct_regs_apb #(
           command_busy <= 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (word_clear) begin
+      command_code <= '0;
+      command_load_taps <= 1'b0;
+    end else if (command_launch && !core_reset_apb) begin
+      command_code <= queue_code;
+      command_load_taps <= queue_load_taps;
     end
   end
 
@@ -473,9 +492,7 @@ module lct_regs_apb #(
   end
 
   // interrupts
-  assign stopped_event = status_capture && !snap_busy
-                         && (status_busy || (command_busy && fresh_count == 2'd1 && !command_req
-                                             && !queue_valid));
+  assign stopped_event = status_capture && !snap_busy && (status_busy || (command_busy && fresh_count == 2'd1));
   assign iteration_irq_event = status_capture && snapshot_seen && snap_iteration_event != status_iteration_event;
   assign rejected_irq_event = status_capture && snapshot_seen && snap_reject_event != status_reject_event;
 

@@ -62,7 +62,7 @@ from = ["u_regs.u_apb.tx_period", "u_regs.u_apb.dither", "u_regs.u_apb.slew", "u
         "u_regs.u_apb.retry_limit", "u_regs.u_apb.iteration_limit", "u_regs.u_apb.mask_threshold",
         "u_regs.u_apb.atten_init", "u_regs.u_apb.tap_init",
         "u_regs.u_apb.command_code", "u_regs.u_apb.command_load_taps"]
-reason = "configuration and command words are held while the command request is high and copied into the clk_core shadows only after the request has crossed"
+reason = "configuration and command words stay steady while the core sees the command request, through presetn too, which clears them only on its third or fourth pclk edge, and are copied into the clk_core shadows only after the request has crossed"
 
 [[crossing]]
 scheme = "qualified"
