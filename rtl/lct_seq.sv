@@ -92,6 +92,7 @@ module lct_seq (
   logic [4:0] retries;
   logic [4:0] record_count;
   logic retune_pending;
+  logic solve_result;
   logic single;
   logic stop_request;
   logic apb_stop;
@@ -294,6 +295,7 @@ module lct_seq (
       pass_req <= 1'b0;
       solve_req <= 1'b0;
       solve_from_record <= 1'b0;
+      solve_result <= 1'b0;
       iteration <= '0;
       accepted_slot <= '0;
       accepted_valid <= 1'b0;
@@ -442,23 +444,30 @@ module lct_seq (
           if (solve_ack) begin
             solve_req <= 1'b0;
             masked_now <= solve_masked;
+            if (solve_pivot_fail) begin
+              stop_reason[3] <= 1'b1;
+            end
+            solve_result <= 1'b1;
+            state <= SOLVE_END;
+          end
+        end
+
+        // The retune's first step is taken on this edge unless a STOP was taken on or before
+        // solve_ack's, so the iteration is counted here with the slot that goes with it.
+        SOLVE_END: begin
+          if (solve_result) begin
+            solve_result <= 1'b0;
             if (!solve_from_record) begin
               accepted_slot <= record_count;
               accepted_valid <= 1'b1;
               record_count <= record_count + 5'd1;
             end
-            if (solve_pivot_fail) begin
-              stop_reason[3] <= 1'b1;
-            end else begin
+            if (!stop_reason[3] && !stop_request) begin
               iteration <= iteration + 16'd1;
               iteration_event <= ~iteration_event;
               retune_pending <= 1'b1;
             end
-            state <= SOLVE_END;
           end
-        end
-
-        SOLVE_END: begin
           if (!solve_ack) begin
             settle_count <= settle;
             block <= '0;
