@@ -912,11 +912,20 @@ core never runs on settings written before presetn.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-Both resets clear their flops at assertion without a clock edge. Their
-length is set by the other side, which must see the reset through its
-two-flop synchronizer and return its half of each handshake to idle before
-the reset ends, so that no event is made on either side. Both figures assume
-that clk_core and pclk run during the reset.
+Both resets clear their flops at assertion without a clock edge, except the
+bank's command, configuration and DIAG_ADDR words. The core may still load
+those for up to five clk_core edges (31.25 ns) after presetn falls, so
+presetn clears them on its third or fourth pclk edge, more than 40 ns after
+the assertion. The bank stays in reset until the second pclk edge after
+presetn rises, which gives at least four pclk edges in reset at the minimum
+length below, so the words read their reset values once the bank leaves
+reset. A command whose handshake presetn meets is therefore taken with the
+words written before it, or not at all.
+
+Each reset's length is set by the other side, which must see the reset
+through its two-flop synchronizer and return its half of each handshake to
+idle before the reset ends, so that no event is made on either side. Both
+figures assume that clk_core and pclk run during the reset.
 
 .. list-table::
    :header-rows: 1

@@ -792,11 +792,14 @@ word only in COMMAND_LOAD with the synchronized request high, which is at
 least two clk_core edges after the word was loaded, and leaves COMMAND_LOAD on
 that edge. The word cannot change again until the core's acknowledge has
 risen, the request has fallen and the acknowledge has fallen once more, so it
-is steady in every cycle in which the gate's latch samples it. presetn clears
-the word at once, while the core still sees the request for up to two edges.
-The enable can then fall within a cycle, but only for a START that the reset
-cancels, whose shadows no run reads before the next START loads them again.
-After presetn it refuses commands and diagnostic reads until the core's first
+is steady in every cycle in which the gate's latch samples it. presetn drops
+the request at once, but the core still sees it for up to three clk_core
+edges, and a diagnostic read already in DIAG_LOAD loads its address two
+edges later. The bank therefore clears the command, configuration and
+diagnostic words only on the third or fourth pclk edge of presetn, after two
+flops of its own have seen the reset, which is more than 40 ns after the
+assertion against 31.25 ns. A command that presetn meets is taken whole or
+not at all. After presetn it refuses commands and diagnostic reads until the core's first
 status report shows whether the loop is still running.
 
 Diagnostic reads of the capture and history memories are a handshake with
