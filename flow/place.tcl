@@ -21,10 +21,13 @@ foreach port [get_ports scan_in*] {
 }
 
 # placement
+# It goes on from the first placement's places. Started afresh, the timed placement turned the
+# units' arrangement round after a change of a few hundred flops in the register bank, and the
+# solver's nets then overflowed the history macros' pin channels.
 if {$::env(GPL_TIMING_DRIVEN)} {
-  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+  global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
 } else {
-  global_placement -density $::env(PLACE_DENSITY)
+  global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
 }
 
 estimate_parasitics -placement
