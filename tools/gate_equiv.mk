@@ -5,7 +5,8 @@ GATE_EQUIV_UNITS   ?= lct_regs_core lct_regs_apb lct_regs lct_capture lct_corr l
 
 # Units whose function changes after release 1.2, each as UNIT:PATCH. The patch carries the change
 # onto the release source, and the unit is proved against that patched release only.
-GATE_EQUIV_PATCHES ?= lct_seq:tests/cases/seq_park_settle.patch
+GATE_EQUIV_PATCHES ?= lct_seq:tests/cases/seq_park_settle.patch lct_seq:tests/cases/seq_solve_stop.patch \
+                      lct_regs_apb:tests/cases/regs_apb_stopped_words.patch lct_regs:tests/cases/regs_apb_stopped_words.patch
 
 # Units are built at the parameters that the block gives them, on both sides of each proof.
 GATE_EQUIV_PARAMETERS ?= lct_corr:LANES=8 lct_regs:LANES=8 lct_regs_apb:LANES=8
