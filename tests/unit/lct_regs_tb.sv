@@ -83,8 +83,30 @@ module lct_regs_tb;
   bit stop_now = 1'b0;
   bit reject_now = 1'b0;
 
+  // phased stand-in
+  // It settles for SETTLE cycles and then captures a block. A STOP ends the run stop_latency edges
+  // after it arrives in a settle, or at the end of the block in which it arrives.
+  bit phased_loop = 1'b0;
+  int stop_latency = 0;
+  int block_cycles = 130;
+  int phase = 0;
+  int phase_left = 0;
+  int blocks_left = 0;
+  int stop_left = -1;
+  int stop_phase = 0;
+
   always #3.125 clk_core = ~clk_core;
-  always #10 pclk = ~pclk;
+  // pclk can be stretched by a fraction of a period to move its phase against clk_core
+  realtime pclk_shift = 0;
+
+  always begin
+    #10 pclk = 1'b1;
+    #10 pclk = 1'b0;
+    if (pclk_shift > 0) begin
+      #(pclk_shift);
+      pclk_shift = 0;
+    end
+  end
 
   lct_clocks u_clocks (
     .clk_core(clk_core),
@@ -120,7 +142,7 @@ module lct_regs_tb;
   lct_regs #(.LANES(16)) dut (.*, .scan_en(1'b0));
 
   initial begin
-    #3ms;
+    #30ms;
     $display("BENCH FAIL watchdog");
     $fatal(1, "watchdog");
   end
@@ -137,9 +159,12 @@ module lct_regs_tb;
     if (!rst_div4_n) begin
       command_ack <= 1'b0;
       busy <= 1'b0;
+      loop_phase <= '0;
       reject_event <= 1'b0;
       run_length = 0;
       stop_now = 1'b0;
+      phase = 0;
+      stop_left = -1;
     end else begin
       if (command_req && !command_ack) begin
         command_ack <= 1'b1;
@@ -147,7 +172,8 @@ module lct_regs_tb;
         command_log.push_back(int'(command_code));
         if (command_code == 2'd3) begin
           stop_now = 1'b1;
-        end else if (!busy) begin
+          stop_phase = busy ? phase : 0;
+        end else if (!busy && command_code != 2'd0) begin
           starts_seen++;
           last_start_time = $realtime;
           busy <= 1'b1;
@@ -157,11 +183,45 @@ module lct_regs_tb;
           seen_dither = dither;
           seen_tap_init = tap_init;
           seen_load_taps = command_load_taps;
+          if (phased_loop) begin
+            phase = 1;
+            phase_left = int'(settle);
+            blocks_left = (command_code == 2'd2) ? 1 : 1000;
+            stop_left = -1;
+            loop_phase <= 3'd1;
+          end
         end
       end else if (!command_req) begin
         command_ack <= 1'b0;
       end
-      if (busy) begin
+      if (busy && phased_loop) begin
+        if (stop_now && phase == 1 && stop_left < 0) begin
+          stop_left = stop_latency;
+        end
+        if (phase == 1 && phase_left == 0) begin
+          phase = 2;
+          phase_left = block_cycles;
+        end else if (phase == 2 && phase_left == 0) begin
+          blocks_left--;
+          if (stop_now || blocks_left == 0) begin
+            stop_left = 0;
+          end else begin
+            phase = 1;
+            phase_left = int'(settle);
+          end
+        end else begin
+          phase_left--;
+        end
+        if (stop_left == 0 || apb_reset_core) begin
+          busy <= 1'b0;
+          stop_now = 1'b0;
+          stop_left = -1;
+          phase = 0;
+        end else if (stop_left > 0) begin
+          stop_left--;
+        end
+        loop_phase <= 3'(phase);
+      end else if (busy) begin
         run_length--;
         if (run_length % 30 == 0) begin
           iteration_event <= ~iteration_event;
@@ -191,6 +251,65 @@ module lct_regs_tb;
     else begin
       errors++;
       $error("command request raised while the previous command's acknowledge is still high");
+    end
+
+  string run_name = "";
+
+  function automatic string label();
+    return run_name == "" ? "" : {run_name, ": "};
+  endfunction
+
+  // words the core samples, steady while its synchronized request is high
+  // The command word and the load-taps bit are sampled for every code, the configuration words only
+  // for START and SINGLE. The code is taken one edge back, because presetn may clear it with the rest.
+  command_word_steady: assert property (@(posedge core_clk) disable iff (!rst_core_n)
+    dut.command_req_sync |-> $stable({dut.command_code_apb, dut.command_load_taps_apb}))
+    else begin
+      errors++;
+      $error("%scommand word changed from %0d/%0b to %0d/%0b while the core's synchronized request is high",
+             label(), $past(dut.command_code_apb), $past(dut.command_load_taps_apb), dut.command_code_apb,
+             dut.command_load_taps_apb);
+    end
+
+  configuration_steady: assert property (@(posedge core_clk) disable iff (!rst_core_n)
+    dut.command_req_sync && ($past(dut.command_code_apb) == 2'd1 || $past(dut.command_code_apb) == 2'd2)
+    |-> $stable({dut.tx_period_apb, dut.dither_apb, dut.slew_apb, dut.settle_apb, dut.lambda_init_apb,
+                 dut.lambda_min_apb, dut.lambda_max_apb, dut.retry_limit_apb, dut.iteration_limit_apb,
+                 dut.mask_threshold_apb, dut.atten_init_apb, dut.tap_init_apb}))
+    else begin
+      errors++;
+      $error("%sconfiguration changed (TX_PERIOD %0d to %0d, TAP_INIT[0] %h to %h) while the core's synchronized request for code %0d is high",
+             label(), $past(dut.tx_period_apb), dut.tx_period_apb, $past(dut.tap_init_apb[19:0]),
+             dut.tap_init_apb[19:0], $past(dut.command_code_apb));
+    end
+
+  diag_address_steady: assert property (@(posedge core_clk) disable iff (!rst_core_n)
+    dut.diag_req_sync || dut.u_core.diag_state == dut.u_core.DIAG_LOAD
+    |-> $stable({dut.diag_memory_apb, dut.diag_addr_apb, dut.diag_slice_apb}))
+    else begin
+      errors++;
+      $error("%sDIAG_ADDR changed from %h to %h while the core's diagnostic request is high",
+             label(), {9'd0, $past(dut.diag_slice_apb), 3'd0, $past(dut.diag_addr_apb), 4'd0, $past(dut.diag_memory_apb)},
+             {9'd0, dut.diag_slice_apb, 3'd0, dut.diag_addr_apb, 4'd0, dut.diag_memory_apb});
+    end
+
+  // STOPPED in the cycle BUSY falls
+  // With IRQ_ENABLE at STOPPED alone, irq rises one pclk cycle after the bit is set.
+  bit watch_stopped = 1'b0;
+
+  stopped_with_busy: assert property (@(posedge apb_clk) disable iff (!rst_apb_n || !watch_stopped)
+    $rose(irq) |-> $past(dut.u_apb.busy, 2) && !$past(dut.u_apb.busy))
+    else begin
+      errors++;
+      $error("%sSTOPPED set in a cycle in which BUSY did not fall (BUSY %0b then %0b)",
+             label(), $past(dut.u_apb.busy, 2), $past(dut.u_apb.busy));
+    end
+
+  busy_with_stopped: assert property (@(posedge apb_clk) disable iff (!rst_apb_n || !watch_stopped)
+    $fell(dut.u_apb.busy) |=> $rose(irq))
+    else begin
+      errors++;
+      $error("%sBUSY fell in a cycle in which STOPPED was not set", label());
     end
 
   // memory responders
@@ -348,12 +467,162 @@ module lct_regs_tb;
     repeat (8) @(posedge pclk);
   endtask
 
+  // START or SINGLE, then STOP after a number of idle pclk cycles (none for -1), with software
+  // polling STATUS and IRQ_STATUS in turn and clearing STOPPED when it sees it
+  int quick_stop_runs[string];
+
+  task automatic quick_stop(logic [31:0] control, int delay, string name);
+    logic [31:0] status;
+    logic [31:0] flags;
+    bit burst_errors[];
+    int stopped_count = 0;
+    bit idle_seen = 1'b0;
+    int polls_after = 0;
+    string stop_case;
+
+    run_name = name;
+    if (delay == 0) begin
+      write_burst(12'h004, '{control, 32'h4}, burst_errors);
+      check(!burst_errors[0] && !burst_errors[1], $sformatf("%s: START or STOP refused", name));
+    end else begin
+      write_register(12'h004, control, 1'b0);
+      if (delay > 0) begin
+        repeat (delay - 1) @(posedge pclk);
+        write_register(12'h004, 32'h4, 1'b0);
+      end
+    end
+    stop_case = (dut.command_req_apb || dut.command_ack_sync) ? "queued" : "in flight";
+
+    for (int poll = 0; poll < 500 && polls_after < 12; poll++) begin
+      read_register(12'h008, status, 1'b0);
+      check(!(status[0] && stopped_count > 0), $sformatf("%s: BUSY read 1 after STOPPED was set", name));
+      if (!status[0]) begin
+        idle_seen = 1'b1;
+      end
+      read_register(12'h00C, flags, 1'b0);
+      if (flags[0]) begin
+        stopped_count++;
+        check(stopped_count == 1, $sformatf("%s: STOPPED set %0d times in one run", name, stopped_count));
+        write_register(12'h00C, 32'h1, 1'b0);
+      end else begin
+        check(!(idle_seen && stopped_count == 0), $sformatf("%s: BUSY read 0 before STOPPED was set", name));
+      end
+      if (idle_seen) begin
+        polls_after++;
+      end
+    end
+    check(idle_seen && stopped_count > 0, $sformatf("%s: run not seen to stop", name));
+    if (delay >= 0) begin
+      stop_case = {stop_case, stop_phase == 1 ? " in settle" : stop_phase == 2 ? " in capture" : " to idle"};
+      quick_stop_runs[stop_case]++;
+    end
+  endtask
+
+  // presetn in a command handshake
+  int resets_with_request[logic [31:0]];
+  int resets_in_load[logic [31:0]];
+
+  task automatic handshake_length(logic [31:0] control, output int cycles);
+    cycles = 0;
+    fork
+      write_register(12'h004, control, 1'b0);
+      begin
+        @(posedge pclk iff (psel && penable && pready && pwrite));
+        while (!dut.command_req_apb) begin
+          @(posedge clk_core);
+          cycles++;
+        end
+        while (dut.command_req_apb || dut.command_ack_sync || dut.command_req_sync || dut.command_ack_core) begin
+          @(posedge clk_core);
+          cycles++;
+        end
+      end
+    join
+    if (!control[2]) begin
+      write_register(12'h004, 32'h4, 1'b0);
+    end
+    wait_not_busy();
+    write_register(12'h00C, 32'h7, 1'b0);
+  endtask
+
+  task automatic expect_configuration(logic [31:0] expected[], string name);
+    logic [31:0] data;
+    foreach (expected[i]) begin
+      logic [11:0] address;
+      address = (i < 11) ? 12'h040 + 12'(4 * i) : (i < 19) ? 12'h080 + 12'(4 * (i - 11)) : 12'h100;
+      read_register(address, data, 1'b0);
+      check(data == expected[i], $sformatf("%s: read %h = %h, expected %h", name, address, data, expected[i]));
+    end
+  endtask
+
+  task automatic preset_in_handshake(logic [31:0] control, int offset, realtime fraction, string name);
+    logic [31:0] written[] = new[20];
+    logic [31:0] reset_values[] = '{32'd512, 32'd32, 32'd16, 32'd8, 32'h100, 32'h10, 32'h4000, 32'd4, 32'd0, 32'h400,
+                                    32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
+    logic [31:0] data;
+    int starts_before;
+
+    // configuration away from its reset values
+    written = '{32'd520 + 32'(offset), 32'd33, 32'd17, 32'd9, 32'h101, 32'h11, 32'h4001, 32'd5, 32'd1, 32'h401,
+                32'd1, 32'h0020_0030, 32'h0021_0031, 32'h0022_0032, 32'h0023_0033, 32'h0024_0034, 32'h0025_0035,
+                32'h0026_0036, 32'h0027_0037, 32'h0000_0101};
+    foreach (written[i]) begin
+      logic [11:0] address;
+      address = (i < 11) ? 12'h040 + 12'(4 * i) : (i < 19) ? 12'h080 + 12'(4 * (i - 11)) : 12'h100;
+      write_register(address, written[i], 1'b0);
+    end
+
+    run_name = name;
+    starts_before = starts_seen;
+    command_log.delete();
+    fork
+      write_register(12'h004, control, 1'b0);
+      begin
+        @(posedge pclk iff (psel && penable && pready && pwrite));
+        repeat (offset) @(posedge clk_core);
+        #(fraction);
+        presetn = 1'b0;
+        resets_with_request[control] += int'(dut.command_req_sync);
+        resets_in_load[control] += int'(dut.u_core.command_state == dut.u_core.COMMAND_LOAD);
+        fork
+          begin
+            #(PRESET_MIN);
+            presetn = 1'b1;
+          end
+        join_none
+        read_register(12'h040, data, 1'b0);
+        check(data == 32'd512, $sformatf("%s: first access after presetn reads TX_PERIOD %0d", name, data));
+      end
+    join
+    expect_configuration(reset_values, name);
+
+    wait_not_busy();
+    if (control[2]) begin
+      check(starts_seen == starts_before, $sformatf("%s: a run started from a STOP", name));
+      foreach (command_log[i]) begin
+        check(command_log[i] == 0 || command_log[i] == 3, $sformatf("%s: STOP reached the loop as code %0d", name, command_log[i]));
+      end
+    end else if (starts_seen != starts_before) begin
+      check(seen_tx_period == 16'(written[0]) && seen_dither == 9'(written[1]) && seen_load_taps
+            && seen_tap_init[19:0] == {written[11][25:16], written[11][9:0]}
+            && seen_tap_init[159:140] == {written[18][25:16], written[18][9:0]},
+            $sformatf("%s: START ran on TX_PERIOD %0d, DITHER %0d, LOAD_TAPS %0b, TAP_INIT[0] %h, expected %0d, %0d, 1, %h",
+                      name, seen_tx_period, seen_dither, seen_load_taps, seen_tap_init[19:0], written[0], written[1],
+                      {written[11][25:16], written[11][9:0]}));
+    end
+    check(!busy, $sformatf("%s: loop still running", name));
+    write_register(12'h00C, 32'h7, 1'b0);
+  endtask
+
   logic [31:0] value;
   logic error;
   int waits;
   int commands_before;
   bit burst_errors[];
   int expect_log[$];
+  int quick_settles[] = '{0, 4, 8, 12, 20, 30};
+  logic [31:0] handshake_commands[] = '{32'h11, 32'h4};
+  string reset_names[] = '{"rst_n", "presetn", "both resets"};
 
   initial begin
     #1;
@@ -712,6 +981,7 @@ module lct_regs_tb;
     for (int which = 0; which < 3; which++) begin
       for (int offset = 0; offset < 40; offset++) begin
         int starts_before;
+        run_name = $sformatf("%s %0d clk_core cycles into a SINGLE", reset_names[which], offset);
         write_register(12'h100, 32'h0000_0009, 1'b0);
         starts_before = starts_seen;
         fork
@@ -742,6 +1012,121 @@ module lct_regs_tb;
         check(commands_seen == commands_before, "command appeared without an access");
       end
     end
+    run_name = "";
+
+    $display("%t %s", $realtime, "STOP right after START or SINGLE");
+    // STOP right after START or SINGLE, with the loop stopping in its first settle or at the end of a block
+    write_register(12'h00C, 32'h7, 1'b0);
+    write_register(12'h010, 32'h1, 1'b0);
+    for (int k = 0; k < 8; k++) begin
+      write_register(12'h080 + 12'(4 * k), 32'h0010_0010 + 32'(k), 1'b0);
+    end
+    phased_loop = 1'b1;
+    watch_stopped = 1'b1;
+    foreach (quick_settles[i]) begin
+      write_register(12'h04C, quick_settles[i], 1'b0);
+      for (int latency = 0; latency < 2; latency++) begin
+        stop_latency = latency;
+        for (int delay = -1; delay < 32; delay++) begin
+          string name;
+          name = $sformatf("SETTLE %0d, stop latency %0d, STOP %0d cycles after", quick_settles[i], latency, delay);
+          if (delay < 0) begin
+            name = $sformatf("SETTLE %0d, no STOP", quick_settles[i]);
+          end
+          if (delay >= 0) begin
+            quick_stop(32'h11, delay, {"START, ", name});
+          end
+          if (delay >= 0 || latency == 0) begin
+            quick_stop(32'h2, delay, {"SINGLE, ", name});
+          end
+        end
+      end
+    end
+    foreach (quick_stop_runs[stop_case]) begin
+      $display("STOP %s: %0d runs", stop_case, quick_stop_runs[stop_case]);
+    end
+    check(quick_stop_runs["queued in settle"] > 0, "no STOP queued behind a START reached the loop in its settle");
+    check(quick_stop_runs["in flight in settle"] > 0, "no STOP in flight beside a START reached the loop in its settle");
+    check(quick_stop_runs["queued in capture"] > 0 || quick_stop_runs["in flight in capture"] > 0,
+          "no STOP reached the loop in a capture");
+    watch_stopped = 1'b0;
+    phased_loop = 1'b0;
+    write_register(12'h010, 32'h0, 1'b0);
+    write_register(12'h04C, 32'd8, 1'b0);
+
+    $display("%t %s", $realtime, "presetn in each cycle of a command handshake");
+    // presetn at its minimum in each clk_core cycle of a START and of a STOP to an idle loop
+    foreach (handshake_commands[c]) begin
+      int length;
+      handshake_length(handshake_commands[c], length);
+      $display("CONTROL %h: handshake of %0d clk_core cycles", handshake_commands[c], length);
+      for (int offset = 0; offset <= length + 4; offset++) begin
+        for (int step = 0; step < 4; step++) begin
+          realtime fraction;
+          fraction = 0.05 + 1.55 * step + 0.3 * (offset % 5);
+          preset_in_handshake(handshake_commands[c], offset, fraction,
+                              $sformatf("presetn %0d clk_core cycles and %.2f ns after CONTROL %h", offset, fraction,
+                                        handshake_commands[c]));
+          pclk_shift = 0.3 + 0.61 * ((offset + step) % 11);
+        end
+      end
+      $display("CONTROL %h: %0d resets with the synchronized request high, %0d in COMMAND_LOAD", handshake_commands[c],
+               resets_with_request[handshake_commands[c]], resets_in_load[handshake_commands[c]]);
+      check(resets_with_request[handshake_commands[c]] > 0 && resets_in_load[handshake_commands[c]] > 0,
+            $sformatf("CONTROL %h: no presetn met the core's synchronized request", handshake_commands[c]));
+    end
+    run_name = "";
+
+    $display("%t %s", $realtime, "presetn in each cycle of a diagnostic read");
+    // presetn at its minimum in each clk_core cycle of a DIAG_DATA read
+    begin
+      int length = 0;
+      int resets_with_diag = 0;
+      write_register(12'h100, 32'h0020_A309, 1'b0);
+      fork
+        apb_access(1'b0, 12'h104, 32'd0, value, error, waits);
+        begin
+          @(posedge pclk iff (psel && !penable && paddr == 12'h104));
+          while (!dut.diag_req_apb) begin
+            @(posedge clk_core);
+            length++;
+          end
+          while (dut.diag_req_apb || dut.diag_ack_sync || dut.diag_req_sync || dut.diag_ack_core) begin
+            @(posedge clk_core);
+            length++;
+          end
+        end
+      join
+      check(!error && value == history_word(9'h0A3)[95:64], $sformatf("diag read %h err %0b before the sweep", value, error));
+      $display("DIAG_DATA: handshake of %0d clk_core cycles", length);
+      for (int offset = 0; offset <= length + 4; offset++) begin
+        for (int step = 0; step < 4; step++) begin
+          realtime fraction;
+          fraction = 0.05 + 1.55 * step + 0.3 * (offset % 5);
+          run_name = $sformatf("presetn %0d clk_core cycles and %.2f ns into a DIAG_DATA read", offset, fraction);
+          write_register(12'h100, 32'h0020_A309, 1'b0);
+          fork
+            apb_access(1'b0, 12'h104, 32'd0, value, error, waits);
+            begin
+              @(posedge pclk iff (psel && !penable && paddr == 12'h104));
+              repeat (offset) @(posedge clk_core);
+              #(fraction);
+              presetn = 1'b0;
+              resets_with_diag += int'(dut.diag_req_sync || dut.u_core.diag_state == dut.u_core.DIAG_LOAD);
+              #(PRESET_MIN);
+              presetn = 1'b1;
+            end
+          join
+          expect_register(12'h100, 32'd0);
+          wait_not_busy();
+          diag_read(4'd9, 9'h0A3, 3'd2, history_word(9'h0A3)[95:64]);
+          pclk_shift = 0.3 + 0.61 * ((offset + step) % 11);
+        end
+      end
+      $display("DIAG_DATA: %0d resets with the diagnostic request high", resets_with_diag);
+      check(resets_with_diag > 0, "no presetn met the core's diagnostic request");
+    end
+    run_name = "";
 
     if (errors == 0) begin
       $display("BENCH PASS");
