@@ -84,6 +84,13 @@ module lct_seq_tb;
   int reject_changes = 0;
   logic reject_before = 1'b0;
   bit reject_tracked = 1'b0;
+  int iteration_changes = 0;
+  logic iteration_before = 1'b0;
+  bit iteration_tracked = 1'b0;
+  int solve_requests = 0;
+  int stop_solve = 0;
+  int stop_offset = 0;
+  logic [159:0] taps_at_ack;
 
   lct_seq dut (.*, .scan_en(1'b0));
 
@@ -199,6 +206,17 @@ module lct_seq_tb;
     wait (!command_ack);
   endtask
 
+  // request raised 1 ns from now, so the loop takes it on the next edge
+  task automatic command_now(logic [1:0] code, bit load_taps);
+    command_code <= #1 code;
+    command_load_taps <= #1 load_taps;
+    command_req <= #1 1'b1;
+    wait (command_ack);
+    @(posedge div4_clk);
+    command_req <= #1 1'b0;
+    wait (!command_ack);
+  endtask
+
   task automatic wait_idle();
     @(posedge div4_clk);
     while (busy) @(posedge div4_clk);
@@ -252,6 +270,16 @@ module lct_seq_tb;
   always @(posedge div4_clk) begin
     if (rst_div4_n && solve_req && !solve_ack) begin
       solve_t entry;
+      solve_requests++;
+      // a STOP whose request the loop takes stop_offset edges after the acknowledge
+      if (solve_requests == stop_solve) begin
+        fork
+          begin
+            repeat (4 + stop_offset) @(posedge div4_clk);
+            command_now(2'd3, 1'b0);
+          end
+        join_none
+      end
       repeat (4) @(posedge div4_clk);
       solves++;
       if (solve_script.size() == 0) begin
@@ -309,6 +337,69 @@ module lct_seq_tb;
     reject_tracked = rst_div4_n;
   end
 
+  // the iteration marker changes once for each iteration
+  always @(posedge div4_clk) begin
+    if (rst_div4_n && iteration_tracked && iteration_event !== iteration_before) iteration_changes++;
+    iteration_before = iteration_event;
+    iteration_tracked = rst_div4_n;
+  end
+
+  // taps on the edge where the loop first sees the solve acknowledge
+  logic ack_before = 1'b0;
+  bit stop_with_ack = 1'b0;
+
+  always @(posedge div4_clk) begin
+    if (rst_div4_n && solve_ack && !ack_before) begin
+      taps_at_ack = tap_word;
+      stop_with_ack = command_req && !command_ack && command_code == 2'd3;
+    end
+    ack_before = solve_ack;
+  end
+
+  // the accepted slot and the iteration count change on one edge
+  // A status report between two separate changes would show the new slot with the old count, or the
+  // reverse. A slot written under a STOP with no retune after it stands alone, so a change alone is an
+  // error only when the other follows before the next capture or the end of the run.
+  bit slot_tracked = 1'b0;
+  logic [5:0] slot_before;
+  logic [15:0] count_before;
+  logic running_before = 1'b0;
+  logic capture_before = 1'b0;
+  int slot_ahead = -1;
+  int count_ahead = -1;
+
+  always @(posedge div4_clk) begin
+    #0.5;
+    if (rst_div4_n && slot_tracked) begin
+      bit slot_changed;
+      bit count_changed;
+      slot_changed = {accepted_valid, accepted_slot} != slot_before;
+      count_changed = iteration != count_before;
+      if ((busy && !running_before) || (capture_req && !capture_before)) begin
+        slot_ahead = -1;
+        count_ahead = -1;
+      end else begin
+        if (slot_ahead >= 0) slot_ahead++;
+        if (count_ahead >= 0) count_ahead++;
+        if (count_changed) begin
+          check(slot_ahead < 0, $sformatf("iteration count rose to %0d, %0d cycle(s) after the accepted slot changed to %0d",
+                                          iteration, slot_ahead, accepted_slot));
+        end
+        if (slot_changed && !count_changed) begin
+          check(count_ahead < 0, $sformatf("accepted slot changed to %0d, %0d cycle(s) after the iteration count rose to %0d",
+                                           accepted_slot, count_ahead, iteration));
+        end
+        slot_ahead = (slot_changed && !count_changed) ? 0 : count_changed ? -1 : slot_ahead;
+        count_ahead = (count_changed && !slot_changed) ? 0 : slot_changed ? -1 : count_ahead;
+      end
+    end
+    slot_before = {accepted_valid, accepted_slot};
+    count_before = iteration;
+    running_before = busy;
+    capture_before = capture_req;
+    slot_tracked = rst_div4_n;
+  end
+
   // base gate pulses and the start of a run
   // The base gate may pass an edge only at a START or SINGLE, a rejected step or a solve without
   // a pivot failure, which are the edges where busy rises or an event marker changes.
@@ -345,6 +436,70 @@ module lct_seq_tb;
   task automatic expect_rejections(string name, int count);
     check(reject_changes == count, $sformatf("%s: rejection marker changed %0d times, expected %0d", name, reject_changes, count));
     reject_changes = 0;
+  endtask
+
+  task automatic expect_iterations(string name, int count);
+    check(iteration == 16'(count), $sformatf("%s: iteration count %0d, expected %0d", name, iteration, count));
+    check(iteration_changes == count, $sformatf("%s: iteration marker changed %0d times, expected %0d", name,
+                                                iteration_changes, count));
+    iteration_changes = 0;
+  endtask
+
+  // STOP taken a number of edges from the edge where the loop first sees a solve's acknowledge
+  // The count and its marker belong to the retune, so they rise only when the taps have begun to
+  // move to the new target. A STOP taken up to the acknowledge's own edge comes before that move.
+  task automatic stop_at_solve(bit resolve, int offset);
+    string name;
+    string solve_name;
+    logic [159:0] w0;
+    logic [159:0] w1;
+    logic [175:0] step_a;
+    logic [175:0] step_b;
+    bit moved;
+    int expected;
+
+    solve_name = "solve";
+    if (resolve) solve_name = "re-solve";
+    if (offset == 0) begin
+      name = $sformatf("STOP taken with the %s acknowledge", solve_name);
+    end else if (offset < 0) begin
+      name = $sformatf("STOP taken %0d cycle(s) before the %s acknowledge", -offset, solve_name);
+    end else begin
+      name = $sformatf("STOP taken %0d cycle(s) after the %s acknowledge", offset, solve_name);
+    end
+    step_a = make_step(7);
+    step_b = make_step(-5);
+    w0 = make_taps(5);
+    w1 = retuned(w0, step_a);
+    tap_init = w0;
+    expect_capture(0, 0, w0, 0, 1000);
+    expect_dithers(0, w0, 0);
+    expect_solve(0, 0, 'h100, step_a, 0);
+    if (resolve) begin
+      expect_capture(0, 0, w1, 0, 1200);
+      expect_solve(1, 0, 'h400, step_b, 0);
+    end
+    solve_requests = 0;
+    stop_solve = resolve ? 2 : 1;
+    stop_offset = offset;
+    command(2'd1, 1'b1);
+    wait_idle();
+    stop_solve = 0;
+
+    moved = tap_word != taps_at_ack;
+    if (offset == 0) begin
+      check(stop_with_ack, $sformatf("%s: the STOP request did not meet the acknowledge's edge", name));
+    end
+    if (offset <= 0) begin
+      check(!moved, $sformatf("%s: taps moved from %h to %h after the acknowledge", name, taps_at_ack, tap_word));
+    end
+    expect_rejections(name, int'(resolve));
+    expected = int'(resolve) + int'(moved);
+    expect_iterations(name, expected);
+    check(accepted_valid && accepted_slot == 5'd0, $sformatf("%s: accepted slot %0d valid %0b", name, accepted_slot,
+                                                             accepted_valid));
+    check(accepted_taps == w0, $sformatf("%s: accepted taps %h, expected %h", name, accepted_taps, w0));
+    finish_scenario(name, 4'b0000, tap_word);
   endtask
 
   task automatic finish_scenario(string name, logic [3:0] reason, logic [159:0] taps);
@@ -396,6 +551,7 @@ module lct_seq_tb;
     command(2'd1, 1'b1);
     finish_scenario("accept and reject", 4'b0010, w1);
     expect_rejections("accept and reject", 2);
+    expect_iterations("accept and reject", 3);
     check(lambda_now == 16'h0400, $sformatf("lambda after two rejections %h", lambda_now));
     check(iteration == 16'd3, $sformatf("iteration count %0d", iteration));
     check(accepted_taps == w1 && accepted_energy == 33'd5000, "accepted point");
@@ -416,6 +572,7 @@ module lct_seq_tb;
     command(2'd1, 1'b1);
     finish_scenario("iteration limit", 4'b0001, w2);
     expect_rejections("iteration limit", 0);
+    expect_iterations("iteration limit", 2);
     check(accepted_taps == w1, "accepted taps at the limit");
     iteration_limit = 16'd0;
 
@@ -427,6 +584,7 @@ module lct_seq_tb;
     command(2'd2, 1'b0);
     finish_scenario("single", 4'b0001, w1);
     expect_rejections("single", 0);
+    expect_iterations("single", 1);
 
     // clipping at the attenuator's end stops the loop
     atten_init = 3'd6;
@@ -436,6 +594,7 @@ module lct_seq_tb;
     command(2'd1, 1'b1);
     finish_scenario("attenuator end", 4'b0100, w0);
     expect_rejections("attenuator end", 0);
+    expect_iterations("attenuator end", 0);
     atten_init = 3'd0;
 
     // a dithered block clipping at step 7 returns the taps
@@ -445,6 +604,7 @@ module lct_seq_tb;
     command(2'd1, 1'b1);
     finish_scenario("dither clip at step 7", 4'b0100, w0);
     expect_rejections("dither clip at step 7", 0);
+    expect_iterations("dither clip at step 7", 0);
     atten_init = 3'd0;
 
     // pivot failure returns to the accepted taps
@@ -454,6 +614,7 @@ module lct_seq_tb;
     command(2'd1, 1'b1);
     finish_scenario("pivot failure", 4'b1000, w0);
     expect_rejections("pivot failure", 0);
+    expect_iterations("pivot failure", 0);
 
     // STOP at a block boundary holds the dithered taps
     expect_capture(0, 0, w0, 0, 1000);
@@ -464,6 +625,7 @@ module lct_seq_tb;
     command(2'd1, 1'b1);
     finish_scenario("stop", 4'b0000, dithered(w0, 3));
     expect_rejections("stop", 0);
+    expect_iterations("stop", 0);
 
     // APB reset: the iteration ends with its retune and the loop stops
     w1 = retuned(w0, step_a);
@@ -477,6 +639,7 @@ module lct_seq_tb;
     apb_reset_core <= #1 1'b0;
     finish_scenario("apb reset", 4'b0000, w1);
     expect_rejections("apb reset", 0);
+    expect_iterations("apb reset", 1);
 
     // taps at the top of the range dither downward and their steps are negated
     retry_limit = 4'd4;
@@ -514,6 +677,7 @@ module lct_seq_tb;
     command(2'd1, 1'b1);
     finish_scenario("end of range", 4'b0001, w2);
     expect_rejections("end of range", 1);
+    expect_iterations("end of range", 2);
     check(accepted_taps == w0, "accepted taps at the end of range");
     iteration_limit = 16'd0;
 
@@ -534,6 +698,16 @@ module lct_seq_tb;
     command(2'd2, 1'b1);
     finish_scenario("saturation", 4'b0001, w1);
     expect_rejections("saturation", 0);
+    expect_iterations("saturation", 1);
+
+    // STOP inside a solve or re-solve, up to and past the edge of its acknowledge
+    retry_limit = 4'd4;
+    iteration_limit = 16'd0;
+    for (int resolve = 0; resolve < 2; resolve++) begin
+      for (int offset = -4; offset <= 3; offset++) begin
+        stop_at_solve(resolve, offset);
+      end
+    end
 
     // reset in mid-move clears the port
     tap_init = w3;
