@@ -521,6 +521,7 @@ module lct_regs_tb;
   // presetn in a command handshake
   int resets_with_request[logic [31:0]];
   int resets_in_load[logic [31:0]];
+  int resets_with_run[logic [31:0]];
 
   task automatic handshake_length(logic [31:0] control, output int cycles);
     cycles = 0;
@@ -603,6 +604,7 @@ module lct_regs_tb;
         check(command_log[i] == 0 || command_log[i] == 3, $sformatf("%s: STOP reached the loop as code %0d", name, command_log[i]));
       end
     end else if (starts_seen != starts_before) begin
+      resets_with_run[control]++;
       check(seen_tx_period == 16'(written[0]) && seen_dither == 9'(written[1]) && seen_load_taps
             && seen_tap_init[19:0] == {written[11][25:16], written[11][9:0]}
             && seen_tap_init[159:140] == {written[18][25:16], written[18][9:0]},
@@ -1070,8 +1072,9 @@ module lct_regs_tb;
           pclk_shift = 0.3 + 0.61 * ((offset + step) % 11);
         end
       end
-      $display("CONTROL %h: %0d resets with the synchronized request high, %0d in COMMAND_LOAD", handshake_commands[c],
-               resets_with_request[handshake_commands[c]], resets_in_load[handshake_commands[c]]);
+      $display("CONTROL %h: %0d resets with the synchronized request high, %0d in COMMAND_LOAD, %0d runs started",
+               handshake_commands[c], resets_with_request[handshake_commands[c]], resets_in_load[handshake_commands[c]],
+               resets_with_run[handshake_commands[c]]);
       check(resets_with_request[handshake_commands[c]] > 0 && resets_in_load[handshake_commands[c]] > 0,
             $sformatf("CONTROL %h: no presetn met the core's synchronized request", handshake_commands[c]));
     end

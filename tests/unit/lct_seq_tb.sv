@@ -401,12 +401,12 @@ module lct_seq_tb;
   end
 
   // base gate pulses and the start of a run
-  // The base gate may pass an edge only at a START or SINGLE, a rejected step or a solve without
-  // a pivot failure, which are the edges where busy rises or an event marker changes.
+  // The base gate may pass an edge only at a START or SINGLE, a rejected step or the edge where the
+  // loop takes a solve without a pivot failure. These are the edges where busy rises, the rejection
+  // marker changes, or the solve request falls with the acknowledge high and no pivot failure.
   int base_pulses = 0;
   bit base_tracked = 1'b0;
   logic busy_before = 1'b0;
-  logic iteration_marker = 1'b0;
   logic reject_marker = 1'b0;
 
   always @(posedge dut.base_clk) begin
@@ -414,12 +414,14 @@ module lct_seq_tb;
   end
 
   always @(posedge div4_clk) begin
+    bit solve_taken;
+    solve_taken = solve_req && solve_ack && !solve_pivot_fail;
     #0.5;
     if (rst_div4_n && base_tracked) begin
       bit started;
       bit expected;
       started = busy && !busy_before;
-      expected = started || iteration_event !== iteration_marker || reject_event !== reject_marker;
+      expected = started || solve_taken || reject_event !== reject_marker;
       check(base_pulses == int'(expected), $sformatf("base gate passed %0d edges in phase %0d, expected %0d",
                                                      base_pulses, loop_phase, int'(expected)));
       if (started) begin
@@ -428,7 +430,6 @@ module lct_seq_tb;
     end
     base_pulses = 0;
     busy_before = busy;
-    iteration_marker = iteration_event;
     reject_marker = reject_event;
     base_tracked = rst_div4_n;
   end
