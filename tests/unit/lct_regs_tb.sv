@@ -524,6 +524,7 @@ module lct_regs_tb;
   int resets_with_run[logic [31:0]];
 
   task automatic handshake_length(logic [31:0] control, output int cycles);
+    logic [31:0] value;
     cycles = 0;
     fork
       write_register(12'h004, control, 1'b0);
@@ -543,6 +544,11 @@ module lct_regs_tb;
       write_register(12'h004, 32'h4, 1'b0);
     end
     wait_not_busy();
+    if (control[2]) begin
+      repeat (20) @(posedge pclk);
+      read_register(12'h00C, value, 1'b0);
+      check(value == 32'd0, $sformatf("IRQ_STATUS %h after a STOP to an idle loop", value));
+    end
     write_register(12'h00C, 32'h7, 1'b0);
   endtask
 
