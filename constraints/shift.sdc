@@ -32,9 +32,15 @@ set_output_delay {*}$scan_edge -max 10.0 $test_outputs
 set_output_delay {*}$scan_edge -min 0.0 $test_outputs
 
 # asynchronous resets
-# With scan_mode set the reset synchronizers pass rst_n and presetn straight to every
-# flop, so each is bounded to one scan_clk period ahead of the next shift edge. Timed as
-# tester inputs they make every flop a port register, and the pclk registers, whose tree is
-# about 1.2 ns shorter than the balanced synchronous trees, then break the port skew limit.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# With scan_mode set the reset synchronizers pass rst_n and presetn straight to every flop, so
+# both are tester inputs, timed by recovery and removal like the other inputs.
+set reset_inputs [get_ports {rst_n presetn}]
+set_input_delay {*}$scan_edge -max 10.0 $reset_inputs
+set_input_delay {*}$scan_edge -min 0.0 $reset_inputs
+
+# The two divider flops are clocked at the clk_core root, 2.26 ns ahead of the mean arrival at
+# the slow corner, and as port registers they break the port skew limit of 1.2 ns. Their clear
+# pins keep a bound of one scan_clk period instead, with no removal check.
+set divider_resets [get_pins {u_clocks.div2_q$_DFF_PP0_/RESET_B u_clocks.div4_q$_DFF_PP0_/RESET_B}]
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n] -to $divider_resets
+set_false_path -hold -from [get_ports rst_n] -to $divider_resets
