@@ -906,8 +906,11 @@ loop idle BUSY falls, and STOPPED is set if the loop was seen running.
 CORE_RESET resets to 1 and reads 1 until the bank has sampled the core's
 reset state, two pclk edges after the bank leaves reset. If the core is then
 in reset, BUSY falls and the bank behaves as under rst_n alone. The next START
-or SINGLE carries the configuration registers as software reads them, so the
-core never runs on settings written before presetn.
+or SINGLE carries the configuration registers as software reads them, so no
+run that software starts after presetn uses settings written before it. A
+START or SINGLE whose handshake presetn meets is either dropped or taken with
+the settings written before presetn, and its run then stops after one
+iteration as for a running loop.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
