@@ -136,19 +136,19 @@ signoff-command: ci-flow
 	$(MAKE) --no-print-directory power-breakdown
 	$(ci_pass)
 
-# Drop-in at the chip: the layout of release 1.4, rebuilt from its own commit in a clean clone,
+# Drop-in at the chip: the layout of release 1.5, rebuilt from its own commit in a clean clone,
 # is the start of the frozen check, which holds the outline, ports, pin shapes and order.
-RELEASE_1V4 = 81e2b53
+RELEASE_1V5 = 95ee690
 
 .PHONY: dropin
 
-build/release_1v4/final.def:
-	rm -rf build/release_1v4_src
-	git clone --quiet --no-checkout . build/release_1v4_src
-	git -C build/release_1v4_src checkout --quiet $(RELEASE_1V4)
-	$(MAKE) --no-print-directory -C build/release_1v4_src final THREADS=$(THREADS)
-	mkdir -p build/release_1v4
-	cp build/release_1v4_src/build/lct_tuner/final.def $@
+build/release_1v5/final.def:
+	rm -rf build/release_1v5_src
+	git clone --quiet --no-checkout . build/release_1v5_src
+	git -C build/release_1v5_src checkout --quiet $(RELEASE_1V5)
+	$(MAKE) --no-print-directory -C build/release_1v5_src final THREADS=$(THREADS)
+	mkdir -p build/release_1v5
+	cp build/release_1v5_src/build/lct_tuner/final.def $@
 
-dropin: build/release_1v4/final.def $(FINAL)
+dropin: build/release_1v5/final.def $(FINAL)
 	$(SIGNOFF) run signoff/lct_tuner_dropin.toml --only frozen --out build/signoff_dropin -v

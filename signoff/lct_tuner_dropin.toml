@@ -1,7 +1,7 @@
 include = ["signoff/lct_tuner.limits.toml", "signoff/lct_tuner.sources.toml", "signoff/lct_tuner.design.toml"]
 name = "lct_tuner"
 
-# release 1.5 against the layout of release 1.4, which it replaces at the chip
+# release 1.6 against the layout of release 1.5, which it replaces at the chip
 design = "design.json"
 
 [decks]
@@ -24,7 +24,7 @@ sdc = ["constraints/shift.sdc"]
 # ports with their pin shapes, layers and order, and the TopMetal1 straps with their vias, which
 # the chip's TopMetal2 grid meets.
 [frozen]
-start = "build/release_1v4/final.def"
+start = "build/release_1v5/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.5 replaces release 1.4 at the chip with no change there"
+reason = "release 1.6 replaces release 1.5 at the chip with no change there"
