@@ -933,6 +933,107 @@ below. Rows 55 to 59 are faults of the plan, found before the layout.
      - open
 
 
+Findings of release 1.6
+-----------------------
+
+Release 1.5 gave the four cases 67 to 70, and the first layout of 1.6 gave
+case 71. The interface and solver chapters were also corrected where they
+were false or left a reader to guess (row 72).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 67
+     - A STOP written right after a START or SINGLE, which reached the loop
+       in its first settle, set STOPPED twice, the first time with BUSY
+       still 1. The STOP's acknowledge restarted the two-report count that
+       holds a run busy, and each of the two terms of the STOPPED event
+       fired once.
+     - high
+     - Only a START or SINGLE acknowledge starts the count, and the run's
+       busy is released on the second report whatever is queued or in
+       flight, so STOPPED and the fall of BUSY come together once.
+     - lct_regs_tb (STOP 0 to 31 pclk cycles after START or SINGLE at six
+       settle lengths, assertions stopped_with_busy and busy_with_stopped),
+       which fails on release 1.5 with 838 errors
+     - closed
+   * - 68
+     - A STOP taken inside a solve or re-solve, or on the clk_div4 edge of
+       solve_ack, still counted the iteration and set ITERATION, although
+       the retune was not applied.
+     - medium
+     - The count, its event, the accepted slot and the record count change
+       together on the first edge after solve_ack, where the retune's first
+       step is taken, and the count and event only when no STOP was taken
+       by then.
+     - locked testbench (random_start, STOP during the solve), lct_seq_tb
+       (STOP from four edges before to three after the acknowledge, first
+       solve and re-solve, slot and count on one edge)
+     - closed
+   * - 69
+     - presetn cleared the command, load-taps, configuration and DIAG_ADDR
+       words at once, while the core could still load them for up to five
+       clk_core edges, so a STOP to an idle loop could be taken as a START
+       and a START could run on a mixture of settings. Two-state simulation
+       takes every sample clean.
+     - high
+     - The bank clears those words on the third or fourth pclk edge of
+       presetn, after two flops have seen the reset. The words stay steady
+       while the core can load them, and read their reset values once the
+       bank leaves reset at the minimum presetn of 60 ns.
+     - lct_regs_tb (assertions command_word_steady, configuration_steady
+       and diag_address_steady, presetn swept through every clk_core cycle
+       of a START, a STOP and a DIAG_DATA read), ``make gate-equiv`` with
+       the kept patch
+     - closed
+   * - 70
+     - In shift mode rst_n and presetn had a 40 ns bound and no hold check
+       at all 3,147 reset endpoints, for a reason (a short pclk tree) that
+       no longer held. Removal was unchecked, and the shift models and
+       constraints handed it on.
+     - medium
+     - Both pins are tester inputs against scan_clk, with recovery and
+       removal at every endpoint. Only the two divider flops keep the
+       bound, because they lie 2.259 ns from the mean arrival against the
+       port skew limit of 1.2 ns (run 085).
+     - sign-off slack (removal/shift) and clocks (port_skew/shift), runs
+       084 and 085
+     - closed
+   * - 71
+     - The timed placement started afresh rather than from the first
+       placement. On the 1.6 netlist it turned the units round and global
+       routing overflowed the pin channel under the second history macro
+       (1,065 nets against 709 tracks, run 082).
+     - medium
+     - The timed placement goes on from the first placement's places
+       (``-skip_initial_place``). The arrangement of the plan holds and
+       global routing ends without overflow (run 083).
+     - global route of every run, runs 082 and 083
+     - closed
+   * - 72
+     - The interface chapter gave STATUS a reset value of 0x00000002 and
+       left MASKED out of the status registers. It did not say how
+       ITERATION[24], TAP_NOW and ENERGY behave from a START, whether the
+       cycle with tap_load counts in the settle, what presetn does to an
+       abandoned iteration or a STOP in its handshake, or give the
+       latencies that a testbench needs. The solver chapter gave the solve
+       length only roughly.
+     - low
+     - Both chapters are corrected and the latencies are derived (Tuning
+       loop, Latencies). The solve takes exactly 2,140 clk_div2 cycles for
+       a new record and 1,851 from a record with the block's own store.
+     - read against the RTL. The latencies and solve lengths were measured
+       once in simulation, and no committed testbench checks them.
+     - closed
+
+
 Mutant survivors
 ----------------
 
@@ -1017,8 +1118,9 @@ with the result of its run.
    * - seed 5 17
      - lct_solver.sv:486, four phases for each pivot term
      - A miss. Only the solve gets longer, by about two phases for each of
-       the 28 pivot terms, and the solver chapter gives its length only as
-       about 2,200 cycles.
+       the 28 pivot terms. The solver chapter gives the length exactly
+       (2,140 clk_div2 cycles for a new record), but no testbench checks
+       it.
    * - seed 5 18, seed 5 20
      - lct_solver.sv:328, zero-shift test; lct_solver.sv:315, shift clamp
        at 53 in place of 37
@@ -1246,8 +1348,8 @@ were not run on the 1.3 RTL.
    * - seed 5 17
      - lct_solver.sv:486, four product phases for each pivot term
      - The extra phases add and subtract the same product on the unused
-       imaginary sum, so only the solve time grows, which the specification
-       leaves open.
+       imaginary sum, so only the solve time grows. The specification gives
+       that time exactly, and no testbench checks it, so this is a miss.
    * - seed 4 17, seed 4 27
      - lct_solver.sv:301 and 303, saturation thresholds of the rounding
      - They differ only for values between 2^22 and 2^23 or within 16 LSB of

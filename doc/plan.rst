@@ -1308,21 +1308,21 @@ builder stops at a clock on a divider flop's own output.
      - Keeps the hold check at the launch edge, where the setup multicycle
        would move it one cycle later.
    * - maximum delay 6.25 ns from the pclk crossing registers to clk_core
-     - 337
+     - 338
      - The registers named in the crossing list are handshake levels and a
        reset release into two-flop synchronizers, and configuration, command
        and diagnostic words held until the core loads them on its
        synchronized request. Each path is bounded to one clk_core period.
    * - maximum delay 6.25 ns from the clk_core crossing registers to pclk
-     - 305
+     - 307
      - The same for the acknowledges, the status request, the core's reset
        release, the status snapshot and the diagnostic read word.
    * - no hold check from the pclk crossing registers to clk_core
-     - 337
+     - 338
      - The clocks are unrelated, and every receiving register is a
        synchronizer or loads only after the request has crossed.
    * - no hold check from the clk_core crossing registers to pclk
-     - 305
+     - 307
      - As above.
    * - maximum delay 6.25 ns from rst_n to the clk_core, clk_div2 and
        clk_div4 reset synchronizers
@@ -1354,25 +1354,27 @@ builder stops at a clock on a divider flop's own output.
    * - scan_en held at 1
      - none
      - Every scan flop takes its scan input.
-   * - maximum delay 40 ns from rst_n and presetn
-     - 3,147
-     - The scan bypass connects both pins to the clear pin of every flop that
-       has one and to a few data pins behind the reset trees, so the
-       bound covers them all. It is one scan_clk period
-       ahead of the next shift edge. Timed as tester inputs instead, the
-       pins make every flop a port register. On run 018 the pclk registers,
-       whose tree is about 1.2 ns shorter than the balanced synchronous
-       trees, then lay 1.25 ns from the mean arrival against the port skew
-       limit of 1.2 ns, and the divider flops, clocked at the root, lay 2 ns
-       from it.
-   * - no hold check from rst_n and presetn
-     - 3,147
-     - The pins have no clock in this mode, so there is no edge to check
-       removal against. A release close to a scan_clk edge is therefore not
-       covered by timing.
+   * - input delay from scan_clk on rst_n and presetn, as on the other
+       tester inputs
+     - none
+     - The scan bypass connects both pins to the clear pin of every flop
+       that has one, so recovery and removal are checked at every reset
+       endpoint against scan_clk.
+   * - maximum delay 40 ns from rst_n to the clear pins of div2_q and
+       div4_q
+     - 2
+     - The divider flops are clocked at the clk_core root. As port registers
+       they lay 2.259 ns from the mean arrival at the slow corner on the 1.6
+       layout, against the port skew limit of 1.2 ns, while the other 3,191
+       port registers lay within 0.235 ns. The bound is one scan_clk period
+       ahead of the next shift edge.
+   * - no hold check from rst_n to the clear pins of div2_q and div4_q
+     - 2
+     - Removal at these two flops is not timed, so a release of rst_n close
+       to a scan_clk edge is not covered there.
 
-The functional mode's exceptions cover 2,276 endpoints in all (1,146
-distinct) and shift mode's 6,294 (3,147 distinct). Their sum of 8,570 is the
+The functional mode's exceptions cover 2,282 endpoints in all (1,149
+distinct) and shift mode's 4 (2 distinct). Their sum of 2,286 is the
 excepted endpoint count that sign-off records for the same layout.
 
 

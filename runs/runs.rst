@@ -737,3 +737,39 @@ Overflow is the number of global-route gcell edges over capacity.
      - 0
      - 0
      - as run 075
+   * - 082
+     - uncommitted (RTL of 208d978, shift constraints of ba8f652)
+     - global route, stopped on overflow: the timed placement turned the units round and 1,065 nets had to leave the channel under the second history macro across 709 tracks
+     - not read
+     - not read
+     - not read
+     - 2% of the die over, up to 159%
+     - not routed
+     - not read
+   * - 083
+     - uncommitted, every build input equal to d30ecc0 (timed placement from the first placement's places)
+     - GDS and views of the 1.6 layout at 8 threads, final DEF md5 6ab517bf...
+     - +0.239
+     - 0
+     - +0.101 fast
+     - 0
+     - 0
+     - 1,896,163 placed
+   * - 084
+     - layout of run 083
+     - sign-off slack, clocks, electrical, constrained, exceptions and sdc with rst_n and presetn timed in shift: 6 of 6 pass, removal in shift +0.212 ns fast, port skew in shift 0.235 ns
+     - +0.239 (sign-off +0.337)
+     - 0
+     - +0.101 fast (sign-off +0.073, all modes)
+     - as run 083
+     - as run 083
+     - as run 083
+   * - 085
+     - layout of run 083
+     - sign-off slack and clocks with the divider flops' exception taken out of the shift constraints: port skew in shift fails, div4_q 2.259 ns from the mean (2 of 3,193 port registers)
+     - as run 084
+     - as run 084
+     - as run 084
+     - as run 083
+     - as run 083
+     - as run 083
