@@ -773,3 +773,12 @@ Overflow is the number of global-route gcell edges over capacity.
      - as run 083
      - as run 083
      - as run 083
+   * - 086
+     - d30ecc0
+     - whole sign-off --record on a clean clone (make signoff), SIGNOFF PASS, 30 passed; final DEF equal to run 083's
+     - +0.239 (sign-off +0.337)
+     - 0
+     - +0.101 fast (sign-off +0.073, all modes)
+     - 0
+     - 0
+     - 1,896,163 placed
