@@ -1165,6 +1165,28 @@ survivors are those of the table above, except the three below.
      - lct_regs_core.sv:203, the slew shadow never reset
      - as for seed 3 6. A miss, as that one.
 
+Draws on the 1.6 RTL
+~~~~~~~~~~~~~~~~~~~~
+
+On the 1.6 RTL with the locked testbench, the default draw (run 086) gives
+26 of 30 and 19 of 20. Its survivors are default 10, 11, 21 and 106 of the
+table above and the one below. Seeds 2 to 5 were not drawn on the 1.6 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Draw, number
+     - Place and change
+     - Reason, or the test that catches it
+   * - default 29
+     - lct_regs_apb.sv:232, word_clear without its !rst_apb_n term
+     - No effect at any port. The words also clear on the two pclk edges
+       after the bank leaves reset, and no write can be accepted then,
+       because BUSY reads 1 until the first status report, at least three
+       pclk edges later. A miss: the change was not put to the equivalence
+       checker.
+
 Equivalence runs of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

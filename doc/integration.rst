@@ -41,16 +41,18 @@ generated clock's latency and the fast model's clock-to-output would take
 the slow corner's delays, which hides hold misses at the chip. The views
 must be written again after any change to the layout.
 
-Release 1.5 replaces release 1.4 at the chip with no change to the
+Release 1.6 replaces release 1.5 at the chip with no change to the
 outline, ports, pin shapes, pin layers and pin order, or to the TopMetal1
 straps with their vias: sign-off's frozen check passed all eight items
-against the final layout of 1.4 rebuilt from commit 81e2b53 (``make
-dropin``, run 079). The port budgets and the function are unchanged. What
-changes for the chip is the clock latency of the new layout, so the ADC's
-clock tree must be balanced to the new figures below (ADC clock tree), and
-the timing models and constraints must be taken again. The ADC clock window
-is 0.228 ns early and 0.225 ns late, narrower than the 0.282 and 0.278 ns of
-1.4 (ADC clock tree).
+against the final layout of 1.5 rebuilt from commit 95ee690 (``make
+dropin``, run 089). The port budgets are unchanged. The function changes
+only in the register bank and the sequencer (release notes, Release 1.6).
+In shift mode rst_n and presetn are now timed as tester inputs, so the shift
+models carry setup and hold arcs for them. The clock latency of the new
+layout differs, so the ADC's clock tree must be balanced to the new figures
+below (ADC clock tree), and the timing models and constraints must be taken
+again. The ADC clock window is 0.255 ns early and 0.237 ns late, against
+0.228 and 0.225 ns in 1.5 (ADC clock tree).
 
 Outline
 -------
@@ -221,7 +223,7 @@ Clocks
 
 clk_core and pclk enter at the middle of the south edge. The latency in the
 table is the mean over the register clock pins of a clock, midway between
-the early and the late arrival (run 075). tap_clk is taken at its port. The
+the early and the late arrival (run 086). tap_clk is taken at its port. The
 extremes and the arrival differences between the synchronous clocks are in
 Exit criterion 1: clock latency.
 
@@ -232,23 +234,23 @@ Exit criterion 1: clock latency.
      - Slow (ns)
      - Fast (ns)
    * - clk_core
-     - 2.446
-     - 0.970
+     - 2.467
+     - 0.979
    * - clk_div2
-     - 2.542
-     - 1.018
+     - 2.523
+     - 1.015
    * - clk_div4
-     - 2.440
-     - 1.003
+     - 2.415
+     - 0.985
    * - tap_clk, at the port
-     - 2.649
-     - 1.074
+     - 2.653
+     - 1.061
    * - pclk
-     - 2.504
-     - 1.045
+     - 2.510
+     - 1.049
    * - scan_clk, shift mode
-     - 2.666
-     - 1.062
+     - 2.657
+     - 1.063
 
 tap_clk is clk_div4 forwarded, and tap_word and tap_load are timed against
 it at the east pins. pclk is asynchronous to clk_core, but its tree is
@@ -267,9 +269,10 @@ constraints without the boundary driver and load, so the chip's own drivers
 and loads apply. Arcs count from the clock ports and include the clock trees
 inside the block. The slow models take the extracted capacitance scaled by
 1.12 and the fast models by 0.88, as sign-off does, because the kit's
-extraction rules are nominal only. rst_n and presetn each have a setup arc
-only, from the bound on their release, because their hold is left unchecked
-on purpose.
+extraction rules are nominal only. In the functional models rst_n and
+presetn each have a setup arc only, from the bound on their release into
+the synchronizers. In the shift models they have setup and hold arcs against
+scan_clk, from recovery and removal at the block's reset endpoints.
 
 Constraints
 -----------
@@ -297,13 +300,13 @@ time the slow corner's hold against the fast latency, 1.4 ns too early.
      - Slow, early and late (ns)
      - Fast, early and late (ns)
    * - clk_core_external
-     - 2.295, 2.597
-     - 0.905, 1.034
+     - 2.315, 2.619
+     - 0.914, 1.045
    * - pclk_external
-     - 2.348, 2.660
-     - 0.976, 1.114
+     - 2.354, 2.667
+     - 0.979, 1.118
    * - scan_clk_external
-     - 2.499, 2.833
+     - 2.490, 2.824
      - 0.990, 1.135
 
 The project's constraints and the hand-off constraints count from the same
@@ -324,9 +327,9 @@ ADC clock tree
 
 The ADC link budgets assume that the ADC's flops see clk_core with the
 latency of clk_core_external at both corners. The chip must balance the
-ADC's clock tree to 2.446 ns at the slow corner and 0.970 ns at the fast
-corner (2.287 and 0.942 ns for 1.4). The slack of the ADC link under the
-hand-off constraints (run 075, ``make -f tests/timing/timing.mk
+ADC's clock tree to 2.467 ns at the slow corner and 0.979 ns at the fast
+corner (2.446 and 0.970 ns for 1.5). The slack of the ADC link under the
+hand-off constraints (run 083, ``make -f tests/timing/timing.mk
 port-slack`` on the views) is what a mismatch can use.
 
 .. list-table::
@@ -336,22 +339,22 @@ port-slack`` on the views) is what a mismatch can use.
      - Slow setup, hold (ns)
      - Fast setup, hold (ns)
    * - adc_data, adc_valid in
-     - 0.254, 0.729
-     - 1.266, 0.274
+     - 0.276, 0.692
+     - 1.256, 0.255
    * - adc_capture, adc_atten out
-     - 0.228, 0.725
-     - 1.294, 0.225
+     - 0.284, 0.784
+     - 1.247, 0.237
 
 An ADC clock that is late by some amount takes it from the input setup and
 the output hold slack, and an early one from the input hold and the output
-setup slack. The ADC's clock must therefore arrive within 0.228 ns before
-and 0.225 ns after the latency above, at each corner (0.35 and 0.07 ns in
+setup slack. The ADC's clock must therefore arrive within 0.255 ns before
+and 0.237 ns after the latency above, at each corner (0.35 and 0.07 ns in
 release 1.0, 0.257 and 0.245 ns in 1.1, 0.259 and 0.236 ns in 1.2, 0.272
-and 0.272 ns in 1.3, 0.282 and 0.278 ns in 1.4). Release 1.5 misses its
-window of 0.272 ns on each side. adc_capture's setup and adc_atten[0]'s
-hold are set by the wire from their registers to the west pins, and every
-cell that the window step tried at adc_atten[0]'s pin cost about three
-times its hold gain in setup. The miss stands in ``signoff/pending`` with
+and 0.272 ns in 1.3, 0.282 and 0.278 ns in 1.4, 0.228 and 0.225 ns in 1.5).
+Release 1.6 misses its window of 0.272 ns on each side. adc_valid's input
+hold and adc_capture's output hold at the fast corner are set by the wire
+from their registers to the west pins, and every cell that the window step
+tried at adc_capture's pin cost about three times its hold gain in setup. The miss stands in ``signoff/pending`` with
 its figure, and ``make -f tests/timing/timing.mk adc-window`` fails a build
 whose views give less than that figure. The routed ECO stage brings each
 ADC port to its balance in scenes of the hand-off constraints
@@ -365,21 +368,22 @@ The chip's supply reaches the block through flat TopMetal2 straps at a pitch
 of 75.6 um, VSS first at 13.6 um above the die's lower edge and VDD half a
 pitch above it, joined to every TopMetal1 strap that they cross. The static
 IR drop limit of 2% per rail is shared between the levels, because their
-drops add. The block's own drop, fed at those crossings, is 0.085% of the
-supply on VDD (1.56 mV) and 0.057% on VSS, from sign-off's ir check of run
-076. The block keeps a share of 0.25%, which leaves room
+drops add. The block's own drop, fed at those crossings, is 0.121% of the
+supply on VDD (1.45 mV) and 0.069% on VSS (0.82 mV), from sign-off's ir
+check of run 086. The block keeps a share of 0.25%, which leaves room
 for spare cells and later changes, and the chip's grid from its pads down to
 the crossings must stay within the remaining 1.75% on each rail.
 
 Power
 ~~~~~
 
-On the testbench's sustained workload the block takes 26.2 mW at the
-typical corner (1.2 V, 25 C) on sign-off's power check (run 076): 6.9 mW in
+On the testbench's sustained workload the block takes 26.1 mW at the
+typical corner (1.2 V, 25 C) on sign-off's power check (run 086): 6.8 mW in
 the clock network, 12.0 mW in the flops, 6.3 mW in the logic and 0.9 mW in
 the SRAMs, of which 0.03 mW is leakage. The activity comes from a
 simulation without cell delays, so glitch power is not included. Release
-1.4 took 29.6 mW and release 1.2 38.3 mW on the same run.
+1.5 took 26.2 mW, release 1.4 29.6 mW and release 1.2 38.3 mW on the same
+run.
 
 By unit, from ``make power-breakdown``, the flops and the cells that keep
 their unit's name take the power below. The clock tree, repair and hold
@@ -393,29 +397,29 @@ buffers that the layout adds carry no unit name and are counted apart.
      - Power (mW)
    * - u_corr, correlator
      - 7,477
-     - 7.57
+     - 7.59
    * - u_capture, capture
-     - 1,398
-     - 2.72
+     - 1,399
+     - 2.78
    * - u_solver, solver
      - 3,167
-     - 2.31
+     - 2.32
    * - u_seq, sequencer
-     - 728
+     - 729
      - 0.30
    * - u_regs, register bank and its synchronizers
-     - 1,322
-     - 0.49
+     - 1,324
+     - 0.50
    * - u_history, history store
-     - 828
-     - 0.24
+     - 830
+     - 0.26
    * - u_resets and u_clocks
      - 20
      - 0.11
    * - cells added by the layout (tree, repair and hold buffers, port
        buffers, fill and taps)
-     - 250,325
-     - 12.47
+     - 251,275
+     - 12.26
 
 Metal fill and density
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -434,7 +438,7 @@ setup and 0 for hold. The chip's route from the east pins to the taps,
 together with the taps' setup time, must fit in those 10 ns as a difference
 between data and clock. For hold, tap_clk may reach the taps later than
 tap_word by at most the hold slack at the pins less the taps' hold time
-(0.67 ns at the slow corner, 0.22 ns at the fast corner, run 075).
+(0.446 ns at the slow corner, 0.143 ns at the fast corner, run 083).
 
 Spare cells
 -----------
@@ -490,8 +494,8 @@ clock pins as unclocked, which the path-group report accepts by name.
 In releases 1.2 and 1.3 every spare is unused. The five registers of the REJECTED
 interrupt, which release 1.1 held in spare flops outside the scan chains,
 are synthesized from the RTL and stand in the chains with the rest. The 16
-chains hold 13,218 flops: 667 on the pclk tree, 10 chains of 846 or 847 on
-clk_core, four of 841 on clk_div2 and 726 on clk_div4.
+chains hold 13,221 flops: 669 on the pclk tree, 10 chains of 846 or 847 on
+clk_core, four of 841 on clk_div2 and 727 on clk_div4.
 
 What the views leave out
 ------------------------
