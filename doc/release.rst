@@ -1,6 +1,175 @@
 lct_tuner releases
 ==================
 
+Release 1.6
+-----------
+
+Release 1.6 mends three faults of the 1.5 RTL and one of its shift-mode
+constraints, and is laid out anew. A STOP right after a START or SINGLE
+sets STOPPED once, in the cycle in which BUSY falls. A STOP that the loop
+takes inside a solve or re-solve no longer counts the iteration or sets
+ITERATION. presetn keeps the command, configuration and DIAG_ADDR words
+steady while the core can still load them, so a command that presetn meets
+is taken whole or not at all. In shift mode rst_n and presetn are timed as
+tester inputs, with recovery and removal at every reset endpoint but the two
+divider flops. The outline, ports, pin shapes and order, the TopMetal1 grid
+and the port budgets are those of 1.5, so 1.6 drops into the chip in place
+of 1.5. Run 087 ran ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of commit f2c80c3, beside the locked limits and testbench, and ended
+in::
+
+    SIGNOFF PASS lct_tuner: 31 passed; not applicable: frozen, levels, faults
+
+The record is ``runs/082_release_1v6.rst``, and the exit criteria are
+reported in ``runs/exit_clock_latency.rst`` and ``runs/exit_path_groups.rst``
+(run 086, the record run, on the same layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit or target
+     - 1.5 (run 076)
+     - 1.6 (run 086)
+   * - power on the sustained workload
+     - 28.2 mW at most
+     - 26.21 mW
+     - 26.11 mW
+   * - clock, sequential, combinational, macro power
+     -
+     - 6.92, 12.00, 6.35, 0.94 mW
+     - 6.81, 12.05, 6.31, 0.94 mW
+   * - setup slack, worst of func and shift at all corners
+     - 0 ns or more
+     - +0.308 ns
+     - +0.337 ns
+   * - hold slack, worst of func and shift at all corners
+     - 0 ns or more
+     - +0.110 ns
+     - +0.073 ns
+   * - removal slack of rst_n and presetn in shift mode
+     - 0 ns or more
+     - not timed
+     - +0.212 ns (fast)
+   * - insertion delay, slow: clk_core, clk_div2, clk_div4
+     - 2.7 ns at most
+     - 2.623, 2.615, 2.469 ns
+     - 2.627, 2.637, 2.467 ns
+   * - tap_clk at its port, slow
+     - 2.7 ns at most
+     - 2.649 ns
+     - 2.653 ns
+   * - arrival difference at exchanging flops, slow / fast
+     - 0.6 ns at most
+     - 0.258 / 0.091 ns
+     - 0.247 / 0.155 ns
+   * - skew within a domain, slow
+     - 0.6 ns at most
+     - 0.301 ns
+     - 0.310 ns
+   * - ADC clock window, early / late, on the hand-off views
+     - 0.272 ns each side at both corners
+     - 0.228 / 0.225 ns (missed, pending)
+     - 0.255 / 0.237 ns (missed, pending)
+   * - static IR drop, VDD and VSS
+     - 2% at most
+     - 0.130%, 0.057%
+     - 0.121%, 0.069%
+   * - placed cells, synthesized cells
+     -
+     - 122,464, 102,971
+     - 122,429, 103,523
+   * - hold cells, count and area
+     - 2,481 at most
+     - 1,678, 22,751 um²
+     - 1,769, 22,633 um²
+   * - pass efficiency
+     - 0.98 or more
+     - 0.996
+     - 0.996
+   * - coverage, lines and branches
+     - 90% each
+     - 98.3%, 96.1%
+     - 98.3%, 96.0%
+   * - mutants caught, all and control (default draw)
+     - 26 of 30, 14 of 20
+     - 27, 19
+     - 26, 19
+   * - timing exceptions
+     -
+     - 18, 8,610 of 62,064 endpoints
+     - 18, 2,286 of 61,412 endpoints
+   * - CI on a clean clone
+     - 180 minutes at most
+     - 1,393 s (15 steps, beside run 077)
+     - 1,744 s (15 steps, beside run 087)
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, ``rtl/lct_regs_apb.sv``: only the acknowledge of a START or SINGLE
+  starts the two-report count that holds a run busy, and the run's busy is
+  released on the second report whatever is queued or in flight. The
+  command, load-taps, configuration and DIAG_ADDR words have no asynchronous
+  reset. Two flops sample the bank's reset, and the words clear on the third
+  or fourth pclk edge of presetn.
+- RTL, ``rtl/lct_seq.sv``: the iteration count, its event, the accepted
+  slot and the record count change together on the first clk_div4 edge after
+  solve_ack, and the count and event only if no STOP was taken by then.
+- Shift-mode constraints: rst_n and presetn have the tester budget of the
+  other inputs against scan_clk. The 40 ns bound with no hold check remains
+  only at the clear pins of the two divider flops, which as port registers
+  lie 2.259 ns from the mean arrival against the port skew limit of 1.2 ns.
+  The shift timing models carry setup and hold arcs for both pins.
+- Flow: the timed placement goes on from the first placement's places.
+  Started afresh, it turned the units round on the 1.6 netlist and global
+  routing overflowed under the second history macro (run 082).
+- Tests: the register bank's unit testbench sweeps a STOP after START and
+  SINGLE and checks that STOPPED comes once with the fall of BUSY, and sweeps
+  presetn through every cycle of a command and a diagnostic read against
+  assertions that the words the core samples stay steady. The sequencer's
+  unit testbench takes a STOP from four edges before to three after
+  solve_ack, in a solve and a re-solve. The locked testbench expects no
+  iteration for a STOP during the solve. The clock gate proof carries both
+  changes onto the release 1.2 source with kept patches.
+- Specification: the interface chapter gives the STATUS reset value
+  0x00000003, MASKED among the status registers, how ITERATION[24], TAP_NOW
+  and ENERGY behave from a START, the settle count, what presetn does to an
+  abandoned iteration and to a command in its handshake, and the latencies
+  that a testbench needs. The solver chapter gives the solve length exactly.
+- ``make dropin`` rebuilds release 1.5 from commit 95ee690, and the frozen
+  check of 1.6 against it passes all eight items (run 089).
+
+What was not checked in 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ADC clock window is 0.255 ns early and 0.237 ns late, below 0.272 ns.
+  It stands in ``signoff/pending`` with that figure (review row 63).
+- Removal at the two divider flops is not timed in shift mode, so a release
+  of rst_n close to a scan_clk edge is not covered there.
+- Two-state simulation takes every sample clean, so the new presetn checks
+  show only that the words are steady while the core can load them, not
+  what a metastable sample would do.
+- The default mutant draw catches 26 of 30, at its bar. Its new survivor,
+  word_clear without its reset term, clears the words on the two pclk edges
+  after presetn rises, when no write can be accepted, and is a listed miss.
+  Seeds 2 to 5 were not drawn on the 1.6 RTL.
+- The latencies of the interface chapter and the exact solve length were
+  measured once in simulation, and no committed testbench checks them.
+- The kit's extra DRC rules were started on the 1.6 GDS in a run of their
+  own (run 090, ``signoff run signoff/lct_tuner_drc_extra.toml --only drc
+  -j 2``) and had not finished when this was written, so they are not
+  checked. The release run's 590 rules found no marker.
+- Power comes from activity without cell delays, and the SRAM macros are
+  black boxes to DRC and LVS. Density and metal fill are left to the chip.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- A START or SINGLE whose handshake presetn meets is dropped or taken with
+  the settings written before presetn. Its run stops after one iteration.
+
 Release 1.5
 -----------
 
@@ -866,7 +1035,9 @@ Known limitations
   2.564 ns).
 - rst_n and presetn keep a 40 ns bound and no hold check in shift mode. Timed
   as tester inputs they broke the port skew limit, because the pclk tree is
-  about 1.2 ns shorter than the balanced synchronous trees.
+  about 1.2 ns shorter than the balanced synchronous trees. Release 1.6
+  times them as tester inputs and keeps the bound only at the two divider
+  flops.
 - The hand-off output budgets are stricter than the project's own by the
   early to late spread of the reference clock (0.31 ns on the ADC outputs at
   the slow corner). The chip's ADC clock must arrive within 0.35 ns before

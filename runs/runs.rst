@@ -782,3 +782,39 @@ Overflow is the number of global-route gcell edges over capacity.
      - 0
      - 0
      - 1,896,163 placed
+   * - 087
+     - f2c80c3
+     - whole sign-off --release on GDS, clean clone, SIGNOFF PASS (release 1.6); final DEF equal to run 083's
+     - +0.239 (sign-off +0.337)
+     - 0
+     - +0.101 fast (sign-off +0.073, all modes)
+     - 0
+     - 0
+     - 1,896,163 placed
+   * - 088
+     - f2c80c3
+     - CI rehearsal with an empty HOME on a clean clone, 15 of 15 steps in 1,744 s
+     - +0.239
+     - 0
+     - +0.101 fast
+     - 0
+     - 0
+     - as run 083
+   * - 089
+     - layout of run 083
+     - frozen check against the 1.5 layout rebuilt from 95ee690 (final DEF as run 075), 8 of 8 items pass
+     - not timed
+     - not timed
+     - not timed
+     - as run 083
+     - as run 083
+     - as run 083
+   * - 090
+     - layout of run 083
+     - the kit's extra DRC rules on the GDS, not finished when this was written
+     - not timed
+     - not timed
+     - not timed
+     - as run 083
+     - not finished
+     - as run 083
