@@ -321,7 +321,8 @@ module lct_regs_apb #(
   end
 
   // read data
-  // the gate also opens during reset, for the same reason as the configuration gate
+  // the gate also opens during reset, because a simulation from a random start sees the
+  // asynchronous reset only on its falling edge and would otherwise leave prdata unset.
   assign response_load = pready || (diag_wait && !core_reset_apb && diag_req && diag_ack_sync) || (decode && !diag_read);
 
   lct_clock_gate u_response_gate (
@@ -440,7 +441,7 @@ module lct_regs_apb #(
     end
   end
 
-  // the status gate also opens during reset, for the same reason as the configuration gate
+  // the status gate also opens during reset, for the same reason as the response gate
   assign status_load = status_capture || core_reset_apb;
 
   lct_clock_gate u_status_gate (
