@@ -794,8 +794,8 @@ until it completes, so no other access can meet it on the APB side.
    * - START or SINGLE right after START or SINGLE
      - the second is refused
    * - STOP right after START or SINGLE
-     - accepted. The loop starts and then stops at its first block boundary
-       after the STOP reaches it.
+     - accepted. The loop starts and then stops where the STOP reaches it,
+       as under Stopping (in its first settle, if the STOP arrives there).
    * - a third command while two are ahead of it (for example START, STOP,
        STOP, or STOP, STOP, START to an idle loop)
      - refused while the second is still in the queue. The first two reach
