@@ -1181,11 +1181,14 @@ table above and the one below. Seeds 2 to 5 were not drawn on the 1.6 RTL.
      - Reason, or the test that catches it
    * - default 29
      - lct_regs_apb.sv:232, word_clear without its !rst_apb_n term
-     - No effect at any port. The words also clear on the two pclk edges
-       after the bank leaves reset, and no write can be accepted then,
-       because BUSY reads 1 until the first status report, at least three
-       pclk edges later. A miss: the change was not put to the equivalence
-       checker.
+     - No effect at any port at the specified length of presetn. The words
+       also clear on the two pclk edges after the bank leaves reset, and no
+       write can take effect then, because BUSY reads 1 until the first
+       status report after the release. With presetn shorter
+       than two pclk edges, which the specification does not allow, the
+       mutant clears the words and the RTL keeps them, so the equivalence
+       checker, whose resets are free, would find a difference. A miss: it
+       was not run.
 
 Equivalence runs of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
