@@ -1,4 +1,4 @@
-Runs 082 to 090: release 1.6, STOPPED, the iteration count, presetn and shift-mode resets
+Runs 082 to 091: release 1.6, STOPPED, the iteration count, presetn and shift-mode resets
 =========================================================================================
 
 Release 1.6 mends three faults of the 1.5 RTL and one of its shift-mode
@@ -164,7 +164,10 @@ per-gate proof the last, at 3,536 s). Sign-off ended in::
     SIGNOFF PASS lct_tuner: 31 passed; not applicable: frozen, levels, faults
 
 Run 088 is the CI rehearsal, ``.ci/run`` with an empty HOME on a clean clone
-of f2c80c3, beside run 087: 15 of 15 steps passed in 1,744 s.
+of f2c80c3, beside run 087: 15 of 15 steps passed in 1,744 s. Run 091
+repeated it alone on e10ddb0, which changes only two comments of the RTL
+and documents after f2c80c3: 15 of 15 in 1,288 s, with the same final
+DEF.
 
 Run 089 is the drop-in check. ``make dropin`` rebuilt release 1.5 from
 95ee690 in a clean clone, whose final DEF equals that of run 075 byte for

@@ -818,3 +818,12 @@ Overflow is the number of global-route gcell edges over capacity.
      - as run 083
      - not finished
      - as run 083
+   * - 091
+     - e10ddb0
+     - CI rehearsal with an empty HOME on a clean clone, 15 of 15 steps in 1,288 s; final DEF equal to run 083's
+     - +0.239
+     - 0
+     - +0.101 fast
+     - 0
+     - 0
+     - as run 083
