@@ -799,8 +799,9 @@ edges later. The bank therefore clears the command, configuration and
 diagnostic words only on the third or fourth pclk edge of presetn, after two
 flops of its own have seen the reset, which is more than 40 ns after the
 assertion against 31.25 ns. A command that presetn meets is taken whole or
-not at all. After presetn it refuses commands and diagnostic reads until the core's first
-status report shows whether the loop is still running.
+not at all. After presetn the bank refuses commands and diagnostic reads
+until the core's first status report shows whether the loop is still
+running.
 
 Diagnostic reads of the capture and history memories are a handshake with
 pready low until the data is held. They are allowed only while the loop is
