@@ -22,7 +22,10 @@ in::
 
 The record is ``runs/082_release_1v6.rst``, and the exit criteria are
 reported in ``runs/exit_clock_latency.rst`` and ``runs/exit_path_groups.rst``
-(run 086, the record run, on the same layout).
+(run 086, the record run, on the same layout). The kit's extra DRC rules,
+which a release of over 10,000 cells leaves out, were run on their own on
+the same layout (run 090, ``signoff run signoff/lct_tuner_drc_extra.toml
+--only drc -j 2``): 862 rules, no marker, in 8,930 s.
 
 .. list-table::
    :header-rows: 1
@@ -157,10 +160,6 @@ What was not checked in 1.6
   Seeds 2 to 5 were not drawn on the 1.6 RTL.
 - The latencies of the interface chapter and the exact solve length were
   measured once in simulation, and no committed testbench checks them.
-- The kit's extra DRC rules were started on the 1.6 GDS in a run of their
-  own (run 090, ``signoff run signoff/lct_tuner_drc_extra.toml --only drc
-  -j 2``) and had not finished when this was written, so they are not
-  checked. The release run's 590 rules found no marker.
 - Power comes from activity without cell delays, and the SRAM macros are
   black boxes to DRC and LVS. Density and metal fill are left to the chip.
 

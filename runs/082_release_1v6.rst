@@ -178,8 +178,10 @@ rebuild.
 
 Run 090 ran the kit's extra DRC rules on the GDS of run 083 (``signoff run
 signoff/lct_tuner_drc_extra.toml --only drc -j 2``), beside runs 086 to 089.
-After more than 90 minutes its single-threaded extra deck had not finished
-when this was written, so no result is recorded.
+It passed: 862 rules, no marker, the GDS holding every shape and cell of
+the database, in 8,930 s, most of it in the single-threaded extra deck.
+The GDS of run 083 differs from that of the release run only in its date
+stamps.
 
 Before and after
 ----------------

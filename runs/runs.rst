@@ -811,12 +811,12 @@ Overflow is the number of global-route gcell edges over capacity.
      - as run 083
    * - 090
      - layout of run 083
-     - the kit's extra DRC rules on the GDS, not finished when this was written
+     - the kit's extra DRC rules on the GDS, 862 rules, no marker, 8,930 s
      - not timed
      - not timed
      - not timed
      - as run 083
-     - not finished
+     - 0
      - as run 083
    * - 091
      - e10ddb0
